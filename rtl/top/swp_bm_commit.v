@@ -1,0 +1,181 @@
+// Commit intake and enqueue broadcast
+
+module swp_bm_commit (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+
+    input  wire [3:0]  fin_valid,
+    input  wire [3:0]  fin_drop,
+    input  wire [31:0] fin_desc,
+    input  wire [35:0] fin_first,
+    input  wire [35:0] fin_last,
+    input  wire [19:0] fin_cells,
+    input  wire [43:0] fin_len,
+    input  wire [11:0] fin_rot,
+    input  wire [63:0] fin_mask,
+    input  wire [3:0]  fin_prio,
+    output reg  [3:0]  fin_credit,
+
+    input  wire [3:0]  enq_credit,
+    output reg  [3:0]  enq_valid,
+    output reg  [31:0] enq_desc,
+    output reg  [35:0] enq_first,
+    output reg  [43:0] enq_len,
+    output reg  [11:0] enq_rot,
+    output reg  [3:0]  enq_prio,
+    output reg  [15:0] enq_lanes,
+
+    input  wire [3:0]  chain_busy,
+    input  wire        free_room,
+    output wire        drop_reserve,
+    output reg         drop_push,
+    output reg  [8:0]  drop_first,
+    output reg  [8:0]  drop_last,
+    output reg  [4:0]  drop_cells,
+
+    output reg         commit_valid,
+    output reg  [7:0]  commit_desc,
+    output reg  [63:0] commit_word,
+
+    output reg         commit_pulse,
+    output reg         drop_pulse
+);
+
+    genvar q;
+    integer k;
+
+    // Queue each partition's frame ends behind its four credits
+    wire [3:0]  head_valid;
+    wire [3:0]  head_drop;
+    wire [62:0] head_entry [0:3];
+    wire [3:0]  take_partition;
+
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_queue
+            wire [62:0] in_entry = {fin_drop[q], fin_prio[q], fin_mask[16*q +: 16], fin_rot[3*q +: 3],
+                                    fin_len[11*q +: 11], fin_cells[5*q +: 5], fin_last[9*q +: 9],
+                                    fin_first[9*q +: 9], fin_desc[8*q +: 8]};
+
+            swp_bm_fin_queue #(.WIDTH(63)) u_queue (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .scan_en   (scan_en),
+                .in_valid  (fin_valid[q]),
+                .in_entry  (in_entry),
+                .take      (take_partition[q]),
+                .out_valid (head_valid[q]),
+                .out_entry (head_entry[q]),
+                .out_flag  (head_drop[q])
+            );
+        end
+    endgenerate
+
+    // Count the enqueue credits in use, four at most per partition
+    reg  [2:0] credit_used [0:3];
+    wire       credit_all = !credit_used[0][2] && !credit_used[1][2] && !credit_used[2][2] && !credit_used[3][2];
+
+    // A commit needs a credit from every partition and a drop needs room in
+    // the free queue. Either waits for the chain writes of its partition.
+    wire [3:0] eligible;
+
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_eligible
+            assign eligible[q] = head_valid[q] && !chain_busy[q]
+                              && (head_drop[q] ? free_room : credit_all);
+        end
+    endgenerate
+
+    swp_bm_arbiter #(.WIDTH(4)) u_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (eligible),
+        .advance (1'b1),
+        .grant   (take_partition)
+    );
+
+    reg [62:0] chosen;
+    always @(*) begin
+        chosen = 63'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            chosen = chosen | ({63{take_partition[k]}} & head_entry[k]);
+        end
+    end
+
+    wire        take         = |take_partition;
+    wire        take_drop    = |(take_partition & head_drop);
+    wire        take_commit  = take && !take_drop;
+    wire [7:0]  chosen_desc  = chosen[7:0];
+    wire [8:0]  chosen_first = chosen[16:8];
+    wire [8:0]  chosen_last  = chosen[25:17];
+    wire [4:0]  chosen_cells = chosen[30:26];
+    wire [10:0] chosen_len   = chosen[41:31];
+    wire [2:0]  chosen_rot   = chosen[44:42];
+    wire [15:0] chosen_mask  = chosen[60:45];
+    wire        chosen_prio  = chosen[61];
+
+    assign drop_reserve = take_drop;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fin_credit   <= 4'd0;
+            enq_valid    <= 4'd0;
+            enq_desc     <= 32'd0;
+            enq_first    <= 36'd0;
+            enq_len      <= 44'd0;
+            enq_rot      <= 12'd0;
+            enq_prio     <= 4'd0;
+            enq_lanes    <= 16'd0;
+            drop_push    <= 1'b0;
+            drop_first   <= 9'd0;
+            drop_last    <= 9'd0;
+            drop_cells   <= 5'd0;
+            commit_valid <= 1'b0;
+            commit_desc  <= 8'd0;
+            commit_word  <= 64'd0;
+            commit_pulse <= 1'b0;
+            drop_pulse   <= 1'b0;
+            for (k = 0; k < 4; k = k + 1) begin
+                credit_used[k] <= 3'd0;
+            end
+        end else begin
+            fin_credit <= take_partition;
+
+            // Broadcast the enqueue, each partition with its own lanes
+            for (k = 0; k < 4; k = k + 1) begin
+                enq_valid[k]            <= take_commit;
+                enq_desc[8*k +: 8]      <= chosen_desc;
+                enq_first[9*k +: 9]     <= chosen_first;
+                enq_len[11*k +: 11]     <= chosen_len;
+                enq_rot[3*k +: 3]       <= chosen_rot;
+                enq_prio[k]             <= chosen_prio;
+                enq_lanes[4*k +: 4]     <= {chosen_mask[12+k], chosen_mask[8+k], chosen_mask[4+k], chosen_mask[k]};
+                credit_used[k]          <= credit_used[k] + {2'd0, take_commit} - {2'd0, enq_credit[k]};
+            end
+
+            // Hand a drop to the free queue
+            drop_push  <= take_drop;
+            drop_first <= chosen_first;
+            drop_last  <= chosen_last;
+            drop_cells <= chosen_cells;
+
+            // Hand a commit to the descriptor memory and the reference counts
+            commit_valid <= take_commit;
+            commit_desc  <= chosen_desc;
+            commit_word  <= {11'd0, chosen_rot, chosen_mask, chosen_len, chosen_cells, chosen_last, chosen_first};
+
+            commit_pulse <= take_commit;
+            drop_pulse   <= take_drop;
+        end
+    end
+
+    // Protocol checks
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else begin
+            no_credit_overflow: assert ((credit_used[0] <= 3'd4) && (credit_used[1] <= 3'd4)
+                                       && (credit_used[2] <= 3'd4) && (credit_used[3] <= 3'd4));
+        end
+    end
+
+endmodule

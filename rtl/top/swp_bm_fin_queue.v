@@ -1,0 +1,99 @@
+// Frame end queue of one partition
+
+module swp_bm_fin_queue #(
+    parameter WIDTH = 63
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire             scan_en,
+    input  wire             in_valid,
+    input  wire [WIDTH-1:0] in_entry,
+    input  wire             take,
+    output wire             out_valid,
+    output wire [WIDTH-1:0] out_entry,
+    output wire             out_flag
+);
+
+    wire [WIDTH-1:0] entry [0:3];
+    reg  [1:0]       write_ptr;
+    reg  [1:0]       read_ptr;
+    reg  [2:0]       count;
+    reg              occupied;
+    reg  [3:0]       flag;
+
+    // The captured entry is offered at once while the queue is empty. The
+    // top bit of each entry is also kept in a short shift register with the
+    // head at bit 0, so that the arbitration that reads it does not wait for
+    // the wide read mux.
+    assign out_valid = occupied || in_valid;
+    assign out_entry = occupied ? entry[read_ptr] : in_entry;
+    assign out_flag  = occupied ? flag[0] : in_entry[WIDTH-1];
+
+    wire push = in_valid && (occupied || !take);
+    wire pop  = take && occupied;
+
+    wire [3:0] flag_shifted = pop ? {1'b0, flag[3:1]} : flag;
+    wire [2:0] flag_slot    = pop ? count - 3'd1 : count;
+    reg  [3:0] flag_next;
+    integer    k;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            flag_next[k] = (push && (flag_slot == k[2:0])) ? in_entry[WIDTH-1] : flag_shifted[k];
+        end
+    end
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_entry
+            localparam [1:0] SLOT = i;
+            wire             gated_clk;
+            reg  [WIDTH-1:0] word;
+
+            assign entry[i] = word;
+
+            swp_clock_gate u_gate (
+                .clk     (clk),
+                .en      (push && (write_ptr == SLOT)),
+                .test_en (scan_en),
+                .gclk    (gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    word <= {WIDTH{1'b0}};
+                end else begin
+                    word <= in_entry;
+                end
+            end
+        end
+    endgenerate
+
+    wire [2:0] count_next = count + {2'd0, push} - {2'd0, pop};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_ptr <= 2'd0;
+            read_ptr  <= 2'd0;
+            count     <= 3'd0;
+            occupied  <= 1'b0;
+            flag      <= 4'd0;
+        end else begin
+            write_ptr <= write_ptr + {1'b0, push};
+            read_ptr  <= read_ptr + {1'b0, pop};
+            count     <= count_next;
+            occupied  <= (count_next != 3'd0);
+            flag      <= flag_next;
+        end
+    end
+
+    // Four credits bound the entries held here
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else begin
+            no_overflow: assert (!(push && !pop && (count == 3'd4)));
+            no_empty_take: assert (!take || out_valid);
+        end
+    end
+
+endmodule

@@ -1,0 +1,128 @@
+// Reference counts
+
+module swp_bm_refcount (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire [3:0]  rel_valid,
+    input  wire [31:0] rel_desc,
+
+    input  wire        commit_valid,
+    input  wire [7:0]  commit_desc,
+    input  wire [15:0] commit_mask,
+
+    input  wire        zero_take,
+    output wire        zero_valid,
+    output wire [7:0]  zero_index
+);
+
+    function automatic [15:0] decode(input [3:0] value);
+        integer i;
+        begin
+            for (i = 0; i < 16; i = i + 1) begin
+                decode[i] = (value == i[3:0]);
+            end
+        end
+    endfunction
+
+    function automatic [4:0] popcount(input [15:0] bits);
+        integer i;
+        begin
+            popcount = 5'd0;
+            for (i = 0; i < 16; i = i + 1) begin
+                popcount = popcount + {4'd0, bits[i]};
+            end
+        end
+    endfunction
+
+    genvar e;
+    integer k;
+
+    // Predecode each release into two one-hot halves of its descriptor.
+    // Releases of one descriptor in one cycle then simply add up below.
+    reg [15:0] release_high [0:3];
+    reg [15:0] release_low  [0:3];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (k = 0; k < 4; k = k + 1) begin
+                release_high[k] <= 16'd0;
+                release_low[k]  <= 16'd0;
+            end
+        end else begin
+            for (k = 0; k < 4; k = k + 1) begin
+                release_high[k] <= {16{rel_valid[k]}} & decode(rel_desc[8*k+4 +: 4]);
+                release_low[k]  <= decode(rel_desc[8*k +: 4]);
+            end
+        end
+    end
+
+    // Commit sets the count to the number of ports in the mask, one cycle
+    // later so that the value reaches all 256 counts from flops. A release
+    // of the descriptor comes well after that.
+    reg  [15:0] set_high;
+    reg  [15:0] set_low;
+    reg  [4:0]  set_value;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            set_high  <= 16'd0;
+            set_low   <= 16'd0;
+            set_value <= 5'd0;
+        end else begin
+            set_high  <= {16{commit_valid}} & decode(commit_desc[7:4]);
+            set_low   <= decode(commit_desc[3:0]);
+            set_value <= popcount(commit_mask);
+        end
+    end
+
+    wire [255:0] reach_zero;
+
+    generate
+        for (e = 0; e < 256; e = e + 1) begin : g_count
+            reg  [4:0] count;
+            wire [3:0] hit;
+
+            assign hit[0] = release_high[0][e / 16] && release_low[0][e % 16];
+            assign hit[1] = release_high[1][e / 16] && release_low[1][e % 16];
+            assign hit[2] = release_high[2][e / 16] && release_low[2][e % 16];
+            assign hit[3] = release_high[3][e / 16] && release_low[3][e % 16];
+
+            wire [2:0] decrement = {2'd0, hit[0]} + {2'd0, hit[1]} + {2'd0, hit[2]} + {2'd0, hit[3]};
+            wire       set       = set_high[e / 16] && set_low[e % 16];
+
+            assign reach_zero[e] = (decrement != 3'd0) && (count == {2'd0, decrement});
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    count <= 5'd0;
+                end else if (set) begin
+                    count <= set_value;
+                end else begin
+                    count <= count - {2'd0, decrement};
+                end
+            end
+
+            // Count checks
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                end else begin
+                    never_below_zero: assert ({2'd0, decrement} <= count);
+                    no_release_at_zero: assert ((decrement == 3'd0) || (count != 5'd0));
+                    commit_of_free_descriptor: assert (!set || ((count == 5'd0) && (decrement == 3'd0)));
+                end
+            end
+        end
+    endgenerate
+
+    // Queue the descriptors that reached zero
+    swp_bm_find #(.FULL(0)) u_zero (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .set_bits  (reach_zero),
+        .take      (zero_take),
+        .out_valid (zero_valid),
+        .out_index (zero_index)
+    );
+
+endmodule
