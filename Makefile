@@ -1,0 +1,135 @@
+# Stevensite-SWP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+QUAD_DIR := $(BUILD)/quad
+
+# Mode of the constraints that synthesis and layout optimize
+FLOW_MODE ?= func
+
+# RTL of each level, as its design description lists it
+read_files = import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))
+design_files = $(if $(wildcard $(1)),$(shell python3 -c '$(read_files)' $(1)))
+QUAD_RTL ?= $(call design_files,designs/swp_quad.json)
+TOP_RTL ?= $(call design_files,design.json)
+
+QUAD_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+QUAD_SDC := constraints/swp_quad.sdc
+TOP_SDC := constraints/swp_top.sdc
+
+.PHONY: all synth-quad floorplan-quad place-quad views-quad synth-top clean-quad clean-synth
+all: place-quad synth-top
+
+# Synthesis
+
+SYNTH_SCRIPTS := tools/synth.tcl flow/common/kit.tcl
+
+synth-quad: $(SYNTH_DIR)/swp_quad.v
+
+$(SYNTH_DIR)/swp_quad.v: $(QUAD_RTL) $(QUAD_SDC) $(SYNTH_SCRIPTS)
+	@test -n "$(QUAD_RTL)" || { echo "synth-quad: no RTL listed in designs/swp_quad.json"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=swp_quad SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(QUAD_RTL)" SYNTH_SDC=$(QUAD_SDC) \
+	SYNTH_MACROS="$(QUAD_MACROS)" SYNTH_BLACKBOXES= SYNTH_BLOCK_LIBS= THREADS=$(THREADS) SIGNOFF_MODE=$(FLOW_MODE) \
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/swp_quad.log
+	@cat $(SYNTH_DIR)/swp_quad_summary.txt
+
+synth-top: $(SYNTH_DIR)/swp_top.v
+
+$(SYNTH_DIR)/swp_top.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPTS) $(QUAD_DIR)/swp_quad_slow.lib
+	@test -n "$(TOP_RTL)" || { echo "synth-top: no RTL listed in design.json"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=swp_top SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_MACROS="$(TOP_MACROS)" SYNTH_BLACKBOXES=swp_quad SYNTH_BLOCK_LIBS=$(QUAD_DIR)/swp_quad_slow.lib \
+	THREADS=$(THREADS) SIGNOFF_MODE=$(FLOW_MODE) \
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/swp_top.log
+	@cat $(SYNTH_DIR)/swp_top_summary.txt
+
+# Partition layout: each stage reads the database of the one before
+
+QUAD_ENV = DESIGN_CONFIG=flow/swp_quad/config.tcl BUILD_DIR=$(QUAD_DIR) NETLIST=$(SYNTH_DIR)/swp_quad.v \
+	SDC=$(QUAD_SDC) SIGNOFF_MODE=$(FLOW_MODE) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
+QUAD_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/swp_quad/config.tcl $(QUAD_SDC) \
+	$(wildcard $(PNR_HOOKS)/*.tcl)
+
+floorplan-quad: $(QUAD_DIR)/2_3_grid.odb
+place-quad: $(QUAD_DIR)/3_place.odb $(QUAD_DIR)/swp_quad_place.png
+views-quad: $(foreach corner,slow typ fast,$(QUAD_DIR)/swp_quad_$(corner).lib)
+
+$(QUAD_DIR)/2_1_floorplan.odb: $(SYNTH_DIR)/swp_quad.v flow/swp_quad/1_floorplan.tcl $(QUAD_COMMON)
+	@mkdir -p $(QUAD_DIR)
+	$(QUAD_ENV) $(PNR_RUN) flow/swp_quad/1_floorplan.tcl 2>&1 | tee $(QUAD_DIR)/2_1_floorplan.log
+
+$(QUAD_DIR)/2_2_pins.odb: $(QUAD_DIR)/2_1_floorplan.odb flow/swp_quad/2_pins.tcl
+	$(QUAD_ENV) $(PNR_RUN) flow/swp_quad/2_pins.tcl 2>&1 | tee $(QUAD_DIR)/2_2_pins.log
+
+$(QUAD_DIR)/2_3_grid.odb: $(QUAD_DIR)/2_2_pins.odb flow/swp_quad/3_grid.tcl
+	$(QUAD_ENV) $(PNR_RUN) flow/swp_quad/3_grid.tcl 2>&1 | tee $(QUAD_DIR)/2_3_grid.log
+
+$(QUAD_DIR)/3_place.odb: $(QUAD_DIR)/2_3_grid.odb flow/swp_quad/4_place.tcl
+	$(QUAD_ENV) $(PNR_RUN) flow/swp_quad/4_place.tcl 2>&1 | tee $(QUAD_DIR)/3_place.log
+	@cat $(QUAD_DIR)/3_place_summary.txt
+
+$(QUAD_DIR)/swp_quad_place.png: $(QUAD_DIR)/3_place.odb flow/common/picture.tcl
+	DESIGN_CONFIG=flow/swp_quad/config.tcl PICTURE_DEF=$(QUAD_DIR)/3_place.def PICTURE=$@ PICTURE_WIDTH=400 \
+	$(VIEW_RUN) flow/common/picture.tcl 2>&1 | tee $(QUAD_DIR)/picture.log
+
+# Each corner's timing view is written in a session of its own, without the port drivers, which the top supplies
+$(QUAD_DIR)/swp_quad_%.lib: $(QUAD_DIR)/3_place.odb flow/swp_quad/5_views.tcl
+	$(QUAD_ENV) BLOCK_VIEWS=1 VIEW_STAGE=3_place FLOW_CORNER=$* $(PNR_RUN) flow/swp_quad/5_views.tcl 2>&1 \
+	| tee $(QUAD_DIR)/views_$*.log
+
+# Top layout stages, kept with the top's floorplan, on the partition's views
+TOP_BUILD := $(BUILD)/top
+TOP_NETLIST := $(SYNTH_DIR)/swp_top.v
+TOP_QUAD_LEF := $(QUAD_DIR)/swp_quad.lef
+TOP_THREADS := $(THREADS)
+$(QUAD_DIR)/swp_quad.lef: $(QUAD_DIR)/swp_quad_slow.lib
+-include flow/swp_top/stages.mk
+
+clean-quad:
+	rm -f $(addprefix $(QUAD_DIR)/*.,odb def log rpt txt tsv png lib lef)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+# Continuous integration
+
+SIGNOFF := signoff
+
+.PHONY: ci-bench-quad ci-bench-top ci-mutants-quad ci-mutants-top ci-flow-quad ci-flow-top ci-early-quad ci-early-top \
+	ci-floorplan
+
+ci-bench-quad:
+	$(SIGNOFF) run signoff/swp_quad.toml --only lock,design,bench
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/swp_top.toml --only lock,design,bench
+
+ci-mutants-quad:
+	$(SIGNOFF) run signoff/swp_quad.toml --only mutants
+
+ci-mutants-top:
+	$(SIGNOFF) run signoff/swp_top.toml --only mutants
+
+# The flow at full size, as far as each level goes so far
+ci-flow-quad: place-quad views-quad
+
+ci-flow-top: synth-top top-place
+
+# Constraints and taps of each level before routing
+ci-early-quad: place-quad
+	$(SIGNOFF) run signoff/swp_quad.toml --early $(QUAD_DIR)/3_place.def
+
+ci-early-top: synth-top
+	$(SIGNOFF) run signoff/swp_top.toml --early $(SYNTH_DIR)/swp_top.v
+
+ci-floorplan: top-check-floorplan

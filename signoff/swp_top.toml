@@ -1,0 +1,104 @@
+# Stevensite-SWP top sign-off
+include = "signoff/swp_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/swp_top.v"
+def = "build/top/final.def"
+gds = "build/top/swp_top.gds"
+
+# One SDC serves every mode, which it reads from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/swp_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swp_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/swp_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/swp_top.sdc"]
+
+# Frame buffer banks, cell links and descriptors
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The partition's hand-off views; its own SRAMs are named here too
+[[macro]]
+name = "swp_quad"
+lef = "build/swp_quad/swp_quad.lef"
+gds = "build/swp_quad/swp_quad.gds"
+lib = { slow = "build/swp_quad/swp_quad_slow.lib", typical = "build/swp_quad/swp_quad_typ.lib", fast = "build/swp_quad/swp_quad_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Register port, reg_clk to clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_crossing.request_level", "u_regs.u_crossing.acknowledge_level"]
+reason = "the four-phase handshake levels, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_crossing.hold_we", "u_regs.u_crossing.hold_addr", "u_regs.u_crossing.hold_wdata", "u_regs.u_crossing.rdata_hold"]
+reason = "held while the request or acknowledge level crosses, and taken only behind its synchronizer"
+
+# BIST start and status, tck to clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request_n_q", "u_bist_ctrl.done_q"]
+reason = "the BIST request level and the done level, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.fail_q"]
+reason = "the fail flags are held while done is high and read in tck only behind the synchronized done"
+
+# Test mode from the TAP
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode_q"]
+reason = "SCAN_MODE is set through the TAP before the tester starts clk, and held for the whole test"
+
+# Functional and register port resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "with test mode set the reset synchronizers pass the reset straight through, so the tester controls every clear"
+
+# TAP reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 releases trst_n with tms high, which holds the TAP in Test-Logic-Reset over the first tck edges"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement, and the RTL ties scan_out low"
+
+# Six taps per rail on the north edge, as the grid stage prints them
+[power]
+sources.VDD = [["TopMetal2", 320.16, 2153.32], ["TopMetal2", 960.48, 2153.32], ["TopMetal2", 1600.80, 2153.32], ["TopMetal2", 2241.12, 2153.32], ["TopMetal2", 2881.44, 2153.32], ["TopMetal2", 3521.76, 2153.32]]
+sources.VSS = [["TopMetal2", 320.16, 2159.32], ["TopMetal2", 960.48, 2159.32], ["TopMetal2", 1600.80, 2159.32], ["TopMetal2", 2241.12, 2159.32], ["TopMetal2", 2881.44, 2159.32], ["TopMetal2", 3521.76, 2159.32]]

@@ -1,0 +1,30 @@
+# Damaged swp_top placement
+source flow/swp_top/settings.tcl
+read_db $results/5_place.odb
+set block [ord::get_db_block]
+
+# Move the last stream pin to the north edge
+set die_north [um [[$block getDieArea] yMax]]
+place_pin -pin_name {tx_tready[15]} -layer Metal2 -location [list 3000 $die_north] -force_to_die_boundary
+
+# Turn bank 2 in its place, so that its pins face north
+foreach inst [instances_of $bank_master] {
+  if {[regexp {bank[^0-9]*2([^0-9]|$)} [$inst getName]]} {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list [um [$box xMin]] [um [$box yMin]]] \
+      -orientation MX -exact
+  }
+}
+
+# Put a flip-flop into the channel between the first two partitions
+set quads [lsort [lmap quad [instances_of $quad_master] {$quad getName}]]
+set channel [expr {[[[$block findInst [lindex $quads 0]] getBBox] xMax] + 4000}]
+foreach inst [$block getInsts] {
+  if {[string match *dfrbp* [[$inst getMaster] getName]]} {
+    $inst setLocation $channel [dbu 700]
+    break
+  }
+}
+
+write_db $results/floorplan_bad.odb
