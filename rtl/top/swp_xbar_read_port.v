@@ -1,0 +1,126 @@
+// Frame buffer read channel
+
+module swp_xbar_read_port (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       scan_en,
+    input  logic       req_valid,
+    input  logic [1:0] req_lane,
+    input  logic [8:0] req_cell,
+    input  logic [2:0] req_word,
+    input  logic [2:0] req_rot,
+    input  logic       pop,
+    output logic [7:0] head_request,
+    output logic [8:0] head_cell,
+    output logic [1:0] head_lane,
+    output logic       credit
+);
+
+    logic        arrived;
+    logic [2:0]  write_ptr;
+    logic [2:0]  read_ptr;
+    logic [2:0]  tail;
+    logic [2:0]  entries;
+    logic        head_valid;
+    logic [16:0] entry [4];
+    logic [2:0]  head_word;
+    logic [2:0]  head_rot;
+    logic [2:0]  head_bank;
+    logic        credit_q;
+    logic [3:0]  partition_credits_q;
+    logic [3:0]  partition_credits;
+    logic        checks_on;
+
+    // register the request valid
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrived <= 1'b0;
+        end else begin
+            arrived <= req_valid;
+        end
+    end
+
+    // The request is captured straight into its FIFO entry, and the write
+    // pointer counts it one cycle later, so the tail is pointer plus arrival.
+    assign tail    = write_ptr + {2'b00, arrived};
+    assign entries = tail - read_ptr;
+
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+        localparam logic [1:0] INDEX = e;
+
+        swp_xbar_gated_reg #(
+            .WIDTH (17)
+        ) u_entry (
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .scan_en (scan_en),
+            .en      (req_valid && tail[1:0] == INDEX),
+            .d       ({req_lane, req_cell, req_word, req_rot}),
+            .q       (entry[e])
+        );
+    end
+
+    // advance the pointers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_ptr <= 3'd0;
+            read_ptr  <= 3'd0;
+        end else begin
+            write_ptr <= tail;
+            read_ptr  <= read_ptr + {2'b00, pop};
+        end
+    end
+
+    // offer the head to its bank
+    assign head_valid = (write_ptr != read_ptr) || arrived;
+    assign {head_lane, head_cell, head_word, head_rot} = entry[read_ptr[1:0]];
+    assign head_bank    = head_word + head_rot;
+    assign head_request = head_valid ? (8'd1 << head_bank) : 8'd0;
+
+    // return one credit per entry that leaves
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit_q <= 1'b0;
+        end else begin
+            credit_q <= pop;
+        end
+    end
+
+    assign credit = credit_q;
+
+    // Track the partition's credits from the request and credit pulses alone,
+    // so the checks below compare them with the FIFO pointers.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partition_credits_q <= 4'd4;
+        end else begin
+            partition_credits_q <= partition_credits_q - {3'd0, arrived} + {3'd0, credit_q};
+        end
+    end
+
+    assign partition_credits = partition_credits_q - {3'd0, arrived};
+
+    // Enable the checks from the first edge after reset. A separate flop keeps
+    // rst_n a pure asynchronous clear.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_on <= 1'b0;
+        end else begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    // check credits and pops
+    assert property (@(posedge clk) disable iff (!checks_on)
+        {1'b0, entries} + {3'd0, credit_q} + partition_credits == 4'd4);
+
+    assert property (@(posedge clk) disable iff (!checks_on)
+        (entries == 3'd0 && !credit_q) -> partition_credits == 4'd4);
+
+    assert property (@(posedge clk) disable iff (!checks_on)
+        entries <= 3'd4);
+
+    assert property (@(posedge clk) disable iff (!checks_on)
+        pop -> head_valid);
+
+endmodule

@@ -1,0 +1,156 @@
+// Frame buffer write channel
+
+module swp_xbar_write_port (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        wr_valid,
+    input  logic [1:0]  wr_slot,
+    input  logic [8:0]  wr_cell,
+    input  logic [2:0]  wr_word,
+    input  logic [2:0]  wr_rot,
+    input  logic [63:0] wr_data,
+    input  logic        issue,
+    output logic [7:0]  offer_request,
+    output logic [8:0]  offer_cell,
+    output logic [63:0] offer_data,
+    output logic [3:0]  credit
+);
+
+    logic        arrived;
+    logic [1:0]  arrived_slot;
+    logic [3:0]  arrival;
+    logic [3:0]  occupied_q;
+    logic [3:0]  occupied;
+    logic [3:0]  held_offer;
+    logic [3:0]  offer;
+    logic [3:0]  others;
+    logic [3:0]  next_pick;
+    logic [3:0]  nominee_q;
+    logic [3:0]  issued;
+    logic [3:0]  issued_q;
+    logic [3:0]  credit_q;
+    logic [78:0] slot [4];
+    logic [8:0]  slot_cell [4];
+    logic [2:0]  slot_bank [4];
+    logic [63:0] slot_data [4];
+    logic        checks_on;
+
+    // register the request valid and slot
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrived      <= 1'b0;
+            arrived_slot <= 2'd0;
+        end else begin
+            arrived      <= wr_valid;
+            arrived_slot <= wr_slot;
+        end
+    end
+
+    // The word is captured straight into the slot that the partition named.
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+        localparam logic [1:0] INDEX = s;
+
+        logic [2:0] word;
+        logic [2:0] rot;
+
+        swp_xbar_gated_reg #(
+            .WIDTH (79)
+        ) u_slot (
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .scan_en (scan_en),
+            .en      (wr_valid && wr_slot == INDEX),
+            .d       ({wr_cell, wr_word, wr_rot, wr_data}),
+            .q       (slot[s])
+        );
+
+        assign {slot_cell[s], word, rot, slot_data[s]} = slot[s];
+        assign slot_bank[s] = word + rot;
+        assign arrival[s]   = arrived && arrived_slot == INDEX;
+    end
+
+    assign occupied = occupied_q | arrival;
+
+    // Offer the slot chosen in the last cycle while it is still occupied, and
+    // otherwise the word that has just arrived, so the offer comes from flops.
+    assign held_offer = nominee_q & occupied_q;
+    assign offer      = (|held_offer) ? held_offer : arrival;
+
+    always_comb begin
+        offer_request = 8'd0;
+        offer_cell    = 9'd0;
+        offer_data    = 64'd0;
+        for (int s = 0; s < 4; s++) begin
+            offer_request = offer_request | ({8{offer[s]}} & (8'd1 << slot_bank[s]));
+            offer_cell    = offer_cell | ({9{offer[s]}} & slot_cell[s]);
+            offer_data    = offer_data | ({64{offer[s]}} & slot_data[s]);
+        end
+    end
+
+    // Choose the next offer among the other occupied slots in turn, so that a
+    // slot whose bank is busy does not hold back the others. A slot alone is
+    // offered again.
+    assign others = occupied & ~offer;
+
+    swp_xbar_rr #(
+        .N (4)
+    ) u_nominate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (others),
+        .advance (1'b1),
+        .grant   (next_pick)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            nominee_q <= 4'd0;
+        end else begin
+            nominee_q <= (|others) ? next_pick : offer;
+        end
+    end
+
+    // free the slot once its bank takes the write
+    assign issued = offer & {4{issue}};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            occupied_q <= 4'd0;
+        end else begin
+            occupied_q <= occupied & ~issued;
+        end
+    end
+
+    // Delay the credit by one cycle so that it rises at the edge at which the
+    // macro samples the write.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issued_q <= 4'd0;
+            credit_q <= 4'd0;
+        end else begin
+            issued_q <= issued;
+            credit_q <= issued_q;
+        end
+    end
+
+    assign credit = credit_q;
+
+    // Enable the checks from the first edge after reset. A separate flop keeps
+    // rst_n a pure asynchronous clear.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_on <= 1'b0;
+        end else begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    // check slot use
+    assert property (@(posedge clk) disable iff (!checks_on)
+        (occupied_q & arrival) == 4'd0);
+
+    assert property (@(posedge clk) disable iff (!checks_on)
+        issue -> (offer != 4'd0));
+
+endmodule
