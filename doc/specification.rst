@@ -1,0 +1,382 @@
+Stevensite-SWP specification
+============================
+
+Stevensite-SWP is the frame switching and policing core of a 16-port ARINC
+664 switch. It takes Ethernet frames from sixteen gigabit MAC ports, checks
+and polices them per virtual link (VL), stores them once in a shared frame
+buffer and sends them to every port in their VL's port mask. It runs at
+125 MHz in IHP SG13G2, which is one byte a cycle on each port.
+
+The core is built at two levels. The partition ``swp_quad`` serves four ports
+and is hardened once and placed four times as ``u_quad0`` to ``u_quad3``. The
+top ``swp_top`` holds the frame buffer, the buffer manager, the register
+port, BIST control and the TAP. Port ``p`` belongs to partition ``p mod 4`` as
+its lane ``p div 4``.
+
+The units, the partition boundary, the memory layouts and the register map
+are fixed in the microarchitecture document. What is seen at the top's ports
+is specified in the interface document.
+
+Data flow
+---------
+
+The switch stores and forwards. You can follow one frame through it.
+
+1. The ingress lane registers the byte stream, runs CRC-32 over every byte
+   including the FCS, counts the length and takes the VL ID from bytes 4 and
+   5 of the destination address. Bytes 0 to 3 must equal ``CONST_FIELD``. The
+   lane packs bytes into 64-bit words and pushes them into its staging FIFO.
+   A frame whose 1,519th byte arrives is stopped there and dropped.
+2. Each lane holds one spare cell and one spare descriptor. It takes the
+   spare cell when it starts a cell and asks for a new one at once, and the
+   buffer manager links the new cell behind the previous one.
+3. The four staging FIFOs of a partition share one write channel to the top.
+   Word ``w`` of a frame from port ``p`` is stored in bank ``(w + p) mod 8``
+   at the address of its cell.
+4. At the last byte the policer reads the VL entry and decides. A frame is
+   committed, or its cells freed after a drop, only once its last word has
+   been written.
+5. The top takes one commit a cycle, sets the frame's reference count to the
+   number of ports in the mask, writes the descriptor and broadcasts the
+   enqueue to all four partitions.
+6. Each partition writes the queue entry into the queue of every local port
+   in the mask. A copy is dropped, counted and released when the queue is
+   full or the port already holds ``QUOTA`` cells.
+7. The egress lane takes its high-priority queue first, follows the cell
+   chain, reads words through the partition's read channel and sends bytes.
+   After the last word it releases the frame. When the reference count
+   reaches zero the chain goes back to a free list and the descriptor to its
+   pool.
+
+A frame passes when its CRC is right, its length lies between 64 bytes and
+its VL's ``max_len`` inclusive, its VL ID is below 512, its constant field
+matches, its VL's port mask is not empty and its VL's account holds at least
+its length. The account then loses the frame's length. Every ``2 ** bag``
+milliseconds the account gains ``max_len``, up to ``ceiling``.
+
+Rates
+-----
+
+At line rate each port moves a byte a cycle each way. The table gives the
+demand on every shared resource with all sixteen ports busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Demand
+     - Capacity
+   * - Frame buffer banks
+     - 2 writes and 2 reads a cycle
+     - 8 accesses a cycle
+   * - Partition write or read channel
+     - 0.5 words a cycle, 0.554 with 65-byte frames
+     - 1 a cycle with four credits
+   * - Cell-link port A (pops, chain writes)
+     - 0.74 a cycle with 65-byte frames
+     - 1 a cycle
+   * - Cell-link port B (link reads, frees)
+     - 0.5 a cycle with 65-byte frames
+     - 1 a cycle
+   * - Commits and queue writes
+     - 0.25 commits a cycle, up to 4 queue writes each
+     - 1 commit a cycle, 1 queue write a cycle per partition
+   * - Policer table
+     - 8 accesses per 64 cycles per partition plus the sweeper
+     - 1 a cycle
+
+The channel figure follows from four ports at 8 bytes a word: ``4 / 8 = 0.5``
+words a cycle. A 65-byte frame takes 9 words in 65 cycles, so
+``4 * 9 / 65 = 0.554``. The port A figure counts two pops and one chain write
+per 65-byte frame: ``16 / 65 * 3 = 0.74``.
+
+Credits
+~~~~~~~
+
+A credit leaves the top from a register and is taken into a register in the
+partition, and the next word needs the same two registers on its way back,
+so a credit returns four cycles after its word left. With ``n`` credits a
+channel moves at most ``n / 4`` words a cycle. Two credits give 0.5, below
+the 0.554 needed, so each channel has four.
+
+Bank rotation
+~~~~~~~~~~~~~
+
+Ports that start frames in the same cycle write their word ``w`` in the same
+cycle. With the rotation ``(w + p) mod 8`` the sixteen ports spread over all
+eight banks, two ports to a bank, which the eight banks absorb at one access
+a cycle each. Without it, all sixteen would meet one bank in each word slot
+and the lanes would gain four words a frame.
+
+Free lists
+~~~~~~~~~~
+
+A pop reads the list's head link on port A and can use the next head two
+cycles later, so one list pops at most every second cycle. The demand of 0.49
+pops a cycle with 65-byte frames needs two lists popped alternately.
+
+Staging depth
+~~~~~~~~~~~~~
+
+``STAGE_DEPTH`` (2 to 10, 8 as planned) sets how many words a lane can hold
+while its requests wait for a bank, in the ingress staging FIFO and in the
+egress FIFO. The worst case is all sixteen ports starting 64-byte frames in
+one cycle. The testbench reports the largest occupancy that this reaches.
+
+Latency
+-------
+
+A frame's first byte must leave at most 24 cycles after its last byte
+arrives, with no contention. The budget counts registers from the cycle in
+which the last byte is on ``rx_tdata``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Ingress input, end-of-frame check, policer read, data and decision,
+       waiting for the last word's write credit, commit out of the partition
+     - 7
+   * - Commit at the top, enqueue out of the top
+     - 2
+   * - Enqueue into the partition, egress selection (bypassing an empty
+       queue), first read request out
+     - 3
+   * - Three more read requests, one a cycle
+     - 3
+   * - Request into the top, bank input, SRAM read, capture, return out of
+       the top
+     - 5
+   * - Read data into the partition, first byte at the output register
+     - 2
+   * - Total
+     - 22
+
+This leaves 2 cycles of margin. The egress starts only when it holds four
+words or the whole frame, so that a bank conflict cannot empty its FIFO in
+mid-frame. If it empties anyway the frame is ended with ``tx_tuser`` set.
+
+Memories
+--------
+
+Every memory is an IHP macro behind a wrapper, with ``A_DLY`` and ``B_DLY``
+tied high. At the slow corner a macro's clock-to-output is 6.4 to 6.7 ns of
+the 8 ns cycle, so every data output is captured by a register at the
+macro's pins with no logic before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Level
+     - Size (um)
+   * - VL entries and accounts
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1 per partition
+     - ``swp_quad``
+     - 784.48 x 191.34
+   * - Output queues
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1 per partition
+     - ``swp_quad``
+     - 685.49 x 219.77
+   * - Frame buffer banks
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 8
+     - ``swp_top``
+     - 784.48 x 191.34
+   * - Cell links and free lists
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 1
+     - ``swp_top``
+     - 402.61 x 219.77
+   * - Descriptors
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - ``swp_top``
+     - 784.48 x 118.78
+
+The top's macros take 1.38 mm2 and each partition's 0.30 mm2. Reference
+counts (256 of 5 bits) are flip-flops at the top.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8 ns (40 ns in shift)
+     - everything but the two below
+   * - ``reg_clk``
+     - 20 ns (40 ns in shift)
+     - register port handshake, asynchronous to ``clk``
+   * - ``tck``
+     - 50 ns
+     - TAP, asynchronous to both
+
+Uncertainty is 250 ps for setup and 50 ps for hold. Each clock has its own
+active-low reset, asserted asynchronously. The top synchronizes ``rst_n``,
+and the synchronizer's last stage drives each partition's ``rst_n``. A
+partition uses it as an asynchronous clear and releases it through its own
+two-flop stage, so that it enters reset at once, even with ``clk`` stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks (ns)
+     - Held by case analysis
+   * - ``func``
+     - clk 8, reg_clk 20, tck 50
+     - test mode 0, ``scan_en`` 0
+   * - ``shift``
+     - clk 40, reg_clk 40, tck 50
+     - test mode 1, ``scan_en`` free and timed
+   * - ``capture``
+     - clk 8, reg_clk 20, tck 50
+     - test mode 1, ``scan_en`` 0
+   * - ``bist``
+     - clk 8, reg_clk 20, tck 50
+     - test mode 0, ``scan_en`` 0
+
+Test mode comes from the TAP through the kept buffer ``u_test_mode_buf``,
+whose output pin each mode's constraints name.
+
+Port budgets
+~~~~~~~~~~~~
+
+At the top, stream ports get 3.2 ns outside, the register port 10 ns, the TAP
+25 ns and scan 18 ns in shift. ``tdo`` is launched on the rising edge of
+``tck`` and is due 25 ns later, at the falling edge where the chip's TDO
+retiming register takes it.
+
+Every partition port but ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and
+``test_mode`` is registered on both sides, and gets 5.0 ns outside the
+partition and 3.0 ns inside. Scan outputs leave through lockup latches that
+open on the falling edge, so scan ports get 15 ns outside of the 40 ns shift
+cycle.
+
+Floorplan
+---------
+
+Data enters at the south edge, crosses the partitions northward and meets
+the frame buffer north of them, so the die is laid out in bands from south
+to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - Stream corridor
+     - 80
+     - the 384 stream pins and their repeaters
+   * - Partition row
+     - 1310
+     - four ``swp_quad`` abreast, 935 um wide, 20 um channels
+   * - Crossbar strip
+     - 80
+     - channel buffers, bank matching, commit and enqueue registers
+   * - Bank row A
+     - 220
+     - banks 0 to 3 and the cell-link macro, pins south, 25 um gaps
+   * - Bank strip
+     - 170
+     - bank registers 4 to 7, the descriptor macro, buffer manager and
+       reference counts
+   * - Bank row B
+     - 191
+     - banks 4 to 7, pins south
+   * - North margin
+     - 15
+     - supply taps
+
+A partition is 935 by 1310 um (1:1.4), which puts 26,000 cells of about
+22 um2 at 62% of the area beside its two macros. The macros sit at its south
+edge with their pins facing north. Its 96 stream pins are on its south edge
+and about 470 other pins on its north edge, 1 um apart on Metal4. Partitions
+route Metal1 to Metal5, with the grid on Metal5 and TopMetal1. The top routes
+through TopMetal1, with the grid on TopMetal1 and TopMetal2.
+
+All 384 stream pins are on the top's south edge in the MAC block's order:
+port 0 westmost, each port's 24 pins together. Because port ``p`` belongs to
+partition ``p mod 4``, up to 192 stream wires cross the corridor at the
+centre, on Metal3 and Metal5, so supply vias are kept out of it. Control, TAP
+and scan pins are on the west edge.
+
+At these sizes the outline is about 3.84 by 2.07 mm, 7.9 mm2, above the
+7 mm2 bound. The outline is derived from measured areas after synthesis, and
+``STAGE_DEPTH`` is set to bring the partition nearest 26,000 cells. If the
+bound is still missed, the figure and its cause are recorded in ``runs/``.
+
+Power grid
+----------
+
+The partition has Metal1 rails, Metal5 straps and TopMetal1 stripes that run
+its full height and are its supply pins. The top's TopMetal1 straps meet
+those stripes at the partition's north edge only. The top's TopMetal2 straps
+spread the current from six taps per rail on the die's north edge. SRAMs get
+Metal5 straps over their Metal4 supply pins.
+
+The limit is 2% of 1.2 V per rail at 1.25 times the heavier of two
+workloads, all-port multicast at line rate and all 18 BIST engines at once.
+Static drop scales with current, so at 1.0 times that power the two levels
+together may drop ``2% / 1.25 = 1.6%``. The share is 0.9% at the top and 0.7%
+in the partition, since the top carries the current of all four partitions
+over the longer path. All 18 macros accessed every cycle draw about 190 mW at
+the typical corner, which makes BIST the heavier workload, about 230 mW
+against 170 mW. Both are measured and sign-off gets the heavier.
+
+Test
+----
+
+Every flip-flop outside the TAP is a scan flop. Each partition has 10 chains,
+each ended by a lockup latch at its scan output. Each of the top's 40 chains
+is one partition chain followed by an equal share of the top's flip-flops,
+so that all chains are equal within one flop and below 1,100 flops. A lockup
+latch also sits where a chain passes from ``reg_clk`` to ``clk`` flops. Clock
+gates are opened by ``scan_en``.
+
+Every macro has its own march C- engine next to it, driving the macro's BIST
+port, so no multiplexer is added to the functional paths. Each engine uses a
+solid background and ``log2(width)`` column stripes, the narrowest being the
+checkerboard, so a 512x64 macro takes ``10 * 512 * 7 = 35,840`` cycles,
+within the 50,000 allowed. A two-port macro writes on A and reads on B for
+half of its backgrounds and the reverse for the rest. All 18 engines start
+together and report done and a fail flag each. ``BIST_START`` holds the
+functional logic in reset from before the engines raise ``A_BIST_EN`` until
+after it falls, and the normal initialization runs before the ports are
+released, so you program the switch again after a BIST session.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Partition cells
+     - 26,000 (the specification's limit allows 78,000 synthesized)
+   * - Top cells
+     - 22,000 (66,000)
+   * - Outline
+     - within 7 mm2
+   * - First byte after last byte, no contention
+     - 24 cycles
+   * - Line rate, back-to-back 64-byte frames
+     - every stream at a byte a cycle
+   * - BIST
+     - 50,000 cycles for all 18 macros
+   * - Scan chains
+     - at most 1,100 flops, within 2% of the mean
+   * - Static IR at 1.0 times the heavier workload
+     - 0.9% top, 0.7% partition
