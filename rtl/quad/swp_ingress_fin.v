@@ -1,0 +1,133 @@
+// Frame end to the buffer manager
+
+module swp_ingress_fin (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire [1:0]  quad_id,
+
+    input  wire [3:0]  fin_ready,
+    input  wire [3:0]  fin_drop,
+    input  wire [31:0] fin_desc,
+    input  wire [35:0] fin_first,
+    input  wire [35:0] fin_last,
+    input  wire [19:0] fin_cells,
+    input  wire [43:0] fin_len,
+    input  wire [63:0] fin_mask,
+    input  wire [3:0]  fin_prio,
+    output wire [3:0]  fin_grant,
+
+    output wire        bm_fin_valid,
+    output wire        bm_fin_drop,
+    output wire [7:0]  bm_fin_desc,
+    output wire [8:0]  bm_fin_first,
+    output wire [8:0]  bm_fin_last,
+    output wire [4:0]  bm_fin_cells,
+    output wire [10:0] bm_fin_len,
+    output wire [2:0]  bm_fin_rot,
+    output wire [15:0] bm_fin_mask,
+    output wire        bm_fin_prio,
+    input  wire        bm_fin_credit
+);
+
+    reg       credit_in_q;
+    reg [2:0] credits_q;
+    reg [1:0] last_lane_q;
+
+    // pick a lane, round robin
+    reg [1:0] pick;
+    reg       found;
+    integer   step;
+    always @(*) begin
+        pick  = last_lane_q;
+        found = 1'b0;
+        for (step = 1; step < 5; step = step + 1) begin
+            if (!found && fin_ready[last_lane_q + step[1:0]]) begin
+                pick  = last_lane_q + step[1:0];
+                found = 1'b1;
+            end
+        end
+    end
+
+    wire send = found & (credits_q != 3'd0);
+
+    assign fin_grant = send ? (4'd1 << pick) : 4'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit_in_q <= 1'b0;
+            credits_q   <= 3'd4;
+            last_lane_q <= 2'd3;
+        end else begin
+            credit_in_q <= bm_fin_credit;
+            credits_q   <= credits_q - {2'd0, send} + {2'd0, credit_in_q};
+            if (send) begin
+                last_lane_q <= pick;
+            end
+        end
+    end
+
+    // output registers
+    wire        out_gclk;
+    reg         valid_q;
+    reg         drop_q;
+    reg  [7:0]  desc_q;
+    reg  [8:0]  first_q;
+    reg  [8:0]  last_q;
+    reg  [4:0]  cells_q;
+    reg  [10:0] len_q;
+    reg  [2:0]  rot_q;
+    reg  [15:0] mask_q;
+    reg         prio_q;
+
+    swp_clock_gate u_out_gate (
+        .clk     (clk),
+        .en      (send),
+        .test_en (scan_en),
+        .gclk    (out_gclk)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_q <= 1'b0;
+        end else begin
+            valid_q <= send;
+        end
+    end
+
+    always @(posedge out_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_q  <= 1'b0;
+            desc_q  <= 8'd0;
+            first_q <= 9'd0;
+            last_q  <= 9'd0;
+            cells_q <= 5'd0;
+            len_q   <= 11'd0;
+            rot_q   <= 3'd0;
+            mask_q  <= 16'd0;
+            prio_q  <= 1'b0;
+        end else begin
+            drop_q  <= fin_drop[pick];
+            desc_q  <= fin_desc[8*pick +: 8];
+            first_q <= fin_first[9*pick +: 9];
+            last_q  <= fin_last[9*pick +: 9];
+            cells_q <= fin_cells[5*pick +: 5];
+            len_q   <= fin_len[11*pick +: 11];
+            rot_q   <= {pick[0], quad_id};
+            mask_q  <= fin_mask[16*pick +: 16];
+            prio_q  <= fin_prio[pick];
+        end
+    end
+
+    assign bm_fin_valid = valid_q;
+    assign bm_fin_drop  = drop_q;
+    assign bm_fin_desc  = desc_q;
+    assign bm_fin_first = first_q;
+    assign bm_fin_last  = last_q;
+    assign bm_fin_cells = cells_q;
+    assign bm_fin_len   = len_q;
+    assign bm_fin_rot   = rot_q;
+    assign bm_fin_mask  = mask_q;
+    assign bm_fin_prio  = prio_q;
+
+endmodule
