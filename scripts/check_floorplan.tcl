@@ -55,51 +55,53 @@ set quad_north [lindex [box_um [lindex $quads 0]] 3]
 result [expr {$quad_south - $die_south >= 80.0}] corridor [format "%.2f um under the partitions, at least 80" \
   [expr {$quad_south - $die_south}]]
 
-# Macros: found by master, banks by their index
+# Macros: found by master, banks by their index, each row as the flow's settings list it
 set banks {}
 foreach inst [instances_of $bank_master] {
   dict set banks [index_of [$inst getName] {bank[^0-9]*([0-9]+)}] $inst
 }
 result [expr {[lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5 6 7}}] banks "indices [lsort -integer [dict keys $banks]]"
-set link [lindex [instances_of $link_master] 0]
-set desc [lindex [instances_of $desc_master] 0]
 result [expr {[llength [instances_of $link_master]] == 1 && [llength [instances_of $desc_master]] == 1}] \
   memories "one cell-link and one descriptor macro"
 
-# Row A: banks 0 to 3 and the cell links, pins south, over the crossbar strip, with routing gaps
-set row_a [lsort -command by_x [concat [lmap b {0 1 2 3} {dict get $banks $b}] [list $link]]]
-set row_a_south [lsort -unique [lmap inst $row_a {lindex [box_um $inst] 1}]]
-set row_a_orients [lsort -unique [lmap inst $row_a {$inst getOrient}]]
-result [expr {[llength $row_a_south] == 1 && $row_a_orients eq "R0"}] row_a "bottoms $row_a_south um, orientations $row_a_orients"
+# Rows A and B: in the listed order west to east, pins south on one line, within the partition row
+proc check_row {name entries} {
+  set row [lmap entry $entries {row_macro $entry}]
+  set order [lmap inst [lsort -command by_x $row] {lsearch -exact $row $inst}]
+  set souths [lsort -unique [lmap inst $row {lindex [box_um $inst] 1}]]
+  set orients [lsort -unique [lmap inst $row {$inst getOrient}]]
+  set expected {}
+  for {set i 0} {$i < [llength $row]} {incr i} {
+    lappend expected $i
+  }
+  result [expr {$order eq $expected && [llength $souths] == 1 && $orients eq "R0"}] $name \
+    "[join $entries { }] west to east [expr {$order eq $expected ? "in order" : "out of order"}], bottoms $souths um, orientations $orients"
+  return [lsort -command by_x $row]
+}
+set row_a [check_row row_a $row_a_macros]
+set row_b [check_row row_b $row_b_macros]
 set gaps {}
-for {set i 0} {$i < 4} {incr i} {
+for {set i 0} {$i < [llength $row_a] - 1} {incr i} {
   lappend gaps [format %.2f [expr {[lindex [box_um [lindex $row_a [expr {$i + 1}]]] 0] - [lindex [box_um [lindex $row_a $i]] 2]}]]
 }
-result [expr {[tcl::mathfunc::min {*}$gaps] >= 25.0}] row_a_gaps "$gaps um, at least 25"
+result [expr {[tcl::mathfunc::min {*}$gaps] >= $macro_gap}] row_a_gaps "$gaps um, at least $macro_gap"
+set row_a_south [lindex [box_um [lindex $row_a 0]] 1]
 set row_a_north [tcl::mathfunc::max {*}[lmap inst $row_a {lindex [box_um $inst] 3}]]
-set strip [expr {[lindex $row_a_south 0] - $quad_north}]
-result [expr {$strip >= 80.0}] crossbar_strip [format "%.2f um between partitions and row A, at least 80" $strip]
-
-# Row B: banks 4 to 7, pins south, the descriptor macro mirrored under bank 7
-set row_b [lsort -command by_x [lmap b {4 5 6 7} {dict get $banks $b}]]
-set row_b_south [lsort -unique [lmap inst $row_b {lindex [box_um $inst] 1}]]
-set row_b_orients [lsort -unique [lmap inst $row_b {$inst getOrient}]]
-set row_b_order [lmap inst $row_b {index_of [$inst getName] {bank[^0-9]*([0-9]+)}}]
-result [expr {[llength $row_b_south] == 1 && $row_b_orients eq "R0" && $row_b_order eq {4 5 6 7}}] row_b \
-  "banks $row_b_order, bottoms $row_b_south um, orientations $row_b_orients"
-lassign [box_um [dict get $banks 7]] bank7_west bank7_south bank7_east
-lassign [box_um $desc] desc_west desc_south desc_east desc_north
-set interface [expr {$bank7_south - $desc_north}]
-result [expr {[$desc getOrient] eq "MX" && abs($desc_west - $bank7_west) < 1.0 && abs($interface - 40.0) < 0.5}] \
-  descriptor [format "%s under bank 7, %.2f um interface gap, 40 wanted" [$desc getOrient] $interface]
+set row_b_south [lindex [box_um [lindex $row_b 0]] 1]
+set strip [expr {$row_a_south - $quad_north}]
+result [expr {$strip >= $crossbar_strip_min}] crossbar_strip [format "%.2f um between partitions and row A, at least %.0f" \
+  $strip $crossbar_strip_min]
+set strip [expr {$row_b_south - $row_a_north}]
+result [expr {$strip >= $bank_strip_min}] bank_strip [format "%.2f um between rows A and B, at least %.0f" $strip $bank_strip_min]
 set widest 0.0
 foreach row [list $row_a $row_b] {
   set widest [expr {max($widest, [lindex [box_um [lindex $row end]] 2] - [lindex [box_um [lindex $row 0]] 0])}]
 }
 result [expr {$widest <= $row_east - $row_west + 1.0}] macro_rows [format "widest %.2f um, partition row %.2f um" \
   $widest [expr {$row_east - $row_west}]]
-set margin [expr {$die_north - [lindex [box_um [dict get $banks 4]] 3]}]
-result [expr {$margin >= 15.0}] north_margin [format "%.2f um, at least 15" $margin]
+set row_b_north [tcl::mathfunc::max {*}[lmap inst $row_b {lindex [box_um $inst] 3}]]
+set margin [expr {$die_north - $row_b_north}]
+result [expr {$margin >= $north_margin}] north_margin [format "%.2f um, at least %.0f" $margin $north_margin]
 
 # Keep-outs: no cells in the channels, the margins beside the partitions or row A's gaps
 set keep_outs [list [list $die_west $quad_south $row_west $quad_north] [list $row_east $quad_south $die_east $quad_north]]
@@ -107,21 +109,25 @@ for {set i 0} {$i < 3} {incr i} {
   lappend keep_outs [list [lindex [box_um [lindex $quads $i]] 2] $quad_south \
     [lindex [box_um [lindex $quads [expr {$i + 1}]]] 0] $quad_north]
 }
-for {set i 0} {$i < 4} {incr i} {
-  lappend keep_outs [list [lindex [box_um [lindex $row_a $i]] 2] [lindex $row_a_south 0] \
+for {set i 0} {$i < [llength $row_a] - 1} {incr i} {
+  lappend keep_outs [list [lindex [box_um [lindex $row_a $i]] 2] $row_a_south \
     [lindex [box_um [lindex $row_a [expr {$i + 1}]]] 0] $row_a_north]
 }
+set strips [list crossbar_strip $quad_north $row_a_south bank_strip $row_a_north $row_b_south]
+set strip_cells [dict create crossbar_strip 0.0 bank_strip 0.0]
+set strip_rows [dict create crossbar_strip 0.0 bank_strip 0.0]
 set intruders 0
 set cell_area 0.0
-set strip_area 0.0
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} {
     continue
   }
   lassign [box_um $inst] x1 y1 x2 y2
   set cell_area [expr {$cell_area + ($x2 - $x1) * ($y2 - $y1)}]
-  if {$y1 >= $quad_north && $y2 <= [lindex [box_um [dict get $banks 4]] 1]} {
-    set strip_area [expr {$strip_area + ($x2 - $x1) * ($y2 - $y1)}]
+  foreach {name low high} $strips {
+    if {$y1 >= $low && $y2 <= $high} {
+      dict set strip_cells $name [expr {[dict get $strip_cells $name] + ($x2 - $x1) * ($y2 - $y1)}]
+    }
   }
   foreach area $keep_outs {
     lassign $area k1 l1 k2 l2
@@ -133,19 +139,21 @@ foreach inst [$block getInsts] {
 }
 result [expr {$intruders == 0}] keep_outs "$intruders cells in channels, margins or row A gaps"
 
-# Utilization of the strips' rows, at most 70% after repair for 60% at synthesis
-set strip_south $quad_north
-set strip_north [lindex [box_um [dict get $banks 4]] 1]
-set strip_rows 0.0
+# Utilization of each strip's rows, at most 70% after repair for 60% at synthesis
 foreach row [$block getRows] {
   lassign [box_um $row] x1 y1 x2 y2
-  if {$y1 >= $strip_south && $y2 <= $strip_north} {
-    set strip_rows [expr {$strip_rows + ($x2 - $x1) * ($y2 - $y1)}]
+  foreach {name low high} $strips {
+    if {$y1 >= $low && $y2 <= $high} {
+      dict set strip_rows $name [expr {[dict get $strip_rows $name] + ($x2 - $x1) * ($y2 - $y1)}]
+    }
   }
 }
-set utilization [expr {100.0 * $strip_area / $strip_rows}]
-result [expr {$utilization <= 70.0}] utilization [format "%.1f%% of %.0f um2 of rows between the partitions and row B, %.0f um2 of cells in all" \
-  $utilization $strip_rows $cell_area]
+foreach {name low high} $strips {
+  set utilization [expr {100.0 * [dict get $strip_cells $name] / max(1.0, [dict get $strip_rows $name])}]
+  result [expr {$utilization <= 70.0}] utilization_$name [format "%.1f%% of %.0f um2 of rows" \
+    $utilization [dict get $strip_rows $name]]
+}
+puts [format "NOTE cells: %.0f um2 in all" $cell_area]
 
 # Pins: streams south in the MAC block's order, everything else west
 set stream {}
@@ -205,7 +213,7 @@ foreach name {VDD VSS} {
       lappend sources [format {%.2f %.2f} $x $y]
     }
   }
-  set north [llength [lmap tap $taps {expr {[lindex $tap 1] > [lindex [box_um [dict get $banks 4]] 3] ? 1 : [continue]}}]]
+  set north [llength [lmap tap $taps {expr {[lindex $tap 1] > $row_b_north ? 1 : [continue]}}]]
   result [expr {[llength $taps] == $taps_per_rail && $north == $taps_per_rail && [lsort $taps] eq [lsort $sources]}] \
     taps_$name "[llength $taps] taps, $north on the north margin, sign-off sources [expr {[lsort $taps] eq [lsort $sources] ? "agree" : "differ"}]"
 }
@@ -215,7 +223,7 @@ set crossing_west [lindex [box_um [$block findBTerm {rx_tdata[63]}]] 0]
 set crossing_east [lindex [box_um [$block findBTerm {tx_tready[8]}]] 2]
 set vias 0
 set strap_width 0.0
-set row_a_line [expr {([lindex $row_a_south 0] + $row_a_north) / 2}]
+set row_a_line [expr {($row_a_south + $row_a_north) / 2}]
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach sbox [$swire getWires] {

@@ -37,9 +37,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # The partition's hand-off views; its own SRAMs are named here too
 [[macro]]
 name = "swp_quad"
-lef = "build/swp_quad/swp_quad.lef"
-gds = "build/swp_quad/swp_quad.gds"
-lib = { slow = "build/swp_quad/swp_quad_slow.lib", typical = "build/swp_quad/swp_quad_typ.lib", fast = "build/swp_quad/swp_quad_fast.lib" }
+lef = "build/quad/swp_quad.lef"
+gds = "build/quad/swp_quad.gds"
+lib = { slow = "build/quad/swp_quad_slow.lib", typical = "build/quad/swp_quad_typ.lib", fast = "build/quad/swp_quad_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -100,5 +100,5 @@ reason = "the chains are stitched by placement, and the RTL ties scan_out low"
 
 # Six taps per rail on the north edge, as the grid stage prints them
 [power]
-sources.VDD = [["TopMetal2", 320.16, 2153.32], ["TopMetal2", 960.48, 2153.32], ["TopMetal2", 1600.80, 2153.32], ["TopMetal2", 2241.12, 2153.32], ["TopMetal2", 2881.44, 2153.32], ["TopMetal2", 3521.76, 2153.32]]
-sources.VSS = [["TopMetal2", 320.16, 2159.32], ["TopMetal2", 960.48, 2159.32], ["TopMetal2", 1600.80, 2159.32], ["TopMetal2", 2241.12, 2159.32], ["TopMetal2", 2881.44, 2159.32], ["TopMetal2", 3521.76, 2159.32]]
+sources.VDD = [["TopMetal2", 351.84, 2606.92], ["TopMetal2", 1055.52, 2606.92], ["TopMetal2", 1759.20, 2606.92], ["TopMetal2", 2462.88, 2606.92], ["TopMetal2", 3166.56, 2606.92], ["TopMetal2", 3870.24, 2606.92]]
+sources.VSS = [["TopMetal2", 351.84, 2612.92], ["TopMetal2", 1055.52, 2612.92], ["TopMetal2", 1759.20, 2612.92], ["TopMetal2", 2462.88, 2612.92], ["TopMetal2", 3166.56, 2612.92], ["TopMetal2", 3870.24, 2612.92]]

@@ -22,46 +22,63 @@ proc master_size {name} {
   return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 lassign [master_size $quad_master] quad_width quad_height
-lassign [master_size $bank_master] bank_width bank_height
-lassign [master_size $link_master] link_width link_height
-lassign [master_size $desc_master] desc_width desc_height
 
-set logic_area 0.0
+proc row_size {entries} {
+  set width 0.0
+  set height 0.0
+  foreach entry $entries {
+    set master [[row_macro $entry] getMaster]
+    set width [expr {$width + [um [$master getWidth]]}]
+    set height [expr {max($height, [um [$master getHeight]])}]
+  }
+  return [list $width $height]
+}
+lassign [row_size $row_a_macros] row_a_macro_width row_a_height
+lassign [row_size $row_b_macros] row_b_macro_width row_b_height
+
+# Sum the logic of each strip
+set bank_prefixes [bank_strip_prefixes]
+set bist_gates [bank_bist_gates]
+set crossbar_area 0.0
+set bank_area 0.0
 set logic_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match CORE* [$master getType]]} {
-    set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    incr logic_cells
+  if {![string match CORE* [$master getType]]} {
+    continue
   }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[in_units [$inst getName] $bank_prefixes] || [dict exists $bist_gates [$inst getName]]} {
+    set bank_area [expr {$bank_area + $area}]
+  } else {
+    set crossbar_area [expr {$crossbar_area + $area}]
+  }
+  incr logic_cells
 }
 
 # Derive the width from the partition row
 set partition_row [expr {4 * $quad_width + 3 * $channel_width}]
 # Allow one site for each macro's shift onto the tracks
 set die_width [snap [expr {$partition_row + 2 * $edge_margin + 4 * $site_width}] $site_width]
-set row_a_width [expr {4 * $bank_width + $link_width + 4 * $macro_gap}]
-set row_b_width [expr {4 * $bank_width + 3 * $macro_gap}]
-if {$row_a_width > $partition_row || $row_b_width > $partition_row} {
-  error "a macro row ($row_a_width, $row_b_width um) is wider than the partition row ($partition_row um)"
+foreach name {a b} entries [list $row_a_macros $row_b_macros] width [list $row_a_macro_width $row_b_macro_width] {
+  set row_width [expr {$width + ([llength $entries] - 1) * $macro_gap}]
+  if {$row_width > $partition_row} {
+    error "macro row $name ($row_width um with its gaps) is wider than the partition row ($partition_row um)"
+  }
 }
 
-# Size the strips for the top logic at its utilization, the descriptor macro and its gap taking room in them
-set logic_need [expr {$logic_area / $logic_utilization}]
-set strip_height [expr {($logic_need + $desc_width * ($desc_height + $interface_gap)) / $die_width}]
-set bank_strip_min [expr {$desc_height + $interface_gap + $row_clearance}]
-set surplus [expr {max(0.0, $strip_height - $bank_strip_min - $crossbar_strip_min)}]
-set crossbar_strip [snap [expr {$crossbar_strip_min + $surplus / 2}] $row_height]
-set bank_strip [snap [expr {$bank_strip_min + $surplus / 2}] $row_height]
+# Size each strip over the full width: the bank strip for its cells, the crossbar strip for its wires
+set crossbar_strip [snap [expr {max($crossbar_strip_min, $crossbar_area / $crossbar_utilization / $die_width)}] $row_height]
+set bank_strip [snap [expr {max($bank_strip_min, $bank_area / $logic_utilization / $die_width)}] $row_height]
 
 # Stack the bands on whole rows
 set heights [list \
   [snap $corridor_height $row_height] \
   [snap $quad_height $row_height] \
   $crossbar_strip \
-  [snap [expr {max($bank_height, $link_height)}] $row_height] \
+  [snap $row_a_height $row_height] \
   $bank_strip \
-  [snap $bank_height $row_height] \
+  [snap $row_b_height $row_height] \
   $north_margin]
 set low 0.0
 foreach name $band_names height $heights {
@@ -73,9 +90,18 @@ set die_height $low
 
 # Report the derivation
 puts "Floorplan derivation"
-puts [format "  partition %.2f x %.2f um, channels %.1f um, margins %.1f um" $quad_width $quad_height $channel_width $edge_margin]
-puts [format "  row A %.2f um, row B %.2f um, partition row %.2f um" $row_a_width $row_b_width $partition_row]
-puts [format "  top logic %d cells, %.0f um2, %.0f um2 at %.0f%%" $logic_cells $logic_area $logic_need [expr {100 * $logic_utilization}]]
+puts [format "  partition %.2f x %.2f um, channels %.1f um, margins %.1f um, partition row %.2f um" \
+  $quad_width $quad_height $channel_width $edge_margin $partition_row]
+puts [format "  row A %s: %.2f um of macros, %.2f um high" $row_a_macros $row_a_macro_width $row_a_height]
+puts [format "  row B %s: %.2f um of macros, %.2f um high" $row_b_macros $row_b_macro_width $row_b_height]
+puts [format "  top logic %d cells, %.0f um2" $logic_cells [expr {$crossbar_area + $bank_area}]]
+puts [format "  crossbar strip logic %.0f um2, %.1f um over the die at %.0f%%, %.1f um at %.0f%% for its wires" \
+  $crossbar_area [expr {$crossbar_area / $logic_utilization / $die_width}] [expr {100 * $logic_utilization}] \
+  [expr {$crossbar_area / $crossbar_utilization / $die_width}] [expr {100 * $crossbar_utilization}]]
+puts [format "  bank strip logic %.0f um2 (%s and %d BIST gates), %.0f um2 at %.0f%%, %.1f um over the die" \
+  $bank_area [join [lmap prefix $bank_prefixes {string trimright $prefix /}] {, }] [dict size $bist_gates] \
+  [expr {$bank_area / $logic_utilization}] [expr {100 * $logic_utilization}] \
+  [expr {$bank_area / $logic_utilization / $die_width}]]
 foreach name $band_names {
   lassign [band $name] low high
   puts [format "  %-15s %8.2f to %8.2f um (%.2f)" $name $low $high [expr {$high - $low}]]

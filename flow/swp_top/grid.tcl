@@ -94,17 +94,6 @@ add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_st
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# Mirror the straps with the descriptor macro, so that a VDD strap still crosses its short VDD! pins
-set desc_height [um [[[ord::get_db] findMaster $desc_master] getHeight]]
-set half_pitch [expr {$sram_strap_pitch / 2}]
-set vdd_strap [expr {$desc_height - $sram_strap_offset}]
-set first [expr {int($vdd_strap / $half_pitch) % 2 ? "GROUND" : "POWER"}]
-define_pdn_grid -name sram_mirrored -macro -cells [list $desc_master] -orient {MX} -starts_with $first
-add_pdn_stripe -grid sram_mirrored -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
-  -offset [expr {round(100 * fmod($vdd_strap, $half_pitch)) / 100.0}]
-add_pdn_connect -grid sram_mirrored -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_mirrored -layers {Metal5 TopMetal1}
-
 # Partitions: vias from the TopMetal2 straps that cross their stripes
 define_pdn_grid -name partition -macro -cells [list $quad_master]
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

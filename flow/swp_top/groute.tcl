@@ -3,6 +3,15 @@ source [file dirname [info script]]/settings.tcl
 read_db $results/5_place.odb
 set block [ord::get_db_block]
 
+# Read the slow timing views and the constraints
+read_liberty [cell_lib slow]
+foreach master $srams {
+  read_liberty [macro_view $master lib slow]
+}
+read_liberty $::env(TOP_QUAD_LIB)
+source $platform_dir/setRC.tcl
+read_sdc $::env(TOP_SDC)
+
 # Route the signals through TopMetal1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
@@ -13,19 +22,17 @@ write_db $results/6_groute.odb
 
 # Mark row A's macros and the corridor's centre crossing
 lassign [band row_a] row_a_low row_a_high
-set row_a_macros {}
-foreach inst [concat [instances_of $bank_master] [instances_of $link_master]] {
-  set box [$inst getBBox]
-  if {[um [$box yMin]] >= $row_a_low && [um [$box yMax]] <= $row_a_high + 1} {
-    lappend row_a_macros [list [um [$box xMin]] [um [$box xMax]]]
-  }
+set row_a_spans {}
+foreach entry $row_a_macros {
+  set box [[row_macro $entry] getBBox]
+  lappend row_a_spans [list [um [$box xMin]] [um [$box xMax]]]
 }
 lassign [band corridor] corridor_low corridor_high
 set west [um [[[$block findBTerm {rx_tdata[63]}] getBBox] xMin]]
 set east [um [[[$block findBTerm {tx_tready[8]}] getBBox] xMax]]
 
 proc over_row_a {x1 x2} {
-  foreach span $::row_a_macros {
+  foreach span $::row_a_spans {
     if {$x1 >= [lindex $span 0] && $x2 <= [lindex $span 1]} {
       return 1
     }
@@ -105,7 +112,7 @@ foreach name {VDD VSS} {
   }
 }
 set macro_width 0.0
-foreach span $row_a_macros {
+foreach span $row_a_spans {
   set macro_width [expr {$macro_width + [lindex $span 1] - [lindex $span 0]}]
 }
 set tracks [expr {int(($macro_width - $blocked) / $top_metal1_pitch)}]
@@ -132,5 +139,12 @@ puts $summary "Nets across the corridor's centre line"
 foreach key [lsort [dict keys $across_centre]] {
   puts $summary [format "  %-26s %5d" $key [dict get $across_centre $key]]
 }
+
+# Report setup with wires estimated from the global routes
+estimate_parasitics -global_routing
+puts $summary [format "Setup at global route: WNS %.3f ns, TNS %.2f ns, %d failing endpoints" \
+  [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+  [sta::endpoint_violation_count max]]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $results/6_groute_setup.rpt
 close $summary
 puts [read [open $results/6_congestion.txt]]

@@ -49,20 +49,12 @@ proc place {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Find the macros by master and index
+# Find the partitions and the macros of each row
 set quads [by_index [instances_of $quad_master] {([0-9]+)$} 4 partition]
-set banks [by_index [instances_of $bank_master] {bank[^0-9]*([0-9]+)} 8 bank]
-set links [instances_of $link_master]
-set descs [instances_of $desc_master]
-if {[llength $links] != 1 || [llength $descs] != 1} {
-  error "expected one cell-link and one descriptor macro, found [llength $links] and [llength $descs]"
-}
-set link [lindex $links 0]
-set desc [lindex $descs 0]
+by_index [instances_of $bank_master] {bank[^0-9]*([0-9]+)} 8 bank
+set row_a [lmap entry $row_a_macros {row_macro $entry}]
+set row_b [lmap entry $row_b_macros {row_macro $entry}]
 set quad_width [um [[[lindex $quads 0] getMaster] getWidth]]
-set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
-set link_width [um [[$link getMaster] getWidth]]
-set desc_height [um [[$desc getMaster] getHeight]]
 
 # Put the partitions abreast, west to east
 lassign [band partitions] quad_y
@@ -74,42 +66,40 @@ foreach quad $quads {
 set row_west [um [[[lindex $quads 0] getBBox] xMin]]
 set row_east [um [[[lindex $quads 3] getBBox] xMax]]
 
-# Spread row A over the partition row, so that its routing gaps are as wide as the row allows
+# Spread a row over the partition row, pins south, so that its gaps are as wide as the row allows
+proc spread {row y} {
+  set width 0.0
+  foreach inst $row {
+    set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
+  }
+  set count [llength $row]
+  set gap [expr {floor(($::row_east - $::row_west - $width - $count * $::track_pitch_x) / ($count - 1))}]
+  if {$gap < $::macro_gap} {
+    error "a row's gaps of $gap um are below $::macro_gap um"
+  }
+  set x $::row_west
+  foreach inst $row {
+    set x [on_tracks $inst $x]
+    place $inst $x $y R0
+    set x [expr {$x + [um [[$inst getMaster] getWidth]] + $gap}]
+  }
+  return $gap
+}
 lassign [band row_a] row_a_y
-set row_a [concat [lrange $banks 0 3] [list $link]]
-set row_a_macros [expr {4 * $bank_width + $link_width}]
-set gap [expr {max($macro_gap, floor(($row_east - $row_west - $row_a_macros - 5 * $track_pitch_x) / 4))}]
-set x $row_west
-foreach inst $row_a {
-  set x [on_tracks $inst $x]
-  place $inst $x $row_a_y R0
-  set x [expr {$x + [um [[$inst getMaster] getWidth]] + $gap}]
-}
-
-# Pack row B against the east end, over the cell-link macro, leaving logic room in the west
+set row_a_gap [spread $row_a $row_a_y]
 lassign [band row_b] row_b_y
-set x [expr {$row_east - 4 * $bank_width - 3 * $macro_gap - 4 * $track_pitch_x}]
-foreach inst [lrange $banks 4 7] {
-  set x [on_tracks $inst $x]
-  place $inst $x $row_b_y R0
-  set x [expr {$x + $bank_width + $macro_gap}]
-}
-
-# Mirror the descriptor macro under bank 7, its pins facing the bank's across the interface gap
-set bank7 [lindex $banks 7]
-set desc_y [expr {$row_b_y - $interface_gap - $desc_height}]
-place $desc [um [[$bank7 getBBox] xMin]] $desc_y MX
+set row_b_gap [spread $row_b $row_b_y]
 
 # Report the placement
-foreach inst [concat $quads $row_a [lrange $banks 4 7] [list $desc]] {
+foreach inst [concat $quads $row_a $row_b] {
   set box [$inst getBBox]
-  puts [format "  %-32s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+  puts [format "  %-36s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-puts [format "Row A routing gaps %.2f um" $gap]
+puts [format "Routing gaps %.2f um in row A, %.2f um in row B" $row_a_gap $row_b_gap]
 
-# Cut the rows under the macros
-cut_rows -halo_width_x 2 -halo_width_y 2
+# Cut the rows under the macros, leaving room along their pin edges for the pins' wires
+cut_rows -halo_width_x 2 -halo_width_y $macro_halo
 
 # Block a keep-out and remove the rows that lie across it
 proc keep_out {west south east north} {
@@ -136,14 +126,43 @@ foreach {west east} $edges {
 
 # Keep the routing gaps of row A free of cells
 lassign [band row_a] low high
-for {set i 0} {$i < 4} {incr i} {
+for {set i 0} {$i < [llength $row_a] - 1} {incr i} {
   set west [um [[[lindex $row_a $i] getBBox] xMax]]
   set east [um [[[lindex $row_a [expr {$i + 1}]] getBBox] xMin]]
   keep_out $west $low $east $high
 }
 
-# Leave the corridor to the stream repeaters, which repair puts there after global placement
-lassign [band corridor] low high
-create_blockage -region [list 0 $low [um [[$block getDieArea] xMax]] $high] -soft
+# Fence the logic into its strip: row B's banks and the listed units north of row A, the rest south of it,
+# and only the stream repeaters in the corridor
+proc strip_fence {name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign [band $name] low high
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$core xMin] [dbu $low] [$core xMax] [dbu $high]
+  return [odb::dbGroup_create $region $name]
+}
+set crossbar_group [strip_fence crossbar_strip]
+set bank_group [strip_fence bank_strip]
+strip_fence corridor
+
+# Put each cell into its fence
+set bank_prefixes [bank_strip_prefixes]
+set bist_gates [bank_bist_gates]
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} {
+    continue
+  }
+  set name [$inst getName]
+  set group $crossbar_group
+  if {[in_units $name $bank_prefixes] || [dict exists $bist_gates $name]} {
+    set group $bank_group
+  }
+  $group addInst $inst
+}
+foreach group [list $crossbar_group $bank_group] {
+  puts [format "  fence %-20s %6d cells" [$group getName] [llength [$group getInsts]]]
+}
 
 write_db $results/3_macros.odb

@@ -49,15 +49,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Put control, register port and TAP beside the crossbar strip, where their logic sits
-lassign [band crossbar_strip] control_low
-lassign [band bank_strip] - control_high
-set_io_pin_constraint -pin_names $control_ports -region left:$control_low-$control_high
-
-# Put the scan ports beside the partitions' north ends, where the chains start
-lassign [band partitions] - quad_top
-set scan_low [expr {$quad_top - $west_pin_spacing * 2 * [llength $scan_ports]}]
-set_io_pin_constraint -pin_names $scan_ports -region left:$scan_low-$quad_top
+# Put them beside the crossbar strip, where their logic sits and where wires can leave the edge: control,
+# register port and TAP from its north end down, then scan, which may reach down beside the partitions
+lassign [band crossbar_strip] - strip_high
+set control_low [expr {$strip_high - $west_pin_slot * [llength $control_ports]}]
+set scan_low [expr {$control_low - $west_pin_slot * [llength $scan_ports]}]
+set_io_pin_constraint -pin_names $control_ports -region left:$control_low-$strip_high
+set_io_pin_constraint -pin_names $scan_ports -region left:$scan_low-$control_low
 
 place_pins -hor_layers $west_pin_layer -ver_layers $stream_pin_layer -min_distance $west_pin_spacing
 

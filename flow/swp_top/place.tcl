@@ -15,14 +15,42 @@ if {$timing_driven} {
   read_sdc $::env(TOP_SDC)
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $dont_use_cells
+
+# Keep the top's wires off the partitions below TopMetal1, which the partition routes itself, whatever its
+# abstract leaves open; a strip along each edge stays free for the pins
+foreach quad [instances_of $quad_master] {
+  set box [$quad getBBox]
+  foreach layer $partition_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [expr {[$box yMin] + [dbu $pin_clearance]}] [$box xMax] [expr {[$box yMax] - [dbu $pin_clearance]}]
+  }
+}
+
+# Spread the cells where the banks' read data converges, so that their pins do not crowd the wires that pass
+set padded {}
+foreach inst [$block getInsts] {
+  foreach pattern $padded_units {
+    if {[string match $pattern [$inst getName]]} {
+      lappend padded [$inst getName]
+      break
+    }
+  }
+}
+set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
+puts "Padded [llength $padded] cells by $padding_sites sites a side"
 
 # Buffer the ports, which puts the stream repeaters at their pins
 buffer_ports -buffer_cell $port_buffer
+group_port_buffers
 
-# Spread the cells
+# Spread the cells. Placement adds no buffers of its own here, because they would join no fence and
+# legalizing would push them out of the strips; repair adds them after, and they join the fence they stand in.
 if {$timing_driven} {
-  global_placement -density $place_density -routability_driven -timing_driven
+  global_placement -density $place_density -routability_driven -timing_driven -keep_resize_below_overflow 0
 } else {
   global_placement -density $place_density -routability_driven
 }
@@ -30,20 +58,72 @@ if {$timing_driven} {
 # Repair slew, load and long wires, then legalize
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+join_strip_regions
 detailed_placement
+
+# Repair setup, mostly on the long reset and bus nets that design repair buffered as chains
+estimate_parasitics -placement
+set repair_wns [sta::worst_slack_cmd max]
+set repair_tns [sta::total_negative_slack_cmd max]
+if {$timing_driven} {
+  repair_timing -setup
+  join_strip_regions
+  detailed_placement
+}
 check_placement -verbose
 
-# Report the placed cells
-set cell_area 0.0
-set cells 0
+# Report the placed cells by band
+set bands [dict create]
+set rows [dict create]
+foreach name $band_names {
+  dict set bands $name 0.0
+  dict set rows $name 0.0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match CORE* [$master getType]]} {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    incr cells
+  if {![string match CORE* [$master getType]]} {
+    continue
+  }
+  set y [um [lindex [$inst getLocation] 1]]
+  foreach name $band_names {
+    lassign [band $name] low high
+    if {$y >= $low && $y < $high} {
+      dict set bands $name [expr {[dict get $bands $name] + [um [$master getWidth]] * [um [$master getHeight]]}]
+      break
+    }
   }
 }
-puts [format "Placed %d cells, %.0f um2" $cells $cell_area]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [um [$box yMin]]
+  foreach name $band_names {
+    lassign [band $name] low high
+    if {$y >= $low && $y < $high} {
+      dict set rows $name [expr {[dict get $rows $name] + [um [$box dx]] * [um [$box dy]]}]
+      break
+    }
+  }
+}
+set summary [open $results/5_place_summary.txt w]
+puts $summary "Placed cells by band"
+foreach name $band_names {
+  set free [dict get $rows $name]
+  puts $summary [format "  %-15s %9.0f um2 of cells in %9.0f um2 of rows, %5.1f%%" $name [dict get $bands $name] \
+    $free [expr {$free > 0 ? 100.0 * [dict get $bands $name] / $free : 0.0}]]
+}
+
+# Report setup at the slow corner, with ideal clocks and wires estimated from placement
+if {$timing_driven} {
+  puts $summary [format "Setup before timing repair: WNS %.3f ns, TNS %.2f ns" [expr {1e9 * $repair_wns}] \
+    [expr {1e9 * $repair_tns}]]
+  estimate_parasitics -placement
+  puts $summary [format "Setup at placement: WNS %.3f ns, TNS %.2f ns, %d failing endpoints" \
+    [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+    [sta::endpoint_violation_count max]]
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 > $results/5_place_setup.rpt
+}
+close $summary
+puts [read [open $results/5_place_summary.txt]]
 
 write_db $results/5_place.odb
 write_def $results/5_place.def

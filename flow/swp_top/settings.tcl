@@ -25,22 +25,47 @@ set corridor_height 80.0
 set channel_width 20.0
 set edge_margin 20.0
 set crossbar_strip_min 80.0
+set bank_strip_min 80.0
 set macro_gap 25.0
-set interface_gap 40.0
-set row_clearance 10.0
 set north_margin 15.0
 set logic_utilization 0.60
+# Three rows along each macro edge stay free of cells for the pins' wires
+set macro_halo 11.34
+
+# The crossbar strip is sized for its wires rather than its cells. About 1,700 nets cross the die's centre line
+# there (the crossbar's write and read buses, the buffer manager's and the register bus to the far partitions),
+# and the strip's Metal3 and Metal5 tracks carry them only at this utilization; at 60% the strip would be
+# 272 um high and the global route over 100,000 tracks short.
+set crossbar_utilization 0.28
+
+# Macro rows, west to east. Row A holds the cell-link and descriptor memories beside the buffer manager, so
+# only the banks of row B send their requests and read data across it.
+set row_a_macros {bank0 bank1 link descriptors bank2}
+set row_b_macros {bank3 bank4 bank5 bank6 bank7}
+
+# Logic in the bank strip: beside each bank of row B its wrapper, whose register captures the read data at the
+# pins, its BIST engine and the gates that synthesis drew out of the engine to the bank's own level; then the units
+# listed. The bank's arbiters, input registers and write data multiplexer stay in the crossbar strip with the
+# channels that they serve, so that each bank's 64 bits cross row A instead of the four write channels' 256.
+set bank_side_units {u_sram u_mbist}
+set bank_strip_units {}
 
 # Pins
 set stream_pin_layer Metal2
 set west_pin_layer Metal3
 set west_pin_spacing 2.0
+set west_pin_slot 2.2
 
-# Routing layers, and the share of each layer's tracks that global routing leaves for detailed routing
+# Routing layers, and the share of each layer's tracks that global routing leaves for detailed routing. Metal2
+# keeps most for the cells' pins; Metal3 gives up less, because the strips are short of horizontal tracks.
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set report_limit 20000
+
+# Layers that the partitions route themselves, kept free of the top's wires but for a strip at each pin edge
+set partition_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_clearance 1.0
 
 # Tracks: Metal1 to Metal5 on the cells' grid, TopMetal1 at the layer's own pitch, width plus spacing
 set track_pitch_x 0.48
@@ -63,9 +88,13 @@ set sram_strap_pitch 60.0
 set sram_strap_offset 15.0
 
 # Placement
-set place_density 0.65
+set place_density 0.40
 set port_buffer sg13g2_buf_4
 set max_wire_length 600
+
+# Read return multiplexers, where the eight banks' read data converges, placed with room beside each cell
+set padded_units {u_xbar/g_channel*.u_return/*}
+set padding_sites 4
 
 # Names of the bands, kept in the database by the floorplan stage
 set band_names {corridor partitions crossbar_strip row_a bank_strip row_b north_margin}
@@ -97,4 +126,164 @@ proc instances_of {master_name} {
     }
   }
   return $found
+}
+
+# Find the macro that a row entry names: bankN, link or descriptors
+proc row_macro {entry} {
+  if {$entry eq "link"} {
+    set found [instances_of $::link_master]
+  } elseif {$entry eq "descriptors"} {
+    set found [instances_of $::desc_master]
+  } elseif {[regexp {^bank([0-9]+)$} $entry - index]} {
+    set found {}
+    foreach inst [instances_of $::bank_master] {
+      if {[regexp "bank\[^0-9/\]*${index}(\[^0-9\]|$)" [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+  } else {
+    error "unknown row entry $entry"
+  }
+  if {[llength $found] != 1} {
+    error "row entry $entry matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+
+# Name the hierarchy that holds a bank's own logic, from its macro's path
+proc bank_unit {inst} {
+  if {![regexp {^(.*?bank[^/]*)/} [$inst getName] - unit]} {
+    error "no bank level in [$inst getName]"
+  }
+  return $unit
+}
+
+# List the units whose logic belongs in the bank strip
+proc bank_strip_prefixes {} {
+  set prefixes {}
+  foreach entry $::row_b_macros {
+    if {[string match bank* $entry]} {
+      foreach unit $::bank_side_units {
+        lappend prefixes "[bank_unit [row_macro $entry]]/$unit/"
+      }
+    }
+  }
+  foreach unit $::bank_strip_units {
+    lappend prefixes "$unit/"
+  }
+  return $prefixes
+}
+
+# Find the gates at a row B bank's own level that only its BIST engine, its wrapper or constants feed
+proc bank_bist_gates {} {
+  set block [ord::get_db_block]
+  set side [bank_strip_prefixes]
+  set gates [dict create]
+  foreach entry $::row_b_macros {
+    if {![string match bank* $entry]} {
+      continue
+    }
+    set unit "[bank_unit [row_macro $entry]]/"
+    set own {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string first $unit $name] == 0 && [string first / [string range $name [string length $unit] end]] < 0
+          && [string match CORE* [[$inst getMaster] getType]]} {
+        lappend own $inst
+      }
+    }
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach inst $own {
+        if {[dict exists $gates [$inst getName]] || ![bist_fed $inst $side $gates]} {
+          continue
+        }
+        dict set gates [$inst getName] 1
+        set changed 1
+      }
+    }
+  }
+  return $gates
+}
+
+proc bist_fed {inst side gates} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr inputs
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set name [$driver getName]
+    if {!([in_units $name $side] || [dict exists $gates $name] || [string match *tie* [[$driver getMaster] getName]])} {
+      return 0
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
+proc in_units {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Add the cells that the flow put in, which join no group, to the strip region they stand in, so that
+# legalizing keeps them where they were placed instead of pushing them out of the strips
+proc join_strip_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region $boxes {
+      lassign $region x1 y1 x2 y2 group
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "Strip regions: $joined added cells joined"
+}
+
+# Put each port's buffer with its logic: streams in the corridor, the rest in the crossbar strip
+proc group_port_buffers {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET}} {
+      continue
+    }
+    set group [$block findGroup [expr {[regexp {^(rx|tx)_} [$bterm getName]] ? "corridor" : "crossbar_strip"}]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getGroup] eq "NULL" && [string match CORE* [[$inst getMaster] getType]]} {
+        $group addInst $inst
+      }
+    }
+  }
 }

@@ -33,7 +33,7 @@ $(TOP_BUILD)/4_grid.odb $(TOP_BUILD)/4_grid.def &: $(TOP_FLOW)/grid.tcl $(top_co
 $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(TOP_FLOW)/place.tcl $(top_common) $(TOP_BUILD)/4_grid.odb $(TOP_SDC_FILE) $(TOP_QUAD_LIB)
 	$(call top_stage,5_place,place.tcl)
 
-$(TOP_BUILD)/6_groute.odb $(TOP_BUILD)/6_congestion.rpt &: $(TOP_FLOW)/groute.tcl $(top_common) $(TOP_BUILD)/5_place.odb
+$(TOP_BUILD)/6_groute.odb $(TOP_BUILD)/6_congestion.rpt &: $(TOP_FLOW)/groute.tcl $(top_common) $(TOP_BUILD)/5_place.odb $(TOP_SDC_FILE) $(TOP_QUAD_LIB)
 	$(call top_stage,6_groute,groute.tcl)
 
 .PHONY: top-floorplan top-place top-groute top-pictures top-check-floorplan top-check-floorplan-bad
