@@ -15,6 +15,10 @@ PNR_HOOKS = tools/hooks
 GUI_TOOL = openroad
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(GUI_TOOL) -no_init -no_splash -exit
 
+# GDS stream: KLayout merges the cells' and macros' layouts into the routed DEF
+STREAM_TOOL = klayout
+STREAM_RUN = $(STREAM_TOOL) -zz -r
+
 # Simulation and equivalence
 SIM_TOOL = poppy
 EQUIV_TOOL = eqcheck
