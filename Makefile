@@ -25,7 +25,8 @@ TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM
 QUAD_SDC := constraints/swp_quad.sdc
 TOP_SDC := constraints/swp_top.sdc
 
-.PHONY: all synth-quad floorplan-quad place-quad views-quad synth-top clean-quad clean-synth
+.PHONY: all synth-quad floorplan-quad place-quad cts-quad groute-quad route-quad gds-quad views-quad check-quad \
+	check-quad-bad synth-top clean-quad clean-synth
 all: place-quad synth-top
 
 # Synthesis
@@ -62,7 +63,8 @@ QUAD_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/swp_quad/config.tc
 
 floorplan-quad: $(QUAD_DIR)/2_3_grid.odb
 place-quad: $(QUAD_DIR)/3_place.odb $(QUAD_DIR)/swp_quad_place.png
-views-quad: $(foreach corner,slow typ fast,$(QUAD_DIR)/swp_quad_$(corner).lib)
+views-quad: $(foreach corner,slow typ fast,$(QUAD_DIR)/swp_quad_$(corner).lib) $(QUAD_DIR)/swp_quad.lef \
+	$(QUAD_DIR)/6_final.gds $(QUAD_DIR)/swp_quad_final.png
 
 $(QUAD_DIR)/2_1_floorplan.odb: $(SYNTH_DIR)/swp_quad.v flow/swp_quad/1_floorplan.tcl $(QUAD_COMMON)
 	@mkdir -p $(QUAD_DIR)
@@ -74,18 +76,71 @@ $(QUAD_DIR)/2_2_pins.odb: $(QUAD_DIR)/2_1_floorplan.odb flow/swp_quad/2_pins.tcl
 $(QUAD_DIR)/2_3_grid.odb: $(QUAD_DIR)/2_2_pins.odb flow/swp_quad/3_grid.tcl
 	$(QUAD_ENV) $(PNR_RUN) flow/swp_quad/3_grid.tcl 2>&1 | tee $(QUAD_DIR)/2_3_grid.log
 
-$(QUAD_DIR)/3_place.odb: $(QUAD_DIR)/2_3_grid.odb flow/swp_quad/4_place.tcl
+$(QUAD_DIR)/3_place.odb: $(QUAD_DIR)/2_3_grid.odb flow/swp_quad/4_place.tcl flow/common/scan.tcl flow/common/trees.tcl
 	$(QUAD_ENV) $(PNR_RUN) flow/swp_quad/4_place.tcl 2>&1 | tee $(QUAD_DIR)/3_place.log
 	@cat $(QUAD_DIR)/3_place_summary.txt
+
+cts-quad: $(QUAD_DIR)/4_cts.odb
+
+$(QUAD_DIR)/4_1_cts.odb: $(QUAD_DIR)/3_place.odb flow/swp_quad/5_cts.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+	$(QUAD_ENV) $(PNR_RUN) flow/swp_quad/5_cts.tcl 2>&1 | tee $(QUAD_DIR)/4_1_cts.log
+
+# Scan paths and rst_n's path around the reset synchronizers are timed only in the test modes, so a shift-mode
+# session repairs them
+$(QUAD_DIR)/4_cts.odb: $(QUAD_DIR)/4_1_cts.odb flow/swp_quad/6_shift_hold.tcl
+	$(QUAD_ENV) SIGNOFF_MODE=shift $(PNR_RUN) flow/swp_quad/6_shift_hold.tcl 2>&1 | tee $(QUAD_DIR)/4_2_shift_hold.log
+
+groute-quad: $(QUAD_DIR)/5_1_grt.odb
+
+$(QUAD_DIR)/5_1_grt.odb: $(QUAD_DIR)/4_cts.odb flow/swp_quad/7_groute.tcl
+	$(QUAD_ENV) $(PNR_RUN) flow/swp_quad/7_groute.tcl 2>&1 | tee $(QUAD_DIR)/5_1_grt.log
+
+route-quad: $(QUAD_DIR)/6_final.odb
+
+$(QUAD_DIR)/6_final.odb $(QUAD_DIR)/6_final.def &: $(QUAD_DIR)/5_1_grt.odb flow/swp_quad/8_route.tcl
+	$(QUAD_ENV) $(PNR_RUN) flow/swp_quad/8_route.tcl 2>&1 | tee $(QUAD_DIR)/6_final.log
+
+# Stream the routed block with the cells' and macros' layouts
+KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+QUAD_LEFS = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(QUAD_MACROS),$(KIT_SRAM)/lef/$(macro).lef)
+QUAD_GDS = $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(QUAD_MACROS),$(KIT_SRAM)/gds/$(macro).gds)
+
+gds-quad: $(QUAD_DIR)/6_final.gds
+
+$(QUAD_DIR)/6_final.gds: $(QUAD_DIR)/6_final.def flow/common/stream.py
+	$(STREAM_RUN) flow/common/stream.py -rd lyt=$(KIT_PLATFORM)/sg13g2.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
+	-rd lefs="$(QUAD_LEFS)" -rd gds_files="$(QUAD_GDS)" -rd def_file=$< -rd out=$@ 2>&1 | tee $(QUAD_DIR)/6_final_gds.log
 
 $(QUAD_DIR)/swp_quad_place.png: $(QUAD_DIR)/3_place.odb flow/common/picture.tcl
 	DESIGN_CONFIG=flow/swp_quad/config.tcl PICTURE_DEF=$(QUAD_DIR)/3_place.def PICTURE=$@ PICTURE_WIDTH=400 \
 	$(VIEW_RUN) flow/common/picture.tcl 2>&1 | tee $(QUAD_DIR)/picture.log
 
+$(QUAD_DIR)/swp_quad_final.png: $(QUAD_DIR)/6_final.def flow/common/picture.tcl
+	DESIGN_CONFIG=flow/swp_quad/config.tcl PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=600 \
+	$(VIEW_RUN) flow/common/picture.tcl 2>&1 | tee $(QUAD_DIR)/picture_final.log
+
 # Each corner's timing view is written in a session of its own, without the port drivers, which the top supplies
-$(QUAD_DIR)/swp_quad_%.lib: $(QUAD_DIR)/3_place.odb flow/swp_quad/5_views.tcl
-	$(QUAD_ENV) BLOCK_VIEWS=1 VIEW_STAGE=3_place FLOW_CORNER=$* $(PNR_RUN) flow/swp_quad/5_views.tcl 2>&1 \
+$(QUAD_DIR)/swp_quad_%.lib: $(QUAD_DIR)/6_final.odb flow/swp_quad/9_views.tcl
+	$(QUAD_ENV) BLOCK_VIEWS=1 VIEW_STAGE=6_final FLOW_CORNER=$* $(PNR_RUN) flow/swp_quad/9_views.tcl 2>&1 \
 	| tee $(QUAD_DIR)/views_$*.log
+
+# Hold the partition to its floorplan and scan targets, placed and routed
+check-quad: $(QUAD_DIR)/3_place.odb $(QUAD_DIR)/6_final.odb scripts/check_quad.tcl
+	QUAD_CHECK_DB=$(QUAD_DIR)/3_place.odb $(PNR_RUN) scripts/check_quad.tcl
+	QUAD_CHECK_DB=$(QUAD_DIR)/6_final.odb $(PNR_RUN) scripts/check_quad.tcl
+
+# See the check fail on a damaged copy of the placement, for each damage
+check-quad-bad: $(QUAD_DIR)/3_place.odb scripts/check_quad.tcl tests/cases/swp_quad_floorplan_bad.tcl
+	$(QUAD_ENV) $(PNR_RUN) tests/cases/swp_quad_floorplan_bad.tcl
+	QUAD_CHECK_DB=$(QUAD_DIR)/check_bad.odb $(PNR_RUN) scripts/check_quad.tcl > $(QUAD_DIR)/check_bad.log 2>&1; \
+		status=$$?; cat $(QUAD_DIR)/check_bad.log; test $$status -ne 0
+	grep -q "^FAIL stream_pins" $(QUAD_DIR)/check_bad.log
+	grep -q "^FAIL macro_orientation" $(QUAD_DIR)/check_bad.log
+	grep -q "^FAIL chains" $(QUAD_DIR)/check_bad.log
+	grep -q "^FAIL keep_outs" $(QUAD_DIR)/check_bad.log
+	@echo "check-quad: failed on the damaged placement, as it must"
 
 # Top layout stages, kept with the top's floorplan, on the partition's views
 TOP_BUILD := $(BUILD)/top
@@ -96,7 +151,7 @@ $(QUAD_DIR)/swp_quad.lef: $(QUAD_DIR)/swp_quad_slow.lib
 -include flow/swp_top/stages.mk
 
 clean-quad:
-	rm -f $(addprefix $(QUAD_DIR)/*.,odb def log rpt txt tsv png lib lef)
+	rm -f $(addprefix $(QUAD_DIR)/*.,odb def log rpt txt tsv png lib lef spef gds)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
@@ -123,13 +178,13 @@ ci-mutants-top:
 # The flow at full size, as far as each level goes so far
 ci-flow-quad: place-quad views-quad
 
-ci-flow-top: synth-top top-place
+ci-flow-top: synth-top top-groute
 
 # Constraints and taps of each level before routing
 ci-early-quad: place-quad
 	$(SIGNOFF) run signoff/swp_quad.toml --early $(QUAD_DIR)/3_place.def
 
-ci-early-top: synth-top
-	$(SIGNOFF) run signoff/swp_top.toml --early $(SYNTH_DIR)/swp_top.v
+ci-early-top: top-place
+	$(SIGNOFF) run signoff/swp_top.toml --early $(TOP_BUILD)/5_place.def
 
 ci-floorplan: top-check-floorplan

@@ -74,6 +74,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow"
 
+# Each chain ends in a lockup latch that opens on the falling edge ahead of its scan output
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the chains' ends, added by the layout flow"
+
 # The top feeds each TopMetal1 stripe at the partition's north edge and nowhere else
 [power]
 sources.VDD = [

@@ -39,3 +39,19 @@ set dont_use_cells {
     sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
     sg13g2_antennanp
 }
+
+# Scan cells: each flop's scan twin, the lockup latch and its tie
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set lockup_latch sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+
+# Fill and antenna cells; decap cells are left out, because they break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+
+# Sign-off reads IHP's extraction with the wire capacitance 12% above nominal at the slow corner and 12% below at
+# the fast one, so the flow scales its estimates and extraction alike
+set rc_spread {slow 1.12 typ 1.0 fast 0.88}

@@ -64,3 +64,98 @@ proc instance_of {master_name} {
 proc save_def {name} {
     write_def $::build/$name.def
 }
+
+# Read several corners side by side, for the stages that repair them together
+set stage_start [clock seconds]
+proc read_corner_views {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner [cell_lib $corner]
+        foreach macro $::macros {
+            read_liberty -corner $corner [macro_view $macro lib $corner]
+        }
+    }
+}
+
+proc open_stage_corners {name corners} {
+    puts "stage: reading $name at [join $corners {, }]"
+    read_corner_views $corners
+    read_db $::build/$name.odb
+    read_constraints
+    spread_corner_rc $corners
+}
+
+# Set each corner's wire values for estimates, the platform's with the capacitance spread as sign-off reads it
+proc spread_corner_rc {corners} {
+    set file [open $::platform_dir/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    foreach corner $corners {
+        set scale [dict get $::rc_spread $corner]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line - command options]} {
+                continue
+            }
+            if {[regexp -- {-capacitance\s+(\S+)} $options - capacitance]} {
+                regsub -- {-capacitance\s+\S+} $options "-capacitance [expr {$capacitance * $scale}]" options
+            }
+            $command {*}$options -corner $corner
+        }
+    }
+}
+
+# Read an extraction for each corner, its capacitance spread as sign-off reads it
+proc read_corner_spef {spef corners} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach corner $corners {
+        set scale [dict get $::rc_spread $corner]
+        if {![regexp {\*C_UNIT\s+(\S+)\s+(\S+)} $text - unit name]} {
+            error "stage: $spef has no *C_UNIT"
+        }
+        set copy [file rootname $spef]_$corner.spef
+        set file [open $copy w]
+        puts -nonewline $file [regsub {\*C_UNIT\s+\S+\s+\S+} $text "*C_UNIT [expr {$unit * $scale}] $name"]
+        close $file
+        read_spef -corner $corner $copy
+    }
+}
+
+# Report a stage: slack of each corner, limits, area and run time
+proc report_stage {name corners} {
+    set summary [open $::build/${name}_summary.txt w]
+    foreach corner $corners {
+        foreach {check delay} {setup max hold min} {
+            puts $summary [format "%s_wns_%s_ns %.3f" $check $corner [worst_slack -$delay -corner $corner]]
+            puts $summary [format "%s_tns_%s_ns %.3f" $check $corner [total_negative_slack -$delay -corner $corner]]
+            report_checks -path_delay $delay -corner $corner -group_path_count 10 -fields {slew capacitance fanout} \
+                -digits 3 > $::build/${name}_${check}_$corner.rpt
+        }
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/${name}_electrical.rpt
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    puts $summary [format "cells %d" $cells]
+    puts $summary [format "cell_area_um2 %.0f" $cell_area]
+    puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+    puts $summary [format "runtime_s %d" [expr {[clock seconds] - $::stage_start}]]
+    close $summary
+    puts "stage: $name summary"
+    puts [read [set file [open $::build/${name}_summary.txt]]][close $file]
+}

@@ -1,17 +1,53 @@
 # swp_quad placement at 125 MHz
 
 source flow/common/stage.tcl
-open_stage 2_3_grid
+source flow/common/scan.tcl
+open_stage_corners 2_3_grid $repair_corners
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal $route_layers -clock $route_layers
 set_dont_use $dont_use_cells
+
+# Swap the flops for scan flops ahead of placement, so that it sees their size and delay
+scan_swap_flops $scan_twins
 
 # Buffer every port, so that the outside sees one known driver and load
 buffer_ports -inputs -outputs
 
+# Thin out the cells in the columns beside the upper macro. Every wire between the channel under it and the logic
+# above passes these columns on Metal2 and Metal4, and at full density their tracks overflowed.
+set block [ord::get_db_block]
+set upper [[instance_of $queue_macro] getBBox]
+set core [$block getCoreArea]
+set reach [expr {round($column_reach * [$block getDbUnitsPerMicron])}]
+foreach {west east} [list [$core xMin] [$upper xMin] [$upper xMax] [$core xMax]] {
+    set blockage [odb::dbBlockage_create $block $west [expr {[$upper yMin] - $reach}] $east \
+        [expr {[$upper yMax] + $reach}]]
+    $blockage setMaxDensity $column_density
+}
+
 # Spread the cells, weighting nets by slack
 global_placement -timing_driven -density $place_density
 run_hook after_global_placement
+
+# Stitch the chains by placement
+scan_stitch_chains $scan_twins $lockup_latch $tie_high_cell $scan_port_buffer $scan_band_height \
+    $sync_first_stages $build/scan_chains.tsv
+
+# Drive every scan enable, clock gates' test enables too, from one tree of buffers at the port
+set scan_enable [[ord::get_db_block] findBTerm scan_en]
+set pin [lindex [[lindex [$scan_enable getBPins] 0] getBoxes] 0]
+set scan_enables [lmap flop [scan_flops $scan_twins] {$flop findITerm SCE}]
+set tree [rebuild_tree [$scan_enable getNet] [expr {([$pin xMin] + [$pin xMax]) / 2}] \
+    [expr {([$pin yMin] + [$pin yMax]) / 2}] $max_fanout {*}$tree_buffers scan_enable $scan_enables]
+[lindex $tree 0] setDoNotTouch 1
+
+# Drive the registers' clears from trees of buffers at the reset synchronizers. The placer's repair leaves chains of
+# up to 38 buffers there, which nearly used up the 8 ns bound on rst_n in the test modes.
+set index 0
+foreach net [tree_roots RESET_B [expr {$max_fanout * $max_fanout}]] {
+    lassign [cell_centre [[$net getFirstOutput] getInst]] x y
+    rebuild_tree $net $x $y $max_fanout {*}$tree_buffers reset_tree_[incr index]
+}
 
 # Repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
@@ -24,18 +60,7 @@ check_placement -verbose
 save_stage 3_place
 save_def 3_place
 
-# Report setup at the slow corner, with the constraints' derates and uncertainty
+# Report both corners with ideal clocks, with the constraints' derates and uncertainty
 estimate_parasitics -placement
-report_design_area
-report_wns -digits 3
-report_tns -digits 3
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 \
-    > $build/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $build/3_place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/3_place_electrical.rpt
-set summary [open $build/3_place_summary.txt w]
-puts $summary [format "wns_ns %.3f" [worst_slack -max]]
-puts $summary [format "tns_ns %.3f" [total_negative_slack -max]]
-puts $summary [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
-close $summary
+report_stage 3_place $repair_corners
 run_hook after_place

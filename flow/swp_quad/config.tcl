@@ -17,6 +17,9 @@ set macro_halo 10.0
 set macro_channel 110.0
 set min_side_gap 75.0
 
+# Utilization beside the macros once scan, the trees and repair have added their cells
+set max_utilization 72.0
+
 # Pins
 set pin_layer Metal4
 set pin_pitch 0.96
@@ -39,5 +42,31 @@ set stripe_pairs 24
 set sram_strap_width 2.0
 set sram_strap_pitch 15.0
 
-# Placement
+# Placement, with the columns beside the upper macro at most half full
 set place_density 0.65
+set column_density 50
+set column_reach 20.0
+
+# Scan: chains in strips, ordered in bands of four rows, none ending on a synchronizer's first stage
+set scan_band_height 15.12
+set scan_port_buffer sg13g2_buf_4
+set sync_first_stages {*/stage1*}
+
+# Scan enable and reset trees within the kit's fanout, leaves and inner buffers
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_8}
+set max_fanout 8
+
+# Clock tree: leaves within the kit's fanout of 8. No buffer distance is given, because 160 um and 300 um deepened
+# the tree from 9 levels to 29 and 15 and added 0.5 ns of latency, with no gain in skew.
+set cts_cluster_size 8
+
+# Timing repair: the SRAMs' data inputs need about 0.1 ns more hold than the flow shows
+set repair_corners {slow fast}
+set setup_margin 0.1
+set hold_margin 0.1
+set shift_hold_margin 0.05
+
+# Routing: Metal2 to Metal5, with room left on the lower layers, which the pins and the tracks' offset crowd
+set route_layers Metal2-Metal5
+set route_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10

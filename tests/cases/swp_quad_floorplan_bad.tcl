@@ -1,0 +1,57 @@
+# Damaged swp_quad placement
+source flow/common/kit.tcl
+source flow/swp_quad/config.tcl
+read_db $::env(BUILD_DIR)/3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "damage: copy of $::env(BUILD_DIR)/3_place.odb"
+
+# Move the last stream pin to the north edge
+place_pin -pin_name {tx_tready[3]} -layer $pin_layer -location [list 20 $die_height] -force_to_die_boundary
+puts "damage: tx_tready\[3\] on the north edge"
+
+# Turn the upper macro in its place, so that its pins face south
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $queue_macro} {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    set x [$box xMin]
+    set y [$box yMin]
+    $inst setOrient R0
+    set moved [$inst getBBox]
+    set origin [$inst getLocation]
+    $inst setLocation [expr {[lindex $origin 0] + $x - [$moved xMin]}] [expr {[lindex $origin 1] + $y - [$moved yMin]}]
+    puts "damage: [$inst getName] turned to R0"
+  }
+}
+
+# Cut the first chain after its hundredth flop
+set net [[$block findBTerm {scan_in[0]}] getNet]
+set count 0
+while {$count < 100} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {A SCD}} {
+      set next [[$iterm getInst] getFirstOutput]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        incr count
+        if {$count == 100} {
+          $iterm disconnect
+          puts "damage: [[$iterm getInst] getName] taken off its chain"
+        }
+      }
+      set net [$next getNet]
+      break
+    }
+  }
+}
+
+# Put a flip-flop into the lower macro's halo
+foreach inst [$block getInsts] {
+  if {[string match *sdfrbpq* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {round(($die_width / 2) * $dbu)}] [expr {round(196.0 * $dbu)}]
+    puts "damage: [$inst getName] into the halo"
+    break
+  }
+}
+
+write_db $::env(BUILD_DIR)/check_bad.odb
