@@ -1,0 +1,94 @@
+// Egress counters and quota register
+
+module swp_egress_regs (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        reg_req,
+    input  wire        reg_we,
+    input  wire [7:0]  reg_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0] reg_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire        reg_ack,
+    output wire [31:0] reg_rdata,
+
+    input  wire [3:0]  count_sent,
+    input  wire [3:0]  count_cut,
+    input  wire [3:0]  count_full,
+    input  wire [3:0]  count_quota,
+
+    output wire [9:0]  quota
+);
+
+    localparam [9:0] QUOTA_RESET = 10'd32;
+
+    reg [15:0] counter [0:15];
+    reg [9:0]  quota_cells;
+    reg        ack;
+    reg [15:0] rdata;
+
+    // 0x00 + 8l + c counters, 0x40 quota
+    wire       counter_hit = (reg_addr[7:5] == 3'd0) && (reg_addr[2] == 1'b0);
+    wire [3:0] counter_sel = {reg_addr[4:3], reg_addr[1:0]};
+    wire       quota_hit   = (reg_addr == 8'h40);
+    wire       write       = reg_req && reg_we;
+
+    // register the events, off the lane and intake paths
+    reg [15:0] events;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            events <= 16'd0;
+        end else begin
+            events <= {count_quota[3], count_full[3], count_cut[3], count_sent[3],
+                       count_quota[2], count_full[2], count_cut[2], count_sent[2],
+                       count_quota[1], count_full[1], count_cut[1], count_sent[1],
+                       count_quota[0], count_full[0], count_cut[0], count_sent[0]};
+        end
+    end
+
+    // count and clear, write first
+    integer c;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (c = 0; c < 16; c = c + 1) begin
+                counter[c] <= 16'd0;
+            end
+        end else begin
+            for (c = 0; c < 16; c = c + 1) begin
+                if (write && counter_hit && (counter_sel == c[3:0])) begin
+                    counter[c] <= 16'd0;
+                end else if (events[c] && (counter[c] != 16'hFFFF)) begin
+                    counter[c] <= counter[c] + 16'd1;
+                end
+            end
+        end
+    end
+
+    // answer one cycle after the request
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quota_cells <= QUOTA_RESET;
+            ack         <= 1'b0;
+            rdata       <= 16'd0;
+        end else begin
+            ack <= reg_req;
+            if (write && quota_hit) begin
+                quota_cells <= reg_wdata[9:0];
+            end
+            if (reg_req && !reg_we && counter_hit) begin
+                rdata <= counter[counter_sel];
+            end else if (reg_req && !reg_we && quota_hit) begin
+                rdata <= {6'd0, quota_cells};
+            end else if (reg_req) begin
+                rdata <= 16'd0;
+            end
+        end
+    end
+
+    assign reg_ack   = ack;
+    assign reg_rdata = {16'd0, rdata};
+    assign quota     = quota_cells;
+
+endmodule
