@@ -1,0 +1,2360 @@
+// Switch top-level testbench
+module swp_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import swp_model_pkg::*;
+
+  // Clocks and resets
+  real clk_period;
+  real reg_period;
+  real tck_period;
+  logic clk;
+  logic reg_clk;
+  logic tck;
+  logic rst_n;
+  logic reg_rst_n;
+  logic trst_n;
+
+  // Streams
+  logic [127:0] rx_tdata;
+  logic [15:0] rx_tvalid;
+  logic [15:0] rx_tlast;
+  logic [15:0] rx_tuser;
+  wire [15:0] rx_tready;
+  wire [127:0] tx_tdata;
+  wire [15:0] tx_tvalid;
+  wire [15:0] tx_tlast;
+  wire [15:0] tx_tuser;
+  logic [15:0] tx_tready;
+
+  // Register port
+  logic reg_req;
+  logic reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire [31:0] reg_rdata;
+  wire reg_ack;
+
+  // TAP and scan
+  logic tms;
+  logic tdi;
+  wire tdo;
+  logic scan_en;
+  logic [39:0] scan_in;
+  wire [39:0] scan_out;
+
+  swp_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .tck(tck),
+    .trst_n(trst_n),
+    .rx_tdata(rx_tdata),
+    .rx_tvalid(rx_tvalid),
+    .rx_tlast(rx_tlast),
+    .rx_tuser(rx_tuser),
+    .rx_tready(rx_tready),
+    .tx_tdata(tx_tdata),
+    .tx_tvalid(tx_tvalid),
+    .tx_tlast(tx_tlast),
+    .tx_tuser(tx_tuser),
+    .tx_tready(tx_tready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .reg_ack(reg_ack),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // TAP instructions
+  localparam bit [3:0] IR_IDCODE = 4'h1;
+  localparam bit [3:0] IR_SCAN_MODE = 4'h2;
+  localparam bit [3:0] IR_BIST_START = 4'h3;
+  localparam bit [3:0] IR_BIST_STATUS = 4'h4;
+  localparam bit [3:0] IR_BYPASS = 4'hF;
+
+  // Top register addresses
+  localparam int TOP_ID = 'h000;
+  localparam int TOP_TICK_DIV = 'h001;
+  localparam int TOP_FREE_CELLS = 'h002;
+  localparam int TOP_FREE_DESCS = 'h003;
+  localparam int TOP_STATUS = 'h004;
+  localparam int TOP_COMMITS = 'h010;
+  localparam int TOP_DROPS = 'h011;
+
+  // Partition register addresses
+  localparam int Q_CONST = 'h800;
+  localparam int Q_STATUS = 'h801;
+  localparam int Q_INGRESS = 'h900;
+  localparam int Q_EGRESS = 'hA00;
+  localparam int Q_QUOTA = 'hA40;
+
+  swp_model model;
+  string test_name;
+  int cycle = 0;
+  int max_cycles;
+  int seed;
+
+  // Health of the switch as the bench expects it
+  bit judge = 0;
+  bit judge_reg = 0;
+  bit down = 1;
+  bit bist_expected = 0;
+  bit bist_active = 0;
+  bit bist_release = 0;
+  int bist_start_cycle;
+  int bist_end_cycle;
+  int up_cycle;
+
+  // Ingress drivers
+  swp_frame rx_queue[PORTS][$];
+  swp_frame rx_cur[PORTS];
+  int rx_index[PORTS];
+  int rx_wait[PORTS];
+  bit rx_ready_seen[PORTS];
+  bit rx_hold = 1;
+  int rx_window_bytes[PORTS];
+  int last_end_cycle;
+
+  // Egress monitors
+  byte_queue_t tx_buf[PORTS];
+  bit tx_stall[PORTS];
+  bit tx_held[PORTS];
+  bit [7:0] tx_held_data[PORTS];
+  bit tx_held_last[PORTS];
+  int tx_first[PORTS];
+  int tx_window_bytes[PORTS];
+  int tx_frames_seen[PORTS];
+  int tx_idle_first[PORTS];
+  int tx_idle_count[PORTS];
+  int tx_last_cycle[PORTS];
+  int last_tx_cycle;
+  int latency_last;
+  int latency_max;
+  int underrun_seen;
+  int win_start = -1;
+  int win_end = -1;
+
+  // Clocks at non-harmonic phases, slightly detuned so that every crossing phase occurs
+  initial begin
+    clk_period = 8.0;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk = 1'b0;
+    #1.37;
+    forever begin
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      #(clk_period / 2.0);
+    end
+  end
+
+  initial begin
+    reg_period = 20.03;
+    reg_clk = 1'b0;
+    #3.11;
+    forever begin
+      reg_clk = 1'b1;
+      #(reg_period / 2.0);
+      reg_clk = 1'b0;
+      #(reg_period / 2.0);
+    end
+  end
+
+  initial begin
+    tck_period = 49.93;
+    tck = 1'b0;
+    #7.73;
+    forever begin
+      tck = 1'b1;
+      #(tck_period / 2.0);
+      tck = 1'b0;
+      #(tck_period / 2.0);
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Watchdog
+  always @(posedge clk)
+    if (cycle > max_cycles && max_cycles > 0) begin
+      $display("BENCH FAIL cycle %0d: watchdog, the run exceeded %0d cycles", cycle, max_cycles);
+      $finish;
+    end
+
+  // Check the stream outputs at every edge while the core is held in reset
+  always @(posedge clk)
+    if (judge && (rst_n === 1'b0 || (bist_active && !bist_release))) begin
+      if (rx_tready !== 16'h0000)
+        fail($sformatf("rx_tready is %h at an edge in reset or BIST", rx_tready));
+      if (tx_tvalid !== 16'h0000)
+        fail($sformatf("tx_tvalid is %h at an edge in reset or BIST", tx_tvalid));
+    end
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  function automatic int part_addr(int q, int address);
+    return (q << 13) | address;
+  endfunction
+
+  function automatic int top_addr(int address);
+    return (4 << 13) | address;
+  endfunction
+
+  // Stream drivers and monitors, all sampled and driven at the falling edge of clk
+  bit final_check = 0;
+
+  always @(negedge clk) begin
+    model.now = cycle;
+    if (model.errors >= model.max_errors && !final_check)
+      finish_run();
+    health_step();
+    rx_step();
+    tx_step();
+  end
+
+  function automatic void health_step();
+    if (bist_expected && !bist_active && rx_tready === 16'h0000) begin
+      bist_active = 1;
+      bist_release = 0;
+      down = 1;
+      bist_start_cycle = cycle;
+      on_reset();
+      note("BIST holds the core in reset");
+    end
+    if (bist_active && rx_tready !== 16'h0000)
+      bist_release = 1;
+    if (down && rst_n === 1'b1 && rx_tready === 16'hFFFF) begin
+      down = 0;
+      up_cycle = cycle;
+      if (bist_active) begin
+        bist_active = 0;
+        bist_expected = 0;
+        bist_end_cycle = cycle;
+        note("ports released after BIST");
+      end
+    end
+  endfunction
+
+  function automatic void rx_step();
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_tvalid[p] && rx_ready_seen[p] && rx_cur[p] != null)
+        rx_accept(p);
+      rx_ready_seen[p] = (rx_tready[p] === 1'b1);
+      if (judge && !down && !bist_expected && rx_tready[p] !== 1'b1)
+        fail($sformatf("rx_tready[%0d] is low outside reset, initialization and BIST", p));
+      rx_present(p);
+    end
+  endfunction
+
+  function automatic void rx_accept(int p);
+    swp_frame f;
+    f = rx_cur[p];
+    if (rx_index[p] == 0)
+      f.t_first = cycle;
+    if (cycle >= win_start && cycle < win_end)
+      rx_window_bytes[p]++;
+    rx_index[p]++;
+    if (rx_index[p] == f.len()) begin
+      model.frame_end(f, cycle);
+      last_end_cycle = cycle;
+      rx_cur[p] = null;
+    end
+    else if (rx_index[p] == f.pause_at)
+      rx_wait[p] = f.pause_len;
+  endfunction
+
+  function automatic void rx_present(int p);
+    swp_frame f;
+    if (rx_cur[p] == null && !rx_hold && rx_queue[p].size() > 0) begin
+      rx_cur[p] = rx_queue[p].pop_front();
+      rx_index[p] = 0;
+      rx_wait[p] = rx_cur[p].gap_before;
+    end
+    f = rx_cur[p];
+    if (f == null || rx_hold || rx_wait[p] > 0) begin
+      if (f != null && !rx_hold && rx_wait[p] > 0)
+        rx_wait[p]--;
+      rx_tvalid[p] = 1'b0;
+      rx_tlast[p] = 1'b0;
+      rx_tuser[p] = 1'b0;
+      rx_tdata[8 * p +: 8] = 8'h00;
+      return;
+    end
+    rx_tvalid[p] = 1'b1;
+    rx_tdata[8 * p +: 8] = f.data[rx_index[p]];
+    rx_tlast[p] = (rx_index[p] == f.len() - 1);
+    rx_tuser[p] = (rx_index[p] == f.user_at);
+  endfunction
+
+  function automatic void tx_step();
+    for (int d = 0; d < PORTS; d++) begin
+      bit valid;
+      bit ready;
+      valid = (tx_tvalid[d] === 1'b1);
+      ready = !tx_stall[d];
+      tx_tready[d] = ready;
+      if (!judge)
+        continue;
+      if (down || bist_expected) begin
+        // Frames cut short by a reset are not judged
+        if (!valid)
+          tx_buf[d].delete();
+      end
+      else if (tx_held[d] && (!valid || tx_tdata[8 * d +: 8] !== tx_held_data[d] || tx_tlast[d] !== tx_held_last[d]))
+        fail($sformatf("port %0d withdrew or changed tx data before tx_tready took it", d));
+      if (!(valid && ready) && cycle + 1 >= win_start && cycle + 1 < win_end) begin
+        if (tx_idle_count[d] == 0)
+          tx_idle_first[d] = cycle + 1;
+        tx_idle_count[d]++;
+      end
+      if (valid && ready)
+        tx_take(d);
+      else if (!valid && tx_buf[d].size() > 0 && !down && !bist_expected) begin
+        fail($sformatf("port %0d paused in mid-frame after %0d bytes", d, tx_buf[d].size()));
+        tx_buf[d].delete();
+      end
+      else if (tx_tvalid[d] === 1'bx && !down)
+        fail($sformatf("tx_tvalid[%0d] is unknown", d));
+      tx_held[d] = valid && !ready;
+      tx_held_data[d] = tx_tdata[8 * d +: 8];
+      tx_held_last[d] = tx_tlast[d];
+    end
+  endfunction
+
+  function automatic void tx_take(int d);
+    int when;
+    when = cycle + 1;
+    if ($isunknown(tx_tdata[8 * d +: 8]) || $isunknown(tx_tlast[d]) || $isunknown(tx_tuser[d]))
+      fail($sformatf("port %0d sends unknown data", d));
+    if (tx_tuser[d] === 1'b1) begin
+      underrun_seen++;
+      fail($sformatf("port %0d sets tx_tuser on byte %0d of a frame (cut short)", d, tx_buf[d].size()));
+    end
+    if (tx_buf[d].size() == 0)
+      tx_first[d] = when;
+    tx_buf[d].push_back(tx_tdata[8 * d +: 8]);
+    model.tx_partial[d] = tx_buf[d].size();
+    if (when >= win_start && when < win_end)
+      tx_window_bytes[d]++;
+    last_tx_cycle = when;
+    tx_last_cycle[d] = when;
+    if (tx_tlast[d] === 1'b1) begin
+      int unsigned id;
+      tx_frames_seen[d]++;
+      if (tx_buf[d].size() >= 12) begin
+        id = {tx_buf[d][8], tx_buf[d][9], tx_buf[d][10], tx_buf[d][11]};
+        if (model.by_id.exists(id) && model.by_id[id].t_last >= 0) begin
+          latency_last = tx_first[d] - model.by_id[id].t_last;
+          if (latency_last > latency_max)
+            latency_max = latency_last;
+        end
+      end
+      model.tx_frame(d, tx_buf[d], when);
+      tx_buf[d].delete();
+    end
+  endfunction
+
+  // Abandon everything in flight when the core is reset
+  function automatic void on_reset();
+    model.reset_all();
+    for (int p = 0; p < PORTS; p++) begin
+      rx_cur[p] = null;
+      rx_queue[p].delete();
+      rx_ready_seen[p] = 0;
+      rx_tvalid[p] = 1'b0;
+      rx_tlast[p] = 1'b0;
+      rx_tuser[p] = 1'b0;
+      tx_held[p] = 0;
+    end
+    vl_forget();
+  endfunction
+
+  // Register port master, four-phase, in reg_clk
+  typedef enum int {REG_IDLE, REG_WAIT_ACK, REG_WAIT_DROP} reg_state_e;
+  reg_state_e reg_state = REG_IDLE;
+  bit reg_go = 0;
+  bit reg_done = 0;
+  bit reg_aborted = 0;
+  bit reg_next_we;
+  bit [15:0] reg_next_addr;
+  bit [31:0] reg_next_wdata;
+  bit [31:0] reg_result;
+  int reg_count;
+  int reg_limit = 4000;
+  int reg_ack_cycle;
+  bit reg_keep_on_reset = 0;
+
+  always @(negedge reg_clk) begin
+    if (reg_rst_n !== 1'b1) begin
+      reg_req = 1'b0;
+      if (judge_reg && reg_ack === 1'b1)
+        fail("reg_ack is high while reg_rst_n is low");
+      if (reg_state != REG_IDLE) begin
+        reg_aborted = 1;
+        reg_done = 1;
+        reg_state = REG_IDLE;
+      end
+    end
+    else
+      case (reg_state)
+        REG_IDLE: begin
+          if (judge_reg && reg_ack !== 1'b0)
+            fail("reg_ack is high with no request");
+          if (reg_go) begin
+            reg_go = 0;
+            reg_we = reg_next_we;
+            reg_addr = reg_next_addr;
+            reg_wdata = reg_next_wdata;
+            reg_req = 1'b1;
+            reg_count = 0;
+            reg_state = REG_WAIT_ACK;
+          end
+        end
+        REG_WAIT_ACK: begin
+          if (reg_ack === 1'b1) begin
+            reg_result = reg_rdata;
+            reg_ack_cycle = cycle;
+            reg_req = 1'b0;
+            reg_count = 0;
+            reg_state = REG_WAIT_DROP;
+          end
+          else if (++reg_count > reg_limit) begin
+            fail($sformatf("no reg_ack for address %h within %0d reg_clk cycles", reg_addr, reg_limit));
+            reg_req = 1'b0;
+            reg_aborted = 1;
+            reg_done = 1;
+            reg_state = REG_IDLE;
+          end
+        end
+        default: begin
+          if (reg_ack === 1'b0) begin
+            reg_state = REG_IDLE;
+            reg_done = 1;
+          end
+          else if (++reg_count > reg_limit) begin
+            fail($sformatf("reg_ack for address %h stays high after reg_req fell", reg_addr));
+            reg_state = REG_IDLE;
+            reg_done = 1;
+          end
+        end
+      endcase
+  end
+
+  task automatic reg_start(input bit we, input int address, input bit [31:0] wdata);
+    reg_next_we = we;
+    reg_next_addr = address[15:0];
+    reg_next_wdata = wdata;
+    reg_aborted = 0;
+    reg_done = 0;
+    reg_go = 1;
+  endtask
+
+  task automatic reg_finish(output bit [31:0] rdata, output bit ok);
+    wait (reg_done);
+    ok = !reg_aborted;
+    rdata = reg_result;
+  endtask
+
+  task automatic reg_access(input bit we, input int address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit ok);
+    reg_start(we, address, wdata);
+    reg_finish(rdata, ok);
+  endtask
+
+  task automatic reg_read(input int address, output bit [31:0] data);
+    bit ok;
+    reg_access(1'b0, address, 32'h0, data, ok);
+    if (!ok)
+      fail($sformatf("read of %h was not answered", address));
+  endtask
+
+  task automatic reg_write(input int address, input bit [31:0] data);
+    bit [31:0] unused;
+    bit ok;
+    reg_access(1'b1, address, data, unused, ok);
+    if (!ok)
+      fail($sformatf("write of %h was not answered", address));
+  endtask
+
+  task automatic reg_expect(input int address, input bit [31:0] expected, input string what,
+                            input bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h (%s) reads %h, expected %h", address, what, value & mask, expected & mask));
+  endtask
+
+  // TAP master; the chip's retiming register samples tdo on the falling edge of tck
+  logic tdo_retimed;
+
+  always @(negedge tck)
+    tdo_retimed <= tdo;
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo_retimed;
+  endtask
+
+  task automatic tap_move(input bit tms_value);
+    bit unused;
+    tap_step(tms_value, 1'b0, unused);
+  endtask
+
+  // Go to Run-Test/Idle through Test-Logic-Reset
+  task automatic tap_reset();
+    for (int i = 0; i < 5; i++)
+      tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Shift an instruction from Run-Test/Idle and return there
+  task automatic tap_ir(input bit [3:0] code, output bit [3:0] captured);
+    bit value;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], value);
+      captured[i] = value;
+    end
+    tap_move(1'b1);
+    if (code == IR_BIST_START)
+      bist_expected = 1;
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_load(input bit [3:0] code);
+    bit [3:0] captured;
+    tap_ir(code, captured);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("IR capture is %b, IEEE 1149.1 requires 01 in its two low bits", captured));
+  endtask
+
+  // Shift a data register of up to 64 bits from Run-Test/Idle and return there
+  task automatic tap_dr(input int bits, input bit [63:0] data_in, output bit [63:0] data_out);
+    bit value;
+    data_out = 0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, data_in[i], value);
+      data_out[i] = value;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // VL entries handed out by the bench
+  int vl_next[PARTS];
+  int vl_ceiling = 0;
+  bit vl_verify = 0;
+  int vl_key_id[string];
+  int vl_budget[string];
+
+  function automatic void vl_forget();
+    vl_key_id.delete();
+    vl_budget.delete();
+    for (int q = 0; q < PARTS; q++)
+      vl_next[q] = 64;
+  endfunction
+
+  task automatic vl_write(input int q, input int e, input int mask, input int max_len, input int bag,
+                          input int prio, input int ceiling, input int account);
+    bit [31:0] word;
+    word = {1'b0, prio[0], bag[2:0], max_len[10:0], mask[15:0]};
+    reg_write(part_addr(q, 4 * e), word);
+    model.entry_write(q, e, 0, word);
+    if (ceiling != 0 || model.table_[q][e].ceiling != 0) begin
+      reg_write(part_addr(q, 4 * e + 1), ceiling);
+      model.entry_write(q, e, 1, ceiling);
+    end
+    reg_write(part_addr(q, 4 * e + 2), account);
+    model.entry_write(q, e, 2, account);
+    if (vl_verify) begin
+      reg_expect(part_addr(q, 4 * e), word, "VL entry word 0 just written");
+      reg_expect(part_addr(q, 4 * e + 2), account, "VL entry account just written");
+    end
+  endtask
+
+  // Find or program a VL from port src to the ports of mask
+  task automatic route(input int src, input int mask, input bit prio, input int bytes, output int vl);
+    string key;
+    int q;
+    q = src % PARTS;
+    key = $sformatf("%0d:%h:%0d", q, mask, prio);
+    if (!vl_key_id.exists(key) || vl_budget[key] < bytes) begin
+      if (vl_next[q] >= ENTRIES)
+        vl_next[q] = 64;
+      vl_key_id[key] = vl_next[q]++;
+      vl_budget[key] = 65535;
+      vl_write(q, vl_key_id[key], mask, 1518, 0, prio, vl_ceiling, 16'hFFFF);
+    end
+    vl = vl_key_id[key];
+    vl_budget[key] -= bytes;
+  endtask
+
+  function automatic void send(swp_frame f);
+    rx_queue[f.src].push_back(f);
+  endfunction
+
+  task automatic send_route(input int src, input int mask, input int len, input bit prio = 0,
+                            input int gap = 0, input bit bad_fcs = 0);
+    int vl;
+    swp_frame f;
+    route(src, mask, prio, len, vl);
+    f = model.make_frame(src, vl, len, bad_fcs);
+    f.gap_before = gap;
+    send(f);
+  endtask
+
+  function automatic bit rx_busy(input bit [15:0] ignored = 0);
+    for (int p = 0; p < PORTS; p++)
+      if ((rx_queue[p].size() > 0 || rx_cur[p] != null) && !ignored[p])
+        return 1;
+    return 0;
+  endfunction
+
+  // Wait until the frames of all ports but the ignored ones have left
+  task automatic wait_sent(input bit [15:0] ignored, input int limit = 60000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 300 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      if (rx_busy(ignored) || model.outstanding(1, ignored) > 0)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    if (waited >= limit)
+      fail($sformatf("frames still waiting after %0d cycles", limit));
+  endtask
+
+  function automatic bit tx_busy();
+    for (int p = 0; p < PORTS; p++)
+      if (tx_buf[p].size() > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Continue just after a rising edge, so that frames queued now start at the next falling edge
+  task automatic sync_clk();
+    @(posedge clk);
+    #0.5;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(input int when);
+    while (cycle < when)
+      @(negedge clk);
+  endtask
+
+  // Wait for every frame to leave, then close the copies that never came
+  task automatic drain(input int limit = 100000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 300) begin
+      @(negedge clk);
+      if (rx_busy() || tx_busy() || model.outstanding(1) > 0)
+        quiet = 0;
+      else
+        quiet++;
+      if (++waited > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles", limit));
+        report_ports();
+        final_check = 1;
+        model.max_errors = model.errors + 60;
+        model.settle();
+        note("counters after the stall");
+        check_counters();
+        finish_run();
+      end
+    end
+    model.settle();
+  endtask
+
+  function automatic void report_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      int waiting;
+      waiting = model.live[p].size();
+      note($sformatf("port %0d: rx_tready %b, %0d frames to send, tx_tvalid %b tx_tready %b, %0d sent, last at %0d, %0d expected",
+                     p, rx_tready[p], rx_queue[p].size() + (rx_cur[p] != null), tx_tvalid[p], tx_tready[p],
+                     tx_frames_seen[p], tx_last_cycle[p], waiting));
+    end
+  endfunction
+
+  task automatic wait_rx_idle(input int limit = 100000);
+    int waited;
+    waited = 0;
+    while (rx_busy() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Read the counters and compare with the model; the short check reads frames and overflow only
+  task automatic check_counters(input bit full = 1);
+    int ingress[PORTS][8];
+    int egress[PORTS][4];
+    bit [31:0] value;
+    int commits;
+    int drop_lo;
+    int drop_hi;
+    note(full ? "reading every counter" : "reading the frame and overflow counters");
+    commits = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 8; c++) begin
+        ingress[p][c] = -1;
+        if (full || c == IC_FRAMES || c == IC_OVERFLOW) begin
+          reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), value);
+          if (value > 32'hFFFF)
+            fail($sformatf("port %0d ingress counter %0d reads %h, wider than 16 bits", p, c, value));
+          ingress[p][c] = value;
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        egress[p][c] = -1;
+        if (full || c == EC_FRAMES) begin
+          reg_read(part_addr(p % PARTS, Q_EGRESS + 8 * (p / PARTS) + c), value);
+          if (value > 32'hFFFF)
+            fail($sformatf("port %0d egress counter %0d reads %h, wider than 16 bits", p, c, value));
+          egress[p][c] = value;
+        end
+      end
+      commits += ingress[p][IC_FRAMES];
+      if (full && egress[p][EC_UNDERRUN] != 0)
+        fail($sformatf("port %0d counted %0d underruns", p, egress[p][EC_UNDERRUN]));
+    end
+    model.check_counters(ingress, egress);
+    note($sformatf("%0d frames ended, %0d committed, %0d copies sent and compared", model.ended_frames.size(), commits,
+                   total_sent()));
+    reg_read(top_addr(TOP_COMMITS), value);
+    if (value != commits)
+      fail($sformatf("top commit counter reads %0d, the partitions committed %0d", value, commits));
+    if (full) begin
+      model.top_drop_bounds(ingress, egress, drop_lo, drop_hi);
+      reg_read(top_addr(TOP_DROPS), value);
+      if (value < drop_lo || value > drop_hi)
+        fail($sformatf("top drop counter reads %0d, expected %0d to %0d", value, drop_lo, drop_hi));
+    end
+  endtask
+
+  function automatic int total_sent();
+    int total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += model.delivered[p];
+    return total;
+  endfunction
+
+  // Read back the account of every VL that the bench programmed
+  task automatic check_accounts();
+    string key;
+    bit [31:0] value;
+    int q;
+    int e;
+    int count;
+    count = 0;
+    if (vl_key_id.first(key))
+      do begin
+        count++;
+        if (count > 24)
+          break;
+        q = key.substr(0, 0).atoi();
+        e = vl_key_id[key];
+        reg_read(part_addr(q, 4 * e + 2), value);
+        if (value < model.table_[q][e].acc_lo || value > model.table_[q][e].acc_hi)
+          fail($sformatf("partition %0d VL %0d account reads %0d, expected %0d to %0d", q, e, value,
+                         model.table_[q][e].acc_lo, model.table_[q][e].acc_hi));
+      end while (vl_key_id.next(key));
+  endtask
+
+  task automatic check_free();
+    check_accounts();
+    wait_cycles(100);
+    reg_expect(top_addr(TOP_FREE_CELLS), FREE_CELLS_IDLE, "free cells");
+    reg_expect(top_addr(TOP_FREE_DESCS), FREE_DESCS_IDLE, "free descriptors");
+  endtask
+
+  task automatic read_high_water(output int worst);
+    bit [31:0] value;
+    string text;
+    worst = 0;
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + IC_HIGH_WATER), value);
+      text = {text, $sformatf(" %0d", value)};
+      if (value > worst)
+        worst = value;
+      if (value > 10)
+        fail($sformatf("port %0d staging high-water mark %0d exceeds the largest depth of 10", p, value));
+    end
+    note({"staging high-water marks by port:", text});
+  endtask
+
+  // Line rate over the window, in percent of a byte a cycle
+  task automatic set_window(input int start, input int stop);
+    win_start = start;
+    win_end = stop;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_window_bytes[p] = 0;
+      tx_window_bytes[p] = 0;
+      tx_idle_count[p] = 0;
+      tx_idle_first[p] = -1;
+    end
+  endtask
+
+  function automatic string idle_report(input bit [15:0] tx_ports);
+    string text;
+    text = "";
+    for (int p = 0; p < PORTS; p++)
+      if (tx_ports[p] && tx_idle_count[p] > 0)
+        text = {text, $sformatf(" port %0d idle %0d cycles from %0d;", p, tx_idle_count[p], tx_idle_first[p])};
+    return text;
+  endfunction
+
+  function automatic real window_rate(input bit [15:0] rx_ports, input bit [15:0] tx_ports, output string text);
+    real lowest;
+    real rate;
+    lowest = 1000.0;
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_ports[p]) begin
+        rate = 100.0 * rx_window_bytes[p] / (win_end - win_start);
+        if (rate < lowest)
+          lowest = rate;
+      end
+      if (tx_ports[p]) begin
+        rate = 100.0 * tx_window_bytes[p] / (win_end - win_start);
+        text = {text, $sformatf(" %0.1f", rate)};
+        if (rate < lowest)
+          lowest = rate;
+      end
+    end
+    return lowest;
+  endfunction
+
+  // Apply all three resets together at their minimum lengths
+  task automatic reset_all(input bit judged);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    down = 1;
+    on_reset();
+    fork
+      begin
+        @(posedge clk);
+        judge = judged;
+        repeat (3) @(posedge clk);
+        #(clk_period / 2.0);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge reg_clk);
+        judge_reg = judged;
+        repeat (3) @(posedge reg_clk);
+        #(reg_period / 2.0);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge tck);
+        #(tck_period / 2.0);
+        trst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Reset twice: the first reset comes before any clock edge, and the second makes an edge on every internal
+  // reset net, which a register behind a closed clock gate needs when the simulation starts with its reset low
+  task automatic power_up();
+    int waited;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    trst_n = 1'b1;
+    rx_tvalid = 16'h0;
+    rx_tlast = 16'h0;
+    rx_tuser = 16'h0;
+    rx_tdata = 128'h0;
+    tx_tready = 16'hFFFF;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 16'h0;
+    reg_wdata = 32'h0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 40'h0;
+    #0.5;
+    reset_all(0);
+    waited = 0;
+    while (rx_tready !== 16'hFFFF && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    #(clk_period * 0.3);
+    reset_all(1);
+    wait_up();
+  endtask
+
+  // Wait for initialization to end and the ports to open
+  task automatic wait_up(input bit check_divider = 1, input int limit = 5000);
+    int waited;
+    waited = 0;
+    while (down && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (down)
+      fail($sformatf("ports still closed %0d cycles after reset", limit));
+    else
+      note($sformatf("ports open %0d cycles after reset", waited));
+    reg_expect(top_addr(TOP_STATUS), 1, "top initialization done", 32'h1);
+    if (check_divider)
+      check_tick_div();
+    rx_hold = 0;
+  endtask
+
+  // A wrong divider would refill every account within the run, so it is checked first and then corrected
+  task automatic check_tick_div();
+    bit [31:0] value;
+    reg_read(top_addr(TOP_TICK_DIV), value);
+    if (value !== TICK_DIV_RESET) begin
+      fail($sformatf("TICK_DIV reads %0d after reset, expected %0d; the bench writes it so that the run can go on",
+                     value, TICK_DIV_RESET));
+      reg_write(top_addr(TOP_TICK_DIV), TICK_DIV_RESET);
+      wait_cycles(1200);
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures in run %s", model.errors, test_name);
+    $finish;
+  endtask
+
+  // Frame lengths, often at word and cell boundaries
+  function automatic int pick_len(input int longest = 1518);
+    int length;
+    case ($urandom_range(15, 0))
+      0: length = 64;
+      1: length = 65;
+      2: length = 71;
+      3: length = 72;
+      4: length = 127;
+      5: length = 128;
+      6: length = 129;
+      7: length = 192;
+      8: length = 511;
+      9: length = 513;
+      10: length = 1517;
+      11: length = 1518;
+      default: length = $urandom_range(longest, 64);
+    endcase
+    return (length > longest) ? longest : length;
+  endfunction
+
+  // A port of another partition
+  function automatic int cross_port(input int src);
+    return ((src % PARTS + $urandom_range(3, 1)) % PARTS) + PARTS * $urandom_range(3, 0);
+  endfunction
+
+  // A few multicast masks for each run, so that random traffic programs few VLs
+  int mask_pool[4];
+
+  function automatic void new_masks();
+    mask_pool[0] = 16'hFFFF;
+    for (int i = 1; i < 4; i++) begin
+      mask_pool[i] = 0;
+      while ($countones(mask_pool[i]) < 2)
+        mask_pool[i] = $urandom_range(16'hFFFF, 1);
+    end
+  endfunction
+
+  function automatic int random_mask();
+    return mask_pool[$urandom_range(3, 0)];
+  endfunction
+
+  task automatic pulse_trst();
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  // Assert rst_n now for the given number of rising edges
+  task automatic pulse_rst(input int edges = 4);
+    rst_n = 1'b0;
+    down = 1;
+    on_reset();
+    repeat (edges) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_rst(input int edges = 4);
+    reg_rst_n = 1'b0;
+    repeat (edges) @(posedge reg_clk);
+    #(reg_period / 4.0);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Random traffic on every port for about the given number of cycles
+  task automatic random_traffic(input int cycles, input int longest = 1518, input int multicast_pct = 20,
+                                input int bad_pct = 0, input int gap_max = 40);
+    int budget[PORTS];
+    for (int p = 0; p < PORTS; p++)
+      budget[p] = cycles;
+    for (int p = 0; p < PORTS; p++)
+      while (budget[p] > 0) begin
+        int len;
+        int gap;
+        int mask;
+        bit bad;
+        len = pick_len(longest);
+        gap = ($urandom_range(3, 0) == 0) ? 0 : $urandom_range(gap_max, 0);
+        mask = ($urandom_range(99, 0) < multicast_pct) ? random_mask() : (1 << cross_port(p));
+        bad = $urandom_range(99, 0) < bad_pct;
+        send_route(p, mask, len, $countones(mask) == 1 && (mask & 16'h5555) != 0, gap, bad);
+        budget[p] -= len + gap;
+      end
+  endtask
+
+  // Register map after reset
+  task automatic check_register_map();
+    bit [31:0] value;
+    note("register map after reset");
+    reg_expect(top_addr(TOP_ID), ID_VALUE, "identification");
+    reg_expect(top_addr(TOP_TICK_DIV), TICK_DIV_RESET, "TICK_DIV");
+    reg_expect(top_addr(TOP_FREE_CELLS), FREE_CELLS_IDLE, "free cells");
+    reg_expect(top_addr(TOP_FREE_DESCS), FREE_DESCS_IDLE, "free descriptors");
+    reg_expect(top_addr(TOP_STATUS), 1, "top status", 32'h1);
+    reg_expect(top_addr(TOP_COMMITS), 0, "commits");
+    reg_expect(top_addr(TOP_DROPS), 0, "drops");
+    reg_expect(top_addr('h005), 0, "unused top address");
+    reg_expect(top_addr('h00F), 0, "unused top address");
+    reg_expect(top_addr('h012), 0, "unused top address");
+    reg_expect(top_addr('h1FFF), 0, "unused top address");
+    reg_write(top_addr(TOP_ID), 32'h0);
+    reg_expect(top_addr(TOP_ID), ID_VALUE, "identification after a write");
+    reg_write(top_addr(TOP_FREE_CELLS), 32'h5);
+    reg_expect(top_addr(TOP_FREE_CELLS), FREE_CELLS_IDLE, "free cells after a write");
+    reg_write(top_addr(TOP_TICK_DIV), 32'h1234);
+    reg_expect(top_addr(TOP_TICK_DIV), 32'h1234, "TICK_DIV written");
+    reg_write(top_addr(TOP_TICK_DIV), TICK_DIV_RESET);
+    reg_expect(top_addr(TOP_TICK_DIV), TICK_DIV_RESET, "TICK_DIV restored");
+    for (int s = 5; s < 8; s++) begin
+      reg_write((s << 13) | 'h800, 32'hFFFF_FFFF);
+      reg_expect((s << 13) | 'h800, 0, "address space 5 to 7");
+      reg_expect((s << 13) | 'h001, 0, "address space 5 to 7");
+    end
+    for (int q = 0; q < PARTS; q++) begin
+      reg_expect(part_addr(q, Q_CONST), CONST_RESET, "CONST_FIELD");
+      reg_expect(part_addr(q, Q_STATUS), 1, "partition status", 32'h1);
+      reg_expect(part_addr(q, Q_QUOTA), QUOTA_RESET, "QUOTA");
+      reg_expect(part_addr(q, Q_INGRESS + 8 * q + q), 0, "ingress counter");
+      reg_expect(part_addr(q, Q_EGRESS + 8 * (3 - q) + q), 0, "egress counter");
+      reg_expect(part_addr(q, 4 * 511), 0, "VL entry 511 after initialization");
+      reg_expect(part_addr(q, 4 * 7 + 2), 0, "VL entry 7 account after initialization");
+      reg_expect(part_addr(q, 'h802), 0, "unused partition address");
+      reg_expect(part_addr(q, 'h920), 0, "unused partition address");
+      reg_expect(part_addr(q, 'hA04), 0, "unused partition address");
+      reg_expect(part_addr(q, 'hA41), 0, "unused partition address");
+    end
+    for (int q = 0; q < PARTS; q += 3) begin
+      reg_write(part_addr(q, 4 * 511), 32'h7FFF_FFFF);
+      reg_write(part_addr(q, 4 * 511 + 1), 32'h1234_ABCD);
+      reg_write(part_addr(q, 4 * 511 + 2), 32'hFFFF_0042);
+      reg_write(part_addr(q, 4 * 511 + 3), 32'hFFFF_FFFF);
+      reg_expect(part_addr(q, 4 * 511), 32'h7FFF_FFFF, "VL entry word 0");
+      reg_expect(part_addr(q, 4 * 511 + 1), 32'h0000_ABCD, "VL entry ceiling");
+      reg_expect(part_addr(q, 4 * 511 + 2), 32'h0000_0042, "VL entry account");
+      reg_expect(part_addr(q, 4 * 511 + 3), 0, "VL entry word 3");
+      reg_expect(part_addr(q, 4 * 510), 0, "VL entry 510 beside a written one");
+      for (int w = 0; w < 3; w++)
+        reg_write(part_addr(q, 4 * 511 + w), 0);
+      reg_expect(part_addr(q, 4 * 511), 0, "VL entry cleared");
+      reg_write(part_addr(q, Q_CONST), 32'h1234_5678);
+      reg_expect(part_addr(q, Q_CONST), 32'h1234_5678, "CONST_FIELD written");
+      reg_write(part_addr(q, Q_CONST), CONST_RESET);
+      reg_write(part_addr(q, Q_QUOTA), 32'h1A5);
+      reg_expect(part_addr(q, Q_QUOTA), 32'h1A5, "QUOTA written");
+      reg_write(part_addr(q, Q_QUOTA), QUOTA_RESET);
+      reg_write(part_addr(q, Q_STATUS), 32'h0);
+      reg_expect(part_addr(q, Q_STATUS), 1, "partition status after a write", 32'h1);
+    end
+  endtask
+
+  // IDCODE, BYPASS, BIST_STATUS and SCAN_MODE through the retiming register
+  task automatic tap_basic();
+    bit [63:0] data;
+    bit [31:0] idcode;
+    note("TAP: IDCODE after Test-Logic-Reset");
+    tap_reset();
+    tap_dr(40, 64'hA5, data);
+    idcode = data[31:0];
+    note($sformatf("IDCODE %h", idcode));
+    if (idcode[0] !== 1'b1 || idcode[31:28] !== 4'h1 || idcode[27:12] !== 16'h5357)
+      fail($sformatf("IDCODE %h is not version 1, part number 5357 with bit 0 set", idcode));
+    if (data[39:32] !== 8'hA5)
+      fail($sformatf("IDCODE register is not 32 bits long (bits 39:32 read %h)", data[39:32]));
+    tap_load(IR_IDCODE);
+    tap_dr(32, 64'h0, data);
+    if (data[31:0] !== idcode)
+      fail($sformatf("IDCODE instruction reads %h, after reset %h", data[31:0], idcode));
+
+    note("TAP: BYPASS is one bit through the retiming register");
+    for (int i = 0; i < 4; i++) begin
+      bit [3:0] code;
+      code = (i == 0) ? IR_BYPASS : (i == 1) ? 4'h0 : (i == 2) ? 4'h7 : 4'hC;
+      tap_load(code);
+      tap_dr(16, 64'hB38E, data);
+      if (data[15:0] !== 16'h671C)
+        fail($sformatf("code %h shifts %h through BYPASS, expected %h", code, data[15:0], 16'h671C));
+    end
+
+    note("TAP: BIST_STATUS before any session");
+    tap_load(IR_BIST_STATUS);
+    tap_dr(28, 64'h5A, data);
+    if (data[19:0] !== 20'h0)
+      fail($sformatf("BIST_STATUS reads %h before any session", data[19:0]));
+    if (data[27:20] !== 8'h5A)
+      fail("BIST_STATUS register is not 20 bits long");
+
+    note("TAP: SCAN_MODE, then trst_n selects IDCODE");
+    tap_load(IR_SCAN_MODE);
+    tap_dr(16, 64'hB38E, data);
+    if (data[15:1] !== 15'h338E)
+      fail($sformatf("SCAN_MODE shifts %h, which is not a 1-bit register", data[15:0]));
+    wait_cycles(20);
+    pulse_trst();
+    tap_move(1'b0);
+    tap_dr(32, 64'h0, data);
+    if (data[31:0] !== idcode)
+      fail($sformatf("after trst_n the TAP reads %h, expected IDCODE %h", data[31:0], idcode));
+    tap_load(IR_BYPASS);
+    tap_reset();
+    tap_dr(32, 64'h0, data);
+    if (data[31:0] !== idcode)
+      fail($sformatf("after Test-Logic-Reset the TAP reads %h, expected IDCODE %h", data[31:0], idcode));
+  endtask
+
+  // Unicast and multicast across partitions, registers and the TAP
+  task automatic test_basic();
+    bit [31:0] value;
+    power_up();
+    check_register_map();
+    tap_basic();
+
+    note("unicast across partitions");
+    for (int i = 0; i < 8; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        int vl;
+        swp_frame f;
+        route(p, 1 << cross_port(p), $urandom_range(1, 0), 1518, vl);
+        f = model.make_frame(p, vl, pick_len());
+        f.gap_before = ($urandom_range(1, 0) == 0) ? 0 : $urandom_range(30, 1);
+        if ($urandom_range(7, 0) == 0) begin
+          f.pause_at = $urandom_range(f.len() - 1, 1);
+          f.pause_len = $urandom_range(5, 1);
+        end
+        send(f);
+      end
+    wait_rx_idle();
+
+    note("multicast across partitions");
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < PORTS; p++)
+        send_route(p, (i == 0 && p == 7) ? 16'hFFFF : random_mask(), pick_len(600), 0, $urandom_range(200, 40));
+    drain();
+    check_counters();
+    check_free();
+
+    note("counters clear when written");
+    reg_write(part_addr(1, Q_INGRESS + 8 * 2 + IC_FRAMES), 0);
+    reg_expect(part_addr(1, Q_INGRESS + 8 * 2 + IC_FRAMES), 0, "ingress frames after a write");
+    reg_write(part_addr(2, Q_EGRESS + 8 * 1 + EC_FRAMES), 0);
+    reg_expect(part_addr(2, Q_EGRESS + 8 * 1 + EC_FRAMES), 0, "egress frames after a write");
+  endtask
+
+  // Send one drop case from port src
+  task automatic drop_case(input int src, input int vl, input int len, input bit bad_fcs = 0,
+                           input int user_at = -1, input int gap = 16);
+    swp_frame f;
+    f = model.make_frame(src, vl, len, bad_fcs);
+    f.user_at = user_at;
+    f.gap_before = gap;
+    send(f);
+  endtask
+
+  // Every drop class with its counter
+  task automatic test_drops();
+    swp_frame f;
+    int vl;
+    power_up();
+    note("programming drop cases");
+    for (int q = 0; q < PARTS; q++) begin
+      vl_write(q, 'h21, 1 << 9, 100, 0, 0, 0, 16'hFFFF);
+      vl_write(q, 'h22, 0, 1518, 0, 0, 0, 16'hFFFF);
+      vl_write(q, 'h24, 1 << 13, 1518, 0, 1, 0, 16'hFFFF);
+      vl_write(q, 'h15, 1 << 1, 1518, 0, 0, 0, 16'hFFFF);
+    end
+    vl_write(2, 'h23, 1 << 6, 1518, 0, 0, 0, 1000);
+
+    note("FCS, length and maximum length");
+    drop_case(0, 'h24, 100, 1);
+    drop_case(0, 'h24, 1518, 1);
+    drop_case(0, 'h24, 100);
+    drop_case(4, 'h24, 63);
+    drop_case(4, 'h24, 20);
+    drop_case(4, 'h24, 10);
+    drop_case(4, 'h24, 64);
+    drop_case(8, 'h21, 100);
+    drop_case(8, 'h21, 101);
+    drop_case(8, 'h21, 64);
+    drop_case(8, 'h21, 99);
+    drop_case(12, 'h24, 1518);
+    drop_case(12, 'h24, 1519);
+    drop_case(12, 'h24, 1600);
+    drop_case(12, 'h24, 1517);
+
+    note("constant field and VL ID");
+    f = model.make_frame(1, 'h15, 80);
+    f.data[1] ^= 8'h40;
+    model.fix_fcs(f);
+    send(f);
+    f = model.make_frame(1, 'h15, 80);
+    f.data[3] ^= 8'h01;
+    model.fix_fcs(f);
+    send(f);
+    f = model.make_frame(1, 'h15, 80);
+    f.data[0] ^= 8'h80;
+    model.fix_fcs(f);
+    send(f);
+    drop_case(5, 512, 80);
+    drop_case(5, 'h215, 80);
+    drop_case(5, 'h8015, 80);
+    drop_case(5, 'hFE15, 80);
+    drop_case(5, 'hFFFF, 80);
+    drop_case(5, 'h15, 80);
+
+    note("policer account");
+    drop_case(2, 'h23, 300);
+    drop_case(2, 'h23, 300);
+    drop_case(2, 'h23, 300);
+    drop_case(2, 'h23, 100);
+    drop_case(2, 'h23, 64);
+    drop_case(2, 'h23, 64);
+
+    note("MAC error");
+    drop_case(6, 'h24, 100, 0, 0);
+    drop_case(6, 'h24, 100, 0, 30);
+    drop_case(6, 'h24, 100, 0, 99);
+    drop_case(6, 'h24, 100, 1, 50);
+    drop_case(6, 'h24, 1530, 0, 1520);
+    drop_case(6, 'h24, 1530, 0, 5);
+    drop_case(6, 'h24, 100);
+
+    note("order of the drop reasons");
+    drop_case(14, 512, 90, 1);
+    drop_case(14, 'h24, 40, 1);
+    drop_case(14, 'h21, 150, 1);
+    drop_case(14, 600, 1519);
+    drop_case(14, 'h22, 100, 1);
+    drop_case(14, 'h22, 1519);
+    drop_case(14, 'h22, 1000);
+    drop_case(14, 'h22, 50);
+    drop_case(14, 'h24, 70);
+    note("an entry never written (initialization leaves it empty)");
+    drop_case(10, 'h30, 64);
+    drop_case(10, 'h24, 64);
+    wait_rx_idle();
+
+    note("more than 256 frames with an empty port mask");
+    for (int i = 0; i < 19; i++)
+      for (int p = 0; p < PORTS; p++)
+        drop_case(p, 'h22, $urandom_range(100, 64), 0, -1, 0);
+    wait_rx_idle();
+    note("forwarding after the empty-mask drops");
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < PORTS; p++)
+        send_route(p, 1 << cross_port(p), pick_len(), 0, 4);
+    wait_rx_idle();
+
+    note("CONST_FIELD of partition 1 changed");
+    reg_write(part_addr(1, Q_CONST), 32'h03AB_CD00);
+    model.const_field[1] = 32'h03AB_CD00;
+    drop_case(9, 'h15, 90);
+    f = model.make_frame(9, 'h15, 90);
+    f.data[1] = 8'h00;
+    f.data[2] = 8'h00;
+    model.fix_fcs(f);
+    f.gap_before = 16;
+    send(f);
+    drop_case(8, 'h24, 90);
+    wait_rx_idle();
+    reg_write(part_addr(1, Q_CONST), CONST_RESET);
+    model.const_field[1] = CONST_RESET;
+
+    note("queue full at stalled port 14");
+    tx_stall[14] = 1;
+    reg_write(part_addr(2, Q_QUOTA), 500);
+    model.quota[2] = 500;
+    for (int i = 0; i < 70; i++)
+      send_route(3, 1 << 14, 64, 0, 0);
+    wait_rx_idle();
+    wait_cycles(200);
+    tx_stall[14] = 0;
+    drain();
+    check_counters();
+    check_free();
+  endtask
+
+  // All ports back to back from the same cycle, unicast to another partition
+  task automatic line_rate_run(input int len, input int frames, input bit figure);
+    int vl[PORTS];
+    int start;
+    int worst;
+    real rate;
+    real words;
+    string text;
+    note($sformatf("%0d frames of %0d bytes on every port, all starting in one cycle", frames, len));
+    for (int p = 0; p < PORTS; p++)
+      route(p, 1 << ((p + 5) % PORTS), 0, frames * len, vl[p]);
+    wait_cycles(10);
+    sync_clk();
+    start = cycle;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < frames; i++)
+        send(model.make_frame(p, vl[p], len));
+    set_window(start + 300, start + frames * len - 8);
+    drain();
+    rate = window_rate(16'hFFFF, 16'hFFFF, text);
+    note({"tx bytes a cycle in percent by port:", text});
+    for (int q = 0; q < PARTS; q++) begin
+      words = 0.0;
+      for (int l = 0; l < 4; l++)
+        words += rx_window_bytes[4 * l + q];
+      note($sformatf("partition %0d write channel %0.3f words a cycle", q, words / 8.0 / (win_end - win_start)));
+    end
+    if (figure)
+      $display("FIGURE line_rate_pct %0.2f", rate);
+    else
+      note($sformatf("line rate with %0d-byte frames %0.2f%%", len, rate));
+    if (rate < 100.0)
+      fail($sformatf("line rate with %0d-byte frames is %0.2f%%, below a byte a cycle:%s", len, rate,
+                     idle_report(16'hFFFF)));
+    read_high_water(worst);
+    note($sformatf("largest staging occupancy %0d words", worst));
+  endtask
+
+  task automatic test_workload(input int len);
+    int frames;
+    if (!$value$plusargs("frames=%d", frames))
+      frames = 64;
+    power_up();
+    line_rate_run(len, frames, 1);
+    check_counters(0);
+    check_free();
+  endtask
+
+  // First byte after last byte into an idle switch
+  task automatic latency_case(input int src, input int dst);
+    int vl;
+    route(src, 1 << dst, 0, 65, vl);
+    wait_cycles(40);
+    send(model.make_frame(src, vl, 65));
+    drain(2000);
+    note($sformatf("65-byte frame from port %0d to port %0d: first byte %0d cycles after the last", src, dst, latency_last));
+    if (latency_last > 24)
+      fail($sformatf("first byte left %0d cycles after the last byte arrived, more than 24", latency_last));
+  endtask
+
+  task automatic test_line65();
+    int frames;
+    if (!$value$plusargs("frames=%d", frames))
+      frames = 64;
+    power_up();
+    latency_case(3, 8);
+    latency_case(0, 15);
+    latency_case(9, 6);
+    latency_case(12, 12);
+    line_rate_run(65, frames, 0);
+    check_counters(0);
+    check_free();
+  endtask
+
+  // All-port multicast of 1,518-byte frames from idle, and a 40,000-byte frame beside it
+  task automatic test_mcast();
+    int long_bytes;
+    int long_vl;
+    if (!$value$plusargs("long=%d", long_bytes))
+      long_bytes = 40000;
+    power_up();
+    note("one 1518-byte frame to all 16 ports");
+    send_route(3, 16'hFFFF, 1518);
+    drain();
+    note($sformatf("a %0d-byte frame on port 7 while the multicast goes on", long_bytes));
+    route(7, 1 << 2, 0, 1518 * 2, long_vl);
+    send(model.make_frame(7, long_vl, long_bytes));
+    send(model.make_frame(7, long_vl, 1518));
+    send(model.make_frame(7, long_vl, 64));
+    note("two 1518-byte frames to all ports at once");
+    sync_clk();
+    send_route(0, 16'hFFFF, 1518);
+    send_route(9, 16'hFFFF, 1518);
+    wait_sent(16'h0080);
+    note("three all-port frames at once with the default quota");
+    sync_clk();
+    send_route(4, 16'hFFFF, 1518);
+    send_route(6, 16'hFFFF, 1518);
+    send_route(11, 16'hFFFF, 1518);
+    wait_sent(16'h0080);
+    note("four all-port frames at once with a quota of 200 cells");
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), 200);
+      model.quota[q] = 200;
+    end
+    sync_clk();
+    for (int p = 0; p < PORTS; p += 5)
+      send_route(p, 16'hFFFF, 1518);
+    wait_sent(16'h0080);
+    note("all-port multicast of short frames");
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < PORTS; p++)
+        if (p != 7)
+          send_route(p, 16'hFFFF, 64, 0, 600);
+    wait_sent(16'h0080);
+    drain();
+    if (underrun_seen != 0)
+      fail($sformatf("%0d copies were cut short", underrun_seen));
+    check_counters(0);
+    check_free();
+  endtask
+
+  // Port 5 stalled under 1,518-byte traffic while the others run
+  task automatic test_stall();
+    int others[$];
+    int start;
+    int count;
+    int vl;
+    bit [15:0] measured;
+    real rate;
+    string text;
+    power_up();
+    tx_stall[5] = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (p != 5)
+        others.push_back(p);
+    count = 4 * 1518 / 64;
+    measured = 16'hFFDF;
+    for (int s = 1; s < PORTS; s++)
+      route(s, 1 << others[(s - 1 + 7) % 15], 0, count * 64, vl);
+    route(0, 1 << 5, 0, 4 * 1518, vl);
+    note("port 0 sends 1518-byte frames to stalled port 5, the others 64-byte frames");
+    sync_clk();
+    start = cycle;
+    for (int i = 0; i < 4; i++)
+      send(model.make_frame(0, vl, 1518));
+    for (int s = 1; s < PORTS; s++) begin
+      route(s, 1 << others[(s - 1 + 7) % 15], 0, 0, vl);
+      for (int i = 0; i < count; i++)
+        send(model.make_frame(s, vl, 64));
+    end
+    set_window(start + 300, start + count * 64 - 8);
+    wait_until(start + count * 64 + 100);
+    rate = window_rate(16'hFFFF, measured, text);
+    note({"tx bytes a cycle in percent by port:", text});
+    note($sformatf("line rate of the ports beside stalled port 5 %0.2f%%", rate));
+    if (rate < 100.0)
+      fail($sformatf("line rate of the other ports is %0.2f%% while port 5 is stalled:%s", rate, idle_report(measured)));
+    tx_stall[5] = 0;
+
+    drain();
+    check_counters();
+    check_free();
+  endtask
+
+  // Mixed lengths so that the free lists would drift, then the buffer drained close to empty
+  task automatic test_mixed();
+    int rounds;
+    int fill;
+    int start;
+    real rate;
+    string text;
+    bit [31:0] value;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 2;
+    power_up();
+
+    for (int r = 0; r < rounds; r++) begin
+      int shift;
+      shift = 5 + 2 * r;
+      if (shift % 4 == 0)
+        shift++;
+      note($sformatf("mixed round %0d: six ports alternate 1518- and 64-byte frames", r));
+      for (int p = 0; p < PORTS; p++) begin
+        int dst;
+        dst = (p + shift) % PORTS;
+        if ((p + 3 * r) % 8 < 3)
+          for (int i = 0; i < 2; i++) begin
+            send_route(p, 1 << dst, 1518);
+            send_route(p, 1 << dst, 64);
+          end
+        else
+          for (int i = 0; i < 49; i++)
+            send_route(p, 1 << dst, 64);
+      end
+      wait_rx_idle();
+    end
+
+    note("65-byte frames at line rate after the mixed rounds");
+    line_rate_run(65, 40, 0);
+    check_free();
+
+    note("stalling ports 8 to 15 and filling the buffer to 4 free cells");
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), 500);
+      model.quota[q] = 500;
+    end
+    for (int d = 8; d < PORTS; d++)
+      tx_stall[d] = 1;
+    fill = 0;
+    for (int i = 0; i < 20; i++)
+      send_route(i % 8, 1 << (8 + i % 8), 1518);
+    for (int i = 0; i < 12; i++)
+      send_route(i % 8, 1 << (8 + (i + 3) % 8), 64);
+    wait_rx_idle();
+    wait_cycles(200);
+    reg_expect(top_addr(TOP_FREE_CELLS), FREE_CELLS_IDLE - 20 * 24 - 12, "free cells with the buffer held");
+
+    note("releasing the stalled ports while FCS errors and new frames arrive");
+    model.overflow_window = 1;
+    for (int p = 0; p < 8; p++)
+      for (int i = 0; i < 36; i++)
+        send_route(p, 1 << ((p + 3) % 8), ($urandom_range(3, 0) == 0) ? 128 : 64 + $urandom_range(1, 0), 0, 0,
+                   $urandom_range(6, 0) == 0);
+    wait_cycles(300);
+    for (int d = 8; d < PORTS; d++) begin
+      tx_stall[d] = 0;
+      wait_cycles(d % 3 + 1);
+    end
+    wait_rx_idle();
+    while (tx_busy())
+      wait_cycles(1);
+    wait_cycles(1000);
+    model.overflow_window = 0;
+    model.overflow_until = cycle;
+
+    note("traffic after the buffer recovered");
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 10; i++)
+        send_route(p, 1 << ((p + 6) % PORTS), 64 + 64 * (i % 3), 0, 0, i == 4);
+    drain();
+    check_counters();
+    check_free();
+  endtask
+
+  // Reads of one partition for two banks at once, from two rotations
+  task automatic test_grant();
+    int sources[4];
+    int others[12];
+    int start;
+    real rate;
+    string text;
+    sources = '{1, 5, 9, 13};
+    others = '{0, 2, 3, 4, 6, 7, 8, 10, 11, 12, 14, 15};
+    power_up();
+    for (int r = 0; r < 8; r++) begin
+      note($sformatf("round %0d: rotations 1 and 5 read by partition 0 under write load", r));
+      sync_clk();
+      for (int i = 0; i < 4; i++) begin
+        int len;
+        len = 64 + 8 * $urandom_range(9, 0);
+        for (int k = 0; k < 12; k++)
+          send_route(sources[i], 1 << (4 * i), len, 0, (k == 0) ? $urandom_range(7, 0) : 0);
+      end
+      for (int i = 0; i < 12; i++) begin
+        int dst;
+        dst = (others[i] + 1 + 4 * (r % 3)) % PORTS;
+        if (dst % 4 == 0)
+          dst = (dst + 1) % PORTS;
+        for (int k = 0; k < 10; k++)
+          send_route(others[i], 1 << dst, 64 + 8 * $urandom_range(12, 0), 0, (k == 0) ? $urandom_range(7, 0) : 0);
+      end
+      wait_rx_idle();
+    end
+
+    note("random traffic with FCS errors and multicast under congestion");
+    random_traffic(3000, 300, 5, 10, 60);
+    wait_rx_idle();
+    drain();
+
+    note("line rate of partition 0 after the rounds");
+    sync_clk();
+    start = cycle;
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 60; k++)
+        send_route(sources[i], 1 << (4 * i), 64);
+    set_window(start + 200, start + 60 * 64 - 8);
+    drain();
+    rate = window_rate(16'h2222, 16'h1111, text);
+    note($sformatf("line rate of ports 0, 4, 8 and 12 %0.2f%%", rate));
+    if (rate < 100.0)
+      fail($sformatf("partition 0 sends at %0.2f%% after the two-rotation rounds:%s", rate, idle_report(16'h1111)));
+    check_counters();
+    check_free();
+  endtask
+
+  // BIST through the TAP, started mid-traffic and mid-sweep
+  task automatic test_bist();
+    bit [63:0] status;
+    bit [31:0] value;
+    int tap_cycle;
+    int waited;
+    power_up();
+    reg_write(top_addr(TOP_TICK_DIV), 599);
+    model.tick_div = 599;
+    vl_ceiling = 16'hFFFF;
+    for (int q = 0; q < PARTS; q++)
+      model.refill_open[q] = 1;
+    note("traffic with the sweep running every 600 cycles");
+    random_traffic(3000, 600, 15, 0, 40);
+    wait_cycles(1200);
+
+    note("BIST_START through the TAP");
+    tap_reset();
+    tap_load(IR_BIST_START);
+    tap_cycle = cycle;
+    waited = 0;
+    while (!bist_active && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!bist_active)
+      fail("rx_tready did not fall within 400 cycles of BIST_START");
+    tap_load(IR_BIST_STATUS);
+    status = 0;
+    while (cycle - bist_start_cycle < 60000) begin
+      wait_cycles(2000);
+      tap_dr(20, 64'h0, status);
+      note($sformatf("BIST_STATUS %h", status[19:0]));
+      if (status[0])
+        break;
+    end
+    if (!status[0])
+      fail("BIST_STATUS never showed done");
+    if (status[1] !== 1'b0 || status[19:2] !== 18'h0) begin
+      fail($sformatf("BIST_STATUS reports failures: %b", status[19:0]));
+      for (int m = 0; m < 18; m++)
+        if (status[2 + m])
+          note($sformatf("macro %0d failed", m));
+    end
+    waited = 0;
+    while (down && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (down)
+      fail("ports stayed closed after BIST");
+    note($sformatf("BIST held the ports for %0d cycles", bist_end_cycle - bist_start_cycle));
+    if (bist_end_cycle - bist_start_cycle > 50000 + 1000)
+      fail($sformatf("BIST and initialization took %0d cycles, more than 50,000 and 1,000 for initialization",
+                     bist_end_cycle - bist_start_cycle));
+
+    note("state after BIST");
+    vl_ceiling = 0;
+    reg_expect(top_addr(TOP_STATUS), 1, "top status after BIST", 32'h1);
+    reg_expect(top_addr(TOP_FREE_CELLS), FREE_CELLS_IDLE, "free cells after BIST");
+    reg_expect(top_addr(TOP_FREE_DESCS), FREE_DESCS_IDLE, "free descriptors after BIST");
+    check_tick_div();
+    for (int q = 0; q < PARTS; q++) begin
+      reg_expect(part_addr(q, 4 * 64), 0, "VL entry 64 after BIST");
+      reg_expect(part_addr(q, 4 * 64 + 2), 0, "VL entry 64 account after BIST");
+      reg_expect(part_addr(q, 4 * 70), 0, "VL entry 70 after BIST");
+      reg_expect(part_addr(q, Q_STATUS), 1, "partition status after BIST", 32'h1);
+    end
+    begin
+      bit [63:0] after;
+      tap_dr(20, 64'h0, after);
+      if (after[19:0] !== status[19:0])
+        fail($sformatf("BIST_STATUS reads %h after the session, %h at its end", after[19:0], status[19:0]));
+    end
+
+    note("forwarding after the VL tables are programmed again");
+    random_traffic(1200, 1518, 20, 0, 20);
+    drain();
+    check_counters(0);
+    check_free();
+  endtask
+
+  // Serialization search for the operations on one VL entry between two reads
+  typedef struct {
+    int kind;
+    int len;
+    bit passed;
+    int value;
+  } policer_op_t;
+
+  localparam int OP_FRAME = 0;
+  localparam int OP_SWEEP = 1;
+  localparam int OP_ACCOUNT = 2;
+  localparam int OP_STATIC = 3;
+
+  policer_op_t ops[8];
+  int op_count;
+  int serial_found;
+  int serial_first;
+  int serial_last;
+
+  function automatic void serial_search(input int used, input int account, input int placed, input int frames_placed,
+                                        input int sweep_at, input int gain, input int ceiling, input int final_value);
+    if (placed == op_count) begin
+      if (account == final_value) begin
+        serial_found++;
+        if (sweep_at < serial_first)
+          serial_first = sweep_at;
+        if (sweep_at > serial_last)
+          serial_last = sweep_at;
+      end
+      return;
+    end
+    for (int i = 0; i < op_count; i++) begin
+      int next;
+      if (used[i])
+        continue;
+      next = account;
+      if (ops[i].kind == OP_FRAME) begin
+        if ((account >= ops[i].len) != ops[i].passed)
+          continue;
+        if (ops[i].passed)
+          next = account - ops[i].len;
+      end
+      else if (ops[i].kind == OP_SWEEP)
+        next = (account + gain > ceiling) ? ceiling : account + gain;
+      else if (ops[i].kind == OP_ACCOUNT)
+        next = ops[i].value;
+      serial_search(used | (1 << i), next, placed + 1, frames_placed + ((ops[i].kind == OP_FRAME) ? 1 : 0),
+                    (ops[i].kind == OP_SWEEP) ? frames_placed : sweep_at, gain, ceiling, final_value);
+    end
+  endfunction
+
+  // Refill every 2^bag ticks up to the ceiling, and the sweep, frames and writes of one entry around a check
+  task automatic test_policer();
+    int period;
+    int ticks;
+    int entries[4];
+    int bags[4];
+    int max_lens[4];
+    int ceilings[4];
+    int prev[2][4];
+    int x_prev[PARTS];
+    int x_offset[PARTS];
+    int x_step[PARTS];
+    int x_direction[PARTS];
+    int x_dest[PARTS];
+    swp_frame x_frames[PARTS][4];
+    int sync_cycle;
+    int tick_base;
+    bit [7:0] phases;
+    bit [31:0] value;
+    bit [31:0] x_word[PARTS];
+    int write_part;
+    int write_kind;
+    int write_value;
+    int hits;
+    int trials;
+    bit sent[2][4];
+    if (!$value$plusargs("tick=%d", period))
+      period = 1536;
+    if (!$value$plusargs("ticks=%d", ticks))
+      ticks = 10;
+    entries = '{2, 3, 4, 5};
+    bags = '{0, 1, 2, 3};
+    max_lens = '{100, 200, 300, 400};
+    ceilings = '{16'hFFFF, 1000, 700, 16'hFFFF};
+    power_up();
+
+    note("entries with BAG of 1, 2, 4 and 8 ticks, and the entry shared by four lanes");
+    for (int q = 0; q < 2; q++)
+      for (int k = 0; k < 4; k++)
+        vl_write(q, entries[k], 1 << (12 + k), max_lens[k], bags[k], 0, ceilings[k], 0);
+    for (int q = 0; q < PARTS; q++) begin
+      x_dest[q] = (q + 1) % PARTS + 4 * (3 - q);
+      vl_write(q, 8, 1 << x_dest[q], 200, 0, 0, 400, 300);
+      x_word[q] = model.table_[q][8].word0();
+      model.table_[q][8].acc_lo = 0;
+      model.table_[q][8].acc_hi = 16'hFFFF;
+    end
+    reg_write(top_addr(TOP_TICK_DIV), period - 1);
+    model.tick_div = period - 1;
+
+    note("finding the tick from the account of the bag-0 entry");
+    reg_read(part_addr(0, 4 * entries[0] + 2), value);
+    prev[0][0] = value;
+    sync_cycle = -1;
+    while (cycle < 6 * period + 10000) begin
+      reg_read(part_addr(0, 4 * entries[0] + 2), value);
+      if (value != prev[0][0]) begin
+        sync_cycle = reg_ack_cycle;
+        break;
+      end
+    end
+    if (sync_cycle < 0) begin
+      fail("the bag-0 account never grew after TICK_DIV was written");
+      return;
+    end
+    tick_base = sync_cycle - 20;
+    note($sformatf("sweep seen near cycle %0d", tick_base));
+
+    // Start every account from what it reads halfway between ticks
+    wait_until(tick_base + period / 2);
+    for (int q = 0; q < 2; q++)
+      for (int k = 0; k < 4; k++) begin
+        reg_read(part_addr(q, 4 * entries[k] + 2), value);
+        prev[q][k] = value;
+        model.entry_write(q, entries[k], 2, value);
+      end
+    for (int q = 0; q < PARTS; q++) begin
+      reg_read(part_addr(q, 4 * 8 + 2), value);
+      x_prev[q] = value;
+      x_offset[q] = -66 + 18 * q;
+      x_step[q] = 8;
+      x_direction[q] = 0;
+    end
+    phases = 8'hFF;
+    hits = 0;
+    trials = 0;
+
+    for (int j = 1; j <= ticks; j++) begin
+      int tick_at;
+      int write_at;
+      tick_at = tick_base + j * period;
+
+      // Frames of four lanes on entry 8 ending around its sweep
+      wait_until(tick_at - 150);
+      sync_clk();
+      for (int q = 0; q < PARTS; q++) begin
+        model.table_[q][8].acc_lo = 0;
+        model.table_[q][8].acc_hi = 16'hFFFF;
+      end
+      for (int q = 0; q < PARTS && !$test$plusargs("no_frames"); q++) begin
+        int spacing;
+        spacing = j % 3;
+        for (int l = 0; l < 4; l++) begin
+          int len;
+          int end_at;
+          swp_frame f;
+          len = 64 + 16 * $urandom_range(3, 0);
+          end_at = tick_at + x_offset[q] + spacing * ((l + j) % 4);
+          f = model.make_frame(q + 4 * l, 8, len);
+          f.gap_before = end_at - len - cycle;
+          if (f.gap_before < 0) begin
+            note("trial frames start late; the tick period is too short for the register reads");
+            f.gap_before = 0;
+          end
+          x_frames[q][l] = f;
+          send(f);
+        end
+      end
+      write_part = j % PARTS;
+      write_kind = (j / PARTS) % 2;
+      write_value = 60 + $urandom_range(300, 0);
+      sched_cycle = tick_at + x_offset[write_part] + $urandom_range(24, 0) - 16;
+      sched_addr = part_addr(write_part, 4 * 8 + (write_kind ? 0 : 2));
+      sched_data = write_kind ? x_word[write_part] : write_value;
+      sched_valid = !$test$plusargs("no_frames");
+
+      // Frames on the refill entries once every phase agrees on their gain
+      wait_until(tick_at + 200);
+      while (sched_valid || sched_busy)
+        wait_cycles(1);
+      model.table_[write_part][8].acc_lo = 0;
+      model.table_[write_part][8].acc_hi = 16'hFFFF;
+      for (int q = 0; q < 2; q++)
+        for (int k = 1; k < 3; k++) begin
+          int low;
+          int high;
+          low = 1 << 30;
+          high = -1;
+          for (int o = 0; o < 8; o++)
+            if (phases[o]) begin
+              int grown;
+              grown = prev[q][k] + ((((j + o) % (1 << bags[k])) == 0) ? max_lens[k] : 0);
+              if (grown > ceilings[k])
+                grown = ceilings[k];
+              if (grown < low)
+                low = grown;
+              if (grown > high)
+                high = grown;
+            end
+          sent[q][k] = (low == high) && !$test$plusargs("no_frames");
+          if (sent[q][k]) begin
+            model.table_[q][entries[k]].acc_lo = low;
+            model.table_[q][entries[k]].acc_hi = low;
+            send(model.make_frame(q + 4 * (k - 1), entries[k], (k == 1) ? 150 : 64));
+          end
+        end
+
+      // Read every account halfway to the next tick
+      wait_until(tick_at + period / 2);
+      for (int q = 0; q < 2; q++)
+        for (int k = 0; k < 4; k++) begin
+          bit [7:0] fits;
+          reg_read(part_addr(q, 4 * entries[k] + 2), value);
+          if (value > ceilings[k])
+            fail($sformatf("partition %0d entry %0d account %0d is above its ceiling %0d", q, entries[k], value, ceilings[k]));
+          if (k > 0 && k < 3 && sent[q][k]) begin
+            if (value != model.table_[q][entries[k]].acc_lo)
+              fail($sformatf("partition %0d entry %0d account reads %0d after a frame, expected %0d",
+                             q, entries[k], value, model.table_[q][entries[k]].acc_lo));
+          end
+          else begin
+            fits = 0;
+            for (int o = 0; o < 8; o++) begin
+              int grown;
+              grown = prev[q][k] + ((((j + o) % (1 << bags[k])) == 0) ? max_lens[k] : 0);
+              if (grown > ceilings[k])
+                grown = ceilings[k];
+              fits[o] = (grown == value);
+            end
+            if ((fits & phases) == 0)
+              fail($sformatf("tick %0d: partition %0d entry %0d (bag %0d) reads %0d after %0d, which no millisecond count explains",
+                             j, q, entries[k], bags[k], value, prev[q][k]));
+            else
+              phases &= fits;
+          end
+          prev[q][k] = value;
+          model.entry_write(q, entries[k], 2, value);
+        end
+
+      note($sformatf("tick %0d accounts: partition 0 %0d %0d %0d %0d, partition 1 %0d %0d %0d %0d, phases %b", j,
+                     prev[0][0], prev[0][1], prev[0][2], prev[0][3], prev[1][0], prev[1][1], prev[1][2], prev[1][3], phases));
+
+      // Check the four-lane operations against every order
+      for (int q = 0; q < PARTS && !$test$plusargs("no_frames"); q++) begin
+        reg_read(part_addr(q, 4 * 8 + 2), value);
+        op_count = 0;
+        for (int l = 0; l < 4; l++) begin
+          ops[op_count].kind = OP_FRAME;
+          ops[op_count].len = x_frames[q][l].len();
+          ops[op_count].passed = x_frames[q][l].delivered_copies > 0;
+          op_count++;
+        end
+        ops[op_count].kind = OP_SWEEP;
+        op_count++;
+        if (q == write_part) begin
+          ops[op_count].kind = write_kind ? OP_STATIC : OP_ACCOUNT;
+          ops[op_count].value = write_value;
+          op_count++;
+        end
+        serial_found = 0;
+        serial_first = 99;
+        serial_last = -1;
+        serial_search(0, x_prev[q], 0, 0, -1, 200, 400, value);
+        trials++;
+        if (serial_found == 0)
+          fail($sformatf("tick %0d partition %0d: account %0d before, frames %0d%s %0d%s %0d%s %0d%s, sweep%s, account %0d after fits no order",
+                         j, q, x_prev[q],
+                         ops[0].len, ops[0].passed ? "+" : "-", ops[1].len, ops[1].passed ? "+" : "-",
+                         ops[2].len, ops[2].passed ? "+" : "-", ops[3].len, ops[3].passed ? "+" : "-",
+                         (q == write_part) ? (write_kind ? ", static write" : $sformatf(", account write %0d", write_value)) : "",
+                         value));
+        else if (serial_first > 0 && serial_last < 4)
+          hits++;
+        else if (serial_last == 0 || serial_first == 4) begin
+          int direction;
+          direction = (serial_last == 0) ? -1 : 1;
+          if (direction != x_direction[q] && x_direction[q] != 0 && x_step[q] > 2)
+            x_step[q] /= 2;
+          x_direction[q] = direction;
+          x_offset[q] += direction * x_step[q];
+        end
+        if (model.verbose)
+          note($sformatf("tick %0d partition %0d: offset %0d, sweep after %0d to %0d frames, %0d orders",
+                         j, q, x_offset[q], serial_first, serial_last, serial_found));
+        x_prev[q] = value;
+      end
+
+      // Start the next trial from an account near the ceiling
+      for (int q = 0; q < PARTS; q++) begin
+        x_prev[q] = 330 + 10 * q;
+        reg_write(part_addr(q, 4 * 8 + 2), x_prev[q]);
+      end
+    end
+    note($sformatf("millisecond phases left %b; %0d of %0d trials placed the sweep between frames", phases, hits, trials));
+    drain();
+    check_counters(0);
+    check_free();
+  endtask
+
+  // Register writes scheduled at a chosen cycle
+  bit sched_valid = 0;
+  bit sched_busy = 0;
+  int sched_cycle;
+  int sched_addr;
+  bit [31:0] sched_data;
+
+  initial
+    forever begin
+      @(negedge clk);
+      if (sched_valid && cycle >= sched_cycle) begin
+        sched_busy = 1;
+        sched_valid = 0;
+        reg_write(sched_addr, sched_data);
+        sched_busy = 0;
+      end
+    end
+
+  // Each reset alone in mid-traffic, all three at their minimum lengths, and in each cycle of a handshake
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [63:0] data;
+    bit [31:0] idcode;
+    bit ok;
+    int release_cycle;
+    int handshake;
+    int handshake_reg;
+    int begin_cycle;
+    bit [31:0] prior[PARTS];
+    power_up();
+    tap_reset();
+    tap_dr(32, 64'h0, data);
+    idcode = data[31:0];
+
+    note("reg_rst_n alone in mid-traffic, then a read in the first reg_clk cycle");
+    random_traffic(1500, 600, 10, 0, 30);
+    wait_cycles(500);
+    @(negedge reg_clk);
+    #(reg_period / 3.0);
+    reg_rst_n = 1'b0;
+    reg_start(1'b0, top_addr(TOP_ID), 0);
+    repeat (4) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_finish(value, ok);
+    if (!ok || value !== ID_VALUE)
+      fail($sformatf("read in the first cycle after reg_rst_n gives %h (answered %0d)", value, ok));
+    reg_write(part_addr(1, 4 * 500 + 1), 32'h1234);
+    reg_expect(part_addr(1, 4 * 500 + 1), 32'h1234, "entry 500 ceiling after reg_rst_n");
+
+    note("trst_n alone in mid-traffic and mid-scan, then IDCODE from the first tck cycle");
+    tap_load(IR_BYPASS);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 5; i++)
+      tap_move(1'b0);
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    tms = 1'b0;
+    @(posedge tck);
+    tap_dr(32, 64'h0, data);
+    if (data[31:0] !== idcode)
+      fail($sformatf("after trst_n in mid-scan the TAP reads %h, expected IDCODE %h", data[31:0], idcode));
+    wait_rx_idle();
+    drain();
+
+    note("rst_n alone in mid-traffic, with a request and frames waiting for the first cycle");
+    random_traffic(1500, 600, 10, 0, 30);
+    wait_cycles(600);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    down = 1;
+    on_reset();
+    reg_start(1'b0, top_addr(TOP_STATUS), 0);
+    for (int p = 0; p < PORTS; p += 3)
+      send(model.make_frame(p, (p == 6) ? 700 : 9, 64 + p));
+    repeat (4) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    reg_finish(value, ok);
+    if (!ok || value[0] !== 1'b1)
+      fail($sformatf("request made during rst_n answered with status %h before initialization ended", value));
+    if (reg_ack_cycle < release_cycle + 64)
+      fail($sformatf("request made during rst_n answered %0d cycles after the reset ended", reg_ack_cycle - release_cycle));
+    wait_up();
+    random_traffic(1000, 600, 10, 0, 30);
+    wait_rx_idle();
+    drain();
+
+    note("all three resets together at their minimum lengths in mid-traffic");
+    random_traffic(1500, 600, 10, 0, 30);
+    wait_cycles(600);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    down = 1;
+    on_reset();
+    reg_start(1'b0, top_addr(TOP_ID), 0);
+    send(model.make_frame(2, 9, 80));
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #(clk_period / 2.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge reg_clk);
+        #(reg_period / 2.0);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge tck);
+        @(negedge tck);
+        trst_n = 1'b1;
+        tms = 1'b0;
+        @(posedge tck);
+      end
+    join
+    tap_dr(32, 64'h0, data);
+    if (data[31:0] !== idcode)
+      fail($sformatf("after the three resets the TAP reads %h, expected IDCODE %h", data[31:0], idcode));
+    reg_finish(value, ok);
+    if (!ok || value !== ID_VALUE)
+      fail($sformatf("read waiting through the three resets gives %h (answered %0d)", value, ok));
+    wait_up();
+
+    // Measure one handshake
+    begin_cycle = cycle;
+    reg_read(top_addr(TOP_ID), value);
+    handshake = cycle - begin_cycle;
+    handshake_reg = int'(handshake * clk_period / reg_period) + 2;
+    note($sformatf("a register access takes about %0d clk cycles", handshake));
+
+    note("reg_rst_n in each reg_clk cycle of a write");
+    for (int q = 0; q < PARTS; q++)
+      prior[q] = 0;
+    for (int k = 0; k <= handshake_reg; k++) begin
+      bit [31:0] written;
+      written = 32'h100 + k;
+      reg_start(1'b1, part_addr(k % PARTS, 4 * 500 + 1), written);
+      while (reg_req !== 1'b1)
+        @(negedge reg_clk);
+      repeat (k) @(negedge reg_clk);
+      #(reg_period / 4.0);
+      reg_rst_n = 1'b0;
+      repeat (4) @(posedge reg_clk);
+      #(reg_period / 2.0);
+      reg_rst_n = 1'b1;
+      reg_finish(value, ok);
+      wait_cycles(30);
+      reg_read(part_addr(k % PARTS, 4 * 500 + 1), value);
+      if (value !== written && value !== prior[k % PARTS])
+        fail($sformatf("write cut by reg_rst_n after %0d reg_clk cycles left %h", k, value));
+      reg_write(part_addr(k % PARTS, 4 * 500 + 1), written);
+      reg_expect(part_addr(k % PARTS, 4 * 500 + 1), written, "write after reg_rst_n");
+      prior[k % PARTS] = written;
+    end
+
+    note("rst_n and reg_rst_n together in each reg_clk cycle of a read");
+    for (int k = 0; k <= handshake_reg; k++) begin
+      reg_start(1'b0, top_addr(TOP_ID), 0);
+      while (reg_req !== 1'b1)
+        @(negedge reg_clk);
+      repeat (k) @(negedge reg_clk);
+      #(reg_period / 3.0);
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      down = 1;
+      on_reset();
+      fork
+        begin
+          repeat (4) @(posedge clk);
+          #(clk_period / 2.0);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (4) @(posedge reg_clk);
+          #(reg_period / 2.0);
+          reg_rst_n = 1'b1;
+        end
+      join
+      reg_finish(value, ok);
+      wait_up(0);
+      reg_expect(top_addr(TOP_ID), ID_VALUE, "identification after both resets");
+    end
+
+    note("traffic after the resets");
+    random_traffic(1200, 1518, 20, 0, 20);
+    drain();
+    check_counters(0);
+    check_free();
+  endtask
+
+  // rst_n at every byte offset of a 64-byte frame, with the egress busy
+  task automatic test_rstphase();
+    bit covered[64];
+    bit [31:0] value;
+    bit ok;
+    int count;
+    int start;
+    int release_cycle;
+    int handshake;
+    power_up();
+    for (int i = 0; i < 64; i++)
+      covered[i] = 0;
+    for (int it = 0; it < 4; it++) begin
+      int vl[PORTS];
+      for (int p = 0; p < PORTS; p++)
+        route(p, 1 << ((p + 5) % PORTS), 0, 64 * 12, vl[p]);
+      sync_clk();
+      start = cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        int offset;
+        offset = 4 * p + it;
+        for (int i = 0; i < 10; i++) begin
+          swp_frame f;
+          f = model.make_frame(p, vl[p], 64);
+          f.gap_before = (i == 0) ? (64 - offset) % 64 : 0;
+          send(f);
+        end
+      end
+      wait_until(start + 320);
+      #(clk_period * (0.05 + 0.1 * it));
+      for (int p = 0; p < PORTS; p++)
+        if (rx_cur[p] != null)
+          covered[rx_index[p]] = 1;
+      if (tx_tvalid === 16'h0)
+        fail("no tx frame was in progress when rst_n asserted");
+      note($sformatf("rst_n during frames at byte offsets %0d to %0d", rx_index[0], rx_index[15]));
+      rst_n = 1'b0;
+      down = 1;
+      on_reset();
+      reg_start(1'b0, top_addr(TOP_STATUS), 0);
+      repeat (4) @(posedge clk);
+      #(clk_period / 4.0);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      reg_finish(value, ok);
+      if (!ok || value[0] !== 1'b1)
+        fail($sformatf("request made during rst_n answered with status %h", value));
+      if (reg_ack_cycle < release_cycle + 64)
+        fail($sformatf("request made during rst_n answered %0d cycles after the reset ended", reg_ack_cycle - release_cycle));
+      wait_up();
+    end
+    count = 0;
+    for (int i = 0; i < 64; i++)
+      count += covered[i];
+    note($sformatf("rst_n met %0d of the 64 byte offsets", count));
+    if (count < 64)
+      fail($sformatf("rst_n met only %0d of the 64 byte offsets", count));
+
+    // A request in progress is performed again after initialization, one that was answered is cleared
+    start = cycle;
+    reg_read(top_addr(TOP_ID), value);
+    handshake = cycle - start;
+    note($sformatf("rst_n in each of the %0d clk cycles of a register access", handshake));
+    for (int k = 0; k <= handshake + 2; k++) begin
+      bit write_access;
+      bit answered;
+      bit [31:0] written;
+      write_access = k % 2;
+      written = 32'h200 + k;
+      if (write_access)
+        reg_start(1'b1, part_addr(k % PARTS, 4 * 500 + 1), written);
+      else
+        reg_start(1'b0, top_addr(TOP_ID), 0);
+      while (reg_req !== 1'b1)
+        @(negedge clk);
+      repeat (k) @(negedge clk);
+      #(clk_period * 0.1 * (k % 4));
+      answered = reg_state != REG_WAIT_ACK;
+      pulse_rst(4);
+      reg_finish(value, ok);
+      wait_up(0);
+      if (!ok)
+        fail($sformatf("access with rst_n %0d cycles into it was never answered", k));
+      else if (!write_access && value !== ID_VALUE)
+        fail($sformatf("read with rst_n %0d cycles into it gives %h", k, value));
+      else if (write_access)
+        reg_expect(part_addr(k % PARTS, 4 * 500 + 1), answered ? 0 : written,
+                   $sformatf("entry written with rst_n %0d cycles into the write (%s before the reset)", k,
+                             answered ? "answered" : "not answered"));
+    end
+    random_traffic(1500, 1518, 20, 0, 20);
+    drain();
+    check_counters(0);
+    check_free();
+  endtask
+
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("max_cycles=%d", max_cycles))
+      max_cycles = 200000;
+    model.verbose = $test$plusargs("verbose");
+    if ($value$plusargs("max_errors=%d", model.max_errors))
+      note($sformatf("stopping after %0d failures", model.max_errors));
+    vl_verify = $test$plusargs("vl_verify");
+    void'($urandom(seed));
+    for (int p = 0; p < PORTS; p++) begin
+      tx_stall[p] = 0;
+      rx_cur[p] = null;
+    end
+    latency_max = 0;
+    underrun_seen = 0;
+    vl_forget();
+    new_masks();
+    $display("run %s, seed %0d", test_name, seed);
+    case (test_name)
+      "basic": test_basic();
+      "drops": test_drops();
+      "policer": test_policer();
+      "workload": test_workload(64);
+      "line65": test_line65();
+      "mcast": test_mcast();
+      "stall": test_stall();
+      "mixed": test_mixed();
+      "grant": test_grant();
+      "bist": test_bist();
+      "resets": test_resets();
+      "rstphase": test_rstphase();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
