@@ -90,7 +90,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=drops",
+      "+test=policer",
+      "+test=workload",
+      "+test=line65",
+      "+test=mcast",
+      "+test=stall",
+      "+test=mixed",
+      "+test=grant",
+      "+test=bist",
+      "+test=resets",
+      "+test=rstphase"
     ],
     "timescale": "1ns/1ps"
   },

@@ -159,7 +159,7 @@ Each clock has its own asynchronous active-low reset.
 
 After ``rst_n`` ends, the top links all 512 cells into the free lists and the
 partitions clear their VL tables, which takes about 520 cycles. The VL tables
-then hold empty masks, so every frame is dropped as ``policer`` until you
+then hold zero entries, so every frame is dropped as ``length`` until you
 program them.
 
 TAP

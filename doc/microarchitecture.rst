@@ -239,8 +239,8 @@ Test and control:
                                   partition's own two-flop stage
 ``test_mode``              in     from the top's ``u_test_mode_buf``
 ``scan_en``                in
-``scan_in[9:0]``           in     ``SCAN_CHAINS`` = 10
-``scan_out[9:0]``          out    tied low until the chains are stitched
+``scan_in[11:0]``          in     ``SCAN_CHAINS`` = 12
+``scan_out[11:0]``         out    driven by the stitched chains' lockup latches
 ``quad_id[1:0]``           in     tied to ``q`` at the top
 ``bag_tick``               in     pulse once a millisecond
 ``bist_start``             in     level, high for a whole BIST session
@@ -290,8 +290,8 @@ Port                       Dir    Meaning
 ``tdi``                    in
 ``tdo``                    out
 ``scan_en``                in
-``scan_in[39:0]``          in
-``scan_out[39:0]``         out    tied low until the chains are stitched
+``scan_in[47:0]``          in
+``scan_out[47:0]``         out    tied low until the top's chains are stitched
 =========================  =====  ===========================================
 
 Partition ``q`` is instance ``u_quad<q>`` and takes top port ``4 * l + q`` as
@@ -321,7 +321,7 @@ Initialization
 After the functional reset ends, the top links all 512 cells into two free
 lists (even cells in list 0, odd cells in list 1) and fills the descriptor
 pool with all 256 descriptors, and each partition writes all 512 VL entries
-to zero (empty mask, so every frame is dropped as ``policer``). Register
+to zero (empty mask, so every frame is dropped as ``length``, since ``max_len`` is 0). Register
 requests are held unacknowledged until both are done.
 
 Units
@@ -435,7 +435,7 @@ frees, and the two ports never address one word in the same cycle.
 Test
 ----
 
-``SCAN_CHAINS`` is 10 in the partition, and the top has 40 chains, each one
+``SCAN_CHAINS`` is 12 in the partition, and the top has 48 chains, each one
 partition chain followed by an equal share of the top's flip-flops. The TAP
 has a 4-bit instruction register: ``IDCODE`` 0x1 (selected after reset),
 ``SCAN_MODE`` 0x2, ``BIST_START`` 0x3, ``BIST_STATUS`` 0x4 and ``BYPASS`` 0xF

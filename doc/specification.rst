@@ -338,8 +338,8 @@ against 170 mW. Both are measured and sign-off gets the heavier.
 Test
 ----
 
-Every flip-flop outside the TAP is a scan flop. Each partition has 10 chains,
-each ended by a lockup latch at its scan output. Each of the top's 40 chains
+Every flip-flop outside the TAP is a scan flop. Each partition has 12 chains,
+each ended by a lockup latch at its scan output. Each of the top's 48 chains
 is one partition chain followed by an equal share of the top's flip-flops,
 so that all chains are equal within one flop and below 1,100 flops. A lockup
 latch also sits where a chain passes from ``reg_clk`` to ``clk`` flops. Clock

@@ -42,8 +42,8 @@ module swp_top_tb;
   logic tdi;
   wire tdo;
   logic scan_en;
-  logic [39:0] scan_in;
-  wire [39:0] scan_out;
+  logic [47:0] scan_in;
+  wire [47:0] scan_out;
 
   swp_top dut (
     .clk(clk),
@@ -913,7 +913,7 @@ module swp_top_tb;
     tms = 1'b1;
     tdi = 1'b0;
     scan_en = 1'b0;
-    scan_in = 40'h0;
+    scan_in = 48'h0;
     #0.5;
     reset_all(0);
     waited = 0;

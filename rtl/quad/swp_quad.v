@@ -2,7 +2,7 @@
 
 module swp_quad #(
     parameter STAGE_DEPTH = 8,
-    parameter SCAN_CHAINS = 10
+    parameter SCAN_CHAINS = 12
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

@@ -27,8 +27,8 @@ module swp_top (
     input  wire         tdi,
     output wire         tdo,
     input  wire         scan_en,
-    input  wire [39:0]  scan_in,
-    output wire [39:0]  scan_out
+    input  wire [47:0]  scan_in,
+    output wire [47:0]  scan_out
 );
 
     // Buffer test mode once. The mode constraints name this kept buffer's
@@ -192,7 +192,7 @@ module swp_top (
     wire        bist_done;
     wire [17:0] bist_fail;
     wire        bist_request_n;
-    wire [39:0] unused_quad_scan_out;
+    wire [47:0] unused_quad_scan_out;
 
     // Partition 0
     swp_quad u_quad0 (
@@ -272,8 +272,8 @@ module swp_top (
         .rst_n            (base_rst_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[9:0]),
-        .scan_out         (unused_quad_scan_out[9:0]),
+        .scan_in          (scan_in[11:0]),
+        .scan_out         (unused_quad_scan_out[11:0]),
         .quad_id          (2'd0),
         .bag_tick         (bag_tick),
         .bist_start       (quad_bist_start[0]),
@@ -359,8 +359,8 @@ module swp_top (
         .rst_n            (base_rst_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[19:10]),
-        .scan_out         (unused_quad_scan_out[19:10]),
+        .scan_in          (scan_in[23:12]),
+        .scan_out         (unused_quad_scan_out[23:12]),
         .quad_id          (2'd1),
         .bag_tick         (bag_tick),
         .bist_start       (quad_bist_start[1]),
@@ -446,8 +446,8 @@ module swp_top (
         .rst_n            (base_rst_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[29:20]),
-        .scan_out         (unused_quad_scan_out[29:20]),
+        .scan_in          (scan_in[35:24]),
+        .scan_out         (unused_quad_scan_out[35:24]),
         .quad_id          (2'd2),
         .bag_tick         (bag_tick),
         .bist_start       (quad_bist_start[2]),
@@ -533,8 +533,8 @@ module swp_top (
         .rst_n            (base_rst_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[39:30]),
-        .scan_out         (unused_quad_scan_out[39:30]),
+        .scan_in          (scan_in[47:36]),
+        .scan_out         (unused_quad_scan_out[47:36]),
         .quad_id          (2'd3),
         .bag_tick         (bag_tick),
         .bist_start       (quad_bist_start[3]),
@@ -691,6 +691,6 @@ module swp_top (
     );
 
     // Tie scan outputs low until the chains are stitched
-    assign scan_out = 40'd0;
+    assign scan_out = 48'd0;
 
 endmodule
