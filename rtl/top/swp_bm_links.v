@@ -98,6 +98,7 @@ module swp_bm_links (
     reg  [15:0] chain_pending;
     wire [17:0] request_word [0:15];
     wire [15:0] request_arrive;
+    wire [15:0] chain_arrive;
 
     generate
         for (i = 0; i < 16; i = i + 1) begin : g_request
@@ -106,11 +107,15 @@ module swp_bm_links (
             reg [17:0] word;
 
             assign request_arrive[i] = cell_req[i / 4] && (cell_lane[2*(i/4) +: 2] == LANE[1:0]);
+            assign chain_arrive[i]   = request_arrive[i] && cell_link[i / 4];
             assign request_word[i]   = word;
 
+            // Load only requests that link, because a lane can be granted
+            // and ask again for a frame's first cell while its last chain
+            // write still waits here.
             swp_clock_gate u_gate (
                 .clk     (clk),
-                .en      (request_arrive[i]),
+                .en      (chain_arrive[i]),
                 .test_en (scan_en),
                 .gclk    (gated_clk)
             );
@@ -215,8 +220,7 @@ module swp_bm_links (
             cell_id         <= 36'd0;
         end else begin
             request_pending <= (request_pending & ~({16{pop}} & request_grant)) | request_arrive;
-            chain_pending   <= (chain_pending & ~chain_grant)
-                             | (request_arrive & {{4{cell_link[3]}}, {4{cell_link[2]}}, {4{cell_link[1]}}, {4{cell_link[0]}}});
+            chain_pending   <= (chain_pending & ~chain_grant) | chain_arrive;
             cell_gnt        <= {4{pop}} & (4'd1 << grant_index[3:2]);
             cell_gnt_lane   <= {4{grant_index[1:0]}};
             cell_id         <= {4{pop_cell}};
@@ -531,6 +535,7 @@ module swp_bm_links (
             no_last_cell_pop: assert (!pop || (pop_list ? (count1 >= 10'd2) : (count0 >= 10'd2)));
             no_cell_surplus: assert (({1'b0, count0} + {1'b0, count1} + {6'd0, added0} + {6'd0, added1}) <= 11'd512);
             one_request_per_lane: assert ((request_arrive & request_pending) == 16'd0);
+            one_chain_write_per_lane: assert ((chain_arrive & chain_pending) == 16'd0);
             one_link_read_per_lane: assert ((link_arrive & link_pending) == 16'd0);
             no_free_overflow: assert ((free_used <= FREE_DEPTH) && (free_count <= free_used));
         end

@@ -64,9 +64,14 @@ module swp_top (
         .rst_out_n (base_rst_n)
     );
 
+    // Clear the register port's reg_clk side with rst_n as well. Its reg_ack
+    // must fall together with the clk side's acknowledge, so that a request
+    // not yet seen answered is taken again after initialization.
+    wire reg_port_rst_n = reg_rst_n & rst_n;
+
     swp_reset_sync u_reg_rst_sync (
         .clk       (reg_clk),
-        .rst_in_n  (reg_rst_n),
+        .rst_in_n  (reg_port_rst_n),
         .hold      (1'b0),
         .test_mode (test_mode),
         .rst_out_n (reg_side_rst_n)
