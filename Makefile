@@ -159,32 +159,39 @@ clean-synth:
 # Continuous integration
 
 SIGNOFF := signoff
+CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci-bench-quad ci-bench-top ci-mutants-quad ci-mutants-top ci-flow-quad ci-flow-top ci-early-quad ci-early-top \
-	ci-floorplan
+.PHONY: ci-bench-quad ci-bench-top ci-flow-quad ci-flow-top ci-layout-quad ci-early-quad ci-early-top ci-floorplan
 
+# Each sign-off run gets a folder of its own, since a run empties it
 ci-bench-quad:
-	$(SIGNOFF) run signoff/swp_quad.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/swp_quad.toml --only lock,design,bench --out $(CI_OUT)/quad_bench
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/swp_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/swp_top.toml --only lock,design,bench --out $(CI_OUT)/top_bench
 
 ci-mutants-quad:
-	$(SIGNOFF) run signoff/swp_quad.toml --only mutants
+	$(SIGNOFF) run signoff/swp_quad.toml --only mutants --out $(CI_OUT)/quad_mutants
 
 ci-mutants-top:
-	$(SIGNOFF) run signoff/swp_top.toml --only mutants
+	$(SIGNOFF) run signoff/swp_top.toml --only mutants --out $(CI_OUT)/top_mutants
 
 # The flow at full size, as far as each level goes so far
-ci-flow-quad: place-quad views-quad
+ci-flow-quad: views-quad
 
 ci-flow-top: synth-top top-groute
 
+# Slack, drive limits and router violations of the routed partition
+ci-layout-quad: ci-flow-quad
+	$(SIGNOFF) run signoff/swp_quad.toml --only slack,electrical,routing --out $(CI_OUT)/quad_layout
+
 # Constraints and taps of each level before routing
-ci-early-quad: place-quad
-	$(SIGNOFF) run signoff/swp_quad.toml --early $(QUAD_DIR)/3_place.def
+ci-early-quad: ci-flow-quad
+	$(SIGNOFF) run signoff/swp_quad.toml --early $(QUAD_DIR)/3_place.def --out $(CI_OUT)/quad_early
 
-ci-early-top: top-place
-	$(SIGNOFF) run signoff/swp_top.toml --early $(TOP_BUILD)/5_place.def
+ci-early-top: ci-flow-top
+	$(SIGNOFF) run signoff/swp_top.toml --early $(TOP_BUILD)/5_place.def --out $(CI_OUT)/top_early
 
-ci-floorplan: top-check-floorplan
+# Floorplan and scan targets, and the checks seen to fail on bad inputs
+ci-floorplan: ci-flow-quad ci-flow-top
+	$(MAKE) check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad

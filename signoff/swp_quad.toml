@@ -134,3 +134,10 @@ sources.VSS = [
     ["TopMetal1", 976.205, 1441.0],
     ["TopMetal1", 1019.115, 1441.0],
 ]
+
+# The top's memories, which the bench's surrounding RTL instantiates
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -1741,35 +1741,61 @@ module swp_top_tb;
   int serial_first;
   int serial_last;
 
-  function automatic void serial_search(input int used, input int account, input int placed, input int frames_placed,
-                                        input int sweep_at, input int gain, input int ceiling, input int final_value);
-    if (placed == op_count) begin
-      if (account == final_value) begin
-        serial_found++;
-        if (sweep_at < serial_first)
-          serial_first = sweep_at;
-        if (sweep_at > serial_last)
-          serial_last = sweep_at;
-      end
-      return;
-    end
-    for (int i = 0; i < op_count; i++) begin
-      int next;
-      if (used[i])
+  // Search every order of the recorded operations with an explicit stack,
+  // since Verilator's split functions reject a recursive one.
+  function automatic void serial_search(input int start_account, input int gain, input int ceiling,
+                                        input int final_value);
+    int used_at[9];
+    int account_at[9];
+    int frames_at[9];
+    int sweep_at[9];
+    int next_op[9];
+    int depth;
+    int i;
+    int next;
+    depth = 0;
+    used_at[0] = 0;
+    account_at[0] = start_account;
+    frames_at[0] = 0;
+    sweep_at[0] = -1;
+    next_op[0] = 0;
+    while (depth >= 0) begin
+      if (depth == op_count) begin
+        if (account_at[depth] == final_value) begin
+          serial_found++;
+          if (sweep_at[depth] < serial_first)
+            serial_first = sweep_at[depth];
+          if (sweep_at[depth] > serial_last)
+            serial_last = sweep_at[depth];
+        end
+        depth--;
         continue;
-      next = account;
+      end
+      if (next_op[depth] >= op_count) begin
+        depth--;
+        continue;
+      end
+      i = next_op[depth];
+      next_op[depth]++;
+      if (used_at[depth][i])
+        continue;
+      next = account_at[depth];
       if (ops[i].kind == OP_FRAME) begin
-        if ((account >= ops[i].len) != ops[i].passed)
+        if ((next >= ops[i].len) != ops[i].passed)
           continue;
         if (ops[i].passed)
-          next = account - ops[i].len;
+          next = next - ops[i].len;
       end
       else if (ops[i].kind == OP_SWEEP)
-        next = (account + gain > ceiling) ? ceiling : account + gain;
+        next = (next + gain > ceiling) ? ceiling : next + gain;
       else if (ops[i].kind == OP_ACCOUNT)
         next = ops[i].value;
-      serial_search(used | (1 << i), next, placed + 1, frames_placed + ((ops[i].kind == OP_FRAME) ? 1 : 0),
-                    (ops[i].kind == OP_SWEEP) ? frames_placed : sweep_at, gain, ceiling, final_value);
+      used_at[depth + 1] = used_at[depth] | (1 << i);
+      account_at[depth + 1] = next;
+      frames_at[depth + 1] = frames_at[depth] + ((ops[i].kind == OP_FRAME) ? 1 : 0);
+      sweep_at[depth + 1] = (ops[i].kind == OP_SWEEP) ? frames_at[depth] : sweep_at[depth];
+      next_op[depth + 1] = 0;
+      depth++;
     end
   endfunction
 
@@ -1985,7 +2011,7 @@ module swp_top_tb;
         serial_found = 0;
         serial_first = 99;
         serial_last = -1;
-        serial_search(0, x_prev[q], 0, 0, -1, 200, 400, value);
+        serial_search(x_prev[q], 200, 400, value);
         trials++;
         if (serial_found == 0)
           fail($sformatf("tick %0d partition %0d: account %0d before, frames %0d%s %0d%s %0d%s %0d%s, sweep%s, account %0d after fits no order",
