@@ -87,8 +87,11 @@ First review
      - Medium
      - ``BIST_START`` holds the functional logic in reset around the
        session, and the normal initialization runs afterwards.
-     - ``bist``: BIST through the TAP started mid-traffic and mid-sweep;
-       the netlist BIST simulation (``make gate-bist``).
+     - ``bist``: BIST through the TAP started mid-traffic and mid-sweep,
+       with a monitor on every memory port that fails a read or write in
+       the cycle before or after each change of ``A_BIST_EN`` and
+       ``B_BIST_EN``; the same run on the final netlist (sign-off's netlist
+       simulation) and the netlist BIST simulation (``make gate-bist``).
    * - The first bands came to 7.75 mm2, above the 7 mm2 bound.
      - High
      - No macro row wider than the partition row, the descriptor macro in

@@ -435,8 +435,11 @@ port, so no multiplexer is added to the functional paths. Each engine uses a
 solid background and ``log2(width)`` column stripes, the narrowest being the
 checkerboard, so a 512x64 macro takes ``10 * 512 * 7 = 35,840`` cycles,
 within the 50,000 allowed. A two-port macro writes on A and reads on B for
-half of its backgrounds and the reverse for the rest. All 18 engines start
-together and report done and a fail flag each. ``BIST_START`` holds the
+half of its backgrounds and the reverse for the rest. Each engine raises
+``A_BIST_EN`` two cycles before its first access and lowers it two cycles
+after its last, so that no access falls in the cycle before or after the
+change, as the macros' datasheet requires. All 18 engines start together
+and report done and a fail flag each. ``BIST_START`` holds the
 functional logic in reset from before the engines raise ``A_BIST_EN`` until
 after it falls, and the normal initialization runs before the ports are
 released, so you program the switch again after a BIST session.

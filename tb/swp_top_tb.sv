@@ -117,9 +117,9 @@ module swp_top_tb;
   int up_cycle;
 
   // March engines. The bench cannot see them, so it places them from the closure of the ports. The top's
-  // engines first access their macros three cycles after rx_tready is seen low, a cycle after the partitions'
+  // engines first access their macros four cycles after rx_tready is seen low, a cycle after the partitions'
   // engines, and all 18 then run together until the march of the descriptor macro (256x64) ends.
-  localparam int BIST_RUN_DELAY = 3;
+  localparam int BIST_RUN_DELAY = 4;
   localparam int MARCH_SHORTEST = 10 * 256 * 7;
   localparam int MARCH_LONGEST = 10 * 512 * 7;
   int bist_run_cycle = -1;

@@ -72,6 +72,7 @@ module swp_mbist #(
     localparam [2:0] DRAIN = 3'd3;
     localparam [2:0] LEAVE = 3'd4;
     localparam [2:0] FINAL = 3'd5;
+    localparam [2:0] SETUP = 3'd6;
 
     reg [2:0]        phase;
     reg              bist_en_q;
@@ -135,7 +136,12 @@ module swp_mbist #(
                     address_next    = {ADDR_W{1'b0}};
                 end
             end
+            // The macro's datasheet allows no access in the cycle before or after A_BIST_EN changes, so the
+            // march starts only in the second cycle after the change: ENTER holds the change, SETUP the cycle after.
             ENTER: begin
+                phase_next = run ? SETUP : DRAIN;
+            end
+            SETUP: begin
                 phase_next = run ? MARCH : DRAIN;
             end
             MARCH: begin

@@ -129,8 +129,8 @@ module swp_mbist_tb;
         .bist_ren (a_ren[3]), .bist_addr (addr3), .bist_din (din3), .bist_bm (bm3)
     );
 
-    // Expected session lengths: backgrounds x 10 x depth, plus 4 cycles of
-    // entry, drain and exit
+    // Expected session lengths: backgrounds x 10 x depth, plus 5 cycles of
+    // entry (two), drain and exit
     integer expected_cycles [ENGINES];
     integer expected_backgrounds [ENGINES];
     integer depth [ENGINES];
@@ -145,7 +145,7 @@ module swp_mbist_tb;
         expected_backgrounds[2] = 5;
         expected_backgrounds[3] = 7;
         for (int e = 0; e < ENGINES; e++) begin
-            expected_cycles[e] = expected_backgrounds[e] * 10 * depth[e] + 4;
+            expected_cycles[e] = expected_backgrounds[e] * 10 * depth[e] + 5;
         end
     end
 
