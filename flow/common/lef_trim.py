@@ -2,17 +2,25 @@
 """Replace the thin obstruction strips on a block's pins by the wires that they stand for.
 
 The abstract writer merges the ends of the pins' own access wires into one obstruction strip along each row of
-pins. The top's router counts its wire into a pin as a spacing fault against that strip, and a strip dropped
-whole hides real metal, which the top then shorts. Each strip is therefore replaced by the block's wires inside
-it: a wire of a pin's own net joins that pin's port, and any other wire stays an obstruction.
+pins. The top's router counts its wire into a pin, or the pin's own jog, as a spacing fault against that strip, and
+a strip dropped whole hides real metal, which the top then shorts. Each strip that overlaps a pin or lies within
+NEAR_UM of one is therefore replaced by the block's metal inside it: a wire of a pin's own net joins that pin's
+port, and any other wire stays an obstruction. So is any obstruction near a pin that lies wholly within REACH_UM
+of the edge, where the list holds every shape on the pins' layers, supplies and macros included.
 """
 import sys
 
 THIN_UM = 0.5
+NEAR_UM = 0.5
+REACH_UM = 2.0
 
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def near(a, b):
+    return overlaps((a[0] - NEAR_UM, a[1] - NEAR_UM, a[2] + NEAR_UM, a[3] + NEAR_UM), b)
 
 
 def clip(a, b):
@@ -36,6 +44,16 @@ def read_wires(path):
 def main(source, wires_path, target):
     lines = open(source).read().splitlines()
     wires = read_wires(wires_path)
+    sizes = [line.split() for line in lines if line.split()[:1] == ["SIZE"]]
+    if len(sizes) != 1:
+        sys.exit(f"lef_trim: {len(sizes)} SIZE lines in {source}, expected one")
+    width, height = float(sizes[0][1]), float(sizes[0][3])
+
+    def replaced(box, layer):
+        thin = min(box[2] - box[0], box[3] - box[1]) < THIN_UM
+        in_band = (box[0] >= width - REACH_UM or box[2] <= REACH_UM or
+                   box[1] >= height - REACH_UM or box[3] <= REACH_UM)
+        return (thin or in_band) and any(near(box, shape) for _, shape in pins.get(layer, []))
 
     # Collect the pins' rectangles by layer
     pins = {}
@@ -72,8 +90,7 @@ def main(source, wires_path, target):
             layer = words[1]
         elif in_obs and words[:1] == ["RECT"]:
             box = tuple(float(value) for value in words[1:5])
-            thin = min(box[2] - box[0], box[3] - box[1]) < THIN_UM
-            if not thin or not any(overlaps(box, shape) for _, shape in pins.get(layer, [])):
+            if not replaced(box, layer):
                 continue
             strips += 1
             for net, net_pins, wire_layer, wire in wires:
@@ -117,15 +134,14 @@ def main(source, wires_path, target):
             layer = words[1]
         elif in_obs and words[:1] == ["RECT"]:
             box = tuple(float(value) for value in words[1:5])
-            thin = min(box[2] - box[0], box[3] - box[1]) < THIN_UM
-            if thin and any(overlaps(box, shape) for _, shape in pins.get(layer, [])):
+            if replaced(box, layer):
                 continue
         kept.append(line)
 
     if added:
         sys.exit(f"lef_trim: no port on the layer of {len(added)} wires, for example {next(iter(added))}")
     open(target, "w").write("\n".join(kept) + "\n")
-    print(f"lef_trim: {strips} obstruction strips on pins replaced by their wires, "
+    print(f"lef_trim: {strips} obstructions on or near pins replaced by their metal, "
           f"{len(kept_obstructions)} wires of other nets kept as obstructions, {target} written")
 
 

@@ -61,6 +61,58 @@ if {$corner eq "slow"} {
             }
         }
     }
+
+    # List the supply wires and the macros' shapes on those layers near the edges too, as other nets' metal
+    proc near_edge {die reach x_low y_low x_high y_high} {
+        expr {!($x_low > [$die xMin] + $reach && $x_high < [$die xMax] - $reach &&
+                $y_low > [$die yMin] + $reach && $y_high < [$die yMax] - $reach)}
+    }
+    proc edge_line {file net layer x_low y_low x_high y_high units} {
+        set corners [lmap value [list $x_low $y_low $x_high $y_high] {expr {$value / $units}}]
+        puts $file [join [list $net "" $layer {*}$corners] "\t"]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set boxes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+                foreach part $boxes {
+                    set layer [[$part getTechLayer] getName]
+                    set corners [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+                    if {$layer in $pin_layers && [near_edge $die $reach {*}$corners]} {
+                        edge_line $shapes [$net getName] $layer {*}$corners $units
+                    }
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set transform [$inst getTransform]
+        set boxes [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend boxes {*}[$mpin getGeometry]
+            }
+        }
+        foreach box $boxes {
+            if {[$box getTechLayer] eq "NULL"} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            set rect [$box getBox]
+            $transform apply $rect
+            set corners [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            if {$layer in $pin_layers && [near_edge $die $reach {*}$corners]} {
+                edge_line $shapes [$inst getName] $layer {*}$corners $units
+            }
+        }
+    }
     close $shapes
 }
 puts "views: $corner"
