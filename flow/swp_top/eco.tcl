@@ -110,8 +110,20 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $build/10_eco_antenna.rpt
 
-# Save the database, the DEF and the netlist
+# Save the database, with the strips' fences for a later ECO round
 save_stage final
+
+# The fences served placement alone: the hand-off DEF carries none, and the placement is checked again without them
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+check_placement -verbose
+
+# Save the DEF and the netlist
 save_def final
 write_verilog $build/final.v
 
