@@ -61,20 +61,96 @@ set_port_budget reg_clk {reg_req reg_we reg_addr* reg_wdata* reg_rdata* reg_ack}
 # TAP on tck, with tdo launched on the rising edge and counted against the next one
 set_port_budget tck {tms tdi tdo} 25.0
 
-# Scan chains on clk in shift
+# Each scan output is timed against the clock of the lockup latch that ends its chain: reg_clk for a chain that
+# ends on reg_clk flops, clk for the rest (and for every scan output before the chains are stitched). The netlist
+# is walked by nets, through buffers and clock gates' CLK inputs, so that every tool that reads this file can.
+proc clock_port_behind {pin} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            return ""
+        }
+        set ports [get_ports -quiet -of_objects $net]
+        if {[llength $ports]} {
+            return [get_full_name [lindex $ports 0]]
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] > 1} {
+            set inputs [get_pins -quiet [get_full_name $cell]/CLK]
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set pin $inputs
+    }
+    return ""
+}
+
+proc port_ahead {pin} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            return ""
+        }
+        set ports [get_ports -quiet -of_objects $net]
+        if {[llength $ports]} {
+            return [get_full_name [lindex $ports 0]]
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            return ""
+        }
+        set pin [get_pins -quiet -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
+        if {[llength $pin] != 1} {
+            return ""
+        }
+    }
+    return ""
+}
+
+set reg_clk_scan_outputs {}
+foreach latch [get_cells -quiet scan_lockup_*] {
+    set gate [get_pins -quiet [get_full_name $latch]/GATE_N]
+    if {[llength $gate] && [clock_port_behind $gate] eq "reg_clk"} {
+        set port [port_ahead [get_pins [get_full_name $latch]/Q]]
+        if {[string match scan_out* $port]} {
+            lappend reg_clk_scan_outputs $port
+        }
+    }
+}
+set clk_scan_outputs [lmap port [get_ports scan_out*] {
+    if {[get_full_name $port] in $reg_clk_scan_outputs} continue
+    get_full_name $port
+}]
+
+# Scan chains in shift, on the clock of each chain's end
 if {$shift} {
-    set_port_budget clk {scan_in* scan_out* scan_en} 18.0
+    set_port_budget clk [concat {scan_in* scan_en} $clk_scan_outputs] 18.0
+    if {[llength $reg_clk_scan_outputs]} {
+        set_port_budget reg_clk $reg_clk_scan_outputs 18.0
+    }
 }
 
 # Scan outputs outside shift, counted to the falling edge that opens their lockup latches
 if {!$shift} {
-    set outside [at_mean_arrival clk]
-    set_output_delay {*}$outside -clock_fall -max 3.2 [get_ports scan_out*]
-    set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_out*]
+    foreach {clock outputs} [list clk $clk_scan_outputs reg_clk $reg_clk_scan_outputs] {
+        if {![llength $outputs]} {
+            continue
+        }
+        set outside [at_mean_arrival $clock]
+        set_output_delay {*}$outside -clock_fall -max 3.2 [get_ports $outputs]
+        set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports $outputs]
+    }
     set lockups [get_pins -quiet scan_lockup_*/D]
     if {[llength $lockups]} {
         # A lockup latch passes its flop's value again in each low phase of the shift clock, so only shift mode
-        # times the paths into it.
+        # times the paths into it. The floorplan check's lockup_loads item shows that each latch feeds only scan
+        # data pins, which scan_en deselects here, and scan outputs.
         set_false_path -to $lockups
     }
 }

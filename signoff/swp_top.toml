@@ -85,6 +85,13 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 releases trst_n with tms high, which holds the TAP in Test-Logic-Reset over the first tck edges"
 
+# Outside shift nobody samples the scan outputs, which keep the streams' 3.2 ns to the falling edge that opens
+# their lockup latches
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 3.2]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
@@ -98,18 +105,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the chains' ends and where a chain passes from clk to reg_clk flops, added by the layout flow"
 
-# Chains 0 to 5 end on reg_clk flops
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_0", "scan_lockup_1", "scan_lockup_2", "scan_lockup_3", "scan_lockup_4", "scan_lockup_5"]
-to = ["scan_out"]
-reason = "scan_out is sampled only in shift, where the tester drives clk and reg_clk in phase from one source"
-
 # Power and drop while all 18 march engines run, the heavier of the two workloads (runs/2026-12-24-power.md), from
 # six taps per rail on the north edge, as the grid stage prints them
 [power]
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-sources.VDD = [["TopMetal2", 351.84, 2757.78], ["TopMetal2", 1055.52, 2757.78], ["TopMetal2", 1759.20, 2757.78], ["TopMetal2", 2462.88, 2757.78], ["TopMetal2", 3166.56, 2757.78], ["TopMetal2", 3870.24, 2757.78]]
-sources.VSS = [["TopMetal2", 351.84, 2787.78], ["TopMetal2", 1055.52, 2787.78], ["TopMetal2", 1759.20, 2787.78], ["TopMetal2", 2462.88, 2787.78], ["TopMetal2", 3166.56, 2787.78], ["TopMetal2", 3870.24, 2787.78]]
+sources.VDD = [["TopMetal2", 351.84, 2769.12], ["TopMetal2", 1055.52, 2769.12], ["TopMetal2", 1759.20, 2769.12], ["TopMetal2", 2462.88, 2769.12], ["TopMetal2", 3166.56, 2769.12], ["TopMetal2", 3870.24, 2769.12]]
+sources.VSS = [["TopMetal2", 351.84, 2799.12], ["TopMetal2", 1055.52, 2799.12], ["TopMetal2", 1759.20, 2799.12], ["TopMetal2", 2462.88, 2799.12], ["TopMetal2", 3166.56, 2799.12], ["TopMetal2", 3870.24, 2799.12]]
