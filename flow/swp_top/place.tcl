@@ -79,14 +79,14 @@ set tree [rebuild_tree [$scan_enable getNet] [expr {([$pin xMin] + [$pin xMax]) 
 [lindex $tree 0] setDoNotTouch 1
 
 # Run a chain of repeaters from a driver at x y to loads at to_x to_y, a repeater every reset_branch_step um, kept
-# from later repair
+# from later repair. The first repeater stands at the driver, so that the driver sees no long wire.
 proc reset_chain {net x y to_x to_y loads prefix} {
   set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
   set stages [expr {max(1, int(ceil($length / double([dbu $::reset_branch_step]))))}]
   set buffers {}
   set from $net
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set fraction [expr {double($stage) / $stages}]
+    set fraction [expr {double($stage - 1) / $stages}]
     set buffer [new_cell $::reset_branch_buffer ${prefix}_$stage [expr {$x + $fraction * ($to_x - $x)}] \
       [expr {$y + $fraction * ($to_y - $y)}]]
     join_supplies $buffer
