@@ -379,6 +379,48 @@ if {!$stitched} {
       [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $spread [llength $broken]]
 }
 
+# Lockup latches: each feeds only scan data pins, partitions' scan inputs and scan outputs, behind any buffers. The
+# SDC's false path into the latches outside shift rests on this, since scan_en then deselects every scan data pin
+# and nothing samples the scan outputs.
+set latches 0
+set stray {}
+foreach inst [$block getInsts] {
+  if {![string match {*dllrq*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr latches
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_out* [$bterm getName]]} {
+        lappend stray "[$inst getName] to port [$bterm getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {!($pin eq "SCD" || ($master eq $quad_master && [string match scan_in* $pin]))} {
+        lappend stray "[$inst getName] to [$load getName]/$pin"
+      }
+    }
+  }
+}
+if {$stitched} {
+  result [expr {[llength $stray] == 0}] lockup_loads \
+    "$latches lockup latches, [llength $stray] loads other than scan data pins and scan outputs [lrange $stray 0 4]"
+}
+
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL: $failures failed"
   exit 1

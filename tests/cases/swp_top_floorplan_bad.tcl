@@ -36,4 +36,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Feed a flop's data input from a lockup latch as well
+foreach inst [$block getInsts] {
+  if {[string match *dllrq* [[$inst getMaster] getName]]} {
+    set latch_net [[$inst findITerm Q] getNet]
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  set data [$inst findITerm D]
+  if {[string match *sdfrbp* [[$inst getMaster] getName]] && $data ne "NULL"} {
+    $data disconnect
+    $data connect $latch_net
+    break
+  }
+}
+
 write_db $results/floorplan_bad.odb
