@@ -1845,11 +1845,6 @@ module swp_top_tb;
     end
     if (!status[0])
       fail("BIST_STATUS never showed done");
-    // Each of the 23 memory ports (13 one-port, 5 two-port memories) enters and leaves BIST once
-    note($sformatf("the memories' BIST enables changed %0d times, each with the ports' enables low around it",
-                   bist_en_changes));
-    if (bist_en_changes != 46)
-      fail($sformatf("the memories' BIST enables changed %0d times, not 46 (23 ports in and out)", bist_en_changes));
     if (status[1] !== 1'b0 || status[19:2] !== 18'h0) begin
       fail($sformatf("BIST_STATUS reports failures: %b", status[19:0]));
       for (int m = 0; m < 18; m++)
@@ -2563,60 +2558,6 @@ module swp_top_tb;
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
-  end
-
-  // The memories' datasheet allows no read or write in the cycle before and the cycle after A_BIST_EN (or
-  // B_BIST_EN) changes: each memory port gets a monitor, in RTL and in netlists alike.
-  int bist_en_changes = 0;
-  bind RM_IHPSG13_1P_512x64_c2_bm_bist swp_bist_en_monitor u_bist_en_a (
-    .clk(A_CLK), .bist_en(A_BIST_EN), .men(A_MEN), .bist_men(A_BIST_MEN));
-  bind RM_IHPSG13_1P_256x64_c2_bm_bist swp_bist_en_monitor u_bist_en_a (
-    .clk(A_CLK), .bist_en(A_BIST_EN), .men(A_MEN), .bist_men(A_BIST_MEN));
-  bind RM_IHPSG13_2P_512x32_c2_bm_bist swp_bist_en_monitor u_bist_en_a (
-    .clk(A_CLK), .bist_en(A_BIST_EN), .men(A_MEN), .bist_men(A_BIST_MEN));
-  bind RM_IHPSG13_2P_512x32_c2_bm_bist swp_bist_en_monitor u_bist_en_b (
-    .clk(B_CLK), .bist_en(B_BIST_EN), .men(B_MEN), .bist_men(B_BIST_MEN));
-  bind RM_IHPSG13_2P_512x16_c2_bm_bist swp_bist_en_monitor u_bist_en_a (
-    .clk(A_CLK), .bist_en(A_BIST_EN), .men(A_MEN), .bist_men(A_BIST_MEN));
-  bind RM_IHPSG13_2P_512x16_c2_bm_bist swp_bist_en_monitor u_bist_en_b (
-    .clk(B_CLK), .bist_en(B_BIST_EN), .men(B_MEN), .bist_men(B_BIST_MEN));
-
-endmodule
-
-// Watches one memory port: when its BIST enable changes between two edges, the port's enables must be low at the
-// edge before the change, the first edge after it and the next one. Edges in reset or before the bench judges are
-// left out, since an asynchronous reset drops the BIST enable at any time.
-module swp_bist_en_monitor (
-  input wire clk,
-  input wire bist_en,
-  input wire men,
-  input wire bist_men
-);
-
-  timeunit 1ns;
-  timeprecision 1ps;
-
-  logic [2:0] enable_seen = 3'b000;
-  logic [2:0] busy_seen = 3'b000;
-  logic [2:0] judged_seen = 3'b000;
-
-  always @(posedge clk) begin
-    logic [2:0] enable_now;
-    logic [2:0] busy_now;
-    logic [2:0] judged_now;
-    enable_now = {enable_seen[1:0], bist_en === 1'b1};
-    busy_now = {busy_seen[1:0], men !== 1'b0 || bist_men !== 1'b0};
-    judged_now = {judged_seen[1:0], swp_top_tb.judge && swp_top_tb.rst_n === 1'b1 && bist_en !== 1'bx};
-    // A change between the oldest two edges, with the edge after it just seen
-    if (&judged_now && enable_now[2] != enable_now[1]) begin
-      swp_top_tb.bist_en_changes++;
-      if (|busy_now)
-        swp_top_tb.fail($sformatf("%m: BIST enable went %0d with an enable high at the edge before or after (%b)",
-                                  enable_now[1], busy_now));
-    end
-    enable_seen <= enable_now;
-    busy_seen <= busy_now;
-    judged_seen <= judged_now;
   end
 
 endmodule

@@ -54,4 +54,11 @@ module swp_sram_256x64 (
 
     assign dout = dout_q;
 
+    // The datasheet allows no access in the cycle before or after A_BIST_EN changes
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(bist_en) != bist_en |-> !$past(men || bist_men) && !(men || bist_men));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(bist_en, 2) != $past(bist_en) |-> !(men || bist_men));
+
 endmodule

@@ -89,4 +89,12 @@ module swp_sram_512x32_2p (
     assign a_dout = a_dout_q;
     assign b_dout = b_dout_q;
 
+    // The datasheet allows no access in the cycle before or after A_BIST_EN and B_BIST_EN change
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(bist_en) != bist_en |-> !$past(a_men || bist_a_men || b_men || bist_b_men)
+                                      && !(a_men || bist_a_men || b_men || bist_b_men));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(bist_en, 2) != $past(bist_en) |-> !(a_men || bist_a_men || b_men || bist_b_men));
+
 endmodule
