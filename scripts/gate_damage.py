@@ -81,6 +81,22 @@ def open_driver(text, port):
     sys.exit(f"gate_damage: no cell drives {port}")
 
 
+# Drive a macro's functional memory enable from its BIST enable, so that an access meets each change of it
+def enable_from_bist(text, master):
+    statements = text.split(";")
+    for index, statement in enumerate(statements):
+        if not re.match(r"\s*" + re.escape(master) + r"\s", statement):
+            continue
+        found = re.search(r"\.A_BIST_EN\(([^()]*)\)", statement)
+        if not found or not re.search(r"\.A_MEN\(([^()]*)\)", statement):
+            sys.exit(f"gate_damage: {master} has no A_BIST_EN or A_MEN connection")
+        statements[index] = re.sub(r"\.A_MEN\(([^()]*)\)", lambda match: f".A_MEN({found.group(1)})", statement)
+        cell = re.match(r"\s*(\S+)\s+(\S+)", statement)
+        print(f"gate_damage: A_MEN of {cell.group(2)} ({master}) driven from its A_BIST_EN ({found.group(1).strip()})")
+        return ";".join(statements)
+    sys.exit(f"gate_damage: no instance of {master}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -93,7 +109,9 @@ def main():
     netlist = commands.add_parser("netlist", help="damage a flat netlist")
     netlist.add_argument("source")
     netlist.add_argument("target")
-    netlist.add_argument("--open", required=True, metavar="PORT")
+    damage = netlist.add_mutually_exclusive_group(required=True)
+    damage.add_argument("--open", metavar="PORT")
+    damage.add_argument("--enable-from-bist", metavar="MASTER")
     args = parser.parse_args()
 
     if args.command == "chains":
@@ -110,7 +128,10 @@ def main():
         with open(args.source) as handle:
             text = handle.read()
         with open(args.target, "w") as handle:
-            handle.write(open_driver(text, args.open))
+            if args.open:
+                handle.write(open_driver(text, args.open))
+            else:
+                handle.write(enable_from_bist(text, args.enable_from_bist))
     return 0
 
 

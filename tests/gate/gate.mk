@@ -159,3 +159,10 @@ gate-bist-bad: gate-netlist-quad
 		status=$$?; cat $(GATE_DIR)/bist_bad.log; test $$status -ne 0
 	grep -q "ERROR.*macro $(GATE_FAULT_MACRO) (.*) fail flag reads 1, expected 0" $(GATE_DIR)/bist_bad.log
 	@echo "PASS gate-bist-bad: the BIST run failed with the planted fault expected to pass, as it must"
+	$(GATE_PYTHON) scripts/gate_damage.py netlist $(GATE_TOP_NETLIST) $(GATE_DIR)/bist_bad/swp_top_enable.v \
+		--enable-from-bist RM_IHPSG13_1P_256x64_c2_bm_bist
+	$(GATE_ENV) $(GATE_PYTHON) scripts/gate_bist.py --netlist $(GATE_DIR)/bist_bad/swp_top_enable.v \
+		--quad-netlist $(GATE_QUAD_NETLIST) --out $(GATE_DIR)/bist_bad_enable > $(GATE_DIR)/bist_bad_enable.log 2>&1; \
+		status=$$?; cat $(GATE_DIR)/bist_bad_enable.log; test $$status -ne 0
+	grep -q "u_watch_8.*BIST enable went 1 with a read or write beside it" $(GATE_DIR)/bist_bad_enable.log
+	@echo "PASS gate-bist-bad: the BIST run failed on a memory enable driven from the BIST enable, as it must"

@@ -30,6 +30,7 @@ module swp_gate_bist_tb;
     int closed_cycles = 0;
     int traffic_errors = 0;
     bit session = 1'b0;
+    bit watching = 1'b0;
 
     always begin
         #(CLK_PERIOD / 2.0);
@@ -99,6 +100,35 @@ module swp_gate_bist_tb;
         endcase
     end
 
+    // Drive random 64-byte frames on every port while traffic is on, finishing each frame once begun. No VL is
+    // set up, so the partitions look each frame up in their VL tables and drop it.
+    bit traffic = 1'b0;
+    bit [15:0] accepted = '0;
+    int frame_byte [16];
+    int frames_taken = 0;
+
+    always @(posedge clk)
+        for (int port = 0; port < 16; port++)
+            accepted[port] = rx_tvalid[port] && rx_tready[port] === 1'b1;
+
+    always @(negedge clk)
+        for (int port = 0; port < 16; port++) begin
+            if (accepted[port] && rx_tlast[port]) begin
+                frames_taken++;
+                rx_tvalid[port] = 1'b0;
+                rx_tlast[port] = 1'b0;
+            end else if (accepted[port]) begin
+                frame_byte[port]++;
+                rx_tdata[8 * port +: 8] = 8'($urandom);
+                rx_tlast[port] = frame_byte[port] == 63;
+            end
+            if (!rx_tvalid[port] && traffic) begin
+                frame_byte[port] = 0;
+                rx_tvalid[port] = 1'b1;
+                rx_tdata[8 * port +: 8] = 8'($urandom);
+            end
+        end
+
     // Count the cycles in which the ports are closed, and see that no frame leaves during the session
     always @(negedge clk) begin
         if (session && rx_tready === 16'h0000)
@@ -165,6 +195,7 @@ module swp_gate_bist_tb;
                  : $sformatf("the fail flag of macro %0d (%s) alone", expect_macro, macro_name(expect_macro)));
 
         power_up();
+        traffic = 1'b1;
 
         $display("bist: IDCODE and BIST_STATUS before the session");
         tap_reset();
@@ -178,8 +209,13 @@ module swp_gate_bist_tb;
         if (status !== 20'h0)
             fail($sformatf("BIST_STATUS reads %h before any session", status));
 
-        $display("bist: BIST_START through Run-Test/Idle at clk cycle %0d", cycle);
+        $display("bist: BIST_START through Run-Test/Idle at clk cycle %0d, under traffic on every port", cycle);
+        watching = 1'b1;
         tap_ir(IR_BIST_START, captured);
+        traffic = 1'b0;
+        $display("bist: %0d frames taken before BIST_START", frames_taken);
+        if (frames_taken == 0)
+            fail("no frame was taken before BIST_START");
         start_time = $realtime;
         start_cycle = cycle;
         session = 1'b1;
@@ -213,6 +249,7 @@ module swp_gate_bist_tb;
 
         wait_open("done");
         session = 1'b0;
+        watching = 1'b0;
         $display("bist: ports closed for %0d cycles, %0.1f us of simulated time since BIST_START", closed_cycles,
                  ($realtime - start_time) / 1000.0);
         $display("FIGURE bist_closed_cycles %0d", closed_cycles);
@@ -221,6 +258,18 @@ module swp_gate_bist_tb;
         if (after !== status)
             fail($sformatf("BIST_STATUS reads %h after the session, %h at its end", after, status));
 
+        // Each of the 23 memory ports enters and leaves BIST once, with its enables low around both changes
+        for (int port = 0; port < 23; port++) begin
+            if (enable_changes[port] != 2)
+                fail($sformatf("memory port %0d: its BIST enable changed %0d times in the session, not twice", port,
+                               enable_changes[port]));
+            if (enable_faults[port] != 0)
+                fail($sformatf("memory port %0d: %0d changes of its BIST enable with a read or write beside them",
+                               port, enable_faults[port]));
+        end
+        $display("bist: %0d changes of the memories' BIST enables, %0d with a read or write beside them",
+                 enable_changes.sum(), enable_faults.sum());
+
         if (errors == 0)
             $display("GATE PASS bist: done and 18 fail flags as expected (%h)", status);
         else
@@ -228,12 +277,104 @@ module swp_gate_bist_tb;
         $finish;
     end
 
+    // Watch every memory port's enables around each change of its BIST enable, which the memories' datasheet
+    // allows only with no read or write in the cycle before and the cycle after
+    int enable_changes [23];
+    int enable_faults [23];
+
+    `define SWP_WATCH(index, path, side) \
+        swp_gate_enable_monitor u_watch_``index ( \
+            .clk(clk), .judge(watching), \
+            .bist_en(path .side``_BIST_EN), .men(path .side``_MEN), .bist_men(path .side``_BIST_MEN), \
+            .changes(enable_changes[index]), .faults(enable_faults[index]));
+
+`ifdef SWP_FLAT_TOP
+    `SWP_WATCH(0, dut.\u_xbar/u_bank0/u_sram/u_macro , A)
+    `SWP_WATCH(1, dut.\u_xbar/u_bank1/u_sram/u_macro , A)
+    `SWP_WATCH(2, dut.\u_xbar/u_bank2/u_sram/u_macro , A)
+    `SWP_WATCH(3, dut.\u_xbar/u_bank3/u_sram/u_macro , A)
+    `SWP_WATCH(4, dut.\u_xbar/u_bank4/u_sram/u_macro , A)
+    `SWP_WATCH(5, dut.\u_xbar/u_bank5/u_sram/u_macro , A)
+    `SWP_WATCH(6, dut.\u_xbar/u_bank6/u_sram/u_macro , A)
+    `SWP_WATCH(7, dut.\u_xbar/u_bank7/u_sram/u_macro , A)
+    `SWP_WATCH(8, dut.\u_bm/u_desc/u_descriptors/u_macro , A)
+    `SWP_WATCH(9, dut.\u_bm/u_links/u_links/u_macro , A)
+    `SWP_WATCH(10, dut.\u_bm/u_links/u_links/u_macro , B)
+`else
+    `SWP_WATCH(0, dut.u_xbar.u_bank0.u_sram.u_macro, A)
+    `SWP_WATCH(1, dut.u_xbar.u_bank1.u_sram.u_macro, A)
+    `SWP_WATCH(2, dut.u_xbar.u_bank2.u_sram.u_macro, A)
+    `SWP_WATCH(3, dut.u_xbar.u_bank3.u_sram.u_macro, A)
+    `SWP_WATCH(4, dut.u_xbar.u_bank4.u_sram.u_macro, A)
+    `SWP_WATCH(5, dut.u_xbar.u_bank5.u_sram.u_macro, A)
+    `SWP_WATCH(6, dut.u_xbar.u_bank6.u_sram.u_macro, A)
+    `SWP_WATCH(7, dut.u_xbar.u_bank7.u_sram.u_macro, A)
+    `SWP_WATCH(8, dut.u_bm.u_desc.u_descriptors.u_macro, A)
+    `SWP_WATCH(9, dut.u_bm.u_links.u_links.u_macro, A)
+    `SWP_WATCH(10, dut.u_bm.u_links.u_links.u_macro, B)
+`endif
+    `SWP_WATCH(11, dut.u_quad0.\u_ingress/u_policer/u_table/u_macro , A)
+    `SWP_WATCH(12, dut.u_quad0.\u_egress/u_intake/u_queue_ram/u_macro , A)
+    `SWP_WATCH(13, dut.u_quad0.\u_egress/u_intake/u_queue_ram/u_macro , B)
+    `SWP_WATCH(14, dut.u_quad1.\u_ingress/u_policer/u_table/u_macro , A)
+    `SWP_WATCH(15, dut.u_quad1.\u_egress/u_intake/u_queue_ram/u_macro , A)
+    `SWP_WATCH(16, dut.u_quad1.\u_egress/u_intake/u_queue_ram/u_macro , B)
+    `SWP_WATCH(17, dut.u_quad2.\u_ingress/u_policer/u_table/u_macro , A)
+    `SWP_WATCH(18, dut.u_quad2.\u_egress/u_intake/u_queue_ram/u_macro , A)
+    `SWP_WATCH(19, dut.u_quad2.\u_egress/u_intake/u_queue_ram/u_macro , B)
+    `SWP_WATCH(20, dut.u_quad3.\u_ingress/u_policer/u_table/u_macro , A)
+    `SWP_WATCH(21, dut.u_quad3.\u_egress/u_intake/u_queue_ram/u_macro , A)
+    `SWP_WATCH(22, dut.u_quad3.\u_egress/u_intake/u_queue_ram/u_macro , B)
+    `undef SWP_WATCH
+
     // Stop a run that hangs
     initial begin
         #(CLK_PERIOD * 80000);
         fail("watchdog: the run exceeded 80,000 clk cycles");
         $display("GATE FAIL bist: watchdog");
         $finish;
+    end
+
+endmodule
+
+// One memory port: a change of its BIST enable between two edges needs the port's enables low at the edge before
+// the change, the first edge after it and the next one
+module swp_gate_enable_monitor (
+    input  wire clk,
+    input  wire judge,
+    input  wire bist_en,
+    input  wire men,
+    input  wire bist_men,
+    output int  changes,
+    output int  faults
+);
+
+    logic [2:0] enable_seen = 3'b000;
+    logic [2:0] busy_seen = 3'b000;
+    logic [2:0] judged_seen = 3'b000;
+
+    initial begin
+        changes = 0;
+        faults = 0;
+    end
+
+    always @(posedge clk) begin
+        logic [2:0] enable_now;
+        logic [2:0] busy_now;
+        logic [2:0] judged_now;
+        enable_now = {enable_seen[1:0], bist_en === 1'b1};
+        busy_now = {busy_seen[1:0], men !== 1'b0 || bist_men !== 1'b0};
+        judged_now = {judged_seen[1:0], judge && (bist_en === 1'b0 || bist_en === 1'b1)};
+        if (&judged_now && enable_now[2] != enable_now[1]) begin
+            changes++;
+            if (|busy_now) begin
+                faults++;
+                $error("%m: BIST enable went %0d with a read or write beside it (%b)", enable_now[1], busy_now);
+            end
+        end
+        enable_seen <= enable_now;
+        busy_seen <= busy_now;
+        judged_seen <= judged_now;
     end
 
 endmodule
