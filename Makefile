@@ -226,3 +226,12 @@ ci-early-top: ci-flow-top
 # Floorplan and scan targets, and the checks seen to fail on bad inputs
 ci-floorplan: ci-flow-quad ci-flow-top
 	$(MAKE) check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad
+
+# Rebuild both levels to GDS, run the project's own checks, then sign off the partition and the top in that order,
+# since the top's LVS takes the partition as a signed-off block
+.PHONY: signoff
+signoff: views-quad synth-top top-gds
+	$(MAKE) unit check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad flat flat-bad clock-report \
+		clock-report-bad equiv-quad equiv-quad-bad equiv-top gate gate-final gate-bad
+	$(SIGNOFF) run signoff/swp_quad.toml --record --out $(CI_OUT)/swp_quad
+	$(SIGNOFF) run signoff/swp_top.toml --record --out $(CI_OUT)/swp_top
