@@ -88,10 +88,11 @@ First review
      - ``BIST_START`` holds the functional logic in reset around the
        session, and the normal initialization runs afterwards.
      - ``bist``: BIST through the TAP started mid-traffic and mid-sweep,
-       with a monitor on every memory port that fails a read or write in
-       the cycle before or after each change of ``A_BIST_EN`` and
-       ``B_BIST_EN``; the same run on the final netlist (sign-off's netlist
-       simulation) and the netlist BIST simulation (``make gate-bist``).
+       with assertions in the memory wrappers that fail a read or write in
+       the cycle before or after each change of the BIST enable, and the
+       same run on the final netlist (sign-off's netlist simulation). The
+       netlist BIST simulation (``make gate-bist``) starts BIST under
+       traffic on every port and watches all 23 memory ports' enables.
    * - The first bands came to 7.75 mm2, above the 7 mm2 bound.
      - High
      - No macro row wider than the partition row, the descriptor macro in
