@@ -23,3 +23,8 @@ compares against.
 | 2026-12-24 | 04ff018 | both | bench after fixed commit and link order, a deeper egress FIFO and a later start from idle | line65 and stall pass; mixed 99.87%; latency 24 cycles | [line rate](2026-12-23-line-rate.md) |
 | 2026-12-24 | 7f3a076 | both | bench after a frame end waits only for its own link | all twelve runs pass | [line rate](2026-12-23-line-rate.md) |
 | 2026-12-24 | d8aee96 to 3cd6aec | top | trial layouts: supply feed, abstract, antennas, reset chains | drop 9.66% to 0.93%; LVS shorts and antenna faults gone; flat test-mode reset -4.003 to -0.402 ns | [top layout](2026-12-24-top-layout.md) |
+| 2026-12-24 | de66f10 | both | whole sign-off | partition PASS; top 24 checks pass, fails crossings and levels, open placement, sdc, constrained, mutants | [sign-off](2026-12-24-signoff.md) |
+| 2026-12-24 | d83a3d8 | both | RTL freeze | sizes and outline recorded | [RTL freeze](2026-12-24-rtl-freeze.md) |
+| 2026-12-24 | 2392ef4 | both | bench run bist with a monitor of the memories' BIST enables | fails at 18 memories: first access in the cycle after `A_BIST_EN` rises | [closure](2026-12-24-closure.md) |
+| 2026-12-24 | 7a62c59 to 3bf76f7 | both | rebuild with a SETUP cycle in the engines; abstract, fences, scan outputs, reset chains | 0 router violations; placement check passes; flat shift -0.010 to +0.290 ns | [closure](2026-12-24-closure.md) |
+| 2026-12-24 | 458cae2 | both | whole sign-off | partition PASS (28 checks), top PASS (30 checks) | [whole sign-off](2026-12-24-whole-signoff.md) |
