@@ -38,6 +38,8 @@ lassign [row_size $row_b_macros] row_b_macro_width row_b_height
 
 # Sum the logic of each strip, with the flops that scan will swap at their scan twins' size
 source [file dirname [info script]]/scan.tcl
+set bank_prefixes [bank_strip_prefixes]
+set bist_gates [bank_bist_gates]
 set crossbar_area 0.0
 set bank_area 0.0
 set logic_cells 0
@@ -50,7 +52,7 @@ foreach inst [$block getInsts] {
     set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[in_bank_strip [$inst getName]]} {
+  if {[in_units [$inst getName] $bank_prefixes] || [dict exists $bist_gates [$inst getName]]} {
     set bank_area [expr {$bank_area + $area}]
   } else {
     set crossbar_area [expr {$crossbar_area + $area}]
@@ -69,10 +71,9 @@ foreach name {a b} entries [list $row_a_macros $row_b_macros] width [list $row_a
   }
 }
 
-# Size each strip over the full width for its logic, with the rows that the macros' halos take on top: one
-# halo along row A for the crossbar strip, and one along each row for the bank strip
-set crossbar_strip [snap [expr {max($crossbar_strip_min, $crossbar_area / $logic_utilization / $die_width + $macro_halo)}] $row_height]
-set bank_strip [snap [expr {max($bank_strip_min, $bank_area / $logic_utilization / $die_width + 2 * $macro_halo)}] $row_height]
+# Size each strip over the full width: the bank strip for its cells, the crossbar strip for its wires
+set crossbar_strip [snap [expr {max($crossbar_strip_min, $crossbar_area / $crossbar_utilization / $die_width)}] $row_height]
+set bank_strip [snap [expr {max($bank_strip_min, $bank_area / $logic_utilization / $die_width)}] $row_height]
 
 # Stack the bands on whole rows
 set heights [list \
@@ -98,11 +99,13 @@ puts [format "  partition %.2f x %.2f um, channels %.1f um, margins %.1f um, par
 puts [format "  row A %s: %.2f um of macros, %.2f um high" $row_a_macros $row_a_macro_width $row_a_height]
 puts [format "  row B %s: %.2f um of macros, %.2f um high" $row_b_macros $row_b_macro_width $row_b_height]
 puts [format "  top logic %d cells, %.0f um2" $logic_cells [expr {$crossbar_area + $bank_area}]]
-puts [format "  crossbar strip logic %.0f um2, %.1f um over the die at %.0f%%" \
-  $crossbar_area [expr {$crossbar_area / $logic_utilization / $die_width}] [expr {100 * $logic_utilization}]]
-puts [format "  bank strip logic %.0f um2 (%s), %.1f um over the die at %.0f%%" \
-  $bank_area [join $bank_strip_units {, }] [expr {$bank_area / $logic_utilization / $die_width}] \
-  [expr {100 * $logic_utilization}]]
+puts [format "  crossbar strip logic %.0f um2, %.1f um over the die at %.0f%%, %.1f um at %.0f%% for its wires" \
+  $crossbar_area [expr {$crossbar_area / $logic_utilization / $die_width}] [expr {100 * $logic_utilization}] \
+  [expr {$crossbar_area / $crossbar_utilization / $die_width}] [expr {100 * $crossbar_utilization}]]
+puts [format "  bank strip logic %.0f um2 (%s and %d BIST gates), %.0f um2 at %.0f%%, %.1f um over the die" \
+  $bank_area [join [lmap prefix $bank_prefixes {string trimright $prefix /}] {, }] [dict size $bist_gates] \
+  [expr {$bank_area / $logic_utilization}] [expr {100 * $logic_utilization}] \
+  [expr {$bank_area / $logic_utilization / $die_width}]]
 foreach name $band_names {
   lassign [band $name] low high
   puts [format "  %-15s %8.2f to %8.2f um (%.2f)" $name $low $high [expr {$high - $low}]]

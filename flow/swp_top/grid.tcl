@@ -123,14 +123,6 @@ add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_st
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# Mirrored banks have their pin edge north, so their straps count down from it
-set bank_height [um [[[ord::get_db] findMaster $bank_master] getHeight]]
-define_pdn_grid -name sram_north -macro -cells [list $bank_master] -orient {MX} -starts_with POWER
-add_pdn_stripe -grid sram_north -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
-  -offset [expr {fmod($bank_height - $sram_strap_offset, $sram_strap_pitch)}]
-add_pdn_connect -grid sram_north -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_north -layers {Metal5 TopMetal1}
-
 # Keep supply vias out of the corridor's centre crossing, the span of the two middle ports. The straps of the
 # channel between the middle partitions still reach the corridor's top four rows, whose rails pdngen can't
 # otherwise join to the grid.

@@ -34,17 +34,23 @@ set logic_utilization 0.60
 # Three rows along each macro edge stay free of cells for the pins' wires
 set macro_halo 11.34
 
-# Macro rows, west to east. Row A holds the cell-link and descriptor memories beside the buffer manager, pins
-# south. Its banks are mirrored, pins north, so that every bank's pins face the bank strip between the rows.
+# The crossbar strip is sized for its wires rather than its cells. About 1,700 nets cross the die's centre line
+# there (the crossbar's write and read buses, the buffer manager's and the register bus to the far partitions),
+# and the strip's Metal3 and Metal5 tracks carry them only at this utilization; at 60% the strip would be
+# 272 um high and the global route over 100,000 tracks short.
+set crossbar_utilization 0.28
+
+# Macro rows, west to east. Row A holds the cell-link and descriptor memories beside the buffer manager, so
+# only the banks of row B send their requests and read data across it.
 set row_a_macros {bank0 bank1 link descriptors bank2}
 set row_b_macros {bank3 bank4 bank5 bank6 bank7}
-set pins_north {bank0 bank1 bank2}
 
-# Logic in the bank strip: every bank whole (arbiters, write multiplexer, input and read registers, wrapper
-# and BIST engine) along its macro's pin edge, the channels' read returns where the banks' read data meets, the
-# crossbar's own gates and the reference counts. Only the write channels' buses, the read requests and the
-# returned words then cross row A, in its gaps and on TopMetal1.
-set bank_strip_units {u_xbar/u_bank*/* u_xbar/g_channel*.u_return/* u_xbar/_* u_bm/u_refcount/*}
+# Logic in the bank strip: beside each bank of row B its wrapper, whose register captures the read data at the
+# pins, its BIST engine and the gates that synthesis drew out of the engine to the bank's own level; then the units
+# listed. The bank's arbiters, input registers and write data multiplexer stay in the crossbar strip with the
+# channels that they serve, so that each bank's 64 bits cross row A instead of the four write channels' 256.
+set bank_side_units {u_sram u_mbist}
+set bank_strip_units {}
 
 # Pins
 set stream_pin_layer Metal2
@@ -89,7 +95,7 @@ set sram_strap_offset 15.0
 lappend dont_use_cells sg13g2_buf_1
 
 # Placement
-set place_density 0.68
+set place_density 0.40
 set port_buffer sg13g2_buf_4
 set max_wire_length 600
 
@@ -209,10 +215,82 @@ proc bank_unit {inst} {
   return $unit
 }
 
-# Tell whether a cell's logic belongs in the bank strip
-proc in_bank_strip {name} {
-  foreach pattern $::bank_strip_units {
-    if {[string match $pattern $name]} {
+# List the units whose logic belongs in the bank strip
+proc bank_strip_prefixes {} {
+  set prefixes {}
+  foreach entry $::row_b_macros {
+    if {[string match bank* $entry]} {
+      foreach unit $::bank_side_units {
+        lappend prefixes "[bank_unit [row_macro $entry]]/$unit/"
+      }
+    }
+  }
+  foreach unit $::bank_strip_units {
+    lappend prefixes "$unit/"
+  }
+  return $prefixes
+}
+
+# Find the gates at a row B bank's own level that only its BIST engine, its wrapper or constants feed
+proc bank_bist_gates {} {
+  set block [ord::get_db_block]
+  set side [bank_strip_prefixes]
+  set gates [dict create]
+  foreach entry $::row_b_macros {
+    if {![string match bank* $entry]} {
+      continue
+    }
+    set unit "[bank_unit [row_macro $entry]]/"
+    set own {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string first $unit $name] == 0 && [string first / [string range $name [string length $unit] end]] < 0
+          && [string match CORE* [[$inst getMaster] getType]]} {
+        lappend own $inst
+      }
+    }
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach inst $own {
+        if {[dict exists $gates [$inst getName]] || ![bist_fed $inst $side $gates]} {
+          continue
+        }
+        dict set gates [$inst getName] 1
+        set changed 1
+      }
+    }
+  }
+  return $gates
+}
+
+proc bist_fed {inst side gates} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr inputs
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set name [$driver getName]
+    if {!([in_units $name $side] || [dict exists $gates $name] || [string match *tie* [[$driver getMaster] getName]])} {
+      return 0
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
+proc in_units {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} {
       return 1
     }
   }
