@@ -27,3 +27,9 @@ name = "clk"
 modes = ["func", "capture", "bist"]
 period_ns = 8.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at the specification's 62% utilization: the synthesized logic, flops at their scan size,
+# beside the two macros, at 1:1.4 (1.49 mm2 at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 1500000

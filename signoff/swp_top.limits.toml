@@ -95,3 +95,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100.0
+
+# Outline at the specification's utilization: four partitions abreast with their channels, the stream
+# corridor and the north tap margin across the die, and the top's synthesized logic, flops at their scan
+# size, at 60% beside its ten macros (9.9 mm2 at RTL freeze). The four partitions and the top's macros
+# alone take 7.3 mm2, so the 7 mm2 estimate cannot hold at the measured cell areas.
+[[goal]]
+figure = "die_area_um2"
+max = 10000000
