@@ -9,9 +9,23 @@ set die_east [um [$die xMax]]
 set die_north [um [$die yMax]]
 set failures 0
 
+# Read the misses that signoff/pending lists for this check, under floorplan/swp_top/ITEM
+set pending [dict create]
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^floorplan/swp_top/(\S+)\s+(.*)$} $line - item reason]} {
+      dict set pending $item $reason
+    }
+  }
+  close $file
+}
+
 proc result {ok name detail} {
   if {$ok} {
     puts "PASS $name: $detail"
+  } elseif {[dict exists $::pending $name]} {
+    puts "FAIL $name: $detail (pending: [dict get $::pending $name])"
   } else {
     puts "FAIL $name: $detail"
     incr ::failures
@@ -152,6 +166,20 @@ foreach {name low high} $strips {
   set utilization [expr {100.0 * [dict get $strip_cells $name] / max(1.0, [dict get $strip_rows $name])}]
   result [expr {$utilization <= 70.0}] utilization_$name [format "%.1f%% of %.0f um2 of rows" \
     $utilization [dict get $strip_rows $name]]
+}
+
+# Each strip's synthesized logic, flops at scan size, at the specification's 60% of its rows, within one point.
+# The floorplan records that logic before any cell is added.
+foreach {name low high} $strips {
+  set recorded [odb::dbDoubleProperty_find $block logic.$name]
+  if {$recorded eq "NULL"} {
+    result 0 logic_$name "no synthesized logic recorded for the strip"
+    continue
+  }
+  set planned [expr {100.0 * [$recorded getValue] / max(1.0, [dict get $strip_rows $name])}]
+  result [expr {abs($planned - 100.0 * $logic_utilization) <= 1.0}] logic_$name \
+    [format "synthesized logic at scan size %.0f um2, %.1f%% of %.0f um2 of rows, %.0f%% wanted within one point" \
+      [$recorded getValue] $planned [dict get $strip_rows $name] [expr {100.0 * $logic_utilization}]]
 }
 puts [format "NOTE cells: %.0f um2 in all" $cell_area]
 

@@ -40,6 +40,7 @@ legalize
 global_route -allow_congestion -congestion_report_file $build/8_congestion.rpt
 set summary [open $build/8_congestion.txt w]
 report_congestion $build/8_congestion.rpt $summary
+report_centre_crossing $summary
 close $summary
 
 # Repair limits, setup and hold on the routed wires

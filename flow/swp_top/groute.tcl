@@ -24,6 +24,7 @@ write_db $results/6_groute.odb
 source [file dirname [info script]]/congestion.tcl
 set summary [open $results/6_congestion.txt w]
 report_congestion $results/6_congestion.rpt $summary
+report_centre_crossing $summary
 
 # Report setup with wires estimated from the global routes
 estimate_parasitics -global_routing
