@@ -1,10 +1,9 @@
-# swp_top global route checks: overflow over the die and over the standing banks, and the wires across the die's
-# centre line
+# swp_top global route checks: overflow over row A and at the corridor's centre, nets across them, and the
+# TopMetal1 tracks that the straps leave over row A
 
-proc over_macro {boxes x1 y1 x2 y2} {
-  foreach box $boxes {
-    lassign $box mx1 my1 mx2 my2
-    if {$x1 >= $mx1 && $x2 <= $mx2 && $y1 >= $my1 && $y2 <= $my2} {
+proc over_row_a {x1 x2} {
+  foreach span $::row_a_spans {
+    if {$x1 >= [lindex $span 0] && $x2 <= [lindex $span 1]} {
       return 1
     }
   }
@@ -12,19 +11,27 @@ proc over_macro {boxes x1 y1 x2 y2} {
 }
 
 proc report_congestion {congestion_file summary} {
+  global row_a_spans report_limit top_metal1_offset top_metal1_pitch row_a_macros
   set block [ord::get_db_block]
 
-  # Mark the banks
-  set banks {}
-  foreach inst [instances_of $::bank_master] {
-    set box [$inst getBBox]
-    lappend banks [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  # Mark row A's macros and the corridor's centre crossing
+  lassign [band row_a] row_a_low row_a_high
+  set row_a_spans {}
+  foreach entry $row_a_macros {
+    set box [[row_macro $entry] getBBox]
+    lappend row_a_spans [list [um [$box xMin]] [um [$box xMax]]]
   }
+  lassign [band corridor] corridor_low corridor_high
+  set west [um [[[$block findBTerm {rx_tdata[63]}] getBBox] xMin]]
+  set east [um [[[$block findBTerm {tx_tready[8]}] getBBox] xMax]]
 
-  # Sum the router's overflow
-  set figures [dict create bank_edges 0 bank_overflow 0 all_edges 0 all_overflow 0]
+  # Sum the router's overflow in them
+  set figures [dict create row_a_edges 0 row_a_overflow 0 crossing_edges 0 crossing_overflow 0 all_edges 0 all_overflow 0]
   set report [open $congestion_file]
   while {[gets $report line] >= 0} {
+    if {[regexp {violation type: (\S+) congestion} $line - direction]} {
+      continue
+    }
     if {[regexp {congestion:([0-9]+)} $line - overflow]} {
       continue
     }
@@ -33,42 +40,92 @@ proc report_congestion {congestion_file summary} {
     }
     dict incr figures all_edges
     dict incr figures all_overflow $overflow
-    if {[over_macro $banks $x1 $y1 $x2 $y2]} {
-      dict incr figures bank_edges
-      dict incr figures bank_overflow $overflow
+    if {$direction eq "Vertical" && $y1 >= $row_a_low && $y2 <= $row_a_high && [over_row_a $x1 $x2]} {
+      dict incr figures row_a_edges
+      dict incr figures row_a_overflow $overflow
+    }
+    if {$direction eq "Horizontal" && $y2 <= $corridor_high && $x1 < $east && $x2 > $west} {
+      dict incr figures crossing_edges
+      dict incr figures crossing_overflow $overflow
     }
   }
   close $report
 
-  # Count the nets whose routes cross the die's centre line in the logic band, by layer
-  lassign [band logic_band] low high
-  set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-  set across [dict create]
+  # Count the nets that cross row A's middle and the corridor's centre line, by layer
+  set row_a_line [dbu [expr {($row_a_low + $row_a_high) / 2}]]
+  set centre_line [dbu [expr {($west + $east) / 2}]]
+  set across_row_a [dict create]
+  set across_centre [dict create]
   foreach net [$block getNets] {
     set seen [dict create]
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      if {[$box xMin] < $centre && [$box xMax] > $centre && [$box yMin] >= [dbu $low] && [$box yMax] <= [dbu $high]} {
-        dict set seen [[$guide getLayer] getName] 1
+      set layer [[$guide getLayer] getName]
+      if {[$box yMin] < $row_a_line && [$box yMax] > $row_a_line} {
+        set where [expr {[over_row_a [um [$box xMin]] [um [$box xMax]]] ? "over macros" : "in gaps"}]
+        dict set seen row_a "$layer $where" 1
+      }
+      if {[$box xMin] < $centre_line && [$box xMax] > $centre_line && [um [$box yMax]] <= $corridor_high} {
+        dict set seen centre $layer 1
       }
     }
-    foreach layer [dict keys $seen] {
-      dict incr across $layer
+    if {[dict exists $seen row_a]} {
+      foreach key [dict keys [dict get $seen row_a]] {
+        dict incr across_row_a $key
+      }
+    }
+    if {[dict exists $seen centre]} {
+      foreach key [dict keys [dict get $seen centre]] {
+        dict incr across_centre $key
+      }
     }
   }
+
+  # Count the TopMetal1 tracks over row A's macros that the straps leave free
+  set blocked 0.0
+  set straps 0.0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} {
+          continue
+        }
+        if {[$sbox yMin] < $row_a_line && [$sbox yMax] > $row_a_line
+            && [over_row_a [um [$sbox xMin]] [um [$sbox xMax]]]} {
+          set straps [expr {$straps + [um [$sbox xMax]] - [um [$sbox xMin]]}]
+          set blocked [expr {$blocked + [um [$sbox xMax]] - [um [$sbox xMin]] + $top_metal1_offset}]
+        }
+      }
+    }
+  }
+  set macro_width 0.0
+  foreach span $row_a_spans {
+    set macro_width [expr {$macro_width + [lindex $span 1] - [lindex $span 0]}]
+  }
+  set tracks [expr {int(($macro_width - $blocked) / $top_metal1_pitch)}]
 
   # Write the summary
   puts $summary "Global route congestion"
   puts $summary [format "  whole die: %d gcell edges over capacity, %d tracks short" \
     [dict get $figures all_edges] [dict get $figures all_overflow]]
-  if {[dict get $figures all_edges] >= $::report_limit} {
-    puts $summary "  (the router lists only the $::report_limit worst edges, so these counts are lower bounds)"
+  if {[dict get $figures all_edges] >= $report_limit} {
+    puts $summary "  (the router lists only the $report_limit worst edges, so these counts are lower bounds)"
   }
-  puts $summary [format "  over the banks: %d gcell edges over capacity, %d tracks short" \
-    [dict get $figures bank_edges] [dict get $figures bank_overflow]]
-  puts $summary "Nets across the die's centre line in the logic band, by layer"
-  foreach layer [lsort [dict keys $across]] {
-    puts $summary [format "  %-12s %5d" $layer [dict get $across $layer]]
+  puts $summary [format "  row A, vertical edges over the macros (TopMetal1): %d over capacity, %d tracks short" \
+    [dict get $figures row_a_edges] [dict get $figures row_a_overflow]]
+  puts $summary [format "  corridor centre crossing %.1f to %.1f um, horizontal edges: %d over capacity, %d tracks short" \
+    $west $east [dict get $figures crossing_edges] [dict get $figures crossing_overflow]]
+  puts $summary [format "  TopMetal1 over row A: %.0f um of macros, %.0f um under straps, %d tracks at %.2f um" \
+    $macro_width $blocked $tracks $top_metal1_pitch]
+  puts $summary [format "  TopMetal1 over row A's macros %.1f%% free of straps, at least 80%% wanted" \
+    [expr {100.0 * (1.0 - $straps / $macro_width)}]]
+  puts $summary "Nets across row A's middle"
+  foreach key [lsort [dict keys $across_row_a]] {
+    puts $summary [format "  %-26s %5d" $key [dict get $across_row_a $key]]
+  }
+  puts $summary "Nets across the corridor's centre line"
+  foreach key [lsort [dict keys $across_centre]] {
+    puts $summary [format "  %-26s %5d" $key [dict get $across_centre $key]]
   }
 }
 

@@ -96,11 +96,9 @@ for {set i 0} {$i < 3} {incr i} {
     -number_of_straps 1 -nets VDD -extend_to_boundary
 }
 
-# Spread the current over the logic band, below the tap straps along the north edge
-lassign [band logic_band] low die_top
-set tap_offset [expr {$die_top - $core_y - 2 * $tap_width - $spread_gap - 1.0}]
-set tap_low [expr {$core_y + $tap_offset - $tap_width / 2}]
-set high $tap_low
+# Spread the current over the bank rows and strips
+lassign [band crossbar_strip] low
+lassign [band north_margin] high
 add_pdn_stripe -layer TopMetal2 -width $spread_width -pitch $spread_pitch \
   -offset [expr {$low - $core_y + $spread_pitch / 4}] -number_of_straps [expr {int(($high - $low) / $spread_pitch)}]
 
@@ -110,30 +108,20 @@ lassign [band corridor] low high
 add_pdn_stripe -layer TopMetal2 -width $spread_width -pitch $spread_pitch -spacing $spread_gap \
   -offset [expr {($low + $high - $pair) / 2 - $core_y}] -number_of_straps 1
 
-# Make the taps along the north edge. pdngen places the first strap's centre at the offset but fits the set's
-# whole width from the offset up.
+# Make the taps along the north edge. pdngen places the first strap's centre at the offset but fits the set from
+# the offset up, so the VDD strap starts a micron above the core.
+lassign [band north_margin] low high
 add_pdn_stripe -layer TopMetal2 -width $tap_width -pitch $spread_pitch -spacing $spread_gap \
-  -offset $tap_offset -number_of_straps 1
+  -offset [expr {$low - $core_y + $tap_width / 2 + 1.0}] -number_of_straps 1 -allow_out_of_core
 
 add_pdn_connect -layers {Metal1 TopMetal1}
 add_pdn_connect -layers {TopMetal1 TopMetal2}
 
-# Lying SRAMs: Metal5 straps across their Metal4 supply pins, the first over the short VDD! pins at the pin edge
+# SRAMs: Metal5 straps across their Metal4 supply pins, the first over the short VDD! pins at the pin edge
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -orient {R0} -starts_with POWER
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
-
-# Standing banks: their Metal4 supply pins run east and west, so TopMetal1 straps cross them, the first over the
-# short VDD! pins at the pin edge, which is east when turned R90 and west when turned R270
-set bank_depth [um [[[ord::get_db] findMaster $bank_master] getHeight]]
-foreach orient {R90 R270} first [list [expr {$bank_depth - $sram_strap_offset}] $sram_strap_offset] {
-  define_pdn_grid -name sram_$orient -macro -cells [list $bank_master] -orient [list $orient] -starts_with POWER
-  add_pdn_stripe -grid sram_$orient -layer TopMetal1 -width $sram_strap_width -pitch $sram_strap_pitch \
-    -offset [expr {fmod($first, $sram_strap_pitch)}]
-  add_pdn_connect -grid sram_$orient -layers {Metal4 TopMetal1}
-  add_pdn_connect -grid sram_$orient -layers {TopMetal1 TopMetal2}
-}
 
 # Keep supply vias out of the corridor's centre crossing, the span of the two middle ports. The straps of the
 # channel between the middle partitions still reach the corridor's top four rows, whose rails pdngen can't
@@ -197,7 +185,7 @@ if {$joined != $expected} {
 }
 
 # Put six taps per rail on the north straps, which are the supply pins of the top
-set low $tap_low
+lassign [band north_margin] low
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set sources {}
 foreach name {VDD VSS} type {POWER GROUND} {

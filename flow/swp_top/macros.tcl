@@ -49,9 +49,11 @@ proc place {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Find the partitions and the macros
+# Find the partitions and the macros of each row
 set quads [by_index [instances_of $quad_master] {([0-9]+)$} 4 partition]
 by_index [instances_of $bank_master] {bank[^0-9]*([0-9]+)} 8 bank
+set row_a [lmap entry $row_a_macros {row_macro $entry}]
+set row_b [lmap entry $row_b_macros {row_macro $entry}]
 set quad_width [um [[[lindex $quads 0] getMaster] getWidth]]
 
 # Put the partitions abreast, west to east, at one pitch on the tracks, so that the top's supply straps can
@@ -68,48 +70,40 @@ puts [format "Partitions every %.2f um from %.2f um" $quad_pitch $quad_x]
 set row_west [um [[[lindex $quads 0] getBBox] xMin]]
 set row_east [um [[[lindex $quads 3] getBBox] xMax]]
 
-# Stand a group's banks against the north margin from x eastwards: a pair facing across a bank column (R90 puts
-# the pins east, R270 west), the channel column, then the second pair
-lassign [band logic_band] band_low band_high
-proc stand_group {entries x} {
-  set columns [list 0 $::bank_column $::channel_column $::bank_column]
-  foreach entry $entries orient {R90 R270 R90 R270} column $columns {
-    set inst [row_macro $entry]
-    set width [um [[$inst getMaster] getHeight]]
-    set x [snap [expr {$x + $column}] $::site_width]
-    place $inst $x [expr {$::band_high - [um [[$inst getMaster] getWidth]]}] $orient
-    set x [expr {$x + $width}]
+# Spread a row over the partition row, pins south, so that its gaps are as wide as the row allows
+proc spread {row y} {
+  set width 0.0
+  foreach inst $row {
+    set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
   }
-  return $x
+  set count [llength $row]
+  set gap [expr {floor(($::row_east - $::row_west - $width - $count * $::track_pitch_x) / ($count - 1))}]
+  if {$gap < $::macro_gap} {
+    error "a row's gaps of $gap um are below $::macro_gap um"
+  }
+  set x $::row_west
+  foreach inst $row {
+    set x [on_tracks $inst $x]
+    place $inst $x $y R0
+    set x [expr {$x + [um [[$inst getMaster] getWidth]] + $gap}]
+  }
+  return $gap
 }
-set west_end [stand_group $west_banks $row_west]
-set group_width [expr {$west_end - $row_west}]
-stand_group $east_banks [expr {floor(($row_east - $group_width) / $site_width) * $site_width}]
-
-# Lay the link and descriptor memories against the north margin in the middle, pins south, with even gaps
-set middle [lmap entry $middle_macros {row_macro $entry}]
-set width 0.0
-foreach inst $middle {
-  set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
-}
-set east_start [um [[[row_macro [lindex $east_banks 0]] getBBox] xMin]]
-set gap [expr {($east_start - $west_end - $width) / ([llength $middle] + 1)}]
-set x $west_end
-foreach inst $middle {
-  set x [on_tracks $inst [expr {$x + $gap}]]
-  place $inst $x [expr {$band_high - [um [[$inst getMaster] getHeight]]}] R0
-  set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
-}
+lassign [band row_a] row_a_y
+set row_a_gap [spread $row_a $row_a_y]
+lassign [band row_b] row_b_y
+set row_b_gap [spread $row_b $row_b_y]
 
 # Report the placement
-foreach inst [concat $quads [lmap entry [concat $west_banks $middle_macros $east_banks] {row_macro $entry}]] {
+foreach inst [concat $quads $row_a $row_b] {
   set box [$inst getBBox]
-  puts [format "  %-36s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+  puts [format "  %-36s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
+puts [format "Routing gaps %.2f um in row A, %.2f um in row B" $row_a_gap $row_b_gap]
 
-# Cut the rows under the macros, leaving room along their edges for the pins' wires
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Cut the rows under the macros, leaving room along their pin edges for the pins' wires
+cut_rows -halo_width_x 2 -halo_width_y $macro_halo
 
 # Block a keep-out and remove the rows that lie across it
 proc keep_out {west south east north} {
@@ -134,74 +128,45 @@ foreach {west east} $edges {
   keep_out $west [expr {$low - $row_height}] $east [expr {$high + $row_height}]
 }
 
-# Fence each facing pair's wrappers, input registers and BIST engines into the column between them, so that the
-# placer does not draw them to the middle. The rest of the logic band holds the channels' ports and the banks'
-# arbiters, whose grants return to every channel in the same cycle and so stay together, the buffer manager,
-# the read returns and the control logic.
-proc fence {name west east} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  lassign [band logic_band] low high
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [dbu $west] [dbu $low] [dbu $east] [dbu $high]
-  return [odb::dbGroup_create $region $name]
-}
-proc edge {entry side} {
-  return [um [[[row_macro $entry] getBBox] $side]]
-}
-set units [dict create]
-foreach group [list $west_banks $east_banks] {
-  lassign $group first second third fourth
-  foreach {west east} [list $first $second $third $fourth] {
-    set name "banks_[string range $west 4 end]_[string range $east 4 end]"
-    set fenced [fence $name [edge $west xMax] [edge $east xMin]]
-    foreach entry [list $west $east] {
-      foreach unit $bank_column_units {
-        dict set units "[bank_unit [row_macro $entry]]/$unit/" $fenced
-      }
-    }
-  }
+# Keep the routing gaps of row A free of cells
+lassign [band row_a] low high
+for {set i 0} {$i < [llength $row_a] - 1} {incr i} {
+  set west [um [[[lindex $row_a $i] getBBox] xMax]]
+  set east [um [[[lindex $row_a [expr {$i + 1}]] getBBox] xMin]]
+  keep_out $west $low $east $high
 }
 
-# Fence the rest into the logic band between the columns, and only the stream repeaters into the corridor
-proc band_fence {name {columns {}}} {
+# Fence the logic into its strip: row B's banks and the listed units north of row A, the rest south of it,
+# and only the stream repeaters in the corridor
+proc strip_fence {name} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   lassign [band $name] low high
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  set west [$core xMin]
-  foreach column [lsort -integer -index 0 $columns] {
-    odb::dbBox_create $region $west [dbu $low] [lindex $column 0] [dbu $high]
-    set west [lindex $column 1]
-  }
-  odb::dbBox_create $region $west [dbu $low] [$core xMax] [dbu $high]
+  odb::dbBox_create $region [$core xMin] [dbu $low] [$core xMax] [dbu $high]
   return [odb::dbGroup_create $region $name]
 }
-set columns {}
-foreach group [$block getGroups] {
-  foreach box [[$group getRegion] getBoundaries] {
-    lappend columns [list [$box xMin] [$box xMax]]
-  }
-}
-set logic_group [band_fence logic_band $columns]
-band_fence corridor
+set crossbar_group [strip_fence crossbar_strip]
+set bank_group [strip_fence bank_strip]
+strip_fence corridor
+
+# Put each cell into its fence
+set bank_prefixes [bank_strip_prefixes]
+set bist_gates [bank_bist_gates]
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} {
     continue
   }
-  set group $logic_group
-  dict for {prefix fenced} $units {
-    if {[string first $prefix [$inst getName]] == 0} {
-      set group $fenced
-      break
-    }
+  set name [$inst getName]
+  set group $crossbar_group
+  if {[in_units $name $bank_prefixes] || [dict exists $bist_gates $name]} {
+    set group $bank_group
   }
   $group addInst $inst
 }
-foreach group [$block getGroups] {
-  puts [format "  fence %-16s %6d cells" [$group getName] [llength [$group getInsts]]]
+foreach group [list $crossbar_group $bank_group] {
+  puts [format "  fence %-20s %6d cells" [$group getName] [llength [$group getInsts]]]
 }
 
 write_db $results/3_macros.odb

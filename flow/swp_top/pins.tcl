@@ -49,13 +49,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Put them at the foot of the logic band, where wires can leave the edge under the banks: control, register
-# port and TAP from the band up, then scan down beside the partitions
-lassign [band logic_band] band_low
-set control_high [expr {$band_low + $west_pin_slot * [llength $control_ports]}]
-set scan_low [expr {$band_low - $west_pin_slot * [llength $scan_ports]}]
-set_io_pin_constraint -pin_names $control_ports -region left:$band_low-$control_high
-set_io_pin_constraint -pin_names $scan_ports -region left:$scan_low-$band_low
+# Put them beside the crossbar strip, where their logic sits and where wires can leave the edge: control,
+# register port and TAP from its north end down, then scan, which may reach down beside the partitions
+lassign [band crossbar_strip] - strip_high
+set control_low [expr {$strip_high - $west_pin_slot * [llength $control_ports]}]
+set scan_low [expr {$control_low - $west_pin_slot * [llength $scan_ports]}]
+set_io_pin_constraint -pin_names $control_ports -region left:$control_low-$strip_high
+set_io_pin_constraint -pin_names $scan_ports -region left:$scan_low-$control_low
 
 place_pins -hor_layers $west_pin_layer -ver_layers $stream_pin_layer -min_distance $west_pin_spacing
 

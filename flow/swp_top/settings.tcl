@@ -21,29 +21,36 @@ set link_master RM_IHPSG13_2P_512x16_c2_bm_bist
 set desc_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set srams [list $bank_master $link_master $desc_master]
 
-# Floorplan bands, south to north: the stream corridor, the partitions and the logic band with the memories.
-# The two tap straps, each wide enough to spread a tap's current along the edge, run over the band's north edge.
+# Floorplan bands, south to north
 set corridor_height 80.0
 set channel_width 20.0
 set edge_margin 20.0
+set crossbar_strip_min 80.0
+set bank_strip_min 80.0
+set macro_gap 25.0
+# The north margin holds the two tap straps, each wide enough to spread a tap's current along the edge
+set north_margin 70.0
 set logic_utilization 0.60
 # Three rows along each macro edge stay free of cells for the pins' wires
 set macro_halo 11.34
 
-# The banks stand upright in the logic band, pins to the side, so that the crossbar's long buses run east and
-# west on Metal5 over them; in rows along the band they left the logic a strip too thin for those buses and
-# for the buffer manager, whose wires then ran along the die. Each group of four stands over an outer
-# partition: two pairs that face each other across a column of their logic, and between the pairs a column
-# over the partition's north pins for its channel's ports. The link and descriptor memories lie at the band's
-# north edge in the middle, pins south, over the buffer manager.
-set west_banks {bank0 bank1 bank2 bank3}
-set east_banks {bank4 bank5 bank6 bank7}
-set middle_macros {link descriptors}
-set bank_column 180.0
-set bank_column_units {u_sram u_din u_mbist}
-set channel_column 250.0
-# Rows under the standing banks, where the outer partitions' pins turn towards the middle
-set under_banks 100.0
+# The crossbar strip is sized for its wires rather than its cells. About 1,700 nets cross the die's centre line
+# there (the crossbar's write and read buses, the buffer manager's and the register bus to the far partitions),
+# and the strip's Metal3 and Metal5 tracks carry them only at this utilization; at 60% the strip would be
+# 272 um high and the global route over 100,000 tracks short.
+set crossbar_utilization 0.28
+
+# Macro rows, west to east. Row A holds the cell-link and descriptor memories beside the buffer manager, so
+# only the banks of row B send their requests and read data across it.
+set row_a_macros {bank0 bank1 link descriptors bank2}
+set row_b_macros {bank3 bank4 bank5 bank6 bank7}
+
+# Logic in the bank strip: beside each bank of row B its wrapper, whose register captures the read data at the
+# pins, its BIST engine and the gates that synthesis drew out of the engine to the bank's own level; then the units
+# listed. The bank's arbiters, input registers and write data multiplexer stay in the crossbar strip with the
+# channels that they serve, so that each bank's 64 bits cross row A instead of the four write channels' 256.
+set bank_side_units {u_sram u_mbist}
+set bank_strip_units {}
 
 # Pins
 set stream_pin_layer Metal2
@@ -138,7 +145,7 @@ set slew_buffer sg13g2_buf_4
 set antenna_margin 10
 
 # Names of the bands, kept in the database by the floorplan stage
-set band_names {corridor partitions logic_band}
+set band_names {corridor partitions crossbar_strip row_a bank_strip row_b north_margin}
 
 # Run a hook of the place-and-route tool, if it has one for this point
 proc run_hook {name} {
@@ -206,6 +213,88 @@ proc bank_unit {inst} {
     error "no bank level in [$inst getName]"
   }
   return $unit
+}
+
+# List the units whose logic belongs in the bank strip
+proc bank_strip_prefixes {} {
+  set prefixes {}
+  foreach entry $::row_b_macros {
+    if {[string match bank* $entry]} {
+      foreach unit $::bank_side_units {
+        lappend prefixes "[bank_unit [row_macro $entry]]/$unit/"
+      }
+    }
+  }
+  foreach unit $::bank_strip_units {
+    lappend prefixes "$unit/"
+  }
+  return $prefixes
+}
+
+# Find the gates at a row B bank's own level that only its BIST engine, its wrapper or constants feed
+proc bank_bist_gates {} {
+  set block [ord::get_db_block]
+  set side [bank_strip_prefixes]
+  set gates [dict create]
+  foreach entry $::row_b_macros {
+    if {![string match bank* $entry]} {
+      continue
+    }
+    set unit "[bank_unit [row_macro $entry]]/"
+    set own {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string first $unit $name] == 0 && [string first / [string range $name [string length $unit] end]] < 0
+          && [string match CORE* [[$inst getMaster] getType]]} {
+        lappend own $inst
+      }
+    }
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach inst $own {
+        if {[dict exists $gates [$inst getName]] || ![bist_fed $inst $side $gates]} {
+          continue
+        }
+        dict set gates [$inst getName] 1
+        set changed 1
+      }
+    }
+  }
+  return $gates
+}
+
+proc bist_fed {inst side gates} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr inputs
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set name [$driver getName]
+    if {!([in_units $name $side] || [dict exists $gates $name] || [string match *tie* [[$driver getMaster] getName]])} {
+      return 0
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
+proc in_units {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Add the cells that the flow put in, which join no group, to the strip region they stand in. A cell outside
@@ -319,7 +408,7 @@ proc nearest_region {boxes x y} {
   return $nearest
 }
 
-# Put each port's buffer with its logic: streams in the corridor, the rest in the logic band
+# Put each port's buffer with its logic: streams in the corridor, the rest in the crossbar strip
 proc group_port_buffers {} {
   set block [ord::get_db_block]
   foreach bterm [$block getBTerms] {
@@ -327,7 +416,7 @@ proc group_port_buffers {} {
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET}} {
       continue
     }
-    set group [$block findGroup [expr {[regexp {^(rx|tx)_} [$bterm getName]] ? "corridor" : "logic_band"}]]
+    set group [$block findGroup [expr {[regexp {^(rx|tx)_} [$bterm getName]] ? "corridor" : "crossbar_strip"}]]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$inst getGroup] eq "NULL" && [string match CORE* [[$inst getMaster] getType]]} {
