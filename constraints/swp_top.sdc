@@ -31,8 +31,10 @@ if {!$shift} {
     set_case_analysis 0 [get_ports scan_in*]
 }
 
-# Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drivers and loads; the block's timing views leave the drivers to the chip
+if {![info exists ::env(BLOCK_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
