@@ -157,6 +157,7 @@ include tests/flat/flat.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tests/gate/gate.mk
+include flow/views.mk
 
 clean-quad:
 	rm -f $(addprefix $(QUAD_DIR)/*.,odb def log rpt txt tsv png lib lef spef gds)
@@ -228,7 +229,7 @@ ci-floorplan: ci-flow-quad ci-flow-top
 	$(MAKE) check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad
 
 # Rebuild both levels to GDS, run the project's own checks, then sign off the partition and the top in that order,
-# since the top's LVS takes the partition as a signed-off block
+# since the top's LVS takes the partition as a signed-off block.
 .PHONY: signoff
 signoff: views-quad synth-top top-gds
 	$(MAKE) unit check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad flat flat-bad clock-report \
