@@ -158,6 +158,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tests/gate/gate.mk
 include flow/views.mk
+include tests/views/views.mk
 
 clean-quad:
 	rm -f $(addprefix $(QUAD_DIR)/*.,odb def log rpt txt tsv png lib lef spef gds)
@@ -229,10 +230,11 @@ ci-floorplan: ci-flow-quad ci-flow-top
 	$(MAKE) check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad
 
 # Rebuild both levels to GDS, run the project's own checks, then sign off the partition and the top in that order,
-# since the top's LVS takes the partition as a signed-off block.
+# since the top's LVS takes the partition as a signed-off block. The views' read-back compares with the top's run.
 .PHONY: signoff
 signoff: views-quad synth-top top-gds
 	$(MAKE) unit check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad flat flat-bad clock-report \
 		clock-report-bad equiv-quad equiv-quad-bad equiv-top gate gate-final gate-bad
 	$(SIGNOFF) run signoff/swp_quad.toml --record --out $(CI_OUT)/swp_quad
 	$(SIGNOFF) run signoff/swp_top.toml --record --out $(CI_OUT)/swp_top
+	$(MAKE) views views-check views-check-bad

@@ -1,0 +1,20 @@
+# Chip around swp_top, with one stream port each way
+
+# Clocks: clk reaches the block through the chip's port, and mac_clk stands for the MAC's registers, whose
+# latency the read-back sets from the block's sign-off
+create_clock -name clk -period 8.0 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+create_clock -name mac_clk -period 8.0
+set_clock_uncertainty -setup 0.25 [get_clocks {clk mac_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk mac_clk}]
+
+# Stream budgets
+set_input_delay -clock mac_clk -max 3.2 [get_ports rx_tdata0]
+set_input_delay -clock mac_clk -min 0.0 [get_ports rx_tdata0]
+set_output_delay -clock mac_clk -max 3.2 [get_ports tx_tdata0]
+set_output_delay -clock mac_clk -min 0.0 [get_ports tx_tdata0]
+
+# Drivers and loads, as the block's own constraints give them. No derate is set, because the block's timing view
+# already holds its own.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
