@@ -66,7 +66,9 @@ over the 40 s aim. `runs/2026-12-24-whole-signoff.md` lists these.
     make flat clock-report   # flat timing across both levels, utilization, skew and insertion delay
     make equiv-quad equiv-top    # equivalence of the netlists with the RTL
     make gate gate-final # netlist simulations: scan shift, four-state reset, TAP and BIST
-    make signoff         # rebuild both levels, the own checks, then both whole sign-off runs
+    make signoff         # rebuild both levels, the own checks, both whole sign-off runs, then the views
+    make views           # hand-off views of both levels in build/views
+    make views-check views-check-bad   # the top's abstract and Liberty read back in a chip, against sign-off
     make images          # the layout pictures in doc/images, from the flows' pictures
 
 The test command is `bash .ci/run`, which CI runs. `build/` may be a link to a
