@@ -25,7 +25,7 @@ define flat_netlist
 		NETLIST_DB=$(FLAT_QUAD_DIR)/6_final.odb NETLIST_OUT=$(FLAT_QUAD_NETLIST) $(FLAT_RUN) scripts/partition_netlist.tcl
 endef
 
-.PHONY: flat flat-bad clock-report clock-report-bad
+.PHONY: flat flat-bad clock-report clock-report-bad clock-gates clock-gates-bad
 
 # Time every mode at both corners, first with the partitions' timing views for comparison, then with their gates.
 # A session on the views may fail, as the top's own timing does; only the flat sessions decide.
@@ -94,3 +94,34 @@ clock-report-bad:
 		status=$$?; grep "^clock_report:" $(FLAT_DIR)/bad/no_tree.log; test $$status -ne 0
 	grep -q "^clock_report: FAIL swp_quad_func_slow: .* with them in part" $(FLAT_DIR)/bad/no_tree.log
 	@echo "clock_report: failed on the partition without its clock tree, as it must"
+
+# Inputs of one level's clock gate session: level, corner, mode
+gating_env = SIGNOFF_MODE=$(3) GATING_CORNER=$(2) GATING_OUT=$(FLAT_DIR)/gates \
+	$(if $(filter quad,$(1)),GATING_DB=$(FLAT_QUAD_DIR)/6_final.odb GATING_SPEF=$(FLAT_QUAD_DIR)/6_final_$(2).spef \
+	    GATING_SDC=$(QUAD_SDC) GATING_MACROS="$(QUAD_MACROS)", \
+	    GATING_DB=$(FLAT_TOP_DIR)/final.odb GATING_SPEF=$(FLAT_TOP_DIR)/final_$(2).spef GATING_SDC=$(TOP_SDC) \
+	    GATING_MACROS="$(TOP_MACROS)" GATING_LIBS=$(FLAT_QUAD_DIR)/swp_quad_$(2).lib)
+
+# Time the enable checks of every clock gate of each routed level, in every mode at both corners
+clock-gates:
+	@mkdir -p $(FLAT_DIR)/gates
+	@status=0; \
+	$(foreach level,quad top,for corner in $(FLAT_CORNERS); do \
+	    for mode in $(FLAT_MODES); do \
+	        $(call gating_env,$(level),$$corner,$$mode) $(FLAT_RUN) scripts/clock_gate_timing.tcl \
+	            > $(FLAT_DIR)/gates/$(level)_$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep "^gate_timing: [a-z]* *[a-z]* *\(swp_\|worst\)\|FAIL" $(FLAT_DIR)/gates/$(level)_$${mode}_$$corner.log; \
+	    done; \
+	done;) \
+	test $$status -eq 0 && echo "gate_timing: PASS, every clock gate's enable is timed at both levels" \
+	    || { echo "gate_timing: FAIL"; exit 1; }
+
+# See the check fail on the top's constraints without reg_clk, which leaves the register port's gates untimed
+clock-gates-bad:
+	@mkdir -p $(FLAT_DIR)/bad
+	$(call gating_env,top,slow,func) GATING_SDC=tests/cases/swp_top_no_reg_clk.sdc GATING_OUT=$(FLAT_DIR)/bad/no_reg_clk \
+		$(FLAT_RUN) scripts/clock_gate_timing.tcl > $(FLAT_DIR)/bad/no_reg_clk.log 2>&1; \
+		status=$$?; grep "^gate_timing:" $(FLAT_DIR)/bad/no_reg_clk.log; test $$status -ne 0
+	grep -q "^gate_timing: FAIL swp_top_func_slow: u_regs/u_crossing/.*/GATE has no setup check" \
+		$(FLAT_DIR)/bad/no_reg_clk.log
+	@echo "gate_timing: failed on the constraints without reg_clk, as it must"
