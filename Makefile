@@ -172,6 +172,34 @@ images: $(QUAD_DIR)/swp_quad_final.png $(BUILD)/top/swp_top_final_small.png
 	cp $(QUAD_DIR)/swp_quad_final.png doc/images/swp_quad.png
 	cp $(BUILD)/top/swp_top_final_small.png doc/images/swp_top.png
 
+# Summary of the scan chains and the memory BIST, from the chain lists, the RTL and the netlist runs' logs
+SUMMARY_DIR ?= $(BUILD)/summary
+CHAINS_SUMMARY = $(GATE_PYTHON) scripts/chain_summary.py --design design.json \
+	--bist gate-bist-final=$(GATE_DIR)/bist_final --bist gate-bist-fault-final=$(GATE_DIR)/bist_fault_final \
+	--bist gate-bist=$(GATE_DIR)/bist --bist gate-bist-fault=$(GATE_DIR)/bist_fault
+
+.PHONY: chains-summary chains-summary-bad
+chains-summary:
+	$(CHAINS_SUMMARY) --quad-chains $(GATE_QUAD_CHAINS) --top-chains $(GATE_TOP_CHAINS) \
+		--quad-scan $(GATE_DIR)/scan_quad/sim.log --top-scan $(GATE_DIR)/scan_top/sim.log --out doc/chains_bist.rst
+
+# See the summary fail on a top chain list with a flop left out of chain 2, and without the top's scan run log
+chains-summary-bad:
+	@mkdir -p $(SUMMARY_DIR)
+	$(GATE_PYTHON) scripts/gate_damage.py chains $(GATE_TOP_CHAINS) $(SUMMARY_DIR)/top_short.tsv --shorten 2
+	$(CHAINS_SUMMARY) --quad-chains $(GATE_QUAD_CHAINS) --top-chains $(SUMMARY_DIR)/top_short.tsv \
+		--quad-scan $(GATE_DIR)/scan_quad/sim.log --top-scan $(GATE_DIR)/scan_top/sim.log \
+		--out $(SUMMARY_DIR)/short.rst > $(SUMMARY_DIR)/short.log 2>&1; \
+		status=$$?; cat $(SUMMARY_DIR)/short.log; test $$status -ne 0
+	grep -q "^FAIL chain_summary: top scan run log .* in chain 2, whose list has" $(SUMMARY_DIR)/short.log
+	$(CHAINS_SUMMARY) --quad-chains $(GATE_QUAD_CHAINS) --top-chains $(GATE_TOP_CHAINS) \
+		--quad-scan $(GATE_DIR)/scan_quad/sim.log --top-scan $(SUMMARY_DIR)/no_such_run.log \
+		--out $(SUMMARY_DIR)/no_log.rst > $(SUMMARY_DIR)/no_log.log 2>&1; \
+		status=$$?; cat $(SUMMARY_DIR)/no_log.log; test $$status -ne 0
+	grep -q "^FAIL chain_summary: top scan run log .* is missing" $(SUMMARY_DIR)/no_log.log
+	test ! -e $(SUMMARY_DIR)/short.rst -a ! -e $(SUMMARY_DIR)/no_log.rst
+	@echo "chain_summary: failed on the shortened chain list and without the scan run log, as it must"
+
 # Unit testbenches of the buffer manager, crossbar, ingress, egress, BIST engine and TAP
 .PHONY: unit
 unit:
