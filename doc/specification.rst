@@ -315,6 +315,71 @@ two-flop stage, so that it enters reset at once, even with ``clk`` stopped.
 Test mode comes from the TAP through the kept buffer ``u_test_mode_buf``,
 whose output pin each mode's constraints name.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an instance of the wrapper ``swp_clock_gate``, which
+instantiates the kit's integrated gate ``sg13g2_slgcp_1``. Each partition
+holds 145 and the top 101. The cell's latch takes the enable while the
+clock is low and holds it while the clock is high, so the gated clock
+cannot glitch, and the cell has a test enable (``SCE``) that ``scan_en``
+drives, so every gated flop shifts.
+
+The cell is on the flow's dont-use list, with the kit's other clock gates
+and latches, so that synthesis and the layout's repair never add one or
+size another cell into one. The list does not remove a cell that the RTL
+instantiates, and synthesis keeps the wrapper whole, so each gate in the
+netlist is one that the RTL names. This is why synthesis reports the 101
+gates of the top, and the 145 of the partition, as instances of a dont-use
+cell.
+
+The library gives the enable (``GATE``) and the test enable setup and hold
+checks against the rising clock, which the router's timer times like a
+flop's data input. Outside shift, case analysis holds ``scan_en`` at 0, so
+the test enable is constant and only the enable is timed. ``make
+clock-gates`` reads each routed level in every mode at both corners and
+fails when a gate has no clock, when an input that switches has no setup
+or hold check, or when a check fails. The table gives its result on the
+current build, the one of the whole sign-off runs in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Modes
+     - Inputs timed
+     - Held by case analysis
+     - Worst setup slack, slow, fast (ns)
+     - Worst hold slack, slow, fast (ns)
+   * - ``swp_top``
+     - func, capture, bist
+     - 101
+     - 101
+     - 2.255, 5.632
+     - 0.965, 0.356
+   * - ``swp_top``
+     - shift
+     - 202
+     - 0
+     - 15.947, 19.486
+     - 0.965, 0.356
+   * - ``swp_quad``
+     - func, capture, bist
+     - 145
+     - 145
+     - 0.968, 2.274
+     - 0.820, 0.274
+   * - ``swp_quad``
+     - shift
+     - 290
+     - 0
+     - 18.008, 22.173
+     - 0.820, 0.274
+
+``make clock-gates-bad`` shows the check failing on the top's constraints
+with ``reg_clk`` removed, which leaves the two register port gates on that
+clock untimed.
+
 Port budgets
 ~~~~~~~~~~~~
 
