@@ -492,8 +492,8 @@ Every flip-flop outside the TAP is a scan flop. Each partition has 12 chains,
 each ended by a lockup latch at its scan output. Each of the top's 48 chains
 is one partition chain followed by an equal share of the top's flip-flops,
 so that all chains are equal within one flop and below 1,100 flops. A lockup
-latch also sits where a chain passes from ``reg_clk`` to ``clk`` flops. Clock
-gates are opened by ``scan_en``.
+latch also sits where a chain passes from ``clk`` to ``reg_clk`` flops, and
+no chain passes the other way. Clock gates are opened by ``scan_en``.
 
 Every macro has its own march C- engine next to it, driving the macro's BIST
 port, so no multiplexer is added to the functional paths. Each engine uses a
