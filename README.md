@@ -9,8 +9,10 @@ control and the TAP.
 ![top layout](doc/images/swp_top.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
-`microarchitecture.rst`, `design_review.rst`), and the records of the runs that
-decided something are in `runs/`. Tool versions and which tool runs each step
+`microarchitecture.rst`, `design_review.rst`), with the integration guide
+(`integration.rst`) and the generated summary of the scan chains and BIST
+(`chains_bist.rst`), and the records of the runs that decided something are in
+`runs/`. Tool versions and which tool runs each step
 are in `tools/README.rst`. The project needs the installed sign-off command
 `signoff`, which is the only sign-off.
 
@@ -64,6 +66,8 @@ over the 40 s aim. `runs/2026-12-24-whole-signoff.md` lists these.
     make unit            # unit benches
     tb/run.sh            # the twelve bench runs in Verilator
     make flat clock-report   # flat timing across both levels, utilization, skew and insertion delay
+    make clock-gates     # every clock gate's enable timed, both levels, every mode and corner
+    make chains-summary  # doc/chains_bist.rst from the chain lists, the RTL and the netlist runs
     make equiv-quad equiv-top    # equivalence of the netlists with the RTL
     make gate gate-final # netlist simulations: scan shift, four-state reset, TAP and BIST
     make signoff         # rebuild both levels, the own checks, then both whole sign-off runs
