@@ -26,25 +26,22 @@ lassign [master_size $quad_master] quad_width quad_height
 proc row_size {entries} {
   set width 0.0
   set height 0.0
-  set area 0.0
   foreach entry $entries {
     set master [[row_macro $entry] getMaster]
     set width [expr {$width + [um [$master getWidth]]}]
     set height [expr {max($height, [um [$master getHeight]])}]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  return [list $width $height $area]
+  return [list $width $height]
 }
 lassign [row_size $row_a_macros] row_a_macro_width row_a_height
-lassign [row_size $manager_macros] manager_macro_width manager_height manager_macro_area
 lassign [row_size $row_b_macros] row_b_macro_width row_b_height
-set row_a_height [expr {max($row_a_height, $manager_height)}]
 
-# Sum the logic of each region, with the flops that scan will swap at their scan twins' size
+# Sum the logic of each strip, with the flops that scan will swap at their scan twins' size
 source [file dirname [info script]]/scan.tcl
+set bank_prefixes [bank_strip_prefixes]
+set bist_gates [bank_bist_gates]
 set crossbar_area 0.0
 set bank_area 0.0
-set manager_area 0.0
 set logic_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -55,9 +52,7 @@ foreach inst [$block getInsts] {
     set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[in_units [$inst getName] $manager_units]} {
-    set manager_area [expr {$manager_area + $area}]
-  } elseif {[in_units [$inst getName] $bank_strip_units]} {
+  if {[in_units [$inst getName] $bank_prefixes] || [dict exists $bist_gates [$inst getName]]} {
     set bank_area [expr {$bank_area + $area}]
   } else {
     set crossbar_area [expr {$crossbar_area + $area}]
@@ -65,30 +60,30 @@ foreach inst [$block getInsts] {
   incr logic_cells
 }
 
-# Derive the width from the partition row, allowing one site for each macro's shift onto the tracks
+# Derive the width from the partition row
 set partition_row [expr {4 * $quad_width + 3 * $channel_width}]
+# Allow one site for each macro's shift onto the tracks
 set die_width [snap [expr {$partition_row + 2 * $edge_margin + 4 * $site_width}] $site_width]
-set row_b_width [expr {$row_b_macro_width + ([llength $row_b_macros] - 1) * $macro_gap}]
-if {$row_b_width > $partition_row} {
-  error "macro row B ($row_b_width um with its gaps) is wider than the partition row ($partition_row um)"
+foreach name {a b} entries [list $row_a_macros $row_b_macros] width [list $row_a_macro_width $row_b_macro_width] {
+  set row_width [expr {$width + ([llength $entries] - 1) * $macro_gap}]
+  if {$row_width > $partition_row} {
+    error "macro row $name ($row_width um with its gaps) is wider than the partition row ($partition_row um)"
+  }
 }
 
-# The manager's block takes the partition row east of row A's banks and a gap, over the crossbar strip and row A.
-# Its height sets the crossbar strip's: the manager's logic at 60% and its macros with their halos.
-set block_width [expr {$partition_row - $row_a_macro_width - [llength $row_a_macros] * $macro_gap}]
-if {$block_width < $manager_macro_width + 3 * $macro_halo} {
-  error "the manager's block ($block_width um) can't hold its macros ($manager_macro_width um)"
-}
-set block_area [expr {$manager_area / $logic_utilization + $manager_macro_area + $manager_macro_width * $macro_halo}]
-set row_a_band [snap $row_a_height $row_height]
-set crossbar_strip [snap [expr {$block_area / $block_width - $row_a_band}] $row_height]
-
-# Size the bank strip for its logic across the die, with a halo along each row
-set bank_strip [snap [expr {max($bank_strip_min, $bank_area / $logic_utilization / $die_width + 2 * $macro_halo)}] $row_height]
+# Size each strip over the full width: the bank strip for its cells, the crossbar strip for its wires
+set crossbar_strip [snap [expr {max($crossbar_strip_min, $crossbar_area / $crossbar_utilization / $die_width)}] $row_height]
+set bank_strip [snap [expr {max($bank_strip_min, $bank_area / $logic_utilization / $die_width)}] $row_height]
 
 # Stack the bands on whole rows
-set heights [list [snap $corridor_height $row_height] [snap $quad_height $row_height] $crossbar_strip $row_a_band \
-  $bank_strip [snap $row_b_height $row_height]]
+set heights [list \
+  [snap $corridor_height $row_height] \
+  [snap $quad_height $row_height] \
+  $crossbar_strip \
+  [snap $row_a_height $row_height] \
+  $bank_strip \
+  [snap $row_b_height $row_height] \
+  $north_margin]
 set low 0.0
 foreach name $band_names height $heights {
   odb::dbDoubleProperty_create $block band.$name.low $low
@@ -96,31 +91,33 @@ foreach name $band_names height $heights {
   odb::dbDoubleProperty_create $block band.$name.high $low
 }
 set die_height $low
-odb::dbDoubleProperty_create $block manager.width $block_width
 
-# Record each region's synthesized logic, flops at scan size, for the floorplan check
+# Record each strip's synthesized logic, flops at scan size, for the floorplan check
 odb::dbDoubleProperty_create $block logic.crossbar_strip $crossbar_area
 odb::dbDoubleProperty_create $block logic.bank_strip $bank_area
-odb::dbDoubleProperty_create $block logic.manager $manager_area
 
 # Report the derivation
 puts "Floorplan derivation"
 puts [format "  partition %.2f x %.2f um, channels %.1f um, margins %.1f um, partition row %.2f um" \
   $quad_width $quad_height $channel_width $edge_margin $partition_row]
-puts [format "  row A %s: %.2f um of macros; row B %s: %.2f um of macros, %.2f um high" $row_a_macros \
-  $row_a_macro_width $row_b_macros $row_b_macro_width $row_b_height]
-puts [format "  top logic %d cells: crossbar %.0f um2, bank strip %.0f um2, manager %.0f um2" $logic_cells \
-  $crossbar_area $bank_area $manager_area]
-puts [format "  manager block %.2f um wide, %.0f um2 with %s, %.2f um high" $block_width $block_area \
-  $manager_macros [expr {$block_area / $block_width}]]
+puts [format "  row A %s: %.2f um of macros, %.2f um high" $row_a_macros $row_a_macro_width $row_a_height]
+puts [format "  row B %s: %.2f um of macros, %.2f um high" $row_b_macros $row_b_macro_width $row_b_height]
+puts [format "  top logic %d cells, %.0f um2" $logic_cells [expr {$crossbar_area + $bank_area}]]
+puts [format "  crossbar strip logic %.0f um2, %.1f um over the die at %.0f%%, %.1f um at %.0f%% for its wires" \
+  $crossbar_area [expr {$crossbar_area / $logic_utilization / $die_width}] [expr {100 * $logic_utilization}] \
+  [expr {$crossbar_area / $crossbar_utilization / $die_width}] [expr {100 * $crossbar_utilization}]]
+puts [format "  bank strip logic %.0f um2 (%s and %d BIST gates), %.0f um2 at %.0f%%, %.1f um over the die" \
+  $bank_area [join [lmap prefix $bank_prefixes {string trimright $prefix /}] {, }] [dict size $bist_gates] \
+  [expr {$bank_area / $logic_utilization}] [expr {100 * $logic_utilization}] \
+  [expr {$bank_area / $logic_utilization / $die_width}]]
 foreach name $band_names {
   lassign [band $name] low high
   puts [format "  %-15s %8.2f to %8.2f um (%.2f)" $name $low $high [expr {$high - $low}]]
 }
 puts [format "  die %.2f x %.2f um, %.3f mm2" $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
 
-# Make the die, with rows from one row above the south edge up to the north edge
-set core_top $die_height
+# Make the die, with rows from one row above the south edge up to the north margin
+lassign [band north_margin] core_top
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $die_width $core_top]

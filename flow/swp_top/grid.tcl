@@ -96,12 +96,9 @@ for {set i 0} {$i < 3} {incr i} {
     -number_of_straps 1 -nets VDD -extend_to_boundary
 }
 
-# Spread the current over the strips and rows, below the tap straps along the north edge
+# Spread the current over the bank rows and strips
 lassign [band crossbar_strip] low
-lassign [band row_b] - die_top
-set tap_offset [expr {$die_top - $core_y - 2 * $tap_width - $spread_gap - 1.0}]
-set tap_low [expr {$core_y + $tap_offset - $tap_width / 2}]
-set high $tap_low
+lassign [band north_margin] high
 add_pdn_stripe -layer TopMetal2 -width $spread_width -pitch $spread_pitch \
   -offset [expr {$low - $core_y + $spread_pitch / 4}] -number_of_straps [expr {int(($high - $low) / $spread_pitch)}]
 
@@ -111,10 +108,11 @@ lassign [band corridor] low high
 add_pdn_stripe -layer TopMetal2 -width $spread_width -pitch $spread_pitch -spacing $spread_gap \
   -offset [expr {($low + $high - $pair) / 2 - $core_y}] -number_of_straps 1
 
-# Make the taps along the north edge. pdngen places the first strap's centre at the offset but fits the set's
-# whole width from the offset up.
+# Make the taps along the north edge. pdngen places the first strap's centre at the offset but fits the set from
+# the offset up, so the VDD strap starts a micron above the core.
+lassign [band north_margin] low high
 add_pdn_stripe -layer TopMetal2 -width $tap_width -pitch $spread_pitch -spacing $spread_gap \
-  -offset $tap_offset -number_of_straps 1
+  -offset [expr {$low - $core_y + $tap_width / 2 + 1.0}] -number_of_straps 1 -allow_out_of_core
 
 add_pdn_connect -layers {Metal1 TopMetal1}
 add_pdn_connect -layers {TopMetal1 TopMetal2}
@@ -187,7 +185,7 @@ if {$joined != $expected} {
 }
 
 # Put six taps per rail on the north straps, which are the supply pins of the top
-set low $tap_low
+lassign [band north_margin] low
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set sources {}
 foreach name {VDD VSS} type {POWER GROUND} {

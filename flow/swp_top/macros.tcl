@@ -54,7 +54,6 @@ set quads [by_index [instances_of $quad_master] {([0-9]+)$} 4 partition]
 by_index [instances_of $bank_master] {bank[^0-9]*([0-9]+)} 8 bank
 set row_a [lmap entry $row_a_macros {row_macro $entry}]
 set row_b [lmap entry $row_b_macros {row_macro $entry}]
-set manager [lmap entry $manager_macros {row_macro $entry}]
 set quad_width [um [[[lindex $quads 0] getMaster] getWidth]]
 
 # Put the partitions abreast, west to east, at one pitch on the tracks, so that the top's supply straps can
@@ -90,33 +89,13 @@ proc spread {row y} {
   }
   return $gap
 }
-# Pack row A's banks from the west edge, each followed by a routing gap, and lay the manager's macros at the
-# north edge of its block east of them, with even gaps
-lassign [band row_a] row_a_y row_a_top
-set x $row_west
-foreach inst $row_a {
-  set x [on_tracks $inst $x]
-  place $inst $x $row_a_y R0
-  set x [expr {$x + [um [[$inst getMaster] getWidth]] + $macro_gap}]
-}
-set block_west [snap $x $site_width]
-set width 0.0
-foreach inst $manager {
-  set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
-}
-set gap [expr {($row_east - $block_west - $width) / ([llength $manager] + 1)}]
-set x $block_west
-foreach inst $manager {
-  set x [on_tracks $inst [expr {$x + $gap}]]
-  place $inst $x [expr {floor(($row_a_top - [um [[$inst getMaster] getHeight]]) / $row_height) * $row_height}] R0
-  set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
-}
-set row_a_gap $macro_gap
+lassign [band row_a] row_a_y
+set row_a_gap [spread $row_a $row_a_y]
 lassign [band row_b] row_b_y
 set row_b_gap [spread $row_b $row_b_y]
 
 # Report the placement
-foreach inst [concat $quads $row_a $manager $row_b] {
+foreach inst [concat $quads $row_a $row_b] {
   set box [$inst getBBox]
   puts [format "  %-36s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
@@ -149,50 +128,44 @@ foreach {west east} $edges {
   keep_out $west [expr {$low - $row_height}] $east [expr {$high + $row_height}]
 }
 
-# Keep the routing gaps of row A free of cells, up to the manager's block
+# Keep the routing gaps of row A free of cells
 lassign [band row_a] low high
-foreach inst $row_a {
-  set west [um [[$inst getBBox] xMax]]
-  keep_out $west $low [expr {$west + $macro_gap}] $high
+for {set i 0} {$i < [llength $row_a] - 1} {incr i} {
+  set west [um [[[lindex $row_a $i] getBBox] xMax]]
+  set east [um [[[lindex $row_a [expr {$i + 1}]] getBBox] xMin]]
+  keep_out $west $low $east $high
 }
 
-# Fence the logic: the manager into its block, row B's banks into the bank strip, the rest into the crossbar
-# strip west of the block, and only the stream repeaters into the corridor
-proc fence {name boxes} {
+# Fence the logic into its strip: row B's banks and the listed units north of row A, the rest south of it,
+# and only the stream repeaters in the corridor
+proc strip_fence {name} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign [band $name] low high
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
-  }
+  odb::dbBox_create $region [$core xMin] [dbu $low] [$core xMax] [dbu $high]
   return [odb::dbGroup_create $region $name]
 }
-set core [$block getCoreArea]
-set core_west [um [$core xMin]]
-set core_east [um [$core xMax]]
-lassign [band crossbar_strip] strip_low strip_high
-lassign [band row_a] - row_a_top
-set manager_group [fence manager [list [list $block_west $strip_low $core_east $row_a_top]]]
-set crossbar_group [fence crossbar_strip [list [list $core_west $strip_low $block_west $strip_high]]]
-lassign [band bank_strip] low high
-set bank_group [fence bank_strip [list [list $core_west $low $core_east $high]]]
-lassign [band corridor] low high
-fence corridor [list [list $core_west $low $core_east $high]]
+set crossbar_group [strip_fence crossbar_strip]
+set bank_group [strip_fence bank_strip]
+strip_fence corridor
+
+# Put each cell into its fence
+set bank_prefixes [bank_strip_prefixes]
+set bist_gates [bank_bist_gates]
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} {
     continue
   }
   set name [$inst getName]
-  if {[in_units $name $manager_units]} {
-    $manager_group addInst $inst
-  } elseif {[in_units $name $bank_strip_units]} {
-    $bank_group addInst $inst
-  } else {
-    $crossbar_group addInst $inst
+  set group $crossbar_group
+  if {[in_units $name $bank_prefixes] || [dict exists $bist_gates $name]} {
+    set group $bank_group
   }
+  $group addInst $inst
 }
-foreach group [list $crossbar_group $manager_group $bank_group] {
+foreach group [list $crossbar_group $bank_group] {
   puts [format "  fence %-20s %6d cells" [$group getName] [llength [$group getInsts]]]
 }
 

@@ -21,28 +21,36 @@ set link_master RM_IHPSG13_2P_512x16_c2_bm_bist
 set desc_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set srams [list $bank_master $link_master $desc_master]
 
-# Floorplan bands, south to north. The two tap straps, each wide enough to spread a tap's current along the edge,
-# run over row B's north edge.
+# Floorplan bands, south to north
 set corridor_height 80.0
 set channel_width 20.0
 set edge_margin 20.0
+set crossbar_strip_min 80.0
 set bank_strip_min 80.0
 set macro_gap 25.0
+# The north margin holds the two tap straps, each wide enough to spread a tap's current along the edge
+set north_margin 70.0
 set logic_utilization 0.60
 # Three rows along each macro edge stay free of cells for the pins' wires
 set macro_halo 11.34
 
-# Macro rows, west to east, pins south. Row A holds three banks from the west edge; east of them the buffer
-# manager has a block of its own over the crossbar strip's east end and row A's, with the link and descriptor
-# memories lying at its north edge. The manager's wires then stay in its block instead of running along the
-# strip, and the crossbar strip is as high as the block needs.
-set row_a_macros {bank0 bank1 bank2}
-set manager_macros {descriptors link}
-set row_b_macros {bank3 bank4 bank5 bank6 bank7}
-set manager_units {u_bm/*}
+# The crossbar strip is sized for its wires rather than its cells. About 1,700 nets cross the die's centre line
+# there (the crossbar's write and read buses, the buffer manager's and the register bus to the far partitions),
+# and the strip's Metal3 and Metal5 tracks carry them only at this utilization; at 60% the strip would be
+# 272 um high and the global route over 100,000 tracks short.
+set crossbar_utilization 0.28
 
-# Logic in the bank strip: each bank of row B whole, beside its macro
-set bank_strip_units {u_xbar/u_bank3/* u_xbar/u_bank4/* u_xbar/u_bank5/* u_xbar/u_bank6/* u_xbar/u_bank7/*}
+# Macro rows, west to east. Row A holds the cell-link and descriptor memories beside the buffer manager, so
+# only the banks of row B send their requests and read data across it.
+set row_a_macros {bank0 bank1 link descriptors bank2}
+set row_b_macros {bank3 bank4 bank5 bank6 bank7}
+
+# Logic in the bank strip: beside each bank of row B its wrapper, whose register captures the read data at the
+# pins, its BIST engine and the gates that synthesis drew out of the engine to the bank's own level; then the units
+# listed. The bank's arbiters, input registers and write data multiplexer stay in the crossbar strip with the
+# channels that they serve, so that each bank's 64 bits cross row A instead of the four write channels' 256.
+set bank_side_units {u_sram u_mbist}
+set bank_strip_units {}
 
 # Pins
 set stream_pin_layer Metal2
@@ -137,7 +145,7 @@ set slew_buffer sg13g2_buf_4
 set antenna_margin 10
 
 # Names of the bands, kept in the database by the floorplan stage
-set band_names {corridor partitions crossbar_strip row_a bank_strip row_b}
+set band_names {corridor partitions crossbar_strip row_a bank_strip row_b north_margin}
 
 # Run a hook of the place-and-route tool, if it has one for this point
 proc run_hook {name} {
@@ -207,10 +215,82 @@ proc bank_unit {inst} {
   return $unit
 }
 
-# Tell whether a cell's name matches any of a list of patterns
-proc in_units {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
+# List the units whose logic belongs in the bank strip
+proc bank_strip_prefixes {} {
+  set prefixes {}
+  foreach entry $::row_b_macros {
+    if {[string match bank* $entry]} {
+      foreach unit $::bank_side_units {
+        lappend prefixes "[bank_unit [row_macro $entry]]/$unit/"
+      }
+    }
+  }
+  foreach unit $::bank_strip_units {
+    lappend prefixes "$unit/"
+  }
+  return $prefixes
+}
+
+# Find the gates at a row B bank's own level that only its BIST engine, its wrapper or constants feed
+proc bank_bist_gates {} {
+  set block [ord::get_db_block]
+  set side [bank_strip_prefixes]
+  set gates [dict create]
+  foreach entry $::row_b_macros {
+    if {![string match bank* $entry]} {
+      continue
+    }
+    set unit "[bank_unit [row_macro $entry]]/"
+    set own {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string first $unit $name] == 0 && [string first / [string range $name [string length $unit] end]] < 0
+          && [string match CORE* [[$inst getMaster] getType]]} {
+        lappend own $inst
+      }
+    }
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach inst $own {
+        if {[dict exists $gates [$inst getName]] || ![bist_fed $inst $side $gates]} {
+          continue
+        }
+        dict set gates [$inst getName] 1
+        set changed 1
+      }
+    }
+  }
+  return $gates
+}
+
+proc bist_fed {inst side gates} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr inputs
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set name [$driver getName]
+    if {!([in_units $name $side] || [dict exists $gates $name] || [string match *tie* [[$driver getMaster] getName]])} {
+      return 0
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
+proc in_units {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} {
       return 1
     }
   }
