@@ -48,25 +48,29 @@ foreach macro $macros {
 }
 set derived_width [expr {max($derived_width, $widest + 2 * $min_side_gap)}]
 set derived_height [expr {($logic_area + $macro_area) / $derived_width}]
+
+# Round the outline to whole sites and rows
+set die_width [expr {round($derived_width / $site_width) * $site_width}]
+set die_height [expr {round($derived_height / $row_height) * $row_height}]
+set utilization [expr {100.0 * $scanned_area / ($die_width * $die_height - $macro_area)}]
 set report [open $build/1_outline.txt w]
 puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "flops %d" $flops]
 puts $report [format "scan_growth_um2 %.0f" [expr {$flops * $scan_growth}]]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "derived_outline_um %.1f %.1f" $derived_width $derived_height]
-puts $report [format "outline_um %.1f %.1f" $die_width $die_height]
-puts $report [format "utilization_pct %.1f" [expr {100.0 * $scanned_area / ($die_width * $die_height - $macro_area)}]]
+puts $report [format "outline_um %.2f %.2f" $die_width $die_height]
+puts $report [format "aspect %.3f" [expr {$die_height / $die_width}]]
+puts $report [format "utilization_pct %.1f" $utilization]
 close $report
-puts [format "floorplan: derived outline %.1f x %.1f um, using %.1f x %.1f um" \
-    $derived_width $derived_height $die_width $die_height]
+puts [format "floorplan: derived outline %.1f x %.1f um, drawn at %.2f x %.2f um, %.1f%% beside the macros" \
+    $derived_width $derived_height $die_width $die_height $utilization]
 
 # Set the outline, with the core on whole sites and rows
-set site_width 0.48
-set row_height 3.78
 set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_right [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
-set core_top [expr {$core_bottom + floor(($die_height - 2 * $core_bottom) / $row_height) * $row_height}]
+set core_right [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width + 1e-6) * $site_width}]
+set core_top [expr {$core_bottom + floor(($die_height - 2 * $core_bottom) / $row_height + 1e-6) * $row_height}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 
@@ -102,5 +106,8 @@ foreach inst [list $vl_table $queue] {
 
 # Keep rows out of the halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep the synthesized logic's area at scan size in the database, where the floorplan check finds it
+odb::dbDoubleProperty_create $block scanned_logic_area_um2 $scanned_area
 
 save_stage 2_1_floorplan

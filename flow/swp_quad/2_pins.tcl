@@ -5,6 +5,8 @@ open_stage 2_1_floorplan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 
 # Name the signal ports that match a pattern, buses in bit order
 proc ports_matching {pattern} {

@@ -12,6 +12,17 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Take the stripe pitch from the pitch at which the top places the copies
+set block [ord::get_db_block]
+set die_width [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron]}]
+set partition_pitch [expr {ceil(($die_width + $partition_channel) / $site_width - 1e-6) * $site_width}]
+set stripe_pitch [expr {round($partition_pitch / $stripes_per_pitch / 0.005) * 0.005}]
+if {abs($stripe_pitch * $stripes_per_pitch - $partition_pitch) > 1e-6} {
+    error [format "grid: the partition pitch %.2f um is no whole multiple of a stripe pitch on the 5 nm grid" \
+        $partition_pitch]
+}
+puts [format "grid: copies every %.2f um, stripes every %.3f um" $partition_pitch $stripe_pitch]
+
 # Rails, and stripes over the full height that carry the current from the north edge
 set stripe_spacing [expr {round(($stripe_pitch / 2 - $stripe_width) / 0.005) * 0.005}]
 set core_left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -7,9 +7,10 @@ set vl_table_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set queue_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set macros [list $vl_table_macro $queue_macro]
 
-# Floorplan: the outline holds the synthesized logic, grown to scan flops, at 62% beside the macros, at 1:1.4
-set die_width 1030.0
-set die_height 1442.0
+# Floorplan: the outline holds the synthesized logic, grown to scan flops, at 62% beside the macros, at 1:1.4.
+# The floorplan derives it from the netlist, on whole sites and rows.
+set site_width 0.48
+set row_height 3.78
 set core_margin 2.0
 set target_utilization 0.62
 set target_aspect 1.4
@@ -38,14 +39,15 @@ set north_pin_groups {
 # Power grid
 set rail_width 0.44
 set stripe_width 8.0
-# The stripes repeat at a 24th of the pitch at which the top places the partitions (1050.24 um), so that the top's
-# straps continue the stripes of every copy
-set stripe_pitch 43.76
+# The stripes repeat at a 24th of the pitch at which the top places the partitions, the width and a 20 um channel
+# on whole sites, so that the top's straps continue the stripes of every copy
+set partition_channel 20.0
+set stripes_per_pitch 24
 set sram_strap_width 2.0
 set sram_strap_pitch 15.0
 
 # Placement, with the columns beside the upper macro at most half full
-set place_density 0.65
+set place_density 0.70
 set column_density 50
 set column_reach 20.0
 

@@ -4,6 +4,8 @@ source flow/swp_quad/config.tcl
 read_db $::env(BUILD_DIR)/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 puts "damage: copy of $::env(BUILD_DIR)/3_place.odb"
 
 # Move the last stream pin to the north edge
