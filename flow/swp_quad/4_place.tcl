@@ -41,13 +41,54 @@ set tree [rebuild_tree [$scan_enable getNet] [expr {([$pin xMin] + [$pin xMax]) 
     [expr {([$pin yMin] + [$pin yMax]) / 2}] $max_fanout {*}$tree_buffers scan_enable $scan_enables]
 [lindex $tree 0] setDoNotTouch 1
 
-# Drive the registers' clears from trees of buffers at the reset synchronizers. The placer's repair leaves chains of
-# up to 38 buffers there, which nearly used up the 8 ns bound on rst_n in the test modes.
+# Run each long branch of a tree on repeaters, the first at the branch's driver and one every step after it, so that
+# every wire of the tree is at most a step long
+proc span_branches {tree master step prefix} {
+    set step [expr {$step * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set repeaters {}
+    set branch 0
+    foreach buffer [lrange $tree 1 end] {
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        lassign [cell_centre [[$net getFirstOutput] getInst]] x y
+        lassign [cell_centre $buffer] to_x to_y
+        set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+        if {$length <= $step} {
+            continue
+        }
+        set stages [expr {int(ceil($length / $step))}]
+        $input disconnect
+        set from $net
+        incr branch
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set fraction [expr {double($stage) / $stages}]
+            set repeater [new_cell $master ${prefix}_${branch}_$stage [expr {$x + $fraction * ($to_x - $x)}] \
+                [expr {$y + $fraction * ($to_y - $y)}]]
+            join_supplies $repeater
+            [$repeater findITerm A] connect $from
+            set from [new_net ${prefix}_${branch}_${stage}_net]
+            [$repeater getFirstOutput] connect $from
+            lappend repeaters $repeater
+        }
+        $input connect $from
+    }
+    return $repeaters
+}
+
+# Drive the registers' clears from trees of buffers at the reset synchronizers, their long branches on repeaters,
+# and keep every stage from repair. Left to repair, these trees took 3.4 to 4.5 ns from build to build against the
+# 8 ns bound on rst_n in the test modes.
 set index 0
 set reset_roots [tree_roots RESET_B [expr {$max_fanout * $max_fanout}]]
 foreach net $reset_roots {
     lassign [cell_centre [[$net getFirstOutput] getInst]] x y
-    rebuild_tree $net $x $y $max_fanout {*}$tree_buffers reset_tree_[incr index]
+    set tree [rebuild_tree $net $x $y $max_fanout {*}$tree_buffers reset_tree_[incr index]]
+    set repeaters [span_branches $tree $reset_repeater $reset_repeater_step reset_tree_${index}_repeater]
+    foreach stage [concat $tree $repeaters] {
+        $stage setDoNotTouch 1
+        [[$stage getFirstOutput] getNet] setDoNotTouch 1
+    }
+    puts "place: [$net getName] drives its clears through [llength $tree] buffers and [llength $repeaters] repeaters"
 }
 
 # Keep the ports' buffers, which timing repair otherwise remapped into the logic behind a port, leaving it
@@ -67,17 +108,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # Repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
 repair_design
-
-# Keep the reset trees as this repair leaves them. The later repairs otherwise sized their buffers down and strung
-# up to 40 more along them, which took the unheld reset 9.4 ns to reach the VL table's BIST engine.
-foreach net $reset_roots {
-    lassign [repeater_loads $net] loads repeaters
-    foreach repeater $repeaters {
-        $repeater setDoNotTouch 1
-        [[$repeater getFirstOutput] getNet] setDoNotTouch 1
-    }
-    puts "place: [$net getName] keeps [llength $repeaters] buffers to [llength $loads] pins"
-}
 
 # Legalize and refine
 detailed_placement

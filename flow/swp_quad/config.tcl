@@ -60,6 +60,10 @@ set sync_first_stages {*/stage1*}
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_8}
 set max_fanout 8
 
+# Reset trees: a repeater every 200 um on each long branch, so that their delay follows from the distances they span
+set reset_repeater sg13g2_buf_8
+set reset_repeater_step 200.0
+
 # Clock tree: leaves within the kit's fanout of 8. No buffer distance is given, because 160 um and 300 um deepened
 # the tree from 9 levels to 29 and 15 and added 0.5 ns of latency, with no gain in skew.
 set cts_cluster_size 8
