@@ -109,6 +109,19 @@ set utilization [expr {100.0 * $cell_area / $free}]
 result [expr {$utilization <= $max_utilization}] utilization [format "%.1f%% of %.0f um2 beside the macros, at most %.0f%%" \
   $utilization $free $max_utilization]
 
+# Outline: the synthesized logic, its flops at scan size, at the specification's 62% of the die beside the macros,
+# within one point. The floorplan records that area in the database before any cell is added.
+set recorded [odb::dbDoubleProperty_find $block scanned_logic_area_um2]
+if {$recorded eq "NULL"} {
+  result 0 outline_utilization "no synthesized logic area recorded in the database"
+} else {
+  set die_free [expr {($die_east - $die_west) * ($die_north - $die_south) - $macro_area}]
+  set planned [expr {100.0 * [$recorded getValue] / $die_free}]
+  result [expr {abs($planned - 100.0 * $target_utilization) <= 1.0}] outline_utilization \
+    [format "synthesized logic at scan size %.0f um2, %.1f%% of %.0f um2 beside the macros, %.0f%% wanted within one point" \
+      [$recorded getValue] $planned $die_free [expr {100.0 * $target_utilization}]]
+}
+
 # Pins: each lane's stream pins together on the south edge in the MAC block's order, the rest on the north edge
 set stream {}
 for {set lane 0} {$lane < 4} {incr lane} {

@@ -48,4 +48,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Widen the outline by 60 um to the east
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(60.0 * $dbu)}] [$die yMax]]
+puts "damage: outline widened by 60 um"
+
 write_db $::env(BUILD_DIR)/check_bad.odb
