@@ -126,6 +126,11 @@ $(QUAD_DIR)/swp_quad_%.lib: $(QUAD_DIR)/6_final.odb flow/swp_quad/9_views.tcl
 	$(QUAD_ENV) BLOCK_VIEWS=1 VIEW_STAGE=6_final FLOW_CORNER=$* $(PNR_RUN) flow/swp_quad/9_views.tcl 2>&1 \
 	| tee $(QUAD_DIR)/views_$*.log
 
+# Write the sign-off supply sources at the stripes' north ends, after the power grid stage
+.PHONY: quad-power-sources
+quad-power-sources: $(QUAD_DIR)/2_3_grid.odb scripts/power_sources.tcl
+	tclsh scripts/power_sources.tcl $(QUAD_DIR)/2_3_stripes.txt signoff/swp_quad.toml
+
 # Hold the partition to its floorplan and scan targets, placed and routed
 check-quad: $(QUAD_DIR)/3_place.odb $(QUAD_DIR)/6_final.odb scripts/check_quad.tcl
 	QUAD_CHECK_DB=$(QUAD_DIR)/3_place.odb $(PNR_RUN) scripts/check_quad.tcl

@@ -94,61 +94,63 @@ names = ["scan_lockup_*"]
 reason = "lockup latches at the chains' ends, added by the layout flow"
 
 # Power and drop while all 18 march engines run, the heavier of the two workloads (runs/2026-12-24-power.md). The
-# top feeds each TopMetal1 stripe at the partition's north edge and nowhere else.
+# top feeds each TopMetal1 stripe at the partition's north edge and nowhere else. The sources below are generated
+# by scripts/power_sources.tcl (make quad-power-sources) from the stripes that the power grid stage lists, each on
+# its stripe's centre line 1 um inside the north edge.
 [power]
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
 sources.VDD = [
-    ["TopMetal1", 10.940, 1441.0],
-    ["TopMetal1", 54.700, 1441.0],
-    ["TopMetal1", 98.460, 1441.0],
-    ["TopMetal1", 142.220, 1441.0],
-    ["TopMetal1", 185.980, 1441.0],
-    ["TopMetal1", 229.740, 1441.0],
-    ["TopMetal1", 273.500, 1441.0],
-    ["TopMetal1", 317.260, 1441.0],
-    ["TopMetal1", 361.020, 1441.0],
-    ["TopMetal1", 404.780, 1441.0],
-    ["TopMetal1", 448.540, 1441.0],
-    ["TopMetal1", 492.300, 1441.0],
-    ["TopMetal1", 536.060, 1441.0],
-    ["TopMetal1", 579.820, 1441.0],
-    ["TopMetal1", 623.580, 1441.0],
-    ["TopMetal1", 667.340, 1441.0],
-    ["TopMetal1", 711.100, 1441.0],
-    ["TopMetal1", 754.860, 1441.0],
-    ["TopMetal1", 798.620, 1441.0],
-    ["TopMetal1", 842.380, 1441.0],
-    ["TopMetal1", 886.140, 1441.0],
-    ["TopMetal1", 929.900, 1441.0],
-    ["TopMetal1", 973.660, 1441.0],
-    ["TopMetal1", 1017.420, 1441.0],
+    ["TopMetal1", 10.695, 1408.940],
+    ["TopMetal1", 53.475, 1408.940],
+    ["TopMetal1", 96.255, 1408.940],
+    ["TopMetal1", 139.035, 1408.940],
+    ["TopMetal1", 181.815, 1408.940],
+    ["TopMetal1", 224.595, 1408.940],
+    ["TopMetal1", 267.375, 1408.940],
+    ["TopMetal1", 310.155, 1408.940],
+    ["TopMetal1", 352.935, 1408.940],
+    ["TopMetal1", 395.715, 1408.940],
+    ["TopMetal1", 438.495, 1408.940],
+    ["TopMetal1", 481.275, 1408.940],
+    ["TopMetal1", 524.055, 1408.940],
+    ["TopMetal1", 566.835, 1408.940],
+    ["TopMetal1", 609.615, 1408.940],
+    ["TopMetal1", 652.395, 1408.940],
+    ["TopMetal1", 695.175, 1408.940],
+    ["TopMetal1", 737.955, 1408.940],
+    ["TopMetal1", 780.735, 1408.940],
+    ["TopMetal1", 823.515, 1408.940],
+    ["TopMetal1", 866.295, 1408.940],
+    ["TopMetal1", 909.075, 1408.940],
+    ["TopMetal1", 951.855, 1408.940],
+    ["TopMetal1", 994.635, 1408.940],
 ]
 sources.VSS = [
-    ["TopMetal1", 32.820, 1441.0],
-    ["TopMetal1", 76.580, 1441.0],
-    ["TopMetal1", 120.340, 1441.0],
-    ["TopMetal1", 164.100, 1441.0],
-    ["TopMetal1", 207.860, 1441.0],
-    ["TopMetal1", 251.620, 1441.0],
-    ["TopMetal1", 295.380, 1441.0],
-    ["TopMetal1", 339.140, 1441.0],
-    ["TopMetal1", 382.900, 1441.0],
-    ["TopMetal1", 426.660, 1441.0],
-    ["TopMetal1", 470.420, 1441.0],
-    ["TopMetal1", 514.180, 1441.0],
-    ["TopMetal1", 557.940, 1441.0],
-    ["TopMetal1", 601.700, 1441.0],
-    ["TopMetal1", 645.460, 1441.0],
-    ["TopMetal1", 689.220, 1441.0],
-    ["TopMetal1", 732.980, 1441.0],
-    ["TopMetal1", 776.740, 1441.0],
-    ["TopMetal1", 820.500, 1441.0],
-    ["TopMetal1", 864.260, 1441.0],
-    ["TopMetal1", 908.020, 1441.0],
-    ["TopMetal1", 951.780, 1441.0],
-    ["TopMetal1", 995.540, 1441.0],
+    ["TopMetal1", 32.085, 1408.940],
+    ["TopMetal1", 74.865, 1408.940],
+    ["TopMetal1", 117.645, 1408.940],
+    ["TopMetal1", 160.425, 1408.940],
+    ["TopMetal1", 203.205, 1408.940],
+    ["TopMetal1", 245.985, 1408.940],
+    ["TopMetal1", 288.765, 1408.940],
+    ["TopMetal1", 331.545, 1408.940],
+    ["TopMetal1", 374.325, 1408.940],
+    ["TopMetal1", 417.105, 1408.940],
+    ["TopMetal1", 459.885, 1408.940],
+    ["TopMetal1", 502.665, 1408.940],
+    ["TopMetal1", 545.445, 1408.940],
+    ["TopMetal1", 588.225, 1408.940],
+    ["TopMetal1", 631.005, 1408.940],
+    ["TopMetal1", 673.785, 1408.940],
+    ["TopMetal1", 716.565, 1408.940],
+    ["TopMetal1", 759.345, 1408.940],
+    ["TopMetal1", 802.125, 1408.940],
+    ["TopMetal1", 844.905, 1408.940],
+    ["TopMetal1", 887.685, 1408.940],
+    ["TopMetal1", 930.465, 1408.940],
+    ["TopMetal1", 973.245, 1408.940],
 ]
 
 # The top's memories, which the bench's surrounding RTL instantiates
