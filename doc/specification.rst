@@ -392,10 +392,11 @@ those stripes at the partition's north edge only. The top's TopMetal2 straps
 spread the current from six taps per rail on the die's north edge. SRAMs get
 Metal5 straps over their Metal4 supply pins.
 
-The top's TopMetal1 straps continue the partitions' stripes. The stripes
-repeat every 43.76 um, a 24th of the 1050.24 um at which the partitions are
-placed, so the straps that run south over the crossbar strip stand in line
-with the stripes of all four copies. Each such strap is drawn down onto its
+The top's TopMetal1 straps continue the partitions' stripes. The partitions
+are placed at their width plus a 20 um channel, rounded up to whole sites
+(1026.72 um at the 1006.56 um outline), and the stripes repeat at a 24th of
+that pitch (42.78 um), so the straps that run south over the crossbar strip
+stand in line with the stripes of all four copies. Each such strap is drawn down onto its
 stripe's pin at the partition's edge. The straps take 10% of TopMetal1 per
 rail. Each channel holds the VSS strap of that pattern and a narrower VDD
 strap, so that both rails reach the corridor. The tap straps along the north
