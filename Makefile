@@ -131,6 +131,19 @@ $(QUAD_DIR)/swp_quad_%.lib: $(QUAD_DIR)/6_final.odb flow/swp_quad/9_views.tcl
 quad-power-sources: $(QUAD_DIR)/2_3_grid.odb scripts/power_sources.tcl
 	tclsh scripts/power_sources.tcl $(QUAD_DIR)/2_3_stripes.txt signoff/swp_quad.toml
 
+# Report the delay from rst_n to the latest clear and its slack in the test modes, where the synchronizers pass
+# rst_n straight through, at both corners of the routed partition
+.PHONY: reset-report-quad
+reset-report-quad:
+	@status=0; \
+	for mode in shift capture; do \
+	    RESET_DB=$(QUAD_DIR)/6_final.odb RESET_SPEF_ROOT=$(QUAD_DIR)/6_final RESET_SDC=$(QUAD_SDC) SIGNOFF_MODE=$$mode \
+	        RESET_MACROS="$(QUAD_MACROS)" $(PNR_RUN) -threads $(THREADS) scripts/reset_report.tcl \
+	        > $(QUAD_DIR)/reset_$$mode.log 2>&1 || status=1; \
+	    grep "^reset_report:" $(QUAD_DIR)/reset_$$mode.log; \
+	done; \
+	test $$status -eq 0
+
 # Hold the partition to its floorplan and scan targets, placed and routed
 check-quad: $(QUAD_DIR)/3_place.odb $(QUAD_DIR)/6_final.odb scripts/check_quad.tcl
 	QUAD_CHECK_DB=$(QUAD_DIR)/3_place.odb $(PNR_RUN) scripts/check_quad.tcl
