@@ -41,49 +41,81 @@ set tree [rebuild_tree [$scan_enable getNet] [expr {([$pin xMin] + [$pin xMax]) 
     [expr {([$pin yMin] + [$pin yMax]) / 2}] $max_fanout {*}$tree_buffers scan_enable $scan_enables]
 [lindex $tree 0] setDoNotTouch 1
 
-# Run each long branch of a tree on repeaters, the first at the branch's driver and one every step after it, so that
-# every wire of the tree is at most a step long
+# Move a point out of every macro and its halo, to the nearest side
+proc clear_of_macros {x y} {
+    set halo [expr {round($::macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set west [expr {[$box xMin] - $halo}]
+        set south [expr {[$box yMin] - $halo}]
+        set east [expr {[$box xMax] + $halo}]
+        set north [expr {[$box yMax] + $halo}]
+        if {$x <= $west || $x >= $east || $y <= $south || $y >= $north} {
+            continue
+        }
+        set sides [list [list [expr {$x - $west}] $west $y] [list [expr {$east - $x}] $east $y] \
+            [list [expr {$y - $south}] $x $south] [list [expr {$north - $y}] $x $north]]
+        lassign [lindex [lsort -real -index 0 $sides] 0] - x y
+    }
+    return [list $x $y]
+}
+
+# Run each long branch of a tree, to a buffer or to a load, on repeaters, the first at the branch's driver and one
+# every step after it, so that no wire of the tree is longer than a step
 proc span_branches {tree master step prefix} {
     set step [expr {$step * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set repeaters {}
     set branch 0
-    foreach buffer [lrange $tree 1 end] {
-        set input [$buffer findITerm A]
-        set net [$input getNet]
-        lassign [cell_centre [[$net getFirstOutput] getInst]] x y
-        lassign [cell_centre $buffer] to_x to_y
-        set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
-        if {$length <= $step} {
-            continue
+    foreach driver $tree {
+        set net [[$driver getFirstOutput] getNet]
+        lassign [cell_centre $driver] x y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [cell_centre [$iterm getInst]] to_x to_y
+            set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+            if {$length <= $step} {
+                continue
+            }
+            set stages [expr {int(ceil($length / $step))}]
+            $iterm disconnect
+            set from $net
+            incr branch
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set fraction [expr {double($stage) / $stages}]
+                set repeater [new_cell $master ${prefix}_${branch}_$stage {*}[clear_of_macros \
+                    [expr {$x + $fraction * ($to_x - $x)}] [expr {$y + $fraction * ($to_y - $y)}]]]
+                join_supplies $repeater
+                [$repeater findITerm A] connect $from
+                set from [new_net ${prefix}_${branch}_${stage}_net]
+                [$repeater getFirstOutput] connect $from
+                lappend repeaters $repeater
+            }
+            $iterm connect $from
         }
-        set stages [expr {int(ceil($length / $step))}]
-        $input disconnect
-        set from $net
-        incr branch
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set fraction [expr {double($stage) / $stages}]
-            set repeater [new_cell $master ${prefix}_${branch}_$stage [expr {$x + $fraction * ($to_x - $x)}] \
-                [expr {$y + $fraction * ($to_y - $y)}]]
-            join_supplies $repeater
-            [$repeater findITerm A] connect $from
-            set from [new_net ${prefix}_${branch}_${stage}_net]
-            [$repeater getFirstOutput] connect $from
-            lappend repeaters $repeater
-        }
-        $input connect $from
     }
     return $repeaters
 }
 
 # Drive the registers' clears from trees of buffers at the reset synchronizers, their long branches on repeaters,
 # and keep every stage from repair. Left to repair, these trees took 3.4 to 4.5 ns from build to build against the
-# 8 ns bound on rst_n in the test modes.
+# 8 ns bound on rst_n in the test modes. The buffers are legalized before the branches are measured, because a
+# group's centre can fall in a macro.
 set index 0
 set reset_roots [tree_roots RESET_B [expr {$max_fanout * $max_fanout}]]
+set trees {}
 foreach net $reset_roots {
     lassign [cell_centre [[$net getFirstOutput] getInst]] x y
-    set tree [rebuild_tree $net $x $y $max_fanout {*}$tree_buffers reset_tree_[incr index]]
-    set repeaters [span_branches $tree $reset_repeater $reset_repeater_step reset_tree_${index}_repeater]
+    lappend trees [rebuild_tree $net $x $y $max_fanout {*}$reset_tree_buffers reset_tree_[incr index]]
+}
+detailed_placement
+set index 0
+foreach net $reset_roots tree $trees {
+    set repeaters [span_branches $tree $reset_repeater $reset_repeater_step reset_tree_[incr index]_repeater]
     foreach stage [concat $tree $repeaters] {
         $stage setDoNotTouch 1
         [[$stage getFirstOutput] getNet] setDoNotTouch 1

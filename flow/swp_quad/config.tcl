@@ -60,7 +60,9 @@ set sync_first_stages {*/stage1*}
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_8}
 set max_fanout 8
 
-# Reset trees: a repeater every 200 um on each long branch, so that their delay follows from the distances they span
+# Reset trees: a repeater every 200 um on each long branch, so that their delay follows from the distances they span.
+# Their leaves are stronger than the scan enable's, because each of a leaf's eight branches can be a step long.
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set reset_repeater sg13g2_buf_8
 set reset_repeater_step 200.0
 
