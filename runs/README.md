@@ -28,3 +28,4 @@ compares against.
 | 2026-12-24 | 2392ef4 | both | bench run bist with a monitor of the memories' BIST enables | fails at 18 memories: first access in the cycle after `A_BIST_EN` rises | [closure](2026-12-24-closure.md) |
 | 2026-12-24 | 7a62c59 to 3bf76f7 | both | rebuild with a SETUP cycle in the engines; abstract, fences, scan outputs, reset chains | 0 router violations; placement check passes; flat shift -0.010 to +0.290 ns | [closure](2026-12-24-closure.md) |
 | 2026-12-24 | 458cae2 | both | whole sign-off | partition PASS (28 checks), top PASS (30 checks) | [whole sign-off](2026-12-24-whole-signoff.md) |
+| 2026-12-24 | 1706ec1 to ff3599e | partition | derived outline at 62%, fixed reset trees, two placements | 1006.56 x 1409.94 um, 61.9%; reset insertion 3.325 and 3.319 ns (was 4.877 ns); 13 sign-off checks pass | [partition outline](2026-12-24-partition-outline.md) |
