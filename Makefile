@@ -126,6 +126,24 @@ $(QUAD_DIR)/swp_quad_%.lib: $(QUAD_DIR)/6_final.odb flow/swp_quad/9_views.tcl
 	$(QUAD_ENV) BLOCK_VIEWS=1 VIEW_STAGE=6_final FLOW_CORNER=$* $(PNR_RUN) flow/swp_quad/9_views.tcl 2>&1 \
 	| tee $(QUAD_DIR)/views_$*.log
 
+# Write the sign-off supply sources at the stripes' north ends, after the power grid stage
+.PHONY: quad-power-sources
+quad-power-sources: $(QUAD_DIR)/2_3_grid.odb scripts/power_sources.tcl
+	tclsh scripts/power_sources.tcl $(QUAD_DIR)/2_3_stripes.txt signoff/swp_quad.toml
+
+# Report the delay from rst_n to the latest clear and its slack in the test modes, where the synchronizers pass
+# rst_n straight through, at both corners of the routed partition
+.PHONY: reset-report-quad
+reset-report-quad:
+	@status=0; \
+	for mode in shift capture; do \
+	    RESET_DB=$(QUAD_DIR)/6_final.odb RESET_SPEF_ROOT=$(QUAD_DIR)/6_final RESET_SDC=$(QUAD_SDC) SIGNOFF_MODE=$$mode \
+	        RESET_MACROS="$(QUAD_MACROS)" $(PNR_RUN) -threads $(THREADS) scripts/reset_report.tcl \
+	        > $(QUAD_DIR)/reset_$$mode.log 2>&1 || status=1; \
+	    grep "^reset_report:" $(QUAD_DIR)/reset_$$mode.log; \
+	done; \
+	test $$status -eq 0
+
 # Hold the partition to its floorplan and scan targets, placed and routed
 check-quad: $(QUAD_DIR)/3_place.odb $(QUAD_DIR)/6_final.odb scripts/check_quad.tcl
 	QUAD_CHECK_DB=$(QUAD_DIR)/3_place.odb $(PNR_RUN) scripts/check_quad.tcl
@@ -140,6 +158,7 @@ check-quad-bad: $(QUAD_DIR)/3_place.odb scripts/check_quad.tcl tests/cases/swp_q
 	grep -q "^FAIL macro_orientation" $(QUAD_DIR)/check_bad.log
 	grep -q "^FAIL chains" $(QUAD_DIR)/check_bad.log
 	grep -q "^FAIL keep_outs" $(QUAD_DIR)/check_bad.log
+	grep -q "^FAIL outline_utilization" $(QUAD_DIR)/check_bad.log
 	@echo "check-quad: failed on the damaged placement, as it must"
 
 # Top layout stages, kept with the top's floorplan, on the partition's views

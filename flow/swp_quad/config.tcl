@@ -7,9 +7,10 @@ set vl_table_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set queue_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set macros [list $vl_table_macro $queue_macro]
 
-# Floorplan: the outline holds the synthesized logic, grown to scan flops, at 62% beside the macros, at 1:1.4
-set die_width 1030.0
-set die_height 1442.0
+# Floorplan: the outline holds the synthesized logic, grown to scan flops, at 62% beside the macros, at 1:1.4.
+# The floorplan derives it from the netlist, on whole sites and rows.
+set site_width 0.48
+set row_height 3.78
 set core_margin 2.0
 set target_utilization 0.62
 set target_aspect 1.4
@@ -38,14 +39,15 @@ set north_pin_groups {
 # Power grid
 set rail_width 0.44
 set stripe_width 8.0
-# The stripes repeat at a 24th of the pitch at which the top places the partitions (1050.24 um), so that the top's
-# straps continue the stripes of every copy
-set stripe_pitch 43.76
+# The stripes repeat at a 24th of the pitch at which the top places the partitions, the width and a 20 um channel
+# on whole sites, so that the top's straps continue the stripes of every copy
+set partition_channel 20.0
+set stripes_per_pitch 24
 set sram_strap_width 2.0
 set sram_strap_pitch 15.0
 
 # Placement, with the columns beside the upper macro at most half full
-set place_density 0.65
+set place_density 0.70
 set column_density 50
 set column_reach 20.0
 
@@ -57,6 +59,12 @@ set sync_first_stages {*/stage1*}
 # Scan enable and reset trees within the kit's fanout, leaves and inner buffers
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_8}
 set max_fanout 8
+
+# Reset trees: a repeater every 200 um on each long branch, so that their delay follows from the distances they span.
+# Their leaves are stronger than the scan enable's, because each of a leaf's eight branches can be a step long.
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set reset_repeater sg13g2_buf_8
+set reset_repeater_step 200.0
 
 # Clock tree: leaves within the kit's fanout of 8. No buffer distance is given, because 160 um and 300 um deepened
 # the tree from 9 levels to 29 and 15 and added 0.5 ns of latency, with no gain in skew.
