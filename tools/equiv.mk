@@ -43,40 +43,45 @@ $(EQUIV_DIR)/swp_quad_routed.v $(EQUIV_DIR)/swp_quad_routed_noscan.v &: $(QUAD_D
 	EQUIV_DB=$< EQUIV_NETLIST=$(EQUIV_DIR)/swp_quad_routed.v EQUIV_CHECKED=$(EQUIV_DIR)/swp_quad_routed_noscan.v \
 	EQUIV_REMOVE_PORTS='scan_out*' $(PNR_RUN) tools/equiv/netlist.tcl 2>&1 | tee $(EQUIV_DIR)/swp_quad_routed.log
 
-# The partition's synthesized netlist against its RTL. The inverted registers that stand for flops reset to 1 feed
-# clock gate enables, which the pulse rule can't pair, so the rule is off.
+# Prove a partition netlist with the control rule on and test_mode held, once at each value. While test_mode may
+# change, the reset synchronizers' bypass puts logic on the clears, and the rule can't pair the registers that reset
+# to one, which hold their complement. Arguments: work folder, test_mode, reference, netlist, job options, exit code.
+define equiv_quad_job
+	$(EQUIV_JOB) --work $(EQUIV_DIR)/$(1)_test_mode_$(2) --top swp_quad --reference $(3) --netlist $(4) \
+		--stages $(EQUIV_QUAD_STAGES) $(addprefix --lib ,$(EQUIV_QUAD_LIBS)) --clock clk --constant test_mode=$(2) $(5)
+	$(EQUIV_CHECK) $(EQUIV_DIR)/$(1)_test_mode_$(2) $(6)
+endef
+
+# The partition's synthesized netlist against its RTL
 equiv-quad-synth: $(EQUIV_DIR)/swp_quad_ref.v $(SYNTH_DIR)/swp_quad.v
-	$(EQUIV_JOB) --work $(EQUIV_DIR)/quad_synth --top swp_quad --reference $< --netlist $(SYNTH_DIR)/swp_quad.v \
-		--stages $(EQUIV_QUAD_STAGES) $(addprefix --lib ,$(EQUIV_QUAD_LIBS)) --clock clk --control-rule off
-	$(EQUIV_CHECK) $(EQUIV_DIR)/quad_synth
+	$(call equiv_quad_job,quad_synth,0,$<,$(SYNTH_DIR)/swp_quad.v)
+	$(call equiv_quad_job,quad_synth,1,$<,$(SYNTH_DIR)/swp_quad.v)
 
 # The routed partition in functional mode
 equiv-quad-routed: $(EQUIV_DIR)/swp_quad_ref_noscan.v $(EQUIV_DIR)/swp_quad_routed_noscan.v
-	$(EQUIV_JOB) --work $(EQUIV_DIR)/quad_routed --top swp_quad --reference $< \
-		--netlist $(EQUIV_DIR)/swp_quad_routed_noscan.v --stages $(EQUIV_QUAD_STAGES) \
-		$(addprefix --lib ,$(EQUIV_QUAD_LIBS)) --clock clk --control-rule off --constant scan_en=0
-	$(EQUIV_CHECK) $(EQUIV_DIR)/quad_routed
+	$(call equiv_quad_job,quad_routed,0,$<,$(EQUIV_DIR)/swp_quad_routed_noscan.v,--constant scan_en=0)
+	$(call equiv_quad_job,quad_routed,1,$<,$(EQUIV_DIR)/swp_quad_routed_noscan.v,--constant scan_en=0)
 
-# The top with the partition and the SRAMs as boxes. It runs on three asynchronous clocks, which the pulse rule
-# can't follow with free registers, and holds inverted registers as the partition does, so the rule is off.
+# The top with the partition and the SRAMs as boxes. The control rule is off here: test_mode comes from the TAP's
+# register, which no job can hold, and tools/README.rst lists what the rule can't take.
 equiv-top: $(EQUIV_DIR)/swp_top_ref.v $(SYNTH_DIR)/swp_top.v
 	$(EQUIV_JOB) --work $(EQUIV_DIR)/top_synth --top swp_top --reference $< --netlist $(SYNTH_DIR)/swp_top.v \
 		--stages $(EQUIV_TOP_STAGES) $(addprefix --lib ,$(EQUIV_TOP_LIBS)) \
 		--clock clk --clock reg_clk --clock tck --control-rule off
 	$(EQUIV_CHECK) $(EQUIV_DIR)/top_synth
 
-# See the check fail on a copy of the partition with one AND gate made an OR. The gate is taken from the register
-# decode, whose read data reaches rb_rdata within a few clocks. A gate in the policer's millisecond count ended
-# with no answer (exit 2), because no run that shows the fault was found in the budget.
+# See both partition jobs fail on a copy of the partition with one AND gate made an OR. The gate is taken from the
+# register decode, whose read data reaches rb_rdata within a few clocks. A gate in the policer's millisecond count
+# ended with no answer (exit 2), because no run that shows the fault was found in the budget.
 equiv-quad-bad: $(EQUIV_DIR)/swp_quad_ref.v $(SYNTH_DIR)/swp_quad.v tools/equiv/mutate.py
 	python3 tools/equiv/mutate.py --netlist $(SYNTH_DIR)/swp_quad.v --out $(EQUIV_DIR)/swp_quad_bad.v \
 		--module swp_ingress_regs --cell sg13g2_and2_1 --into sg13g2_or2_1
-	$(EQUIV_JOB) --work $(EQUIV_DIR)/quad_bad --top swp_quad --reference $< --netlist $(EQUIV_DIR)/swp_quad_bad.v \
-		--stages $(EQUIV_QUAD_STAGES) $(addprefix --lib ,$(EQUIV_QUAD_LIBS)) --clock clk --control-rule off
-	$(EQUIV_CHECK) $(EQUIV_DIR)/quad_bad 1
-	grep -q "Verdict: NOT-EQUIVALENT" $(EQUIV_DIR)/quad_bad/result.txt
-	grep "suspect:" $(EQUIV_DIR)/quad_bad/run.log | sed 's/.*diagnosis: /equiv: /' || true
-	@echo "equiv-quad-bad: the changed gate was found, as it must be"
+	$(call equiv_quad_job,quad_bad,0,$<,$(EQUIV_DIR)/swp_quad_bad.v,,1)
+	$(call equiv_quad_job,quad_bad,1,$<,$(EQUIV_DIR)/swp_quad_bad.v,,1)
+	grep -q "Verdict: NOT-EQUIVALENT" $(EQUIV_DIR)/quad_bad_test_mode_0/result.txt
+	grep -q "Verdict: NOT-EQUIVALENT" $(EQUIV_DIR)/quad_bad_test_mode_1/result.txt
+	grep -h "suspect:" $(EQUIV_DIR)/quad_bad_test_mode_*/run.log | sed 's/.*diagnosis: /equiv: /' || true
+	@echo "equiv-quad-bad: the changed gate was found in both test modes, as it must be"
 
 clean-equiv:
 	rm -rf $(EQUIV_DIR)
