@@ -28,3 +28,4 @@ compares against.
 | 2026-12-24 | 2392ef4 | both | bench run bist with a monitor of the memories' BIST enables | fails at 18 memories: first access in the cycle after `A_BIST_EN` rises | [closure](2026-12-24-closure.md) |
 | 2026-12-24 | 7a62c59 to 3bf76f7 | both | rebuild with a SETUP cycle in the engines; abstract, fences, scan outputs, reset chains | 0 router violations; placement check passes; flat shift -0.010 to +0.290 ns | [closure](2026-12-24-closure.md) |
 | 2026-12-24 | 458cae2 | both | whole sign-off | partition PASS (28 checks), top PASS (30 checks) | [whole sign-off](2026-12-24-whole-signoff.md) |
+| 2026-12-24 | 621b9d5 | both | equivalence: the top's undecided count bits, and the partition's proofs with the control rule on | count bits close only with the count written as full adders (RTL change not made); partition proofs pass in both test modes, planted fault found | [equivalence](2026-12-24-equivalence.md) |
