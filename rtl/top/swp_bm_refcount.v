@@ -25,13 +25,9 @@ module swp_bm_refcount (
         end
     endfunction
 
-    function automatic [4:0] popcount(input [15:0] bits);
-        integer i;
+    function automatic [1:0] full_add(input a, input b, input c);
         begin
-            popcount = 5'd0;
-            for (i = 0; i < 16; i = i + 1) begin
-                popcount = popcount + {4'd0, bits[i]};
-            end
+            full_add = {(a & b) | (c & (a ^ b)), a ^ b ^ c};
         end
     endfunction
 
@@ -57,6 +53,26 @@ module swp_bm_refcount (
         end
     end
 
+    // Count the mask's ports with a carry-save tree of full adders. The equivalence
+    // proof pairs these adders with the netlist's; a loop of one-bit additions left
+    // bits 1 and 2 undecided at the proof's effort limit.
+    wire [1:0] ones_0  = full_add(commit_mask[0], commit_mask[1], commit_mask[2]);
+    wire [1:0] ones_1  = full_add(commit_mask[3], commit_mask[4], commit_mask[5]);
+    wire [1:0] ones_2  = full_add(commit_mask[6], commit_mask[7], commit_mask[8]);
+    wire [1:0] ones_3  = full_add(commit_mask[9], commit_mask[10], commit_mask[11]);
+    wire [1:0] ones_4  = full_add(commit_mask[12], commit_mask[13], commit_mask[14]);
+    wire [1:0] ones_5  = full_add(ones_0[0], ones_1[0], ones_2[0]);
+    wire [1:0] ones_6  = full_add(ones_3[0], ones_4[0], commit_mask[15]);
+    wire [1:0] ones_7  = full_add(ones_5[0], ones_6[0], 1'b0);
+    wire [1:0] twos_0  = full_add(ones_0[1], ones_1[1], ones_2[1]);
+    wire [1:0] twos_1  = full_add(ones_3[1], ones_4[1], ones_5[1]);
+    wire [1:0] twos_2  = full_add(ones_6[1], ones_7[1], 1'b0);
+    wire [1:0] twos_3  = full_add(twos_0[0], twos_1[0], twos_2[0]);
+    wire [1:0] fours_0 = full_add(twos_0[1], twos_1[1], twos_2[1]);
+    wire [1:0] fours_1 = full_add(fours_0[0], twos_3[1], 1'b0);
+    wire [1:0] eights  = full_add(fours_0[1], fours_1[1], 1'b0);
+    wire [4:0] ports   = {eights, fours_1[0], twos_3[0], ones_7[0]};
+
     // Commit sets the count to the number of ports in the mask, one cycle
     // later so that the value reaches all 256 counts from flops. A release
     // of the descriptor comes well after that.
@@ -72,7 +88,7 @@ module swp_bm_refcount (
         end else begin
             set_high  <= {16{commit_valid}} & decode(commit_desc[7:4]);
             set_low   <= decode(commit_desc[3:0]);
-            set_value <= popcount(commit_mask);
+            set_value <= ports;
         end
     end
 
