@@ -122,7 +122,7 @@ $(QUAD_DIR)/swp_quad_final.png: $(QUAD_DIR)/6_final.def flow/common/picture.tcl
 	$(VIEW_RUN) flow/common/picture.tcl 2>&1 | tee $(QUAD_DIR)/picture_final.log
 
 # Each corner's timing view is written in a session of its own, without the port drivers, which the top supplies
-$(QUAD_DIR)/swp_quad_%.lib: $(QUAD_DIR)/6_final.odb flow/swp_quad/9_views.tcl
+$(QUAD_DIR)/swp_quad_%.lib: $(QUAD_DIR)/6_final.odb flow/swp_quad/9_views.tcl flow/common/edge_wires.tcl
 	$(QUAD_ENV) BLOCK_VIEWS=1 VIEW_STAGE=6_final FLOW_CORNER=$* $(PNR_RUN) flow/swp_quad/9_views.tcl 2>&1 \
 	| tee $(QUAD_DIR)/views_$*.log
 

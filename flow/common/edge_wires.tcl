@@ -10,13 +10,13 @@ proc edge_line {file net pins layer x_low y_low x_high y_high units} {
     puts $file [join [list $net $pins $layer {*}$corners] "\t"]
 }
 
-# List every shape on the pins' layers within 2 um of the die's edge, one line each: net or instance, the net's
+# List every shape on the pins' layers within 4 um of the die's edge, one line each: net or instance, the net's
 # ports, layer and corners in um. The abstract's trim replaces the obstruction strips on the pins with them.
 proc write_edge_wires {path} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set units [expr {double([$block getDefUnits])}]
-    set reach [expr {2 * $units}]
+    set reach [expr {4 * $units}]
 
     # Find the pins' layers
     set pin_layers {}

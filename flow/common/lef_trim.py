@@ -12,7 +12,7 @@ import sys
 
 THIN_UM = 0.5
 NEAR_UM = 0.5
-REACH_UM = 2.0
+REACH_UM = 4.0
 
 
 def overlaps(a, b):

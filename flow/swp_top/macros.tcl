@@ -1,5 +1,6 @@
 # swp_top partition and macro placement
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/strips.tcl
 read_db $results/2_pins.odb
 set block [ord::get_db_block]
 
@@ -128,12 +129,15 @@ foreach {west east} $edges {
   keep_out $west [expr {$low - $row_height}] $east [expr {$high + $row_height}]
 }
 
-# Keep the routing gaps of row A free of cells
-lassign [band row_a] low high
-for {set i 0} {$i < [llength $row_a] - 1} {incr i} {
-  set west [um [[[lindex $row_a $i] getBBox] xMax]]
-  set east [um [[[lindex $row_a [expr {$i + 1}]] getBBox] xMin]]
-  keep_out $west $low $east $high
+# Keep the routing gaps of both rows free of cells. Row B's gaps hold no logic either, and rails there drew via
+# stacks to the TopMetal1 straps that clashed with the SRAM straps' vias beside them.
+foreach name {row_a row_b} row [list $row_a $row_b] {
+  lassign [band $name] low high
+  for {set i 0} {$i < [llength $row] - 1} {incr i} {
+    set west [um [[[lindex $row $i] getBBox] xMax]]
+    set east [um [[[lindex $row [expr {$i + 1}]] getBBox] xMin]]
+    keep_out $west $low $east $high
+  }
 }
 
 # Fence the logic into its strip: row B's banks and the listed units north of row A, the rest south of it,
