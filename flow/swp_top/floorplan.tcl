@@ -1,5 +1,6 @@
 # swp_top floorplan
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/strips.tcl
 
 # Read the kit, the macros and the netlist
 read_lef $tech_lef

@@ -23,6 +23,7 @@ run_hook top_repair
 
 # Swap the flops for scan flops ahead of placement, so that it sees their size and delay
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/regions.tcl
 swap_scan_flops $scan_twins $scan_clocks
 
 # Keep the top's wires off the partitions below TopMetal1, which the partition routes itself, whatever its
@@ -47,6 +48,24 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
 puts "Padded [llength $padded] cells by $padding_sites sites a side"
+
+# Put each port's buffer with its logic: streams in the corridor, the rest in the crossbar strip
+proc group_port_buffers {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET}} {
+      continue
+    }
+    set group [$block findGroup [expr {[regexp {^(rx|tx)_} [$bterm getName]] ? "corridor" : "crossbar_strip"}]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getGroup] eq "NULL" && [string match CORE* [[$inst getMaster] getType]]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
 
 # Buffer the ports, which puts the stream repeaters at their pins
 buffer_ports -buffer_cell $port_buffer

@@ -1,6 +1,7 @@
 # swp_top stage set-up
 
 source flow/common/stage.tcl
+source flow/swp_top/regions.tcl
 
 # Read the partition's view of the same corner beside the kit's
 proc read_timing_views {} {

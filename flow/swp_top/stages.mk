@@ -16,12 +16,12 @@ TOP_QUAD_LIB := $(TOP_QUAD_VIEWS)/swp_quad_slow.lib
 top_env = TOP_NETLIST=$(TOP_NETLIST) TOP_QUAD_LEF=$(TOP_QUAD_LEF) TOP_QUAD_LIB=$(TOP_QUAD_LIB) \
 	TOP_QUAD_VIEWS=$(TOP_QUAD_VIEWS) TOP_SDC=$(TOP_SDC_FILE) TOP_RESULTS=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
 	PNR_HOOKS=$(PNR_HOOKS)
-top_common = $(TOP_FLOW)/settings.tcl flow/common/kit.tcl
+top_common = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/database.tcl flow/common/kit.tcl
 
 # Stages behind placement use the shared stage set-up
 top_stage_env = $(top_env) DESIGN_CONFIG=$(TOP_FLOW)/config.tcl BUILD_DIR=$(TOP_BUILD) SDC=$(TOP_SDC_FILE) \
 	THREADS=$(TOP_THREADS) SIGNOFF_MODE=func
-top_stage_common = $(top_common) $(TOP_FLOW)/config.tcl $(TOP_FLOW)/stage.tcl flow/common/stage.tcl $(TOP_SDC_FILE) \
+top_stage_common = $(top_common) $(TOP_FLOW)/config.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/regions.tcl flow/common/stage.tcl $(TOP_SDC_FILE) \
 	$(TOP_QUAD_VIEWS)/swp_quad_slow.lib $(TOP_QUAD_VIEWS)/swp_quad_fast.lib $(wildcard $(PNR_HOOKS)/*.tcl)
 
 # Run a stage script, logging beside its database
@@ -47,13 +47,13 @@ $(TOP_QUAD_VIEWS)/%: $(TOP_QUAD_DIR)/%
 	@mkdir -p $(TOP_QUAD_VIEWS)
 	cp -p $(TOP_QUAD_DIR)/$* $@
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(top_common) $(TOP_NETLIST) $(TOP_QUAD_LEF)
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/strips.tcl $(TOP_FLOW)/scan.tcl $(top_common) $(TOP_NETLIST) $(TOP_QUAD_LEF)
 	$(call top_stage,1_floorplan,floorplan.tcl)
 
 $(TOP_BUILD)/2_pins.odb: $(TOP_FLOW)/pins.tcl $(top_common) $(TOP_BUILD)/1_floorplan.odb
 	$(call top_stage,2_pins,pins.tcl)
 
-$(TOP_BUILD)/3_macros.odb: $(TOP_FLOW)/macros.tcl $(top_common) $(TOP_BUILD)/2_pins.odb
+$(TOP_BUILD)/3_macros.odb: $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/strips.tcl $(top_common) $(TOP_BUILD)/2_pins.odb
 	$(call top_stage,3_macros,macros.tcl)
 
 $(TOP_BUILD)/4_grid.odb $(TOP_BUILD)/4_grid.def &: $(TOP_FLOW)/grid.tcl $(top_common) $(TOP_BUILD)/3_macros.odb
@@ -61,7 +61,7 @@ $(TOP_BUILD)/4_grid.odb $(TOP_BUILD)/4_grid.def &: $(TOP_FLOW)/grid.tcl $(top_co
 
 # Placement swaps the flops for scan flops first and stitches the chains after global placement
 $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def $(TOP_BUILD)/scan_chains.tsv &: $(TOP_FLOW)/place.tcl \
-		$(TOP_FLOW)/scan.tcl flow/common/scan.tcl flow/common/trees.tcl $(top_common) $(TOP_BUILD)/4_grid.odb \
+		$(TOP_FLOW)/regions.tcl $(TOP_FLOW)/scan.tcl flow/common/scan.tcl flow/common/trees.tcl $(top_common) $(TOP_BUILD)/4_grid.odb \
 		$(TOP_SDC_FILE) $(TOP_QUAD_LIB) $(TOP_QUAD_VIEWS)/scan_chains.tsv $(wildcard $(PNR_HOOKS)/top_*.tcl)
 	$(call top_stage,5_place,place.tcl)
 
