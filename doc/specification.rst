@@ -399,7 +399,8 @@ Floorplan
 
 Data enters at the south edge, crosses the partitions northward and meets
 the frame buffer north of them, so the die is laid out in bands from south
-to north.
+to north. The layout scripts derive every band from the synthesized netlist,
+with each flop counted at its scan twin's size.
 
 .. list-table::
    :header-rows: 1
@@ -408,34 +409,37 @@ to north.
      - Height (um)
      - Contents
    * - Stream corridor
-     - 80
+     - 83.16
      - the 384 stream pins and their repeaters
    * - Partition row
-     - 1310
-     - four ``swp_quad`` abreast, 935 um wide, 20 um channels
+     - 1409.94
+     - four ``swp_quad`` abreast, 1006.56 um wide, 20.16 um channels
    * - Crossbar strip
-     - 80
-     - channel buffers, bank matching, commit and enqueue registers
+     - @CROSSBAR@
+     - the crossbar's ports, returns and arbiters, banks 0 to 2's registers,
+       the buffer manager, register bus, TAP and BIST controller
    * - Bank row A
-     - 220
-     - banks 0 to 3 and the cell-link macro, pins south, 25 um gaps
+     - 223.02
+     - banks 0 to 2, the cell-link and descriptor macros, pins south, gaps
+       kept free for row B's buses
    * - Bank strip
-     - 170
-     - bank registers 4 to 7, the descriptor macro, buffer manager and
-       reference counts
+     - 83.16
+     - the wrappers and BIST engines of banks 3 to 7
    * - Bank row B
-     - 191
-     - banks 4 to 7, pins south
+     - 192.78
+     - banks 3 to 7, pins south
    * - North margin
      - 70
      - the two supply tap straps, 25 um wide each
 
-A partition is 935 by 1310 um (1:1.4), which puts 26,000 cells of about
-22 um2 at 62% of the area beside its two macros. The macros sit at its south
-edge with their pins facing north. Its 96 stream pins are on its south edge
-and about 470 other pins on its north edge, 1 um apart on Metal4. Partitions
-route Metal1 to Metal5, with the grid on Metal5 and TopMetal1. The top routes
-through TopMetal1, with the grid on TopMetal1 and TopMetal2.
+A partition is 1006.56 by 1409.94 um (1:1.40, 1.42 mm2). That puts its
+synthesized logic, 576,263 um2 of cells and 116,572 um2 more once its 8,031
+flops take their scan size, at 62% of the area beside its two macros
+(300,753 um2). The macros sit at its south edge with their pins facing
+north. Its 96 stream pins are on its south edge and about 470 other pins on
+its north edge, 0.96 um apart on Metal4. Partitions route Metal1 to Metal5,
+with the grid on Metal5 and TopMetal1. The top routes through TopMetal1,
+with the grid on TopMetal1 and TopMetal2.
 
 All 384 stream pins are on the top's south edge in the MAC block's order:
 port 0 westmost, each port's 24 pins together. Because port ``p`` belongs to
@@ -443,10 +447,49 @@ partition ``p mod 4``, up to 192 stream wires cross the corridor at the
 centre, on Metal3 and Metal5, so supply vias are kept out of it. Control, TAP
 and scan pins are on the west edge.
 
-At these sizes the outline is about 3.84 by 2.07 mm, 7.9 mm2, above the
-7 mm2 bound. The outline is derived from measured areas after synthesis, and
-``STAGE_DEPTH`` is set to bring the partition nearest 26,000 cells. If the
-bound is still missed, the figure and its cause are recorded in ``runs/``.
+The crossbar strip is sized for its wires, not its cells. About 1,700 wires
+cross the die's centre line north of the partitions, chiefly the buffer
+manager's own (480), the banks' (about 520), those of the partitions'
+channel, buffer manager and register pins (about 510) and the register bus
+(about 70). A strip
+offers 3.69 horizontal tracks per um of height on Metal3 and Metal5 after
+the global router's reserve, and the macro rows only Metal5, reached over
+TopMetal1. The strip is therefore sized at 28% of its logic, which gives it
+about 2,700 tracks; at 60% it would be 340 um high and the route short by
+well over 100,000 tracks. The bank strip's floor of 80 um, which keeps
+room for both rows' halos and row B's pin wires, leaves its logic at about
+32%.
+
+The top's die is therefore @WIDTH@ by @HEIGHT@ um, @AREA@ mm2, against
+the goal of 10 mm2 in the limits. Its parts measure as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (mm2)
+   * - Four partitions
+     - 5.68
+   * - Ten top macros
+     - 1.38
+   * - Top logic at 60% (940,409 um2 with flops at scan size)
+     - 1.57
+   * - Corridor, channels, margins and north tap margin across the die
+     - 0.74
+   * - Sum
+     - 9.37
+
+The four partitions and the top's macros alone take 7.06 mm2, so the 7 mm2
+of the original estimate cannot hold at the measured cell areas: the
+partition synthesizes to 26,344 cells and the top to 42,286 (both without
+buffers), against the 26,000 and 22,000 planned. The 10 mm2 goal leaves
+about 0.6 mm2 for everything that the macro rows and strips cannot pack.
+Five outlines that meet or nearly meet it were placed and routed globally,
+with the strips at 60%, the logic fenced by bank and channel, the banks
+mirrored to face one strip, the banks standing in columns, and the buffer
+manager in a block of its own. None routed: the best left 33,000 tracks
+short. ``runs/2026-12-24-top-outline.rst`` gives each attempt's figures and
+cause. The goal stays open in ``signoff/pending``.
 
 Power grid
 ----------
@@ -519,11 +562,12 @@ Budgets
    * - Budget
      - Figure
    * - Partition cells
-     - 26,000 (the specification's limit allows 78,000 synthesized)
+     - 26,000 planned; 26,344 synthesized without buffers (the limits allow
+       78,000)
    * - Top cells
-     - 22,000 (66,000)
+     - 22,000 planned; 42,286 synthesized without buffers (66,000)
    * - Outline
-     - within 7 mm2
+     - 10 mm2 (goal in the limits); partition 1.5 mm2
    * - First byte after last byte, no contention
      - 24 cycles
    * - Line rate, back-to-back 64-byte frames
@@ -534,3 +578,62 @@ Budgets
      - at most 1,100 flops, within 2% of the mean
    * - Static IR at 1.0 times the heavier workload
      - 0.9% top, 0.7% partition
+
+The plan gave the top 22,000 cells in all. Synthesis gives the units below
+(cells other than buffers, counted in the floorplan's database, and their
+area before scan). The plan's figure is
+corrected to the measured one, because each unit is built as its function
+needs. The reference counts are 256 five-bit counts that each take up to
+four releases and a commit in one cycle, which is about 50 cells a count,
+and the queue of counts that reached zero searches all 256. Each bank's BIST
+engine is a march C- sequencer with its own address and data generators and
+its comparator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - Reference counts (``u_bm/u_refcount``)
+     - 14,651
+     - 201,803
+   * - Commit queues (``u_bm/u_commit``)
+     - 3,570
+     - 91,326
+   * - Cell links and free lists (``u_bm/u_links``)
+     - 3,011
+     - 65,456
+   * - Descriptor pool (``u_bm/u_pool``)
+     - 1,961
+     - 33,383
+   * - Descriptor memory port and BIST (``u_bm/u_desc``)
+     - 773
+     - 14,412
+   * - Buffer manager's own logic
+     - 1,161
+     - 30,077
+   * - Eight banks: input registers, wrappers, BIST engines
+     - 9,869
+     - 176,151
+   * - Four write ports
+     - 1,586
+     - 67,989
+   * - Four read returns
+     - 1,604
+     - 27,739
+   * - Four read ports
+     - 401
+     - 16,150
+   * - Crossbar's own logic (arbitration, request regrouping)
+     - 2,366
+     - 20,606
+   * - Register bus and its crossing
+     - 789
+     - 21,859
+   * - TAP, BIST controller, BAG tick, reset synchronizers
+     - 530
+     - 9,898
+   * - Top in all
+     - 42,272
+     - 776,849
