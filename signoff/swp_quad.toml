@@ -93,7 +93,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the chains' ends, added by the layout flow"
 
-# Power and drop while all 18 march engines run, the heavier of the two workloads (runs/2026-12-24-power.md). The
+# Power and drop while all 18 march engines run, the heavier of the two workloads (runs/2026-12-24-power.rst). The
 # top feeds each TopMetal1 stripe at the partition's north edge and nowhere else.
 [power]
 workload = "test=bist"

@@ -105,7 +105,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the chains' ends and where a chain passes from clk to reg_clk flops, added by the layout flow"
 
-# Power and drop while all 18 march engines run, the heavier of the two workloads (runs/2026-12-24-power.md), from
+# Power and drop while all 18 march engines run, the heavier of the two workloads (runs/2026-12-24-power.rst), from
 # six taps per rail on the north edge, as the grid stage prints them
 [power]
 workload = "test=bist"

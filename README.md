@@ -19,11 +19,11 @@ are in `tools/README.rst`. The project needs the installed sign-off command
 Both levels are signed off: on the build of commit `458cae2`'s sources, the
 partition's whole sign-off run gave SIGNOFF PASS (28 checks) and then the top's
 gave SIGNOFF PASS (30 checks), with nothing in `signoff/pending`
-(`runs/2026-12-24-whole-signoff.md`). `make signoff` rebuilds both levels, runs
+(`runs/2026-12-24-whole-signoff.rst`). `make signoff` rebuilds both levels, runs
 the project's own checks and then both sign-off runs. CI (`.ci/run`) passed all
 19 steps on a fresh clone of commit `34f4d56` in 45 minutes.
 The RTL is frozen at commit `d83a3d8`, with one change since for a failing test
-(`runs/2026-12-24-rtl-freeze.md`). The table's figures come from that build
+(`runs/2026-12-24-rtl-freeze.rst`). The table's figures come from that build
 (bench in Verilator, flows at 8 threads), with sign-off's figures where its runs
 gave them.
 
@@ -55,7 +55,7 @@ cells and its crossbar strip is sized for its wires. The top's mutant check
 passes its bars (86.7% and 80%) with eight survivors that have no better test
 yet. DRC did not check density, and the top's equivalence check rests 2 of
 32,956 compare points on random simulation. The twelve bench runs take 44 s,
-over the 40 s aim. `runs/2026-12-24-whole-signoff.md` lists these.
+over the 40 s aim. `runs/2026-12-24-whole-signoff.rst` lists these.
 
 ## Use
 
