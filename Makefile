@@ -183,25 +183,25 @@ CI_OUT := $(BUILD)/signoff
 .PHONY: ci-bench-quad ci-bench-top ci-mutants-quad ci-mutants-top ci-coverage-quad ci-coverage-top ci-flow-quad ci-flow-top ci-layout-quad ci-layout-top ci-early-quad ci-early-top \
 	ci-floorplan
 
-# Each sign-off run gets a folder of its own, since a run empties it
+# Each sign-off run gets a folder of its own, since a run empties it, and THREADS cores
 ci-bench-quad:
-	$(SIGNOFF) run signoff/swp_quad.toml --only lock,design,bench --out $(CI_OUT)/quad_bench
+	$(SIGNOFF) run signoff/swp_quad.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/quad_bench
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/swp_top.toml --only lock,design,bench --out $(CI_OUT)/top_bench
+	$(SIGNOFF) run signoff/swp_top.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/top_bench
 
 ci-mutants-quad:
-	$(SIGNOFF) run signoff/swp_quad.toml --only mutants --out $(CI_OUT)/quad_mutants
+	$(SIGNOFF) run signoff/swp_quad.toml -j $(THREADS) --only mutants --out $(CI_OUT)/quad_mutants
 
 ci-mutants-top:
-	$(SIGNOFF) run signoff/swp_top.toml --only mutants --out $(CI_OUT)/top_mutants
+	$(SIGNOFF) run signoff/swp_top.toml -j $(THREADS) --only mutants --out $(CI_OUT)/top_mutants
 
 # Coverage of the RTL by the bench, from RTL freeze on
 ci-coverage-quad:
-	$(SIGNOFF) run signoff/swp_quad.toml --only coverage --out $(CI_OUT)/quad_coverage
+	$(SIGNOFF) run signoff/swp_quad.toml -j $(THREADS) --only coverage --out $(CI_OUT)/quad_coverage
 
 ci-coverage-top:
-	$(SIGNOFF) run signoff/swp_top.toml --only coverage --out $(CI_OUT)/top_coverage
+	$(SIGNOFF) run signoff/swp_top.toml -j $(THREADS) --only coverage --out $(CI_OUT)/top_coverage
 
 # The flow at full size, as far as each level goes so far
 ci-flow-quad: views-quad
@@ -210,18 +210,18 @@ ci-flow-top: synth-top top-gds
 
 # Slack, drive limits and router violations of the routed partition
 ci-layout-quad: ci-flow-quad
-	$(SIGNOFF) run signoff/swp_quad.toml --only slack,electrical,routing --out $(CI_OUT)/quad_layout
+	$(SIGNOFF) run signoff/swp_quad.toml -j $(THREADS) --only slack,electrical,routing --out $(CI_OUT)/quad_layout
 
 # Slack, drive limits and router violations of the routed top
 ci-layout-top: ci-flow-top
-	$(SIGNOFF) run signoff/swp_top.toml --only slack,electrical,routing --out $(CI_OUT)/top_layout
+	$(SIGNOFF) run signoff/swp_top.toml -j $(THREADS) --only slack,electrical,routing --out $(CI_OUT)/top_layout
 
 # Constraints and taps of each level before routing
 ci-early-quad: ci-flow-quad
-	$(SIGNOFF) run signoff/swp_quad.toml --early $(QUAD_DIR)/3_place.def --out $(CI_OUT)/quad_early
+	$(SIGNOFF) run signoff/swp_quad.toml -j $(THREADS) --early $(QUAD_DIR)/3_place.def --out $(CI_OUT)/quad_early
 
 ci-early-top: ci-flow-top
-	$(SIGNOFF) run signoff/swp_top.toml --early $(TOP_BUILD)/5_place.def --out $(CI_OUT)/top_early
+	$(SIGNOFF) run signoff/swp_top.toml -j $(THREADS) --early $(TOP_BUILD)/5_place.def --out $(CI_OUT)/top_early
 
 # Floorplan and scan targets, and the checks seen to fail on bad inputs
 ci-floorplan: ci-flow-quad ci-flow-top

@@ -121,11 +121,17 @@ top-route-global: $(TOP_BUILD)/8_groute.odb
 top-route: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/swp_top.gds top-pictures-final
 
-# Draw the placement and the grid from the placed DEF, and the routed top from the final DEF
-top-pictures: $(TOP_BUILD)/5_place.def
+# Draw the placement and the grid from the placed DEF, and the routed top from the final DEF. The pictures are file
+# targets, so that the CI steps that name top-gds after the flow do not draw them again.
+top_pictures = $(foreach kind,$(1) $(1)_grid $(1)_small,$(TOP_BUILD)/swp_top_$(kind).png)
+
+top-pictures: $(call top_pictures,place)
+top-pictures-final: $(call top_pictures,final)
+
+$(call top_pictures,place) &: $(TOP_BUILD)/5_place.def $(TOP_FLOW)/pictures.tcl
 	$(top_env) QT_QPA_PLATFORM=offscreen $(GUI_TOOL) -no_init -exit $(TOP_FLOW)/pictures.tcl
 
-top-pictures-final: $(TOP_BUILD)/final.def
+$(call top_pictures,final) &: $(TOP_BUILD)/final.def $(TOP_FLOW)/pictures.tcl
 	$(top_env) TOP_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(GUI_TOOL) -no_init -exit $(TOP_FLOW)/pictures.tcl
 
 # Hold the placed design to the floorplan and scan targets
