@@ -93,7 +93,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the chains' ends, added by the layout flow"
 
-# Power and drop while all 18 march engines run, the heavier of the two workloads (runs/2026-12-24-power.md). The
+# Power and drop while all 18 march engines run, the heavier of the two workloads (runs/2026-12-24-power.rst). The
 # top feeds each TopMetal1 stripe at the partition's north edge and nowhere else. The sources below are generated
 # by scripts/power_sources.tcl (make quad-power-sources) from the stripes that the power grid stage lists, each on
 # its stripe's centre line 1 um inside the north edge.
