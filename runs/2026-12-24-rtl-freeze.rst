@@ -20,6 +20,12 @@ Changes after the freeze
      - A failing test: the bench's new monitor of every memory port (design review finding 9) failed bench run
        ``bist`` on 18 memories, whose first BIST access fell in the cycle after ``A_BIST_EN`` rose, which the
        memories' datasheet forbids
+   * - A commit's port count (``set_value``) is a carry-save tree of full adders instead of a loop of
+       one-bit additions (``rtl/top/swp_bm_refcount.v``, commit 2fae546)
+     - A report: sign-off's proof of the top's netlist against the RTL left bits 1 and 2 of ``set_value``
+       undecided at its effort limit and rested them on random simulation
+       (``runs/2026-12-24-equivalence.rst``); the tree is the same function and gives the proof matching
+       adders
 
 All twelve bench runs pass, the partition's whole sign-off run passes, and the mutant
 check of the partition passes its bars.

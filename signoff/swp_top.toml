@@ -111,5 +111,5 @@ reason = "lockup latches at the chains' ends and where a chain passes from clk t
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-sources.VDD = [["TopMetal2", 351.84, 2769.12], ["TopMetal2", 1055.52, 2769.12], ["TopMetal2", 1759.20, 2769.12], ["TopMetal2", 2462.88, 2769.12], ["TopMetal2", 3166.56, 2769.12], ["TopMetal2", 3870.24, 2769.12]]
-sources.VSS = [["TopMetal2", 351.84, 2799.12], ["TopMetal2", 1055.52, 2799.12], ["TopMetal2", 1759.20, 2799.12], ["TopMetal2", 2462.88, 2799.12], ["TopMetal2", 3166.56, 2799.12], ["TopMetal2", 3870.24, 2799.12]]
+sources.VDD = [["TopMetal2", 344.04, 2738.88], ["TopMetal2", 1032.12, 2738.88], ["TopMetal2", 1720.20, 2738.88], ["TopMetal2", 2408.28, 2738.88], ["TopMetal2", 3096.36, 2738.88], ["TopMetal2", 3784.44, 2738.88]]
+sources.VSS = [["TopMetal2", 344.04, 2768.88], ["TopMetal2", 1032.12, 2768.88], ["TopMetal2", 1720.20, 2768.88], ["TopMetal2", 2408.28, 2768.88], ["TopMetal2", 3096.36, 2768.88], ["TopMetal2", 3784.44, 2768.88]]
