@@ -415,7 +415,7 @@ with each flop counted at its scan twin's size.
      - 1409.94
      - four ``swp_quad`` abreast, 1006.56 um wide, 20.16 um channels
    * - Crossbar strip
-     - @CROSSBAR@
+     - 733.32
      - the crossbar's ports, returns and arbiters, banks 0 to 2's registers,
        the buffer manager, register bus, TAP and BIST controller
    * - Bank row A
@@ -455,12 +455,12 @@ channel, buffer manager and register pins (about 510) and the register bus
 offers 3.69 horizontal tracks per um of height on Metal3 and Metal5 after
 the global router's reserve, and the macro rows only Metal5, reached over
 TopMetal1. The strip is therefore sized at 28% of its logic, which gives it
-about 2,700 tracks; at 60% it would be 340 um high and the route short by
+about 2,700 tracks; at 60% it would be 341 um high and the route short by
 well over 100,000 tracks. The bank strip's floor of 80 um, which keeps
 room for both rows' halos and row B's pin wires, leaves its logic at about
 32%.
 
-The top's die is therefore @WIDTH@ by @HEIGHT@ um, @AREA@ mm2, against
+The top's die is therefore 4128.48 by 2795.38 um, 11.54 mm2, against
 the goal of 10 mm2 in the limits. Its parts measure as follows:
 
 .. list-table::
@@ -472,16 +472,16 @@ the goal of 10 mm2 in the limits. Its parts measure as follows:
      - 5.68
    * - Ten top macros
      - 1.38
-   * - Top logic at 60% (940,409 um2 with flops at scan size)
-     - 1.57
+   * - Top logic at 60% (924,083 um2 with flops at scan size)
+     - 1.54
    * - Corridor, channels, margins and north tap margin across the die
-     - 0.74
+     - 0.78
    * - Sum
-     - 9.37
+     - 9.38
 
 The four partitions and the top's macros alone take 7.06 mm2, so the 7 mm2
 of the original estimate cannot hold at the measured cell areas: the
-partition synthesizes to 26,344 cells and the top to 42,286 (both without
+partition synthesizes to 26,348 cells and the top to 40,138 (both without
 buffers), against the 26,000 and 22,000 planned. The 10 mm2 goal leaves
 about 0.6 mm2 for everything that the macro rows and strips cannot pack.
 Five outlines that meet or nearly meet it were placed and routed globally,
@@ -562,10 +562,10 @@ Budgets
    * - Budget
      - Figure
    * - Partition cells
-     - 26,000 planned; 26,344 synthesized without buffers (the limits allow
+     - 26,000 planned; 26,348 synthesized without buffers (the limits allow
        78,000)
    * - Top cells
-     - 22,000 planned; 42,286 synthesized without buffers (66,000)
+     - 22,000 planned; 40,138 synthesized without buffers (66,000)
    * - Outline
      - 10 mm2 (goal in the limits); partition 1.5 mm2
    * - First byte after last byte, no contention
@@ -596,44 +596,44 @@ its comparator.
      - Cells
      - Area (um2)
    * - Reference counts (``u_bm/u_refcount``)
-     - 14,651
-     - 201,803
+     - 13,967
+     - 197,428
    * - Commit queues (``u_bm/u_commit``)
-     - 3,570
-     - 91,326
+     - 3,518
+     - 90,903
    * - Cell links and free lists (``u_bm/u_links``)
-     - 3,011
-     - 65,456
+     - 2,935
+     - 64,995
    * - Descriptor pool (``u_bm/u_pool``)
-     - 1,961
-     - 33,383
+     - 1,949
+     - 33,276
    * - Descriptor memory port and BIST (``u_bm/u_desc``)
-     - 773
-     - 14,412
+     - 725
+     - 14,096
    * - Buffer manager's own logic
-     - 1,161
-     - 30,077
+     - 1,173
+     - 30,028
    * - Eight banks: input registers, wrappers, BIST engines
-     - 9,869
-     - 176,151
+     - 8,939
+     - 169,982
    * - Four write ports
-     - 1,586
-     - 67,989
+     - 1,561
+     - 67,835
    * - Four read returns
-     - 1,604
-     - 27,739
+     - 1,610
+     - 27,775
    * - Four read ports
      - 401
-     - 16,150
+     - 16,143
    * - Crossbar's own logic (arbitration, request regrouping)
-     - 2,366
-     - 20,606
+     - 2,069
+     - 18,768
    * - Register bus and its crossing
-     - 789
-     - 21,859
+     - 756
+     - 21,606
    * - TAP, BIST controller, BAG tick, reset synchronizers
-     - 530
-     - 9,898
+     - 521
+     - 9,857
    * - Top in all
-     - 42,272
-     - 776,849
+     - 40,124
+     - 762,692
