@@ -8,10 +8,11 @@ scan on the west edge and the supply taps on the north edge. The block
 routes every layer up to TopMetal1 and uses TopMetal1 and TopMetal2 for its
 grid. Plan no chip wires across it. The east edge has no pins.
 
-Figures marked *current build* come from the build of the whole sign-off
-runs recorded in ``runs/``. The top's outline is still being reduced, so
-positions and drops will change, while the rules that set them will not.
-On the current build the die is 4222.08 by 2825.62 um.
+Figures marked *current build* come from the latest layouts of both
+levels. On the current build the die is 4128.48 by 2795.38 um, and each
+partition is 1006.56 by 1409.94 um, placed every 1026.72 um. The top's
+outline is still above its goal and may be reduced, so positions and drops
+can change, while the rules that set them will not.
 
 Pins
 ----
@@ -43,10 +44,10 @@ Pins
      - six ``VDD`` and six ``VSS`` taps
      - see Supply
 
-On the current build the stream pins are 10.56 um apart, from x = 88.80 um
-(``rx_tdata[7]``) to x = 4133.28 um (``tx_tready[15]``). The control group
-spans y = 2054.26 to 2256.66 um and the scan group y = 1840.86 to
-2054.26 um. The pin placer orders the pins within each west group. Take
+On the current build the stream pins are 10.56 um apart, from x = 42.24 um
+(``rx_tdata[7]``) to x = 4086.72 um (``tx_tready[15]``). The control group
+spans y = 2024.02 to 2226.42 um and the scan group y = 1810.62 to
+2024.02 um. The pin placer orders the pins within each west group. Take
 their positions from the abstract LEF.
 
 Stream order
@@ -95,11 +96,11 @@ lies north of the VDD strap.
    * - TopMetal1
      - north-south straps in line with the partitions' supply stripes, which
        they meet at the partitions' north edge
-     - 4.37 um every 43.76 um per rail, 10% of the layer per rail (current
+     - 4.27 um every 42.78 um per rail, 10% of the layer per rail (current
        build)
    * - TopMetal1
      - one extra VDD strap in each channel between partitions
-     - 2.15 um (current build)
+     - 1.95 to 1.96 um (current build)
    * - Metal5
      - straps over each SRAM's Metal4 supply pins
      - 3 um every 60 um
@@ -107,9 +108,9 @@ lies north of the VDD strap.
      - standard cell rails
      - 0.44 um
 
-On the current build the taps stand at x = 351.84, 1055.52, 1759.20,
-2462.88, 3166.56 and 3870.24 um, with VDD at y = 2769.12 um and VSS at
-y = 2799.12 um.
+On the current build the taps stand at x = 344.04, 1032.12, 1720.20,
+2408.28, 3096.36 and 3784.44 um, with VDD at y = 2738.88 um and VSS at
+y = 2768.88 um.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -129,21 +130,21 @@ because the top feeds each partition at its north edge.
      - Measured worst drop at 1.0 times (current build)
    * - ``swp_top``
      - 0.9%
-     - 0.80% VDD, 0.82% VSS (9.86 mV)
+     - *not yet measured*, to come from the top's whole sign-off run
    * - ``swp_quad``
      - 0.7%
-     - 0.29% (3.48 mV)
+     - 0.26% VDD, 0.27% VSS (3.23 mV)
    * - Both
      - 1.6%
-     - 1.11%, which is 1.39% at 1.25 times
+     - *not yet measured*, the sum of the two rows above
 
-The measured drops therefore leave 0.61% (7.3 mV) at 1.25 times of the 2%,
-or 0.49% at 1.0 times, which you can spend between your supply and the
-taps if your chip holds the core's cells to the same 2%. Adding the two
-levels' worst drops is pessimistic, since they do not fall on the same
-cell. Sign-off measured 283.9 mW for the whole block in the BIST window at
-the typical corner (current build), which is 237 mA per rail, 296 mA at
-1.25 times, or about 49 mA per tap.
+What remains of the 2% once the measured drops are taken at 1.25 times
+can be spent between your supply and the taps, if your chip holds the
+core's cells to the same 2%. Adding the two levels' worst drops is
+pessimistic, since they do not fall on the same cell. The block's power in
+the BIST window at the typical corner is *not yet measured* on the current
+build and will also come from the top's whole sign-off run. Divided by
+1.2 V it gives the current per rail, which the rail's six taps share.
 
 Clocks
 ------
@@ -163,15 +164,15 @@ variation.
    * - ``clk``
      - 8 ns, 40 ns in shift
      - the clock of the MAC block's stream registers
-     - 2.80 to 3.64 ns, 1.16 to 1.47 ns
+     - 2.53 to 3.54 ns, 0.97 to 1.46 ns
    * - ``reg_clk``
      - 20 ns, 40 ns in shift
      - the register master's clock, asynchronous to ``clk``
-     - 0.74 to 0.84 ns, 0.29 to 0.33 ns
+     - 0.67 to 0.79 ns, 0.26 to 0.32 ns
    * - ``tck``
      - 50 ns
      - the TCK pin, asynchronous to both
-     - 0.26 to 0.29 ns, 0.11 to 0.12 ns
+     - 0.70 to 0.78 ns, 0.28 to 0.31 ns
 
 The insertion delays are those of the flat timing run, from the clock pin
 to the registers of the top and the partitions. The port budgets count
@@ -279,7 +280,7 @@ You must add the TDO retiming register: a flop on the falling edge of
 ``tck`` between ``tdo`` and the chip's TDO pin, so that the pin changes on
 the falling edge as IEEE 1149.1 requires. The block's constraints give
 ``tdo`` 25 ns outside, which makes it valid at the falling edge. On the
-current build it leaves the pin 0.71 ns after ``tck`` at the slow corner.
+current build it leaves the pin 2.56 ns after ``tck`` at the slow corner.
 The block drives ``tdo`` low outside Shift-DR and Shift-IR and has no
 enable output. A chip that needs a high-impedance TDO outside the shift
 states must make that enable itself.
@@ -391,9 +392,13 @@ corners, so no figure rests on a typical-only SRAM model. Because the
 partitions' views are an abstract, a slack at a partition pin in the top's
 views is an estimate. The flat timing run, which reads the partitions'
 gates and parasitics, found the views kinder than the gates by at most
-0.20 ns of setup and 0.22 ns of hold at a partition pin, and it closes in
-every mode at both corners with +0.286 ns of setup at the slow corner and
-+0.044 ns of hold at the fast corner (current build).
+0.10 ns of setup and 0.14 ns of hold at a partition pin. The exception is
+``rst_n`` in the test modes, by up to 4.39 ns, because the views end it
+at the partition's pin with the setup check of its reset synchronizer,
+while in those modes it passes straight through to every flop's clear. The
+flat run closes in every mode at both corners, with a worst setup slack of
++0.177 ns at the slow corner and a worst hold slack of +0.033 ns at the
+fast corner (current build).
 
 Hand-off views
 --------------
