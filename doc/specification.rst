@@ -340,7 +340,7 @@ the test enable is constant and only the enable is timed. ``make
 clock-gates`` reads each routed level in every mode at both corners and
 fails when a gate has no clock, when an input that switches has no setup
 or hold check, or when a check fails. The table gives its result on the
-current build, the one of the whole sign-off runs in ``runs/``.
+current build, at the outline that the section Floorplan gives.
 
 .. list-table::
    :header-rows: 1
@@ -355,26 +355,26 @@ current build, the one of the whole sign-off runs in ``runs/``.
      - func, capture, bist
      - 101
      - 101
-     - 2.255, 5.632
-     - 0.965, 0.356
+     - 2.097, 5.644
+     - 0.796, 0.332
    * - ``swp_top``
      - shift
      - 202
      - 0
-     - 15.947, 19.486
-     - 0.965, 0.356
+     - 15.624, 19.413
+     - 0.796, 0.332
    * - ``swp_quad``
      - func, capture, bist
      - 145
      - 145
-     - 0.968, 2.274
-     - 0.820, 0.274
+     - 1.464, 2.261
+     - 0.853, 0.292
    * - ``swp_quad``
      - shift
      - 290
      - 0
-     - 18.008, 22.173
-     - 0.820, 0.274
+     - 17.531, 21.897
+     - 0.853, 0.292
 
 ``make clock-gates-bad`` shows the check failing on the top's constraints
 with ``reg_clk`` removed, which leaves the two register port gates on that
