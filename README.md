@@ -75,5 +75,7 @@ over the 40 s aim. `runs/2026-12-24-whole-signoff.rst` lists these.
     make views-check views-check-bad   # the top's abstract and Liberty read back in a chip, against sign-off
     make images          # the layout pictures in doc/images, from the flows' pictures
 
-The test command is `bash .ci/run`, which CI runs. `build/` may be a link to a
-cache folder.
+The test command is `bash .ci/run`, which CI runs. It runs its steps side by
+side, each at a fixed thread count within the machine's 15 cores, starts a step
+only when the layouts that it reads are built, and keeps each step's log in
+`build/ci/`. `build/` may be a link to a cache folder.
