@@ -18,46 +18,59 @@ are in `tools/README.rst`. The project needs the installed sign-off command
 
 ## Status
 
-Both levels are signed off: on the build of commit `458cae2`'s sources, the
-partition's whole sign-off run gave SIGNOFF PASS (28 checks) and then the top's
-gave SIGNOFF PASS (30 checks), with nothing in `signoff/pending`
-(`runs/2026-12-24-whole-signoff.rst`). `make signoff` rebuilds both levels, runs
-the project's own checks and then both sign-off runs. CI (`.ci/run`) passed all
-19 steps on a fresh clone of commit `34f4d56` in 45 minutes.
-The RTL is frozen at commit `d83a3d8`, with one change since for a failing test
-(`runs/2026-12-24-rtl-freeze.rst`). The table's figures come from that build
-(bench in Verilator, flows at 8 threads), with sign-off's figures where its runs
+Release 1.0 (@RELEASE@) is not signed off at the top: the top's outline misses
+the 10 mm2 goal of its limits and stands in `signoff/pending`, so its whole
+sign-off run gives SIGNOFF OPEN. The partition is signed off.
+
+- Partition, at the specification's 62% (1006.56 x 1409.94 um, 1.42 mm2): the
+  whole run with `--record` and the `--release` run both gave SIGNOFF PASS
+  (29 and 30 checks), with the outline goal in.
+- Top, 4128.48 x 2795.38 um (11.54 mm2): the whole run with `--record` gave SIGNOFF OPEN (28 checks pass): every check passes but the outline goal and the netlist runs at random start seed 2, both listed in `signoff/pending` (`runs/2026-12-24-release.rst`). The `--release` run gave SIGNOFF FAIL on those two and on the record of the earlier top, which the `--record` run has since replaced.
+- `make signoff` ran once from a fresh clone of commit `629b05d` into an empty
+  `build/`: it rebuilt both levels with layouts equal byte for byte to the
+  working build's, passed every own check with its bad cases and gave the
+  partition SIGNOFF PASS. Its top run was stopped once its netlist simulation
+  check failed; the top's runs above are on the working build.
+
+The figures below come from the build of commit `629b05d`'s sources (flows at 8
+threads; the same layouts at any thread count), from sign-off's runs where they
 gave them.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Clock, slow corner | 125 MHz | partition setup +0.462 ns, hold +0.039 ns; top setup +0.277 ns, hold +0.042 ns (sign-off); flat timing across both levels passes in all four modes at both corners, shift and capture +0.290 ns |
-| Partition cells | 26,000 planned (52,000 allowed) | 27,608 synthesized at `STAGE_DEPTH` 6 (26,344 without buffers and ties) |
-| Top cells | 22,000 planned (44,000 allowed) | 45,073 synthesized, 42,270 without buffers and ties |
-| Outline | 7 mm2 | 11.93 mm2 (4222 x 2826 um; partition 1030 x 1442 um), missed |
-| Line rate, 64-byte frames | 100% | 100.00% (bench run `workload`) |
-| Line rate, 65-byte frames | 100% | 100.00% (`line65`, and `mixed` after mixed lengths) |
-| First byte after last byte | 24 cycles | 24 cycles |
-| BIST, 18 macros | 50,000 cycles | 36,157 cycles from BIST_START to done on the final netlist, all pass; a planted fault flags its macro alone |
-| Scan chains | at most 1,100 flops | 12 per partition (669 or 670), 48 at the top (869 or 870) |
-| Power, heavier workload (BIST) | measured | 283.9 mW for the whole core, each partition 37.6 mW (sign-off) |
-| Static IR drop | 0.7% partition, 0.9% top | 0.29% partition, 0.82% top, in the BIST window |
-| DRC, router and kit deck | 0 | 0 at both levels; LVS clean at both |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock, slow corner | 125 MHz | partition setup +0.268 ns, hold +0.059 ns; top setup +0.050 ns, hold +0.030 ns; flat timing across both levels passes in all four modes at both corners | sign-off, `make flat` |
+| Partition outline | 1:1.4 at 62%, 1.5 mm2 goal | 1006.56 x 1409.94 um, 1.42 mm2, 61.9% | sign-off goals, `make check-quad` |
+| Top outline | 10 mm2 goal, top logic at 60% | 11.54 mm2, crossbar strip at 28.7%, bank strip at 27.2%: open | sign-off goals, `make top-check-floorplan` |
+| Partition cells | 26,000 planned | 27,610 synthesized, 26,348 without buffers | synthesis |
+| Top cells | 22,000 planned | 42,677 synthesized, 40,138 without buffers | synthesis |
+| Line rate, 64-byte frames | 100% | 100.00% | bench run `workload` |
+| Line rate, 65-byte frames | 100% | 100.00% | `line65`, `mixed` |
+| First byte after last byte | 24 cycles | 24 cycles | bench |
+| BIST, 18 macros | 50,000 cycles | 36,157 cycles from BIST_START to done on the final netlist, all pass; a planted fault flags its macro alone | `make gate-final` |
+| Scan chains | at most 1,100 flops, within 2% | 12 per partition (669 or 670), 48 at the top (869 or 870) | `make chains-summary` |
+| Power, heavier workload (BIST) | measured | partition 37.71 mW; top 283.4 mW for the whole core | sign-off |
+| Static IR drop | 0.7% partition, 0.9% top | partition 0.27%; top 0.84% | sign-off |
+| Coverage, mutants | bars of the limits | partition lines 99.35%, branches 98.50%, mutants 93.3% and 90%; top lines 99.14%, branches 96.83%, mutants 86.7% and 80% in the recorded run (93.3% and 85% with the bench commits after it) | sign-off |
+| DRC, router and kit deck | 0 | 0 at the partition; top 0; LVS clean at both levels | sign-off |
 
-Closed: the RTL of both levels and the bench (all twelve runs pass, and the
-multicast power run), constraints in four modes, both layouts to GDS, both
-sign-off runs, equivalence of the netlists with the RTL, the scan shift runs of
-both levels, the four-state runs, the TAP and BIST runs on the final netlist
-(started under traffic, with every memory port's enables watched around each
-change of its BIST enable), flat timing, and the utilization, skew and
-insertion-delay report (`make flat clock-report`).
+Closed: the RTL of both levels and the bench, constraints in four modes, both
+layouts to GDS, the partition's sign-off at its outline goal, equivalence of
+the netlists with the RTL (every compare point of the top now proved), the scan
+shift runs, the four-state runs, the TAP and BIST runs on the final netlists,
+flat timing, the clock gates' enables timed in every mode, the hand-off views
+and their read-back test.
 
-Open: the outline misses 7 mm2, because the top holds about twice the planned
-cells and its crossbar strip is sized for its wires. The top's mutant check
-passes its bars (86.7% and 80%) with eight survivors that have no better test
-yet. DRC did not check density, and the top's equivalence check rests 2 of
-32,956 compare points on random simulation. The twelve bench runs take 44 s,
-over the 40 s aim. `runs/2026-12-24-whole-signoff.rst` lists these.
+Open: the top's outline (five attempts at 10 mm2, none routed:
+`runs/2026-12-24-top-outline.rst`), and with it the floorplan check's two
+items for the strips at 60%. Sign-off's netlist runs of the top with random start values of
+seed 2 stop at time 0 on a BIST enable assertion; with assertions off the same
+run passes, and the project's own netlist runs pass. Five of the top's mutants
+survive with written arguments that no port sees them
+(`runs/2026-12-24-top-mutants.rst`). Run `mixed` reaches 100% of the 65-byte
+line rate only at the bench's exact timing: at clock periods of 7.97 to 8.05 ns
+it measured 99.48 to 99.83%. DRC does not check density, which the block leaves
+to the chip, and the top's equivalence job in the flow keeps eqcheck's control
+rule off (`tools/README.rst`).
 
 ## Use
 
