@@ -173,29 +173,34 @@ module swp_top_tb;
     end
   end
 
-  initial begin
-    reg_period = 20.03;
-    reg_clk = 1'b0;
-    #3.11;
-    forever begin
-      reg_clk = 1'b1;
-      #(reg_period / 2.0);
-      reg_clk = 1'b0;
-      #(reg_period / 2.0);
-    end
-  end
+  // reg_clk and tck skip the cycles that nothing uses, and otherwise keep the edges of clocks that run freely from
+  // 3.11 and 7.73 ns. Their logic holds its state meanwhile, so every run behaves as with free-running clocks and
+  // takes less simulation time. reg_clk runs while the register master is busy, for 16 cycles after that and after
+  // each change of rst_n or reg_rst_n, and while a test holds reg_users. tck runs while a test holds tck_users.
+  localparam longint REG_FIRST_PS = 3110;
+  localparam longint TCK_FIRST_PS = 7730;
+  localparam int REG_TAIL = 16;
+  int reg_quiet = 0;
+  int reg_users = 0;
+  int tck_users = 1;
+  logic reg_seen_rst_n = 1'b0;
+  logic reg_seen_reg_rst_n = 1'b0;
 
-  initial begin
-    tck_period = 49.93;
-    tck = 1'b0;
-    #7.73;
-    forever begin
-      tck = 1'b1;
-      #(tck_period / 2.0);
-      tck = 1'b0;
-      #(tck_period / 2.0);
-    end
-  end
+  // Time from the next rising edge of a free-running clock, and whether that clock is high now
+  function automatic real to_next_edge(input longint first_ps, input real period_ns, output bit high);
+    real time_ns;
+    longint now;
+    longint period;
+    longint phase;
+
+    // Take the time into a variable first, since Verilator truncates $realtime to whole units inside an expression
+    time_ns = $realtime;
+    now = longint'(time_ns * 1000.0);
+    period = longint'(period_ns * 1000.0);
+    phase = (now - first_ps) % period;
+    high = phase != 0 && phase < period / 2;
+    return (phase == 0) ? 0.0 : (period - phase) / 1000.0;
+  endfunction
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -435,6 +440,76 @@ module swp_top_tb;
   int reg_ack_cycle;
   bit reg_keep_on_reset = 0;
 
+  // On waking inside the high phase, a test that waits for the falling edge there gets a rising edge at once, on
+  // which nothing changes state. After a reset has ended, the clock waits for its next rising edge instead, so
+  // that the reset synchronizer is released on the same edge as with a free-running clock.
+  initial begin
+    real delay;
+    bit high;
+    reg_period = 20.03;
+    reg_clk = 1'b0;
+    #3.11;
+    forever begin
+      if (reg_quiet >= REG_TAIL && !reg_go && reg_users == 0 && rst_n === reg_seen_rst_n &&
+          reg_rst_n === reg_seen_reg_rst_n) begin
+        wait (reg_quiet < REG_TAIL || reg_go || reg_users > 0 || rst_n !== reg_seen_rst_n ||
+              reg_rst_n !== reg_seen_reg_rst_n);
+        delay = to_next_edge(REG_FIRST_PS, reg_period, high);
+        if (high && (reg_go || reg_users > 0) && !(rst_n === 1'b1 && reg_seen_rst_n !== 1'b1) &&
+            !(reg_rst_n === 1'b1 && reg_seen_reg_rst_n !== 1'b1)) begin
+          reg_clk = 1'b1;
+          #(delay - reg_period / 2.0);
+          reg_clk = 1'b0;
+          #(reg_period / 2.0);
+        end
+        else
+          #(delay);
+      end
+      reg_clk = 1'b1;
+      #(reg_period / 2.0);
+      reg_clk = 1'b0;
+      #(reg_period / 2.0);
+    end
+  end
+
+  initial begin
+    real delay;
+    bit high;
+    tck_period = 49.93;
+    tck = 1'b0;
+    #7.73;
+    forever begin
+      if (tck_users == 0) begin
+        wait (tck_users > 0);
+        delay = to_next_edge(TCK_FIRST_PS, tck_period, high);
+        if (high) begin
+          tck = 1'b1;
+          #(delay - tck_period / 2.0);
+          tck = 1'b0;
+          #(tck_period / 2.0);
+        end
+        else
+          #(delay);
+      end
+      tck = 1'b1;
+      #(tck_period / 2.0);
+      tck = 1'b0;
+      #(tck_period / 2.0);
+    end
+  end
+
+  // Count the reg_clk cycles in which the port has nothing to do, and start again at every change of a reset
+  always @(negedge reg_clk)
+    if (rst_n !== reg_seen_rst_n || reg_rst_n !== reg_seen_reg_rst_n) begin
+      reg_seen_rst_n = rst_n;
+      reg_seen_reg_rst_n = reg_rst_n;
+      reg_quiet = 0;
+    end
+    else if (reg_state == REG_IDLE && !reg_go && reg_req === 1'b0 && reg_ack === 1'b0 && reg_rst_n === 1'b1)
+      reg_quiet++;
+    else
+      reg_quiet = 0;
+
   always @(negedge reg_clk) begin
     if (reg_rst_n !== 1'b1) begin
       reg_req = 1'b0;
@@ -542,11 +617,13 @@ module swp_top_tb;
     tdo_retimed <= tdo;
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    tck_users++;
     @(negedge tck);
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
     tdo_value = tdo_retimed;
+    tck_users--;
   endtask
 
   task automatic tap_move(input bit tms_value);
@@ -920,9 +997,11 @@ module swp_top_tb;
         reg_rst_n = 1'b1;
       end
       begin
+        tck_users++;
         repeat (2) @(posedge tck);
         #(tck_period / 2.0);
         trst_n = 1'b1;
+        tck_users--;
       end
     join
   endtask
@@ -958,6 +1037,7 @@ module swp_top_tb;
     #(clk_period * 0.3);
     reset_all(1);
     wait_up();
+    tck_users--;
   endtask
 
   // Wait for initialization to end and the ports to open
@@ -1042,11 +1122,13 @@ module swp_top_tb;
   endfunction
 
   task automatic pulse_trst();
+    tck_users++;
     @(negedge tck);
     trst_n = 1'b0;
     repeat (2) @(posedge tck);
     @(negedge tck);
     trst_n = 1'b1;
+    tck_users--;
   endtask
 
   // Assert rst_n now for the given number of rising edges
@@ -1828,10 +1910,14 @@ module swp_top_tb;
     tap_load(IR_BIST_START);
     tap_cycle = cycle;
     waited = 0;
+
+    // Keep tck running in Run-Test/Idle, where the TAP raises its request
+    tck_users++;
     while (!bist_active && waited < 400) begin
       wait_cycles(1);
       waited++;
     end
+    tck_users--;
     if (!bist_active)
       fail("rx_tready did not fall within 400 cycles of BIST_START");
     tap_load(IR_BIST_STATUS);
@@ -2261,6 +2347,7 @@ module swp_top_tb;
     note("reg_rst_n alone in mid-traffic, then a read in the first reg_clk cycle");
     random_traffic(1500, 600, 10, 0, 30);
     wait_cycles(500);
+    reg_users++;
     @(negedge reg_clk);
     #(reg_period / 3.0);
     reg_rst_n = 1'b0;
@@ -2268,6 +2355,7 @@ module swp_top_tb;
     repeat (4) @(posedge reg_clk);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
+    reg_users--;
     reg_finish(value, ok);
     if (!ok || value !== ID_VALUE)
       fail($sformatf("read in the first cycle after reg_rst_n gives %h (answered %0d)", value, ok));
@@ -2281,6 +2369,7 @@ module swp_top_tb;
     tap_move(1'b0);
     for (int i = 0; i < 5; i++)
       tap_move(1'b0);
+    tck_users++;
     @(negedge tck);
     trst_n = 1'b0;
     repeat (2) @(posedge tck);
@@ -2288,6 +2377,7 @@ module swp_top_tb;
     trst_n = 1'b1;
     tms = 1'b0;
     @(posedge tck);
+    tck_users--;
     tap_dr(32, 64'h0, data);
     if (data[31:0] !== idcode)
       fail($sformatf("after trst_n in mid-scan the TAP reads %h, expected IDCODE %h", data[31:0], idcode));
@@ -2340,11 +2430,13 @@ module swp_top_tb;
         reg_rst_n = 1'b1;
       end
       begin
+        tck_users++;
         repeat (2) @(posedge tck);
         @(negedge tck);
         trst_n = 1'b1;
         tms = 1'b0;
         @(posedge tck);
+        tck_users--;
       end
     join
     tap_dr(32, 64'h0, data);
