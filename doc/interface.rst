@@ -125,6 +125,13 @@ that was in progress when ``rst_n`` asserted is performed again after
 initialization, so a read returns the value after reset and a write takes
 effect.
 
+The master must hold ``reg_req`` high until ``reg_ack`` rises. A master that
+lowers it earlier cannot lock the port. Outside reset, initialization and
+BIST sessions, the withdrawn access is either performed or dropped,
+``reg_ack`` may rise for one ``reg_clk`` cycle within 32 ``reg_clk`` cycles
+of ``reg_req`` falling, and after those 32 cycles the port takes the next
+request as usual.
+
 Counters are 16 bits wide, stop at 0xFFFF and are cleared by a write of any
 value. An event in the cycle of the clearing write is lost.
 
