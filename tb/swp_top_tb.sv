@@ -426,7 +426,7 @@ module swp_top_tb;
   endfunction
 
   // Register port master, four-phase, in reg_clk
-  typedef enum int {REG_IDLE, REG_WAIT_ACK, REG_WAIT_DROP} reg_state_e;
+  typedef enum int {REG_IDLE, REG_WAIT_ACK, REG_WAIT_DROP, REG_WITHDRAWN} reg_state_e;
   reg_state_e reg_state = REG_IDLE;
   bit reg_go = 0;
   bit reg_done = 0;
@@ -439,6 +439,12 @@ module swp_top_tb;
   int reg_limit = 4000;
   int reg_ack_cycle;
   bit reg_keep_on_reset = 0;
+
+  // A request withdrawn this many reg_clk cycles after it was raised (0 for never), and the cycles in which its
+  // reg_ack may still come
+  localparam int WITHDRAWN_CYCLES = 32;
+  int reg_withdraw = 0;
+  int reg_late_acks;
 
   // On waking inside the high phase, a test that waits for the falling edge there gets a rising edge at once, on
   // which nothing changes state. After a reset has ended, the clock waits for its next rising edge instead, so
@@ -537,6 +543,7 @@ module swp_top_tb;
           end
         end
         REG_WAIT_ACK: begin
+          reg_count++;
           if (reg_ack === 1'b1) begin
             reg_result = reg_rdata;
             reg_ack_cycle = cycle;
@@ -544,12 +551,29 @@ module swp_top_tb;
             reg_count = 0;
             reg_state = REG_WAIT_DROP;
           end
-          else if (++reg_count > reg_limit) begin
+          else if (reg_withdraw > 0 && reg_count >= reg_withdraw) begin
+            reg_req = 1'b0;
+            reg_count = 0;
+            reg_late_acks = 0;
+            reg_state = REG_WITHDRAWN;
+          end
+          else if (reg_count > reg_limit) begin
             fail($sformatf("no reg_ack for address %h within %0d reg_clk cycles", reg_addr, reg_limit));
             reg_req = 1'b0;
             reg_aborted = 1;
             reg_done = 1;
             reg_state = REG_IDLE;
+          end
+        end
+        REG_WITHDRAWN: begin
+          if (reg_ack === 1'b1)
+            reg_late_acks++;
+          if (++reg_count >= WITHDRAWN_CYCLES) begin
+            if (reg_late_acks > 1 || reg_ack !== 1'b0)
+              fail($sformatf("reg_ack for the withdrawn request to %h was high in %0d of %0d reg_clk cycles",
+                             reg_addr, reg_late_acks, WITHDRAWN_CYCLES));
+            reg_state = REG_IDLE;
+            reg_done = 1;
           end
         end
         default: begin
@@ -1234,6 +1258,29 @@ module swp_top_tb;
     end
   endtask
 
+  // Requests withdrawn before reg_ack, at several points of the handshake. The write may or may not take effect,
+  // and the read after it must be answered as usual.
+  task automatic withdrawn_requests();
+    bit [31:0] prior;
+    bit [31:0] value;
+    bit ok;
+    note("register requests withdrawn before reg_ack");
+    for (int k = 1; k <= 9; k += 2) begin
+      bit [31:0] written;
+      int address;
+      address = part_addr(k % PARTS, 4 * 500 + 1);
+      written = 32'h300 + k;
+      reg_read(address, prior);
+      reg_withdraw = k;
+      reg_access(1'b1, address, written, value, ok);
+      reg_withdraw = 0;
+      reg_read(address, value);
+      if (value !== written && value !== prior)
+        fail($sformatf("write withdrawn after %0d reg_clk cycles left %h, neither %h nor %h", k, value, prior,
+                       written));
+    end
+  endtask
+
   // IDCODE, BYPASS, BIST_STATUS and SCAN_MODE through the retiming register
   task automatic tap_basic();
     bit [63:0] data;
@@ -1293,6 +1340,7 @@ module swp_top_tb;
     bit [31:0] value;
     power_up();
     check_register_map();
+    withdrawn_requests();
     tap_basic();
 
     note("unicast across partitions");
