@@ -1391,49 +1391,60 @@ module swp_top_tb;
     priority_case();
   endtask
 
-  // Queue low-priority frames from every port at a stalled port, then two of high priority, which must leave next.
-  // All ports end their frames together, so that their frame ends also wait on each other.
+  // Queue frames of both priorities from every port at its own stalled port. The pattern low, high, high, low puts
+  // high-priority frames in both frame-end records of a lane, and lengths that open a cell at the last byte make the
+  // frame ends wait for their links after the policer has answered. All ports end their frames together, so that
+  // their frame ends also wait on each other. Once released, a port sends the frame it had started, then the
+  // high-priority frames and then the low-priority ones, each in order.
   task automatic priority_case();
-    swp_frame high[PORTS][$];
+    int lengths[8];
+    bit high[8];
+    int order[8];
     int vl_low[PORTS];
     int vl_high[PORTS];
-    int place;
+    swp_frame frames[PORTS][8];
+    lengths = '{65, 129, 65, 64, 129, 65, 64, 129};
+    high = '{0, 1, 1, 0, 0, 1, 1, 0};
+    order = '{0, 1, 2, 5, 6, 3, 4, 7};
     note("high-priority frames overtake the low-priority queues of stalled ports");
     for (int src = 0; src < PORTS; src++) begin
       int dst;
       dst = (src + 9) % PORTS;
-      route(src, 1 << dst, 0, 6 * 64, vl_low[src]);
-      route(src, 1 << dst, 1, 2 * 64, vl_high[src]);
+      route(src, 1 << dst, 0, 4 * 129, vl_low[src]);
+      route(src, 1 << dst, 1, 4 * 129, vl_high[src]);
       tx_stall[dst] = 1;
       tx_order[dst].delete();
     end
     sync_clk();
-    for (int src = 0; src < PORTS; src++) begin
-      for (int i = 0; i < 6; i++)
-        send(model.make_frame(src, vl_low[src], 64));
-      for (int i = 0; i < 2; i++) begin
-        high[src].push_back(model.make_frame(src, vl_high[src], 64));
-        send(high[src][i]);
+    for (int src = 0; src < PORTS; src++)
+      for (int i = 0; i < 8; i++) begin
+        frames[src][i] = model.make_frame(src, high[i] ? vl_high[src] : vl_low[src], lengths[i]);
+        send(frames[src][i]);
       end
-    end
     wait_rx_idle();
     wait_cycles(100);
     for (int p = 0; p < PORTS; p++)
       tx_stall[p] = 0;
     drain();
 
-    // Only the frame already started at the stalled port may go first
     for (int src = 0; src < PORTS; src++) begin
       int dst;
       dst = (src + 9) % PORTS;
-      for (int i = 0; i < 2; i++) begin
-        place = -1;
-        foreach (tx_order[dst][k])
-          if (tx_order[dst][k] == high[src][i].id)
-            place = k;
-        if (place != i + 1)
-          fail($sformatf("port %0d sent high-priority frame %0d of port %0d in place %0d of %0d, expected %0d",
-                         dst, i, src, place, tx_order[dst].size(), i + 1));
+      if (tx_order[dst].size() != 8) begin
+        fail($sformatf("port %0d sent %0d of the 8 frames of port %0d", dst, tx_order[dst].size(), src));
+        continue;
+      end
+      for (int k = 0; k < 8; k++) begin
+        int sent;
+        sent = -1;
+        for (int i = 0; i < 8; i++)
+          if (frames[src][i].id == tx_order[dst][k])
+            sent = i;
+        if (sent != order[k]) begin
+          fail($sformatf("port %0d sent frame %0d of port %0d in place %0d, expected frame %0d", dst, sent, src, k,
+                         order[k]));
+          break;
+        end
       end
     end
   endtask
