@@ -856,7 +856,12 @@ module swp_top_tb;
     end
   endtask
 
-  // Read the counters and compare with the model; the short check reads frames and overflow only
+  // Counters as last read, -1 where not read
+  int counted_ingress[PORTS][8];
+  int counted_egress[PORTS][4];
+
+  // Read the counters and compare with the model; the short check reads frames and overflow only. The high-water
+  // marks are not counters of the model, and read_high_water reads them.
   task automatic check_counters(input bit full = 1);
     int ingress[PORTS][8];
     int egress[PORTS][4];
@@ -869,7 +874,7 @@ module swp_top_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < 8; c++) begin
         ingress[p][c] = -1;
-        if (full || c == IC_FRAMES || c == IC_OVERFLOW) begin
+        if ((full && c != IC_HIGH_WATER) || c == IC_FRAMES || c == IC_OVERFLOW) begin
           reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), value);
           if (value > 32'hFFFF)
             fail($sformatf("port %0d ingress counter %0d reads %h, wider than 16 bits", p, c, value));
@@ -889,6 +894,8 @@ module swp_top_tb;
       if (full && egress[p][EC_UNDERRUN] != 0)
         fail($sformatf("port %0d counted %0d underruns", p, egress[p][EC_UNDERRUN]));
     end
+    counted_ingress = ingress;
+    counted_egress = egress;
     model.check_counters(ingress, egress);
     note($sformatf("%0d frames ended, %0d committed, %0d copies sent and compared", model.ended_frames.size(), commits,
                    total_sent()));
@@ -1568,15 +1575,21 @@ module swp_top_tb;
     reg_write(part_addr(1, Q_CONST), CONST_RESET);
     model.const_field[1] = CONST_RESET;
 
-    note("queue full at stalled port 14");
-    tx_stall[14] = 1;
-    reg_write(part_addr(2, Q_QUOTA), 500);
-    model.quota[2] = 500;
-    for (int i = 0; i < 70; i++)
-      send_route(3, 1 << 14, 64, 0, 0);
+    // Each copy past the 64 queued is counted, so every queue_full counter passes 512 and shows its upper bits
+    note("all-port frames into the full queues of all 16 stalled ports");
+    for (int d = 0; d < PORTS; d++)
+      tx_stall[d] = 1;
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), 500);
+      model.quota[q] = 500;
+    end
+    for (int i = 0; i < QUEUE_DEPTH + 520; i += 8)
+      for (int src = 1; src < PORTS; src += 2)
+        send_route(src, 16'hFFFF, 64, 0, 0);
     wait_rx_idle();
     wait_cycles(200);
-    tx_stall[14] = 0;
+    for (int d = 0; d < PORTS; d++)
+      tx_stall[d] = 0;
     drain();
     check_counters();
     check_free();
@@ -1588,18 +1601,21 @@ module swp_top_tb;
     wait_cycles(100);
 
     // Clear from the last lane and counter down. A counter that its own write misses is then read back before a
-    // write to a lower lane or counter could clear it.
+    // write to a lower lane or counter could clear it. A counter that read zero above and has not counted since
+    // would show nothing, so it is left out.
     for (int p = PORTS - 1; p >= 0; p--) begin
-      for (int c = 3; c >= 0; c--) begin
-        reg_write(part_addr(p % PARTS, Q_EGRESS + 8 * (p / PARTS) + c), 32'hFFFF);
-        reg_expect(part_addr(p % PARTS, Q_EGRESS + 8 * (p / PARTS) + c), 0,
-                   $sformatf("port %0d egress counter %s after a write", p, ec_name(c)));
-      end
-      for (int c = IC_MAC; c >= 0; c--) begin
-        reg_write(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), 32'hFFFF);
-        reg_expect(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), 0,
-                   $sformatf("port %0d ingress counter %s after a write", p, ic_name(c)));
-      end
+      for (int c = 3; c >= 0; c--)
+        if (counted_egress[p][c] != 0) begin
+          reg_write(part_addr(p % PARTS, Q_EGRESS + 8 * (p / PARTS) + c), 32'hFFFF);
+          reg_expect(part_addr(p % PARTS, Q_EGRESS + 8 * (p / PARTS) + c), 0,
+                     $sformatf("port %0d egress counter %s after a write", p, ec_name(c)));
+        end
+      for (int c = IC_MAC; c >= 0; c--)
+        if (counted_ingress[p][c] != 0 || c == IC_VL) begin
+          reg_write(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), 32'hFFFF);
+          reg_expect(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), 0,
+                     $sformatf("port %0d ingress counter %s after a write", p, ic_name(c)));
+        end
     end
   endtask
 
