@@ -73,7 +73,7 @@ First review
      - A per-port cell quota (``QUOTA``, 32 after reset) checked at enqueue,
        and a frame stopped and dropped at its 1,519th byte.
      - ``stall``: ``tx_tready[5]`` held low under 1,518-byte traffic, line
-       rate of the other ports; ``mcast``: a 40,000-byte frame.
+       rate of the other ports; ``mcast``: a 33,000-byte frame.
    * - ``rst_n`` reaches the partitions through registers, so they enter
        reset late, and never with ``clk`` stopped.
      - Medium

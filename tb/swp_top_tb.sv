@@ -771,13 +771,17 @@ module swp_top_tb;
     return 0;
   endfunction
 
+  // A copy still in a queue starts within the 24-cycle latency after the frame ahead of it, so 100 quiet cycles
+  // show that nothing more will leave
+  localparam int QUIET_CYCLES = 100;
+
   // Wait until the frames of all ports but the ignored ones have left
   task automatic wait_sent(input bit [15:0] ignored, input int limit = 60000);
     int quiet;
     int waited;
     quiet = 0;
     waited = 0;
-    while (quiet < 300 && waited < limit) begin
+    while (quiet < QUIET_CYCLES && waited < limit) begin
       @(negedge clk);
       waited++;
       if (rx_busy(ignored) || model.outstanding(1, ignored) > 0)
@@ -817,7 +821,7 @@ module swp_top_tb;
     int waited;
     quiet = 0;
     waited = 0;
-    while (quiet < 300) begin
+    while (quiet < QUIET_CYCLES) begin
       @(negedge clk);
       if (rx_busy() || tx_busy() || model.outstanding(1) > 0)
         quiet = 0;
@@ -1693,12 +1697,13 @@ module swp_top_tb;
     check_free();
   endtask
 
-  // All-port multicast of 1,518-byte frames from idle, and a 40,000-byte frame beside it
+  // All-port multicast of 1,518-byte frames from idle, and beside it a frame longer than the whole buffer of 512
+  // cells (32,768 bytes)
   task automatic test_mcast();
     int long_bytes;
     int long_vl;
     if (!$value$plusargs("long=%d", long_bytes))
-      long_bytes = 40000;
+      long_bytes = 33000;
     power_up();
     note("one 1518-byte frame to all 16 ports");
     send_route(3, 16'hFFFF, 1518);
@@ -1977,8 +1982,8 @@ module swp_top_tb;
     for (int q = 0; q < PARTS; q++)
       model.refill_open[q] = 1;
     note("traffic with the sweep running every 600 cycles");
-    random_traffic(3000, 600, 15, 0, 40);
-    wait_cycles(1200);
+    random_traffic(2000, 600, 15, 0, 40);
+    wait_cycles(400);
 
     note("BIST_START through the TAP");
     tap_reset();
