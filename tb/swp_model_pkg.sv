@@ -214,6 +214,12 @@ package swp_model_pkg;
     int max_errors;
     bit verbose;
 
+    // The last count of copies still expected, kept until a live queue changes, because the drains ask for it
+    // every cycle and a thousand copies can wait in stalled queues
+    int counted_outstanding;
+    bit counted_certain_only;
+    bit [15:0] counted_ignored;
+
     function new();
       for (int q = 0; q < PARTS; q++)
         for (int e = 0; e < ENTRIES; e++)
@@ -235,6 +241,7 @@ package swp_model_pkg;
 
     // Return the switch to its state after a functional reset
     function void reset_all();
+      counted_outstanding = -1;
       for (int q = 0; q < PARTS; q++) begin
         const_field[q] = CONST_RESET;
         quota[q] = QUOTA_RESET;
@@ -381,6 +388,7 @@ package swp_model_pkg;
       swp_entry entry;
       int len;
 
+      counted_outstanding = -1;
       q = f.src % PARTS;
       len = f.len();
       f.t_last = cycle;
@@ -559,6 +567,7 @@ package swp_model_pkg;
       swp_copy c;
       int index;
 
+      counted_outstanding = -1;
       tx_partial[d] = 0;
       if (bytes.size() < 12) begin
         fail($sformatf("port %0d sent a frame of %0d bytes, too short to carry a tag", d, bytes.size()));
@@ -641,11 +650,16 @@ package swp_model_pkg;
     // Copies that the model still expects
     function int outstanding(bit certain_only = 1, bit [15:0] ignored = 0);
       int count;
+      if (counted_outstanding >= 0 && certain_only == counted_certain_only && ignored == counted_ignored)
+        return counted_outstanding;
       count = 0;
       for (int d = 0; d < PORTS; d++)
         for (int i = 0; i < live[d].size(); i++)
           if ((!certain_only || live[d][i].certain) && !ignored[live[d][i].frame.src])
             count++;
+      counted_outstanding = count;
+      counted_certain_only = certain_only;
+      counted_ignored = ignored;
       return count;
     endfunction
 
@@ -658,6 +672,7 @@ package swp_model_pkg;
 
     // Close every copy at quiescence: what was not sent was dropped
     function void settle();
+      counted_outstanding = -1;
       for (int d = 0; d < PORTS; d++) begin
         int missing;
         missing = 0;
