@@ -53,11 +53,14 @@ change of its BIST enable), flat timing, and the utilization, skew and
 insertion-delay report (`make flat clock-report`).
 
 Open: the outline misses 7 mm2, because the top holds about twice the planned
-cells and its crossbar strip is sized for its wires. The top's mutant check
-passes its bars (86.7% and 80%) with eight survivors that have no better test
-yet. DRC did not check density, and the top's equivalence check rests 2 of
-32,956 compare points on random simulation. The twelve bench runs take 44 s,
-over the 40 s aim. `runs/2026-12-24-whole-signoff.rst` lists these.
+cells and its crossbar strip is sized for its wires. DRC did not check density,
+and the top's equivalence check rests 2 of 32,956 compare points on random
+simulation. `runs/2026-12-24-whole-signoff.rst` lists these. The top's mutant
+check passes with 93.3% and 85%, and its five survivors cannot be seen at the
+ports. The twelve bench runs took 39.9 s in one check, against 49.7 s for the
+bench before at the same load. The 65-byte line rate of `mixed` after its mixed
+rounds reaches 100% only at the run's own timing, and 99.39% to 99.96% when its
+start or clock period moves slightly (`runs/2026-12-24-top-mutants.rst`).
 
 ## Use
 
