@@ -11,8 +11,8 @@ Survivors
 ---------
 
 The whole sign-off run of 458cae2 left eight survivors in the top's draw. The mutant
-check on this branch (commit 4d78405, before the model's cached count of the last commit,
-which changes no run's output) gave:
+check on this branch gave, on commit 4d78405 and again on 7816192 with the model's cached
+count:
 
 .. code-block:: text
 
