@@ -163,7 +163,7 @@ compares against.
      - none routed: 126,174 to 182,284 tracks short in strips, 33,370 with standing banks, 38,304 with a manager block (9.97 mm2)
      - `top outline <2026-12-24-top-outline.rst>`__
    * - 2026-12-24
-     - 4d78405, 7816192
+     - 6340904, de2f842
      - top
      - mutants, bench and coverage after better tests and a faster bench
      - mutants 93.3% and 85% (survivors 2, 23 and 91 caught; 0, 7, 101, 105 and 110 shown invisible at the ports); bench 39.9 s against 49.7 s before; ``mixed`` reaches line rate only at its listed timing
