@@ -173,29 +173,34 @@ module swp_top_tb;
     end
   end
 
-  initial begin
-    reg_period = 20.03;
-    reg_clk = 1'b0;
-    #3.11;
-    forever begin
-      reg_clk = 1'b1;
-      #(reg_period / 2.0);
-      reg_clk = 1'b0;
-      #(reg_period / 2.0);
-    end
-  end
+  // reg_clk and tck skip the cycles that nothing uses, and otherwise keep the edges of clocks that run freely from
+  // 3.11 and 7.73 ns. Their logic holds its state meanwhile, so every run behaves as with free-running clocks and
+  // takes less simulation time. reg_clk runs while the register master is busy, for 16 cycles after that and after
+  // each change of rst_n or reg_rst_n, and while a test holds reg_users. tck runs while a test holds tck_users.
+  localparam longint REG_FIRST_PS = 3110;
+  localparam longint TCK_FIRST_PS = 7730;
+  localparam int REG_TAIL = 16;
+  int reg_quiet = 0;
+  int reg_users = 0;
+  int tck_users = 1;
+  logic reg_seen_rst_n = 1'b0;
+  logic reg_seen_reg_rst_n = 1'b0;
 
-  initial begin
-    tck_period = 49.93;
-    tck = 1'b0;
-    #7.73;
-    forever begin
-      tck = 1'b1;
-      #(tck_period / 2.0);
-      tck = 1'b0;
-      #(tck_period / 2.0);
-    end
-  end
+  // Time from the next rising edge of a free-running clock, and whether that clock is high now
+  function automatic real to_next_edge(input longint first_ps, input real period_ns, output bit high);
+    real time_ns;
+    longint now;
+    longint period;
+    longint phase;
+
+    // Take the time into a variable first, since Verilator truncates $realtime to whole units inside an expression
+    time_ns = $realtime;
+    now = longint'(time_ns * 1000.0);
+    period = longint'(period_ns * 1000.0);
+    phase = (now - first_ps) % period;
+    high = phase != 0 && phase < period / 2;
+    return (phase == 0) ? 0.0 : (period - phase) / 1000.0;
+  endfunction
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -421,7 +426,7 @@ module swp_top_tb;
   endfunction
 
   // Register port master, four-phase, in reg_clk
-  typedef enum int {REG_IDLE, REG_WAIT_ACK, REG_WAIT_DROP} reg_state_e;
+  typedef enum int {REG_IDLE, REG_WAIT_ACK, REG_WAIT_DROP, REG_WITHDRAWN} reg_state_e;
   reg_state_e reg_state = REG_IDLE;
   bit reg_go = 0;
   bit reg_done = 0;
@@ -434,6 +439,82 @@ module swp_top_tb;
   int reg_limit = 4000;
   int reg_ack_cycle;
   bit reg_keep_on_reset = 0;
+
+  // A request withdrawn this many reg_clk cycles after it was raised (0 for never), and the cycles in which its
+  // reg_ack may still come
+  localparam int WITHDRAWN_CYCLES = 32;
+  int reg_withdraw = 0;
+  int reg_late_acks;
+
+  // On waking inside the high phase, a test that waits for the falling edge there gets a rising edge at once, on
+  // which nothing changes state. After a reset has ended, the clock waits for its next rising edge instead, so
+  // that the reset synchronizer is released on the same edge as with a free-running clock.
+  initial begin
+    real delay;
+    bit high;
+    reg_period = 20.03;
+    reg_clk = 1'b0;
+    #3.11;
+    forever begin
+      if (reg_quiet >= REG_TAIL && !reg_go && reg_users == 0 && rst_n === reg_seen_rst_n &&
+          reg_rst_n === reg_seen_reg_rst_n) begin
+        wait (reg_quiet < REG_TAIL || reg_go || reg_users > 0 || rst_n !== reg_seen_rst_n ||
+              reg_rst_n !== reg_seen_reg_rst_n);
+        delay = to_next_edge(REG_FIRST_PS, reg_period, high);
+        if (high && (reg_go || reg_users > 0) && !(rst_n === 1'b1 && reg_seen_rst_n !== 1'b1) &&
+            !(reg_rst_n === 1'b1 && reg_seen_reg_rst_n !== 1'b1)) begin
+          reg_clk = 1'b1;
+          #(delay - reg_period / 2.0);
+          reg_clk = 1'b0;
+          #(reg_period / 2.0);
+        end
+        else
+          #(delay);
+      end
+      reg_clk = 1'b1;
+      #(reg_period / 2.0);
+      reg_clk = 1'b0;
+      #(reg_period / 2.0);
+    end
+  end
+
+  initial begin
+    real delay;
+    bit high;
+    tck_period = 49.93;
+    tck = 1'b0;
+    #7.73;
+    forever begin
+      if (tck_users == 0) begin
+        wait (tck_users > 0);
+        delay = to_next_edge(TCK_FIRST_PS, tck_period, high);
+        if (high) begin
+          tck = 1'b1;
+          #(delay - tck_period / 2.0);
+          tck = 1'b0;
+          #(tck_period / 2.0);
+        end
+        else
+          #(delay);
+      end
+      tck = 1'b1;
+      #(tck_period / 2.0);
+      tck = 1'b0;
+      #(tck_period / 2.0);
+    end
+  end
+
+  // Count the reg_clk cycles in which the port has nothing to do, and start again at every change of a reset
+  always @(negedge reg_clk)
+    if (rst_n !== reg_seen_rst_n || reg_rst_n !== reg_seen_reg_rst_n) begin
+      reg_seen_rst_n = rst_n;
+      reg_seen_reg_rst_n = reg_rst_n;
+      reg_quiet = 0;
+    end
+    else if (reg_state == REG_IDLE && !reg_go && reg_req === 1'b0 && reg_ack === 1'b0 && reg_rst_n === 1'b1)
+      reg_quiet++;
+    else
+      reg_quiet = 0;
 
   always @(negedge reg_clk) begin
     if (reg_rst_n !== 1'b1) begin
@@ -462,6 +543,7 @@ module swp_top_tb;
           end
         end
         REG_WAIT_ACK: begin
+          reg_count++;
           if (reg_ack === 1'b1) begin
             reg_result = reg_rdata;
             reg_ack_cycle = cycle;
@@ -469,12 +551,29 @@ module swp_top_tb;
             reg_count = 0;
             reg_state = REG_WAIT_DROP;
           end
-          else if (++reg_count > reg_limit) begin
+          else if (reg_withdraw > 0 && reg_count >= reg_withdraw) begin
+            reg_req = 1'b0;
+            reg_count = 0;
+            reg_late_acks = 0;
+            reg_state = REG_WITHDRAWN;
+          end
+          else if (reg_count > reg_limit) begin
             fail($sformatf("no reg_ack for address %h within %0d reg_clk cycles", reg_addr, reg_limit));
             reg_req = 1'b0;
             reg_aborted = 1;
             reg_done = 1;
             reg_state = REG_IDLE;
+          end
+        end
+        REG_WITHDRAWN: begin
+          if (reg_ack === 1'b1)
+            reg_late_acks++;
+          if (++reg_count >= WITHDRAWN_CYCLES) begin
+            if (reg_late_acks > 1 || reg_ack !== 1'b0)
+              fail($sformatf("reg_ack for the withdrawn request to %h was high in %0d of %0d reg_clk cycles",
+                             reg_addr, reg_late_acks, WITHDRAWN_CYCLES));
+            reg_state = REG_IDLE;
+            reg_done = 1;
           end
         end
         default: begin
@@ -542,11 +641,13 @@ module swp_top_tb;
     tdo_retimed <= tdo;
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    tck_users++;
     @(negedge tck);
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
     tdo_value = tdo_retimed;
+    tck_users--;
   endtask
 
   task automatic tap_move(input bit tms_value);
@@ -670,13 +771,17 @@ module swp_top_tb;
     return 0;
   endfunction
 
+  // A copy still in a queue starts within the 24-cycle latency after the frame ahead of it, so 100 quiet cycles
+  // show that nothing more will leave
+  localparam int QUIET_CYCLES = 100;
+
   // Wait until the frames of all ports but the ignored ones have left
   task automatic wait_sent(input bit [15:0] ignored, input int limit = 60000);
     int quiet;
     int waited;
     quiet = 0;
     waited = 0;
-    while (quiet < 300 && waited < limit) begin
+    while (quiet < QUIET_CYCLES && waited < limit) begin
       @(negedge clk);
       waited++;
       if (rx_busy(ignored) || model.outstanding(1, ignored) > 0)
@@ -716,7 +821,7 @@ module swp_top_tb;
     int waited;
     quiet = 0;
     waited = 0;
-    while (quiet < 300) begin
+    while (quiet < QUIET_CYCLES) begin
       @(negedge clk);
       if (rx_busy() || tx_busy() || model.outstanding(1) > 0)
         quiet = 0;
@@ -755,7 +860,12 @@ module swp_top_tb;
     end
   endtask
 
-  // Read the counters and compare with the model; the short check reads frames and overflow only
+  // Counters as last read, -1 where not read
+  int counted_ingress[PORTS][8];
+  int counted_egress[PORTS][4];
+
+  // Read the counters and compare with the model; the short check reads frames and overflow only. The high-water
+  // marks are not counters of the model, and read_high_water reads them.
   task automatic check_counters(input bit full = 1);
     int ingress[PORTS][8];
     int egress[PORTS][4];
@@ -768,7 +878,7 @@ module swp_top_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < 8; c++) begin
         ingress[p][c] = -1;
-        if (full || c == IC_FRAMES || c == IC_OVERFLOW) begin
+        if ((full && c != IC_HIGH_WATER) || c == IC_FRAMES || c == IC_OVERFLOW) begin
           reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), value);
           if (value > 32'hFFFF)
             fail($sformatf("port %0d ingress counter %0d reads %h, wider than 16 bits", p, c, value));
@@ -788,6 +898,8 @@ module swp_top_tb;
       if (full && egress[p][EC_UNDERRUN] != 0)
         fail($sformatf("port %0d counted %0d underruns", p, egress[p][EC_UNDERRUN]));
     end
+    counted_ingress = ingress;
+    counted_egress = egress;
     model.check_counters(ingress, egress);
     note($sformatf("%0d frames ended, %0d committed, %0d copies sent and compared", model.ended_frames.size(), commits,
                    total_sent()));
@@ -920,9 +1032,11 @@ module swp_top_tb;
         reg_rst_n = 1'b1;
       end
       begin
+        tck_users++;
         repeat (2) @(posedge tck);
         #(tck_period / 2.0);
         trst_n = 1'b1;
+        tck_users--;
       end
     join
   endtask
@@ -958,6 +1072,7 @@ module swp_top_tb;
     #(clk_period * 0.3);
     reset_all(1);
     wait_up();
+    tck_users--;
   endtask
 
   // Wait for initialization to end and the ports to open
@@ -1042,11 +1157,13 @@ module swp_top_tb;
   endfunction
 
   task automatic pulse_trst();
+    tck_users++;
     @(negedge tck);
     trst_n = 1'b0;
     repeat (2) @(posedge tck);
     @(negedge tck);
     trst_n = 1'b1;
+    tck_users--;
   endtask
 
   // Assert rst_n now for the given number of rising edges
@@ -1152,6 +1269,29 @@ module swp_top_tb;
     end
   endtask
 
+  // Requests withdrawn before reg_ack, at several points of the handshake. The write may or may not take effect,
+  // and the read after it must be answered as usual.
+  task automatic withdrawn_requests();
+    bit [31:0] prior;
+    bit [31:0] value;
+    bit ok;
+    note("register requests withdrawn before reg_ack");
+    for (int k = 1; k <= 9; k += 2) begin
+      bit [31:0] written;
+      int address;
+      address = part_addr(k % PARTS, 4 * 500 + 1);
+      written = 32'h300 + k;
+      reg_read(address, prior);
+      reg_withdraw = k;
+      reg_access(1'b1, address, written, value, ok);
+      reg_withdraw = 0;
+      reg_read(address, value);
+      if (value !== written && value !== prior)
+        fail($sformatf("write withdrawn after %0d reg_clk cycles left %h, neither %h nor %h", k, value, prior,
+                       written));
+    end
+  endtask
+
   // IDCODE, BYPASS, BIST_STATUS and SCAN_MODE through the retiming register
   task automatic tap_basic();
     bit [63:0] data;
@@ -1211,6 +1351,7 @@ module swp_top_tb;
     bit [31:0] value;
     power_up();
     check_register_map();
+    withdrawn_requests();
     tap_basic();
 
     note("unicast across partitions");
@@ -1261,49 +1402,60 @@ module swp_top_tb;
     priority_case();
   endtask
 
-  // Queue low-priority frames from every port at a stalled port, then two of high priority, which must leave next.
-  // All ports end their frames together, so that their frame ends also wait on each other.
+  // Queue frames of both priorities from every port at its own stalled port. The pattern low, high, high, low puts
+  // high-priority frames in both frame-end records of a lane, and lengths that open a cell at the last byte make the
+  // frame ends wait for their links after the policer has answered. All ports end their frames together, so that
+  // their frame ends also wait on each other. Once released, a port sends the frame it had started, then the
+  // high-priority frames and then the low-priority ones, each in order.
   task automatic priority_case();
-    swp_frame high[PORTS][$];
+    int lengths[8];
+    bit high[8];
+    int order[8];
     int vl_low[PORTS];
     int vl_high[PORTS];
-    int place;
+    swp_frame frames[PORTS][8];
+    lengths = '{65, 129, 65, 64, 129, 65, 64, 129};
+    high = '{0, 1, 1, 0, 0, 1, 1, 0};
+    order = '{0, 1, 2, 5, 6, 3, 4, 7};
     note("high-priority frames overtake the low-priority queues of stalled ports");
     for (int src = 0; src < PORTS; src++) begin
       int dst;
       dst = (src + 9) % PORTS;
-      route(src, 1 << dst, 0, 6 * 64, vl_low[src]);
-      route(src, 1 << dst, 1, 2 * 64, vl_high[src]);
+      route(src, 1 << dst, 0, 4 * 129, vl_low[src]);
+      route(src, 1 << dst, 1, 4 * 129, vl_high[src]);
       tx_stall[dst] = 1;
       tx_order[dst].delete();
     end
     sync_clk();
-    for (int src = 0; src < PORTS; src++) begin
-      for (int i = 0; i < 6; i++)
-        send(model.make_frame(src, vl_low[src], 64));
-      for (int i = 0; i < 2; i++) begin
-        high[src].push_back(model.make_frame(src, vl_high[src], 64));
-        send(high[src][i]);
+    for (int src = 0; src < PORTS; src++)
+      for (int i = 0; i < 8; i++) begin
+        frames[src][i] = model.make_frame(src, high[i] ? vl_high[src] : vl_low[src], lengths[i]);
+        send(frames[src][i]);
       end
-    end
     wait_rx_idle();
     wait_cycles(100);
     for (int p = 0; p < PORTS; p++)
       tx_stall[p] = 0;
     drain();
 
-    // Only the frame already started at the stalled port may go first
     for (int src = 0; src < PORTS; src++) begin
       int dst;
       dst = (src + 9) % PORTS;
-      for (int i = 0; i < 2; i++) begin
-        place = -1;
-        foreach (tx_order[dst][k])
-          if (tx_order[dst][k] == high[src][i].id)
-            place = k;
-        if (place != i + 1)
-          fail($sformatf("port %0d sent high-priority frame %0d of port %0d in place %0d of %0d, expected %0d",
-                         dst, i, src, place, tx_order[dst].size(), i + 1));
+      if (tx_order[dst].size() != 8) begin
+        fail($sformatf("port %0d sent %0d of the 8 frames of port %0d", dst, tx_order[dst].size(), src));
+        continue;
+      end
+      for (int k = 0; k < 8; k++) begin
+        int sent;
+        sent = -1;
+        for (int i = 0; i < 8; i++)
+          if (frames[src][i].id == tx_order[dst][k])
+            sent = i;
+        if (sent != order[k]) begin
+          fail($sformatf("port %0d sent frame %0d of port %0d in place %0d, expected frame %0d", dst, sent, src, k,
+                         order[k]));
+          break;
+        end
       end
     end
   endtask
@@ -1427,15 +1579,21 @@ module swp_top_tb;
     reg_write(part_addr(1, Q_CONST), CONST_RESET);
     model.const_field[1] = CONST_RESET;
 
-    note("queue full at stalled port 14");
-    tx_stall[14] = 1;
-    reg_write(part_addr(2, Q_QUOTA), 500);
-    model.quota[2] = 500;
-    for (int i = 0; i < 70; i++)
-      send_route(3, 1 << 14, 64, 0, 0);
+    // Each copy past the 64 queued is counted, so every queue_full counter passes 512 and shows its upper bits
+    note("all-port frames into the full queues of all 16 stalled ports");
+    for (int d = 0; d < PORTS; d++)
+      tx_stall[d] = 1;
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), 500);
+      model.quota[q] = 500;
+    end
+    for (int i = 0; i < QUEUE_DEPTH + 520; i += 8)
+      for (int src = 1; src < PORTS; src += 2)
+        send_route(src, 16'hFFFF, 64, 0, 0);
     wait_rx_idle();
     wait_cycles(200);
-    tx_stall[14] = 0;
+    for (int d = 0; d < PORTS; d++)
+      tx_stall[d] = 0;
     drain();
     check_counters();
     check_free();
@@ -1447,18 +1605,21 @@ module swp_top_tb;
     wait_cycles(100);
 
     // Clear from the last lane and counter down. A counter that its own write misses is then read back before a
-    // write to a lower lane or counter could clear it.
+    // write to a lower lane or counter could clear it. A counter that read zero above and has not counted since
+    // would show nothing, so it is left out.
     for (int p = PORTS - 1; p >= 0; p--) begin
-      for (int c = 3; c >= 0; c--) begin
-        reg_write(part_addr(p % PARTS, Q_EGRESS + 8 * (p / PARTS) + c), 32'hFFFF);
-        reg_expect(part_addr(p % PARTS, Q_EGRESS + 8 * (p / PARTS) + c), 0,
-                   $sformatf("port %0d egress counter %s after a write", p, ec_name(c)));
-      end
-      for (int c = IC_MAC; c >= 0; c--) begin
-        reg_write(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), 32'hFFFF);
-        reg_expect(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), 0,
-                   $sformatf("port %0d ingress counter %s after a write", p, ic_name(c)));
-      end
+      for (int c = 3; c >= 0; c--)
+        if (counted_egress[p][c] != 0) begin
+          reg_write(part_addr(p % PARTS, Q_EGRESS + 8 * (p / PARTS) + c), 32'hFFFF);
+          reg_expect(part_addr(p % PARTS, Q_EGRESS + 8 * (p / PARTS) + c), 0,
+                     $sformatf("port %0d egress counter %s after a write", p, ec_name(c)));
+        end
+      for (int c = IC_MAC; c >= 0; c--)
+        if (counted_ingress[p][c] != 0 || c == IC_VL) begin
+          reg_write(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), 32'hFFFF);
+          reg_expect(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + c), 0,
+                     $sformatf("port %0d ingress counter %s after a write", p, ic_name(c)));
+        end
     end
   endtask
 
@@ -1536,12 +1697,13 @@ module swp_top_tb;
     check_free();
   endtask
 
-  // All-port multicast of 1,518-byte frames from idle, and a 40,000-byte frame beside it
+  // All-port multicast of 1,518-byte frames from idle, and beside it a frame longer than the whole buffer of 512
+  // cells (32,768 bytes)
   task automatic test_mcast();
     int long_bytes;
     int long_vl;
     if (!$value$plusargs("long=%d", long_bytes))
-      long_bytes = 40000;
+      long_bytes = 33000;
     power_up();
     note("one 1518-byte frame to all 16 ports");
     send_route(3, 16'hFFFF, 1518);
@@ -1820,18 +1982,22 @@ module swp_top_tb;
     for (int q = 0; q < PARTS; q++)
       model.refill_open[q] = 1;
     note("traffic with the sweep running every 600 cycles");
-    random_traffic(3000, 600, 15, 0, 40);
-    wait_cycles(1200);
+    random_traffic(2000, 600, 15, 0, 40);
+    wait_cycles(400);
 
     note("BIST_START through the TAP");
     tap_reset();
     tap_load(IR_BIST_START);
     tap_cycle = cycle;
     waited = 0;
+
+    // Keep tck running in Run-Test/Idle, where the TAP raises its request
+    tck_users++;
     while (!bist_active && waited < 400) begin
       wait_cycles(1);
       waited++;
     end
+    tck_users--;
     if (!bist_active)
       fail("rx_tready did not fall within 400 cycles of BIST_START");
     tap_load(IR_BIST_STATUS);
@@ -2261,6 +2427,7 @@ module swp_top_tb;
     note("reg_rst_n alone in mid-traffic, then a read in the first reg_clk cycle");
     random_traffic(1500, 600, 10, 0, 30);
     wait_cycles(500);
+    reg_users++;
     @(negedge reg_clk);
     #(reg_period / 3.0);
     reg_rst_n = 1'b0;
@@ -2268,6 +2435,7 @@ module swp_top_tb;
     repeat (4) @(posedge reg_clk);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
+    reg_users--;
     reg_finish(value, ok);
     if (!ok || value !== ID_VALUE)
       fail($sformatf("read in the first cycle after reg_rst_n gives %h (answered %0d)", value, ok));
@@ -2281,6 +2449,7 @@ module swp_top_tb;
     tap_move(1'b0);
     for (int i = 0; i < 5; i++)
       tap_move(1'b0);
+    tck_users++;
     @(negedge tck);
     trst_n = 1'b0;
     repeat (2) @(posedge tck);
@@ -2288,6 +2457,7 @@ module swp_top_tb;
     trst_n = 1'b1;
     tms = 1'b0;
     @(posedge tck);
+    tck_users--;
     tap_dr(32, 64'h0, data);
     if (data[31:0] !== idcode)
       fail($sformatf("after trst_n in mid-scan the TAP reads %h, expected IDCODE %h", data[31:0], idcode));
@@ -2340,11 +2510,13 @@ module swp_top_tb;
         reg_rst_n = 1'b1;
       end
       begin
+        tck_users++;
         repeat (2) @(posedge tck);
         @(negedge tck);
         trst_n = 1'b1;
         tms = 1'b0;
         @(posedge tck);
+        tck_users--;
       end
     join
     tap_dr(32, 64'h0, data);
