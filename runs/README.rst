@@ -168,3 +168,9 @@ compares against.
      - mutants, bench and coverage after better tests and a faster bench
      - mutants 93.3% and 85% (survivors 2, 23 and 91 caught; 0, 7, 101, 105 and 110 shown invisible at the ports); bench 39.9 s against 49.7 s before; ``mixed`` reaches line rate only at its listed timing
      - `top mutants <2026-12-24-top-mutants.rst>`__
+   * - 2026-12-24
+     - 629b05d
+     - both
+     - release: fresh-clone make signoff, whole and release runs
+     - partition PASS (whole and release); top OPEN on its outline and netlist runs at seed 2, release FAIL
+     - `release <2026-12-24-release.rst>`__

@@ -18,9 +18,11 @@ are in `tools/README.rst`. The project needs the installed sign-off command
 
 ## Status
 
-Release 1.0 (@RELEASE@) is not signed off at the top: the top's outline misses
-the 10 mm2 goal of its limits and stands in `signoff/pending`, so its whole
-sign-off run gives SIGNOFF OPEN. The partition is signed off.
+Release 1.0 (tag `v1.0`, on the commit that states it here; its figures come
+from the build of commit `629b05d`) is not signed off at the top: the top's
+outline misses the 10 mm2 goal of its limits, and sign-off's netlist runs at
+one random start seed stop at time 0, so both stand in `signoff/pending` and
+the top's whole run gives SIGNOFF OPEN. The partition is signed off.
 
 - Partition, at the specification's 62% (1006.56 x 1409.94 um, 1.42 mm2): the
   whole run with `--record` and the `--release` run both gave SIGNOFF PASS
@@ -70,7 +72,9 @@ survive with written arguments that no port sees them
 line rate only at the bench's exact timing: at clock periods of 7.97 to 8.05 ns
 it measured 99.48 to 99.83%. DRC does not check density, which the block leaves
 to the chip, and the top's equivalence job in the flow keeps eqcheck's control
-rule off (`tools/README.rst`).
+rule off (`tools/README.rst`). The twelve bench runs took 47 s in the recorded
+run on a loaded machine, and 39.9 s with the bench commits that followed it,
+against the 40 s aim.
 
 ## Use
 
