@@ -226,6 +226,21 @@ chains-summary-bad:
 unit:
 	tests/unit/run.sh
 
+# Each memory wrapper must report an access planted in the cycle before or after a change of the BIST enable
+.PHONY: unit-bad
+unit-bad:
+	tests/unit/run.sh swp_sram_tb
+	@for plant in before after fall; do \
+		log=build/unit/swp_sram_tb_$$plant.log; \
+		build/unit/swp_sram_tb/simv +plant=$$plant +verilator+error+limit+10 > $$log 2>&1; \
+		for wrapper in u_two_port u_one_port; do \
+			grep -q "Assertion failed in swp_sram_tb.$$wrapper:" $$log \
+				|| { echo "unit-bad: $$wrapper did not report the access planted $$plant, see $$log"; exit 1; }; \
+		done; \
+		! grep -q "swp_sram_tb: PASS" $$log || { echo "unit-bad: the run with the access planted $$plant passed"; exit 1; }; \
+		echo "unit-bad: both wrappers reported the access planted $$plant"; \
+	done
+
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/signoff
 

@@ -553,6 +553,13 @@ functional logic in reset from before the engines raise ``A_BIST_EN`` until
 after it falls, and the normal initialization runs before the ports are
 released, so you program the switch again after a BIST session.
 
+Each memory wrapper asserts that rule. Like every assertion in the RTL, it
+judges only once its clock domain's reset has acted since start-up. The
+qualifier starts at zero from an initial block, which runs after a
+simulator's random fill, and only that reset sets it. A netlist run from
+random values can otherwise meet a released reset, a raised enable and an
+access at its first edge, a state that no reset leaves.
+
 Budgets
 -------
 

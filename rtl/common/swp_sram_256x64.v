@@ -54,11 +54,19 @@ module swp_sram_256x64 (
 
     assign dout = dout_q;
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // The datasheet allows no access in the cycle before or after A_BIST_EN changes
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         $past(bist_en) != bist_en |-> !$past(men || bist_men) && !(men || bist_men));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         $past(bist_en, 2) != $past(bist_en) |-> !(men || bist_men));
 
 endmodule

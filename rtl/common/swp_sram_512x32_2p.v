@@ -89,12 +89,20 @@ module swp_sram_512x32_2p (
     assign a_dout = a_dout_q;
     assign b_dout = b_dout_q;
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // The datasheet allows no access in the cycle before or after A_BIST_EN and B_BIST_EN change
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         $past(bist_en) != bist_en |-> !$past(a_men || bist_a_men || b_men || bist_b_men)
                                       && !(a_men || bist_a_men || b_men || bist_b_men));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         $past(bist_en, 2) != $past(bist_en) |-> !(a_men || bist_a_men || b_men || bist_b_men));
 
 endmodule

@@ -172,10 +172,18 @@ module swp_bm_commit (
         end
     end
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // Protocol checks
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-        end else begin
+        end else if (reset_seen) begin
             no_credit_overflow: assert ((credit_used[0] <= 3'd4) && (credit_used[1] <= 3'd4)
                                        && (credit_used[2] <= 3'd4) && (credit_used[3] <= 3'd4));
         end

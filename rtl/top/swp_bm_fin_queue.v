@@ -115,10 +115,18 @@ module swp_bm_fin_queue #(
         end
     end
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // Four credits bound the entries held here
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-        end else begin
+        end else if (reset_seen) begin
             no_overflow: assert (!(push && !pop && (count == 3'd4)));
             no_empty_take: assert (!take || out_valid);
         end

@@ -111,10 +111,18 @@ module swp_bm_find #(
         end
     end
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // Every index is entered once before it is taken again
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-        end else begin
+        end else if (reset_seen) begin
             no_double_set: assert ((set_bits & present) == 256'd0);
             no_set_of_output: assert (!out_valid || !set_bits[out_index]);
             no_empty_take: assert (!take || out_valid);

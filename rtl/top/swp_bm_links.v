@@ -567,13 +567,21 @@ module swp_bm_links (
         .b_dout  (b_dout)
     );
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // The macro has no collision handling. Port A addresses a list head or
     // a cell that a lane is filling, and port B a list tail or a cell of a
     // committed frame. These never meet, because a list never pops its last
     // cell and a frame end waits for the chain writes of its partition.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-        end else begin
+        end else if (reset_seen) begin
             no_port_collision: assert (!(a_men && b_men && (a_addr == b_addr)));
             no_last_cell_pop: assert (!pop || (pop_list ? (count1 >= 10'd2) : (count0 >= 10'd2)));
             no_cell_surplus: assert (({1'b0, count0} + {1'b0, count1} + {6'd0, added0} + {6'd0, added1}) <= 11'd512);

@@ -96,10 +96,18 @@ module swp_bm_pool (
         end
     end
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // Protocol checks
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-        end else begin
+        end else if (reset_seen) begin
             one_request_per_lane: assert ((arrive & pending) == 16'd0);
             no_descriptor_surplus: assert (used <= 9'd256);
         end

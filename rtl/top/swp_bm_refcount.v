@@ -94,6 +94,14 @@ module swp_bm_refcount (
 
     wire [255:0] reach_zero;
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     generate
         for (e = 0; e < 256; e = e + 1) begin : g_count
             reg  [4:0] count;
@@ -122,7 +130,7 @@ module swp_bm_refcount (
             // Count checks
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                end else begin
+                end else if (reset_seen) begin
                     never_below_zero: assert ({2'd0, decrement} <= count);
                     no_release_at_zero: assert ((decrement == 3'd0) || (count != 5'd0));
                     commit_of_free_descriptor: assert (!set || ((count == 5'd0) && (decrement == 3'd0)));

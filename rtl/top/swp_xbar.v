@@ -269,6 +269,14 @@ module swp_xbar (
 
     assign bist_done = &bank_done;
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    logic reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // Enable the checks from the first edge after reset. A separate flop keeps
     // rst_n a pure asynchronous clear.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -288,7 +296,7 @@ module swp_xbar (
             assign column[b] = bank_grant[8*b + k];
         end
 
-        assert property (@(posedge clk) disable iff (!checks_on)
+        assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
             (column & (column - 8'd1)) == 8'd0);
     end
 
@@ -303,10 +311,10 @@ module swp_xbar (
             end
         end
 
-        assert property (@(posedge clk) disable iff (!checks_on)
+        assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
             fbr_rsp_valid[q] -> outstanding != 3'd0);
 
-        assert property (@(posedge clk) disable iff (!checks_on)
+        assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
             outstanding <= 3'd4);
     end
 

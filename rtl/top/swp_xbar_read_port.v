@@ -100,6 +100,14 @@ module swp_xbar_read_port (
 
     assign partition_credits = partition_credits_q - {3'd0, arrived};
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    logic reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // Enable the checks from the first edge after reset. A separate flop keeps
     // rst_n a pure asynchronous clear.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -111,16 +119,16 @@ module swp_xbar_read_port (
     end
 
     // check credits and pops
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
         {1'b0, entries} + {3'd0, credit_q} + partition_credits == 4'd4);
 
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
         (entries == 3'd0 && !credit_q) -> partition_credits == 4'd4);
 
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
         entries <= 3'd4);
 
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
         pop -> head_valid);
 
 endmodule

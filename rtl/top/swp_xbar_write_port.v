@@ -133,6 +133,14 @@ module swp_xbar_write_port (
 
     assign credit = issued_q;
 
+    // Start the checks once reset has acted. A random start can set any flop,
+    // reset synchronizers included, but the initial block runs after it.
+    logic reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+
     // Enable the checks from the first edge after reset. A separate flop keeps
     // rst_n a pure asynchronous clear.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -144,10 +152,10 @@ module swp_xbar_write_port (
     end
 
     // check slot use
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
         (occupied_q & arrival) == 4'd0);
 
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
         issue -> (offer != 4'd0));
 
 endmodule
