@@ -80,7 +80,7 @@ against the 40 s aim.
 
     make views-quad      # partition: synthesis to routed GDS, LEF and Liberty
     make synth-top top-gds   # top: synthesis, floorplan, scan, clock tree, routing and GDS
-    make unit            # unit benches
+    make unit unit-bad   # unit benches, and the memory wrappers reporting planted accesses
     tb/run.sh            # the twelve bench runs in Verilator
     make flat clock-report   # flat timing across both levels, utilization, skew and insertion delay
     make clock-gates     # every clock gate's enable timed, both levels, every mode and corner
