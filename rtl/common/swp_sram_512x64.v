@@ -61,6 +61,8 @@ module swp_sram_512x64 (
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
 
     // The datasheet allows no access in the cycle before or after A_BIST_EN changes
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

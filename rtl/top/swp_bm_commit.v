@@ -179,6 +179,8 @@ module swp_bm_commit (
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
 
     // Protocol checks
     always @(posedge clk or negedge rst_n) begin

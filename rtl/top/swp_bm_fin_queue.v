@@ -122,6 +122,8 @@ module swp_bm_fin_queue #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
 
     // Four credits bound the entries held here
     always @(posedge clk or negedge rst_n) begin

@@ -118,6 +118,8 @@ module swp_bm_find #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
 
     // Every index is entered once before it is taken again
     always @(posedge clk or negedge rst_n) begin

@@ -574,6 +574,8 @@ module swp_bm_links (
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
 
     // The macro has no collision handling. Port A addresses a list head or
     // a cell that a lane is filling, and port B a list tail or a cell of a

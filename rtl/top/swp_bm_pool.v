@@ -103,6 +103,8 @@ module swp_bm_pool (
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
 
     // Protocol checks
     always @(posedge clk or negedge rst_n) begin

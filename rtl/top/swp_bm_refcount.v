@@ -101,6 +101,8 @@ module swp_bm_refcount (
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
 
     generate
         for (e = 0; e < 256; e = e + 1) begin : g_count

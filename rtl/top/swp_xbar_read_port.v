@@ -107,6 +107,8 @@ module swp_xbar_read_port (
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
 
     // Enable the checks from the first edge after reset. A separate flop keeps
     // rst_n a pure asynchronous clear.
