@@ -137,6 +137,38 @@ varied from frame to frame and each new maximum left a gap on the transmit
 side. With reads always first, bursts of egress prefetch held writes back and
 delayed frame ends instead, so a write is served after at most two reads.
 
+The present RTL does not keep that bound. A write port offers its occupied
+slots in turn, so while it holds words for two banks its request to each bank
+drops out every other cycle, and a bank clears its count of reads served
+whenever no write asks. A single write can then wait behind many reads: in
+run ``mixed`` up to 19 cycles at the bench's 8 ns and up to 25 at 8.05 ns. A
+frame end waits for the write of its last word, so its commit and its first
+read move by as much, and each new maximum leaves a gap on the transmit side.
+
+Run ``mixed`` reaches 100% of the 65-byte line rate only at 8.00 ns. At other
+periods its traffic inside the measured window is the same, since ``reg_clk``
+is stopped there, but the bench's register writes before each round run on
+``reg_clk`` and move the start of each port's frames (port 6 starts 569 cycles
+into a round at 8.00 ns and 581 at 7.97 ns). The 65-byte round then meets a
+different backlog of 1,518-byte frames, and the lost cycles all fall inside
+the window. The loss is in the design, not in the measurement. From 7.97 to
+8.05 ns the run measured 99.48 to 99.96%, and at 8.02 ns the staging FIFOs of
+ports 11 and 15 overflowed, so a frame was dropped and the bench reported a
+frame sent ahead of the one before it. A read credit also passes through a
+register before it is used again, so the read loop takes five cycles and four
+credits carry 0.8 words a cycle on a read channel, not the one word a cycle
+that the table of rates gives. The twelve bench runs at 8.00 ns do not meet either effect.
+
+A trial fix kept the bank's read count while no write asks, kept a word that
+was offered twice on offer ahead of other writes, and gave each read channel
+seven credits and an eight-entry request FIFO. Run ``mixed`` then passed at
+7.99, 8.03 and 8.05 ns, stayed at 99.74 to 99.96% at 7.97, 7.98, 8.01 and
+8.02 ns with no overflow, and a synthesis of the crossbar alone gained about
+1,230 cells and lost 0.29 ns on its slowest path. It is not in this release.
+The bank arbitration and the channels are rebuilt with the crossbar's
+floorplan, which is where the bound is to be restored
+(``runs/2026-12-24-mixed-periods.rst``).
+
 Commit order
 ~~~~~~~~~~~~
 
