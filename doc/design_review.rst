@@ -2,10 +2,12 @@ Design review
 =============
 
 The plan was reviewed twice before design work, from the requirements and
-the plan alone, by working concrete cases through it. Each row below is a
-fault that was shown with a failing case, the change that the plan took, and
-the test or run that shows the fault is gone. The testbench runs are named
-by their ``+test`` argument.
+the plan alone, by working concrete cases through it. The top plan for a
+10 mm2 outline changes the architecture, so it was reviewed the same way
+before any of its RTL was written. Each row below is a fault that was shown
+with a failing case, the change that the plan took, and the test or run that
+shows the fault is gone. The testbench runs are named by their ``+test``
+argument.
 
 First review
 ------------
@@ -171,3 +173,120 @@ Second review
        falling edge, where the chip's register drives the pin.
      - ``basic`` and ``bist`` with a model of the chip's register, and the
        netlist BIST simulation; top timing of ``tdo``.
+
+Top plan for 10 mm2
+-------------------
+
+The top plan (``doc/top_plan.rst``) moves the crossbar and the buffer manager
+along the data flow to bring the wires across the die's centre line down to
+the tracks of a 10 mm2 outline. The path figures below come from the routed
+top of 11.54 mm2, whose netlist was timed with its slow-corner parasitics, an
+8 ns clock and 250 ps of uncertainty, and from the placement of outline
+attempt 2. Repeated wire on the top's buses costs 0.60 to 0.81 ns per mm at
+the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B's one-cycle arbitration at the plan's distances. A write offer of
+       ``u_quad0`` (port at x = 520 um) can hold back the read grant of
+       ``u_quad3`` (x = 3600 um) through the arbiters on the line, 3.1 mm of
+       wire, and the pick reaches bank 3's input multiplexer 3.6 mm from the
+       port. The routed top has 1.60 and 1.45 ns of slack on these paths with
+       0.9 and 1.8 mm, which leaves -0.4 to +0.2 ns before the skew of a tree
+       across 3 mm. Attempt 2 placed the round trip at -1.80 ns with 6.0 mm.
+     - High
+     - Each channel port is split. Its control (slot occupancy, nominee and
+       banks, request pointers and banks, response delay line) stands beside
+       the arbiters, and its storage stays over the partition's pins. The
+       round trip keeps its present length, and the offer through the
+       storage to bank 3 (5.1 mm, no arbiter) arrives after about 5.8 ns. The
+       count at the line does not change.
+     - The trial placement of plan step 2, with setup at the slow corner
+       after the clock tree on the round trip, the picks into banks 0 and 3
+       and the offers to the farthest bank. The crossbar's unit bench and
+       runs ``line65`` and ``grant`` for unchanged cycle behaviour.
+   * - The plan's fallback registers B's grant. A port then learns of a grant
+       a cycle late and offers the same word again, which a second grant
+       would serve twice with two credits, unless the arbiter passes over
+       that channel for a cycle. A channel then moves at most 0.5 words a
+       cycle against 0.554 with 65-byte frames. The late grant also delays
+       the read credit that the fifth word waits for, so removing the return
+       register wins back only one of two cycles and the first byte leaves 25
+       cycles after the last. Without that register bank 7's word must reach
+       the pins of ``u_quad0`` within 5.0 ns, and today it reaches channel 0's
+       return register after about 5.0 ns.
+     - High
+     - The fallback is removed. B keeps one grant per channel and cycle,
+       decided in one cycle, and a miss at the trial placement sends the plan
+       back to review before any register is added to the arbitration.
+     - Runs ``workload`` and ``line65`` for line rate, and the latency of one
+       65-byte frame into the idle switch in ``line65``, on any change to the
+       arbitration.
+   * - The split buffer manager puts the counts east and the descriptor port
+       west. The port takes a zero report and clears it (``zero_take`` into
+       ``u_zero``) in the cycle in which it reads the freed descriptor, so
+       that loop crosses the line twice, about 6 mm between the two places'
+       centres in the plan's drawing. The routed top has 1.79 ns of slack on
+       it with 3.0 mm, which leaves -0.9 to -1.7 ns.
+     - High
+     - The port takes zero reports through a two-entry queue beside it,
+       filled against two credits returned from a register (about 45 cells).
+       A report comes a cycle later, outside the latency budget, and
+       0.5 reports a cycle cover the 0.25 frames a cycle of line rate.
+     - The buffer manager's unit bench for the new handshake, runs ``mixed``
+       (leak check with the buffer down to 4 free cells) and ``mcast``, and
+       setup at the trial placement on the paths into ``u_zero``.
+   * - The plan holds 1,040 counted wires against 1,087 tracks, but tracks
+       are taken by segments. On the routed top 1,894 horizontal segments
+       cross the line north of the partitions. The 1,546 wires between units
+       take 1,668 of them, and scan chains (108), the scan enable tree (42),
+       the clock tree (45) and detours (31) the rest. At that rate the plan
+       needs about 1,200 tracks. The 48 wires by which the scan chains of
+       ``u_quad2`` and ``u_quad3`` come from the west-edge pins and go back
+       are in no row, and the channel west of ``u_quad1`` carries about 1,000
+       wires that the plan does not count.
+     - High
+     - The plan now budgets segments and checks both outer channels. The
+       scan chains of ``u_quad2`` and ``u_quad3``, the scan enable tree and
+       the BIST and test mode wires run on Metal5 over row B, and the clock
+       tree crosses with one trunk. About 1,140 segments then remain in the
+       strips, still above 1,087, so the far halves' return buses move over
+       row A next if the trial route overflows.
+     - The trial global route of plan step 3, with the crossing report
+       counting segments by kind, port nets included, at the centre line and
+       at both outer channels, and no overflow in the strips there.
+   * - The plan cites attempt 2's miss of 2.1 ns for the arbitration. That
+       path is the counts' own, from the release decode into the zero queue
+       over 9.0 mm of a spread strip, and the arbitration missed by 1.80 ns.
+       The counts' path has 1.0 ns of slack on the routed top with 2.2 mm,
+       and the plan draws the counts and pool over 1.4 mm without a fence.
+     - Low
+     - The citation is corrected. The counts, their zero queue and the pool
+       stand in one fenced region about 1.0 mm long and as high as the
+       strip.
+     - Setup at the trial placement on the paths from the release decode
+       registers into ``u_zero``.
+   * - The plan lets the frame-end queues of ``u_quad2`` and ``u_quad3`` move
+       east for room. The path from a queue's head through the choice of
+       partition into the enqueue registers would then cross the line. It
+       counts in the 24-cycle budget, so it cannot take a register, and it
+       has 1.2 ns of slack on the routed top with 1.3 mm.
+     - Low
+     - The option is dropped, and the queues stay with the commit logic west
+       of the line.
+     - Setup at the trial placement on the paths into the enqueue
+       registers, and the latency in ``line65``.
+   * - The crossbar strip's logic comes to 835,000 um2 in 1,442,000 um2 of
+       rows, 57.9%, and the floorplan check wants 60% within one point.
+     - Low
+     - The item ``floorplan/swp_top/logic_crossbar_strip`` stays in
+       ``signoff/pending`` with this figure, because the strip is sized for
+       its wires.
+     - The floorplan check (``make top-check-floorplan``) on the placed
+       10 mm2 run.

@@ -227,7 +227,22 @@ as buses past every bank. The bank arbiters stay together in one block on the ce
 line, each bank's arbiter on its bank's side, so that a channel's request bits and grant
 travel at most about 1.7 mm each way in the cycle in which the arbiter decides. Attempt 2
 in ``runs/2026-12-24-top-outline.rst`` fenced the arbiters beside their banks, which made
-that round trip cross the die, and setup missed by 2.1 ns at placement.
+that round trip cross the die, and setup missed by 1.8 ns at placement on it.
+
+Even with the arbiters on the line, a whole port over its partition leaves the cycle too
+long. A write offer of ``u_quad0`` (port at x = 520 um) can hold back the read grant of
+``u_quad3`` (port at x = 3600 um), so that round trip carries 3.1 mm of wire, and the
+pick that drives bank 3's input multiplexer reaches 3.6 mm from the port. The routed top
+has 1.60 and 1.45 ns of slack on the same two paths with 0.9 and 1.8 mm of wire, and its
+buses cost 0.60 to 0.81 ns per mm at the slow corner, which leaves -0.4 to +0.2 ns. Each
+channel port is therefore split. Its control (the write port's slot occupancy, nominee
+and slot banks, the read port's pointers and entry banks, and A's response delay line)
+stands beside the arbiters on its own side of the line. Its storage (slot data and cells,
+request cells) stays over the partition's pins, where the control's registered selects
+pick the offer. The round trip is then as short as on the routed top. The offer from the
+control through the storage to bank 3 carries about 5.1 mm but no arbiter, and it
+arrives after about 5.8 ns at the slow corner. About 30 more wires run along the strip
+from each outer partition, and none of them crosses the line.
 
 ::
 
@@ -264,6 +279,18 @@ channels and the register block it would fill about 92% of the west half of the 
 strip at 10 mm2. The reference counts and the descriptor pool therefore stand east, with
 the capture registers of the releases and descriptor requests of ``u_quad2`` and
 ``u_quad3``.
+
+The descriptor port takes a zero report and clears it in the cycle in which it reads the
+freed descriptor. With the counts east and the port west that loop would cross the line
+twice, about 6 mm, where the routed top has 1.8 ns of slack with 3.0 mm. The port
+therefore takes zero reports through a two-entry queue beside it, which the counts fill
+against two credits returned from a register. A report reaches the port a cycle later,
+which is outside the latency budget, and the queue carries 0.5 reports a cycle
+against at most 0.25 frames a cycle at line rate. The counts, their zero queue and the
+pool stand in one fenced region about 1.0 mm long and as high as the strip (192,000 um2
+at 60%). Their own path from the release decode registers into the zero queue has 1.0 ns
+of slack on the routed top with 2.2 mm of wire, and it missed by 2.1 ns in attempt 2,
+where the counts spread along the strip.
 
 Registers whose four copies always hold the same value become one register that drives
 all four partitions: the cell grant's lane and cell, the descriptor grant's lane and
@@ -554,15 +581,19 @@ Fixed points
      - No candidate adds a register to the path. A keeps the return register, B keeps
        the arbitration in one cycle, C keeps the frame-end queue, commit and enqueue
        registers, and the shared enqueue registers reach every partition's pins (up to
-       3.4 mm) within the 5.0 ns outside budget. If B's grant cannot return in the cycle,
-       it is registered, which adds one cycle while the last word waits for its write.
-       That cycle is then taken from the read path by removing the return register that
-       A keeps. The capture register then drives the ``fbr_rsp`` pins through the
-       select, which must fit the same 5.0 ns.
+       3.4 mm) within the 5.0 ns outside budget. A registered grant is no way out if B
+       misses. A port would learn of its grant a cycle late and offer the same word
+       again, so the arbiter would have to pass over that channel for a cycle, and a
+       channel would move at most 0.5 words a cycle against the 0.554 of 65-byte
+       frames. The late grant would also delay the read credit that the fifth word
+       waits for, so removing the return register would win back only one of two
+       cycles. If the trial placement misses, the plan is reviewed again before any
+       register is added to the arbitration.
    * - Every port at line rate with back-to-back 64-byte frames
      - The arbitration, credits, queues and pipelines keep their logic and their depth,
        so every port behaves as now in every cycle, and the bench's line-rate runs must
-       give the same figures. E changes only the time of a register access.
+       give the same figures. E changes only the time of a register access, and C's zero
+       report queue lies on the free path only.
    * - BIST of all 18 macros at once within 50,000 cycles
      - Every macro keeps its own march C- engine and comparator, so all 18 run together
        in 35,840 cycles with pass and fail per macro. Bank 5's comparator is split in two
@@ -596,11 +627,14 @@ Cells
    * - Arbiters in one module, bank logic and engines by bank (B, D)
      - 0
      - RTL
+   * - Zero report queue and its credits at the descriptor port (C)
+     - +45
+     - RTL
    * - In all
-     - -2,388
+     - -2,343
      -
 
-The top synthesizes to 40,138 cells without buffers, so the plan gives about 37,750.
+The top synthesizes to 40,138 cells without buffers, so the plan gives about 37,800.
 Repeaters on the long buses come on top, as now.
 
 Recommended plan
@@ -724,14 +758,38 @@ The 1,040 wires take 64% of the strips' 1,630 tracks, below the 1,087 that a thi
 for the cells leaves. If you leave out E's copy of the register bus, the count is 1,101,
 which is why E is part of the plan.
 
+Tracks are taken by wire segments, though, not by wires. On the routed top 1,894
+horizontal segments cross the line north of the partitions. The 1,546 wires between units
+take 1,668 of them, the scan chains 108, the scan enable tree 42, the clock tree 45, and
+detours of wires whose pins all lie on one side 31. At that rate the 1,040 wires need
+about 1,200 tracks. The table above also leaves out the 48 wires by which the scan chains
+of ``u_quad2`` and ``u_quad3`` come from their scan pins on the west edge and go back. You
+therefore route those chains, the scan enable tree and the BIST and test mode wires on
+Metal5 over row B and down through the centre gap, and build the clock tree with one
+trunk across the line. That leaves about 1,140 segments in the strips. This is above
+the 1,087 of the rule above and at the low end of the 1,130 to 1,245 tracks that the
+cells' measured use leaves, so the plan keeps no margin at the line. If the trial global
+route overflows there, the far halves' return buses (256 wires) move to Metal5 over row A
+in the same way.
+
+The centre line is not the only dense cut. By the same rules the channel west of
+``u_quad1`` (x = 1037 um) carries about 1,000 wires, chiefly the offers (328), the
+returns (256), the register bus of ``u_quad1`` (99), the scan chains of the other three
+partitions (72) and about 30 control wires of the split port of ``u_quad0``. The channel
+east of ``u_quad2`` (x = 3090 um) carries about 900. Both are checked with the centre
+line.
+
 The logic fits at 10 mm2. The routed top's cells, each assigned to its side in this
 plan, take 443,813 um2 west and 447,857 um2 east of the line in the crossbar strip, with
 flops at scan size. After the four-bit counts and the shared registers that is about
 434,000 and 401,000 um2, against about 721,000 um2 in each half of the strip once the
 halo rows under row A are taken off, 60% and 56%. The bank strip holds 102,000 um2 in
 about 255,000, and the repeaters, hold cells and diodes (181,927 um2 now) spread over
-both strips. The west half is the fuller one, and the frame-end queues of ``u_quad2``
-and ``u_quad3`` can move east if it needs room, for 24 more wires.
+both strips. The west half is the fuller one. The frame-end queues of ``u_quad2`` and
+``u_quad3`` stay in it with the commit logic, because the path from a queue's head
+through the choice of partition into the enqueue registers counts in the 24-cycle budget
+and has 1.2 ns of slack on the routed top with 1.3 mm of wire. The strip's logic comes to
+57.9% of its rows, so the floorplan check's item for it stays in ``signoff/pending``.
 
 Each bank of row B still sends 76 input wires up and 64 data wires down through row A,
 as now, 140 each, and the descriptor port sends about 120 at the west end. They pass in
@@ -741,10 +799,14 @@ where 775 tracks are free now.
 Work in this order, so that the cheapest changes are seen first:
 
 1. E, the shared registers and the four-bit counts, which change no floorplan.
-2. A and B in the crossbar, then a trial placement of the 10 mm2 floorplan to time the
-   arbitration round trip, which is the plan's main timing risk.
-3. C and D as fences of the floorplan, then a trial global route with the crossing
-   report.
+2. A and B in the crossbar, then a trial placement of the 10 mm2 floorplan. It times at
+   the slow corner, with the clock tree, the round trip from the write ports of
+   ``u_quad0`` to the read ports of ``u_quad3``, the picks into the input registers of
+   banks 0 and 3, the offers from each port's storage to the farthest bank, and the
+   paths into the zero queue. B stays only with positive slack on all of them.
+3. C and D as fences of the floorplan, then a trial global route. Its crossing report
+   counts segments by kind, nets that end at a top port included, at the centre line and
+   at both outer channels.
 
 Sources and what was not measured
 ---------------------------------
@@ -754,12 +816,15 @@ macros' pins come from the routed top (``build/top/final.odb`` and ``final.def``
 11.54 mm2 build). The density of the cells' own wiring comes from the routed partition
 (``build/quad/6_final.def``). The reference counts and the signature register were
 synthesized alone with the project's settings. The other candidate figures are counted
-from the RTL's bus widths.
+from the RTL's bus widths. The slack of the routed top's arbitration, offer, return, zero
+report, count and commit paths comes from its netlist and slow-corner parasitics, timed
+with an 8 ns clock and 250 ps of uncertainty, and the segments across the line from its
+routed DEF.
 
 These were not measured:
 
-- the timing of the plan's long paths, the arbitration round trip, the return buses and
-  the shared enqueue registers above all
+- the timing of the plan's long paths, which is estimated above from the routed top's
+  same paths and the cost of its buses per mm
 - the repeaters that the long buses will take
 - the crossing of bank 5, which is an estimate
 - the density of the top's own wiring at 60%
