@@ -1,7 +1,7 @@
 name,figure,value
-swp_quad,bench_bist_end_ns,223085
-swp_quad,bench_bist_start_ns,79725
-swp_quad,bench_cycles,58322
+swp_quad,bench_bist_end_ns,209653
+swp_quad,bench_bist_start_ns,66293
+swp_quad,bench_cycles,55643
 swp_quad,bench_line_rate_pct,100
 swp_quad,cell_area_um2,768703
 swp_quad,core_area_um2,1.40485e+06
@@ -11,14 +11,14 @@ swp_quad,exceptions,5
 swp_quad,hold_slack_ns,0.059008
 swp_quad,max_delays_ns,8
 swp_quad,period_ns,8
-swp_quad,power_mw,37.708
+swp_quad,power_mw,37.7081
 swp_quad,setup_slack_ns,0.267574
 swp_quad,synth_cells,27608
 swp_quad,timed_endpoints,107792
 swp_quad,wire_length_um,2.43951e+06
-swp_top,bench_bist_end_ns,223085
-swp_top,bench_bist_start_ns,79725
-swp_top,bench_cycles,58322
+swp_top,bench_bist_end_ns,209653
+swp_top,bench_bist_start_ns,66293
+swp_top,bench_cycles,55643
 swp_top,bench_line_rate_pct,100
 swp_top,cell_area_um2,1.17589e+06
 swp_top,core_area_um2,1.12361e+07
@@ -28,7 +28,7 @@ swp_top,exceptions,15
 swp_top,hold_slack_ns,0.03004
 swp_top,max_delays_ns,8
 swp_top,period_ns,8
-swp_top,power_mw,283.408
+swp_top,power_mw,283.264
 swp_top,setup_slack_ns,0.050241
 swp_top,synth_cells,42663
 swp_top,timed_endpoints,136610
