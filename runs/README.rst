@@ -174,3 +174,15 @@ compares against.
      - release: fresh-clone make signoff, whole and release runs
      - partition PASS (whole and release); top OPEN on its outline and netlist runs at seed 2, release FAIL
      - `release <2026-12-24-release.rst>`__
+   * - 2026-12-24
+     - 69b53fe
+     - top
+     - ``mixed`` at clock periods from 7.90 to 8.10 ns, with a frame monitor
+     - writes wait up to 25 cycles behind reads at a bank; frames lost at 8.02 ns; trial fix left four of eight periods short, not taken
+     - `mixed periods <2026-12-24-mixed-periods.rst>`__
+   * - 2026-12-24
+     - 69b53fe, 0a473fb
+     - both
+     - release 1.0.1: netlist check, whole and release runs, fresh-clone build and views
+     - netlist runs pass at every start at both levels; partition PASS (whole and release); top whole OPEN on its outline alone, release FAIL on its outline alone; mixed cause found, not fixed
+     - `release 1.0.1 <2026-12-24-release-1.0.1.rst>`__

@@ -9,7 +9,8 @@ control and the TAP.
 ![top layout](doc/images/swp_top.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
-`microarchitecture.rst`, `design_review.rst`), with the integration guide
+`microarchitecture.rst`, `design_review.rst`, and the plan for a 10 mm2 top
+in `top_plan.rst`), with the integration guide
 (`integration.rst`) and the generated summary of the scan chains and BIST
 (`chains_bist.rst`), and the records of the runs that decided something are in
 `runs/`. Tool versions and which tool runs each step
@@ -18,25 +19,34 @@ are in `tools/README.rst`. The project needs the installed sign-off command
 
 ## Status
 
-Release 1.0 (tag `v1.0`, on the commit that states it here; its figures come
-from the build of commit `629b05d`) is not signed off at the top: the top's
-outline misses the 10 mm2 goal of its limits, and sign-off's netlist runs at
-one random start seed stop at time 0, so both stand in `signoff/pending` and
-the top's whole run gives SIGNOFF OPEN. The partition is signed off.
+Release 1.0.1 (tag `v1.0.1`, on the commit that states it here) keeps release
+1.0's netlists and layouts byte for byte. Every RTL assertion now waits until
+its reset has acted, so that sign-off's netlist runs pass from every random
+start, and the records follow the current bench. The top is not signed off:
+its outline misses the 10 mm2 goal of its limits, which stands in
+`signoff/pending` with the floorplan check's two strip items. The partition is
+signed off.
 
 - Partition, at the specification's 62% (1006.56 x 1409.94 um, 1.42 mm2): the
-  whole run with `--record` and the `--release` run both gave SIGNOFF PASS
-  (29 and 30 checks), with the outline goal in.
-- Top, 4128.48 x 2795.38 um (11.54 mm2): the whole run with `--record` gave SIGNOFF OPEN (28 checks pass): every check passes but the outline goal and the netlist runs at random start seed 2, both listed in `signoff/pending` (`runs/2026-12-24-release.rst`). The `--release` run gave SIGNOFF FAIL on those two and on the record of the earlier top, which the `--record` run has since replaced.
-- `make signoff` ran once from a fresh clone of commit `629b05d` into an empty
-  `build/`: it rebuilt both levels with layouts equal byte for byte to the
-  working build's, passed every own check with its bad cases and gave the
-  partition SIGNOFF PASS. Its top run was stopped once its netlist simulation
-  check failed; the top's runs above are on the working build.
+  whole run with `--record` gave SIGNOFF PASS (29 checks) with the outline goal
+  in, and each `--release` run SIGNOFF PASS (30 checks).
+- Top, 4128.48 x 2795.38 um (11.54 mm2): the whole run with `--record` gave SIGNOFF OPEN, 29 checks passing and only the outline goal open, as listed. The `--release` run
+  gave SIGNOFF FAIL on the outline goal alone, with 30 checks passing.
+- Sign-off's netlist check passes all 24 items at both levels: the twelve runs
+  on the synthesized and the final netlist, from random start seeds 1 to 3 and
+  from all ones. In release 1.0 seed 2 stopped at the first clock edge on a
+  memory wrapper's BIST enable assertion, which judged the random start state
+  (`runs/2026-12-24-release-1.0.1.rst`).
+- `make signoff` from a fresh clone into an empty `build/` rebuilt both levels
+  byte for byte, passed every own check and bad case, and gave the partition
+  SIGNOFF PASS. Its top run stopped on a full disk, so the top's `--release`
+  run and the views were run in the same clone afterwards (`--release`:
+  goals alone fail; views: read-back within 0.125 ns of sign-off).
+- CI's side-by-side schedule passed in 1,147 s (19.1 minutes) on release 1.0's
+  commit, against an aim of 30 minutes.
 
-The figures below come from the build of commit `629b05d`'s sources (flows at 8
-threads; the same layouts at any thread count), from sign-off's runs where they
-gave them.
+The figures below come from the build of commit `69b53fe`'s sources, which
+equals release 1.0's build, from sign-off's runs where they gave them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,35 +56,37 @@ gave them.
 | Partition cells | 26,000 planned | 27,610 synthesized, 26,348 without buffers | synthesis |
 | Top cells | 22,000 planned | 42,677 synthesized, 40,138 without buffers | synthesis |
 | Line rate, 64-byte frames | 100% | 100.00% | bench run `workload` |
-| Line rate, 65-byte frames | 100% | 100.00% | `line65`, `mixed` |
+| Line rate, 65-byte frames | 100% | 100.00% at 8.00 ns; `mixed` 99.48 to 99.96% at 7.97 to 8.05 ns, frames lost at 8.02 ns | `line65`, `mixed`, `runs/2026-12-24-mixed-periods.rst` |
 | First byte after last byte | 24 cycles | 24 cycles | bench |
 | BIST, 18 macros | 50,000 cycles | 36,157 cycles from BIST_START to done on the final netlist, all pass; a planted fault flags its macro alone | `make gate-final` |
 | Scan chains | at most 1,100 flops, within 2% | 12 per partition (669 or 670), 48 at the top (869 or 870) | `make chains-summary` |
-| Power, heavier workload (BIST) | measured | partition 37.71 mW; top 283.4 mW for the whole core | sign-off |
+| Power, heavier workload (BIST) | measured | partition 37.71 mW; top 283.3 mW for the whole core | sign-off |
 | Static IR drop | 0.7% partition, 0.9% top | partition 0.27%; top 0.84% | sign-off |
-| Coverage, mutants | bars of the limits | partition lines 99.35%, branches 98.50%, mutants 93.3% and 90%; top lines 99.14%, branches 96.83%, mutants 86.7% and 80% in the recorded run (93.3% and 85% with the bench commits after it) | sign-off |
+| Coverage, mutants | bars of the limits | partition lines 99.36%, branches 98.52%, mutants 93.3% and 90%; top lines 99.17%, branches 96.28%, mutants 93.3% and 85% | sign-off |
+| Netlist runs from random starts | every run | 24 of 24 items at each level | sign-off gatesim |
 | DRC, router and kit deck | 0 | 0 at the partition; top 0; LVS clean at both levels | sign-off |
 
 Closed: the RTL of both levels and the bench, constraints in four modes, both
 layouts to GDS, the partition's sign-off at its outline goal, equivalence of
-the netlists with the RTL (every compare point of the top now proved), the scan
-shift runs, the four-state runs, the TAP and BIST runs on the final netlists,
-flat timing, the clock gates' enables timed in every mode, the hand-off views
-and their read-back test.
+the netlists with the RTL (every compare point of the top proved), sign-off's
+netlist runs from every start, the scan shift runs, the four-state runs, the
+TAP and BIST runs on the final netlists, flat timing, the clock gates' enables
+timed in every mode, the hand-off views and their read-back test.
 
 Open: the top's outline (five attempts at 10 mm2, none routed:
 `runs/2026-12-24-top-outline.rst`), and with it the floorplan check's two
-items for the strips at 60%. Sign-off's netlist runs of the top with random start values of
-seed 2 stop at time 0 on a BIST enable assertion; with assertions off the same
-run passes, and the project's own netlist runs pass. Five of the top's mutants
-survive with written arguments that no port sees them
-(`runs/2026-12-24-top-mutants.rst`). Run `mixed` reaches 100% of the 65-byte
-line rate only at the bench's exact timing: at clock periods of 7.97 to 8.05 ns
-it measured 99.48 to 99.83%. DRC does not check density, which the block leaves
-to the chip, and the top's equivalence job in the flow keeps eqcheck's control
-rule off (`tools/README.rst`). The twelve bench runs took 47 s in the recorded
-run on a loaded machine, and 39.9 s with the bench commits that followed it,
-against the 40 s aim.
+items for the strips at 60%. `doc/top_plan.rst` plans the change of the
+crossbar and the buffer manager that is to bring the wires across the die's
+centre line down to a 10 mm2 outline, and `doc/design_review.rst` holds its
+review. Run `mixed` reaches 100% of the 65-byte line rate only at 8.00 ns:
+writes can wait behind many reads at a bank, and at 8.02 ns two staging FIFOs
+overflowed and frames were lost (`runs/2026-12-24-mixed-periods.rst`,
+specification section Bank arbitration). The twelve bench runs at 8.00 ns do
+not meet it. Five of the top's mutants survive with written arguments that no
+port sees them (`runs/2026-12-24-top-mutants.rst`). DRC does not check density,
+which the block leaves to the chip, and the top's equivalence job in the flow
+keeps the equivalence checker's control rule off (`tools/README.rst`). The twelve bench runs
+took 45 s in the recorded whole run on a loaded machine, against the 40 s aim.
 
 ## Use
 
