@@ -76,6 +76,13 @@ foreach name {a b} entries [list $row_a_macros $row_b_macros] width [list $row_a
 set crossbar_strip [snap [expr {max($crossbar_strip_min, $crossbar_area / $crossbar_utilization / $die_width)}] $row_height]
 set bank_strip [snap [expr {max($bank_strip_min, $bank_area / $logic_utilization / $die_width)}] $row_height]
 
+# Under an area limit, give the crossbar strip the whole rows that the other bands leave
+if {[info exists die_area_limit]} {
+  set others [expr {[snap $corridor_height $row_height] + [snap $quad_height $row_height] + [snap $row_a_height $row_height] \
+    + $bank_strip + [snap $row_b_height $row_height] + $north_margin}]
+  set crossbar_strip [expr {floor(($die_area_limit / $die_width - $others) / $row_height + 1e-9) * $row_height}]
+}
+
 # Stack the bands on whole rows
 set heights [list \
   [snap $corridor_height $row_height] \
@@ -111,6 +118,9 @@ puts [format "  bank strip logic %.0f um2 (%s and %d BIST gates), %.0f um2 at %.
   $bank_area [join [lmap prefix $bank_prefixes {string trimright $prefix /}] {, }] [dict size $bist_gates] \
   [expr {$bank_area / $logic_utilization}] [expr {100 * $logic_utilization}] \
   [expr {$bank_area / $logic_utilization / $die_width}]]
+if {[info exists die_area_limit]} {
+  puts [format "  die area limit %.0f um2, crossbar strip on the rows left" $die_area_limit]
+}
 foreach name $band_names {
   lassign [band $name] low high
   puts [format "  %-15s %8.2f to %8.2f um (%.2f)" $name $low $high [expr {$high - $low}]]

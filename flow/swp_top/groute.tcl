@@ -17,7 +17,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $results/6_congestion.rpt -allow_congestion -critical_nets_percentage 0
+global_route -congestion_report_file $results/6_congestion.rpt -allow_congestion -critical_nets_percentage 0 -verbose
 write_db $results/6_groute.odb
 
 # Check overflow over row A and at the corridor's centre
@@ -25,6 +25,11 @@ source [file dirname [info script]]/congestion.tcl
 set summary [open $results/6_congestion.txt w]
 report_congestion $results/6_congestion.rpt $summary
 report_centre_crossing $summary
+
+# Count the segments across the centre line and the outer channels, and draw the overflow
+report_layer_overflow $summary
+report_cut_crossing $summary $results/6_crossing.tsv
+write_congestion_map $results/6_congestion.rpt $results/6_congestion.png
 
 # Report setup with wires estimated from the global routes
 estimate_parasitics -global_routing

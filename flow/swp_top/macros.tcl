@@ -90,10 +90,94 @@ proc spread {row y} {
   }
   return $gap
 }
+
+# Pack macros west to east from x, on the tracks, macro_gap apart
+proc pack {row x y} {
+  foreach inst $row {
+    set x [on_tracks $inst $x]
+    place $inst $x $y R0
+    set x [expr {$x + [um [[$inst getMaster] getWidth]] + $::macro_gap}]
+  }
+}
+
+proc row_width {row} {
+  set width 0.0
+  foreach inst $row {
+    set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
+  }
+  return $width
+}
+
+# Spread macros evenly between x1 and x2 beside a macro already placed, with a gap after each, or before each
+# where the placed macro stands west of them
+proc spread_between {row x1 x2 y gap_before} {
+  set count [llength $row]
+  set gap [expr {floor(($x2 - $x1 - [row_width $row] - $count * $::track_pitch_x) / $count)}]
+  if {$gap < $::macro_gap} {
+    error "gaps of $gap um between $x1 and $x2 um are below $::macro_gap um"
+  }
+  set x [expr {$gap_before ? $x1 + $gap : $x1}]
+  foreach inst $row {
+    set x [on_tracks $inst $x]
+    place $inst $x $y R0
+    set x [expr {$x + [um [[$inst getMaster] getWidth]] + $gap}]
+  }
+}
+
+# Put a row about the die's centre line: either both ends packed with the named macro's east gap over the line,
+# or the named macro across the line with its centre_pin pins just east of it and the others spread on each side
+proc place_about_centre {row entries centre_entry y} {
+  lassign $centre_entry kind name
+  set split [lsearch -exact $entries $name]
+  if {$split < 0} {
+    error "centre entry $name is not in its row"
+  }
+  set centre [expr {[um [[[ord::get_db_block] getDieArea] xMax]] / 2}]
+  set west [lrange $row 0 [expr {$split - 1}]]
+  set middle [lindex $row $split]
+  set east [lrange $row [expr {$split + 1}] end]
+  if {$kind eq "gap"} {
+    pack [concat $west [list $middle]] $::row_west $y
+    set east_width [expr {[row_width $east] + ([llength $east] - 1) * $::macro_gap + [llength $east] * $::track_pitch_x}]
+    pack $east [expr {$::row_east - $east_width}] $y
+    set west_end [um [[$middle getBBox] xMax]]
+    set east_start [um [[[lindex $east 0] getBBox] xMin]]
+    if {$west_end >= $centre || $east_start <= $centre} {
+      error "the centre gap $west_end to $east_start um misses the centre line at $centre um"
+    }
+    return
+  }
+  set pin_x ""
+  foreach mterm [[$middle getMaster] getMTerms] {
+    if {[string match "$::centre_pin*" [$mterm getName]]} {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set x [um [$box xMin]]
+          if {$pin_x eq "" || $x < $pin_x} {
+            set pin_x $x
+          }
+        }
+      }
+    }
+  }
+  if {$pin_x eq ""} {
+    error "[[$middle getMaster] getName] has no pin $::centre_pin"
+  }
+  set x [on_tracks $middle [expr {$centre + $::centre_pin_offset - $pin_x}]]
+  place $middle $x $y R0
+  spread_between $west $::row_west [um [[$middle getBBox] xMin]] $y 0
+  spread_between $east [um [[$middle getBBox] xMax]] $::row_east $y 1
+}
+
 lassign [band row_a] row_a_y
-set row_a_gap [spread $row_a $row_a_y]
 lassign [band row_b] row_b_y
-set row_b_gap [spread $row_b $row_b_y]
+if {[info exists row_centres]} {
+  place_about_centre $row_a $row_a_macros [dict get $row_centres row_a] $row_a_y
+  place_about_centre $row_b $row_b_macros [dict get $row_centres row_b] $row_b_y
+} else {
+  set row_a_gap [spread $row_a $row_a_y]
+  set row_b_gap [spread $row_b $row_b_y]
+}
 
 # Report the placement
 foreach inst [concat $quads $row_a $row_b] {
@@ -101,7 +185,17 @@ foreach inst [concat $quads $row_a $row_b] {
   puts [format "  %-36s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-puts [format "Routing gaps %.2f um in row A, %.2f um in row B" $row_a_gap $row_b_gap]
+if {[info exists row_centres]} {
+  foreach name {A B} row [list $row_a $row_b] {
+    set gaps {}
+    for {set i 0} {$i < [llength $row] - 1} {incr i} {
+      lappend gaps [format %.2f [expr {[um [[[lindex $row [expr {$i + 1}]] getBBox] xMin]] - [um [[[lindex $row $i] getBBox] xMax]]}]]
+    }
+    puts "Routing gaps in row $name: [join $gaps {, }] um"
+  }
+} else {
+  puts [format "Routing gaps %.2f um in row A, %.2f um in row B" $row_a_gap $row_b_gap]
+}
 
 # Cut the rows under the macros, leaving room along their pin edges for the pins' wires
 cut_rows -halo_width_x 2 -halo_width_y $macro_halo
@@ -140,37 +234,42 @@ foreach name {row_a row_b} row [list $row_a $row_b] {
   }
 }
 
-# Fence the logic into its strip: row B's banks and the listed units north of row A, the rest south of it,
-# and only the stream repeaters in the corridor
-proc strip_fence {name} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  lassign [band $name] low high
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$core xMin] [dbu $low] [$core xMax] [dbu $high]
-  return [odb::dbGroup_create $region $name]
-}
-set crossbar_group [strip_fence crossbar_strip]
-set bank_group [strip_fence bank_strip]
-strip_fence corridor
+# Fence the units of the fence table where it says, or else all logic into its strip
+if {[info exists fences]} {
+  source [file dirname [info script]]/fences.tcl
+} else {
+  # Fence the logic into its strip: row B's banks and the listed units north of row A, the rest south of it,
+  # and only the stream repeaters in the corridor
+  proc strip_fence {name} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    lassign [band $name] low high
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$core xMin] [dbu $low] [$core xMax] [dbu $high]
+    return [odb::dbGroup_create $region $name]
+  }
+  set crossbar_group [strip_fence crossbar_strip]
+  set bank_group [strip_fence bank_strip]
+  strip_fence corridor
 
-# Put each cell into its fence
-set bank_prefixes [bank_strip_prefixes]
-set bist_gates [bank_bist_gates]
-foreach inst [$block getInsts] {
-  if {![string match CORE* [[$inst getMaster] getType]]} {
-    continue
+  # Put each cell into its fence
+  set bank_prefixes [bank_strip_prefixes]
+  set bist_gates [bank_bist_gates]
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set name [$inst getName]
+    set group $crossbar_group
+    if {[in_units $name $bank_prefixes] || [dict exists $bist_gates $name]} {
+      set group $bank_group
+    }
+    $group addInst $inst
   }
-  set name [$inst getName]
-  set group $crossbar_group
-  if {[in_units $name $bank_prefixes] || [dict exists $bist_gates $name]} {
-    set group $bank_group
+  foreach group [list $crossbar_group $bank_group] {
+    puts [format "  fence %-20s %6d cells" [$group getName] [llength [$group getInsts]]]
   }
-  $group addInst $inst
-}
-foreach group [list $crossbar_group $bank_group] {
-  puts [format "  fence %-20s %6d cells" [$group getName] [llength [$group getInsts]]]
 }
 
 write_db $results/3_macros.odb

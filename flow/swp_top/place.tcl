@@ -46,7 +46,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
+}
 puts "Padded [llength $padded] cells by $padding_sites sites a side"
 
 # Put each port's buffer with its logic: streams in the corridor, the rest in the crossbar strip

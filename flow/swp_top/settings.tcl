@@ -145,5 +145,10 @@ set slew_buffer sg13g2_buf_4
 # Antenna diodes and fill
 set antenna_margin 10
 
+# Outline of a variant, whose settings replace the release's above
+if {[info exists ::env(TOP_OUTLINE)] && $::env(TOP_OUTLINE) ne ""} {
+  source [file dirname [info script]]/outline_$::env(TOP_OUTLINE).tcl
+}
+
 # Helpers that every stage uses
 source [file dirname [info script]]/database.tcl

@@ -6,6 +6,10 @@ TOP_NETLIST ?= build/synth/swp_top.v
 TOP_SDC_FILE ?= constraints/swp_top.sdc
 TOP_THREADS ?= 6
 
+# An outline other than the release's, from flow/swp_top/outline_NAME.tcl, which the settings read last
+TOP_OUTLINE ?=
+TOP_OUTLINE_FILE := $(if $(TOP_OUTLINE),$(TOP_FLOW)/outline_$(TOP_OUTLINE).tcl)
+
 # The top reads a snapshot of the partition's hand-off views, which top-quad-views takes anew
 TOP_QUAD_DIR ?= build/quad
 TOP_QUAD_VIEWS ?= $(TOP_BUILD)/quad_views
@@ -15,8 +19,8 @@ TOP_QUAD_LIB := $(TOP_QUAD_VIEWS)/swp_quad_slow.lib
 
 top_env = TOP_NETLIST=$(TOP_NETLIST) TOP_QUAD_LEF=$(TOP_QUAD_LEF) TOP_QUAD_LIB=$(TOP_QUAD_LIB) \
 	TOP_QUAD_VIEWS=$(TOP_QUAD_VIEWS) TOP_SDC=$(TOP_SDC_FILE) TOP_RESULTS=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
-	PNR_HOOKS=$(PNR_HOOKS)
-top_common = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/database.tcl flow/common/kit.tcl
+	TOP_OUTLINE=$(TOP_OUTLINE) PNR_HOOKS=$(PNR_HOOKS)
+top_common = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/database.tcl flow/common/kit.tcl $(TOP_OUTLINE_FILE)
 
 # Stages behind placement use the shared stage set-up
 top_stage_env = $(top_env) DESIGN_CONFIG=$(TOP_FLOW)/config.tcl BUILD_DIR=$(TOP_BUILD) SDC=$(TOP_SDC_FILE) \
@@ -53,7 +57,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/strips.tcl $
 $(TOP_BUILD)/2_pins.odb: $(TOP_FLOW)/pins.tcl $(top_common) $(TOP_BUILD)/1_floorplan.odb
 	$(call top_stage,2_pins,pins.tcl)
 
-$(TOP_BUILD)/3_macros.odb: $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/strips.tcl $(top_common) $(TOP_BUILD)/2_pins.odb
+$(TOP_BUILD)/3_macros.odb: $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/fences.tcl $(TOP_FLOW)/strips.tcl $(top_common) $(TOP_BUILD)/2_pins.odb
 	$(call top_stage,3_macros,macros.tcl)
 
 $(TOP_BUILD)/4_grid.odb $(TOP_BUILD)/4_grid.def &: $(TOP_FLOW)/grid.tcl $(top_common) $(TOP_BUILD)/3_macros.odb
@@ -65,7 +69,7 @@ $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def $(TOP_BUILD)/scan_chains.tsv &
 		$(TOP_SDC_FILE) $(TOP_QUAD_LIB) $(TOP_QUAD_VIEWS)/scan_chains.tsv $(wildcard $(PNR_HOOKS)/top_*.tcl)
 	$(call top_stage,5_place,place.tcl)
 
-$(TOP_BUILD)/6_groute.odb $(TOP_BUILD)/6_congestion.rpt &: $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/congestion.tcl \
+$(TOP_BUILD)/6_groute.odb $(TOP_BUILD)/6_congestion.rpt $(TOP_BUILD)/6_crossing.tsv $(TOP_BUILD)/6_congestion.png &: $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/congestion.tcl \
 		$(top_common) $(TOP_BUILD)/5_place.odb $(TOP_SDC_FILE) $(TOP_QUAD_LIB)
 	$(call top_stage,6_groute,groute.tcl)
 
