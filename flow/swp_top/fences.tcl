@@ -100,6 +100,7 @@ foreach {name place patterns} $fences {
   dict set members $name {}
 }
 set strip_cells {}
+set fence_by_cell [dict create]
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} {
     continue
@@ -109,7 +110,79 @@ foreach inst [$block getInsts] {
     lappend strip_cells $inst
   } else {
     dict lappend members $name $inst
+    dict set fence_by_cell $inst $name
   }
+}
+
+# Let each follower join the fence of all its fenced loads, or else of most of its fenced drivers, a pass at a
+# time, so that logic that synthesis drew out of the fenced units goes with them
+proc neighbour_fences {inst fence_by_cell} {
+  set loads {}
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![dict exists $fence_by_cell $cell]} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+        lappend loads [dict get $fence_by_cell $cell]
+      } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+        lappend drivers [dict get $fence_by_cell $cell]
+      }
+    }
+  }
+  if {[llength $loads] && [llength [lsort -unique $loads]] == 1} {
+    return [lindex $loads 0]
+  }
+  set best ""
+  set most 0
+  foreach name [lsort -unique $drivers] {
+    set count [llength [lsearch -all -exact $drivers $name]]
+    if {$count > $most} {
+      set best $name
+      set most $count
+    }
+  }
+  return $best
+}
+
+if {[info exists fence_followers]} {
+  set followers {}
+  foreach inst $strip_cells {
+    foreach pattern $fence_followers {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] [string map {\\ {}} [$inst getName]]]} {
+        lappend followers $inst
+        break
+      }
+    }
+  }
+  for {set pass 1} {$pass <= 8 && [llength $followers]} {incr pass} {
+    set left {}
+    set joined [dict create]
+    foreach inst $followers {
+      set name [neighbour_fences $inst $fence_by_cell]
+      if {$name eq ""} {
+        lappend left $inst
+      } else {
+        dict set joined $inst $name
+      }
+    }
+    if {![dict size $joined]} {
+      break
+    }
+    dict for {inst name} $joined {
+      dict set fence_by_cell $inst $name
+      dict lappend members $name $inst
+    }
+    puts [format "  followers, pass %d: %d joined fences, %d left" $pass [dict size $joined] [llength $left]]
+    set followers $left
+  }
+  set strip_cells [lmap inst $strip_cells {expr {[dict exists $fence_by_cell $inst] ? [continue] : $inst}}]
 }
 
 lassign [band crossbar_strip] strip_low strip_high

@@ -11,13 +11,18 @@ set row_centres {row_a {gap bank1} row_b {macro bank5}}
 set centre_pin A_ADDR
 set centre_pin_offset 12.0
 
-# Fences, each with its place and its cells' name patterns (escapes removed, brackets literal). A cell joins the first fence that
-# matches it, and the rest of the logic stays anywhere in its strip. Places: macro ENTRY, along the macro's pin
+# Fences, each with its place and its cells' name patterns (escapes removed, brackets literal). A cell joins the
+# first fence that matches it, and the rest of the logic stays anywhere in its strip. Places: macro ENTRY, along the macro's pin
 # edge and across its width; partition INDEX, along the partition's north edge and across its width; centre,
 # across the centre line, or west or east, from the line out, both across the crossbar strip around the fences
 # of the kinds before and those above them in the table.
 set fences {
   descriptor_port {macro descriptors} {u_bm/u_desc/*}
+  channel0        {partition 0}       {u_xbar/g_channel[0].u_write/g_slot* u_xbar/g_channel[0].u_read/g_entry* u_xbar/g_channel[0].u_return/*}
+  channel1        {partition 1}       {u_xbar/g_channel[1].u_write/g_slot* u_xbar/g_channel[1].u_read/g_entry* u_xbar/g_channel[1].u_return/*}
+  channel2        {partition 2}       {u_xbar/g_channel[2].u_write/g_slot* u_xbar/g_channel[2].u_read/g_entry* u_xbar/g_channel[2].u_return/*}
+  channel3        {partition 3}       {u_xbar/g_channel[3].u_write/g_slot* u_xbar/g_channel[3].u_read/g_entry* u_xbar/g_channel[3].u_return/*}
+  arbiters        centre              {u_xbar/u_bank*/u_write_arbiter/* u_xbar/u_bank*/u_read_arbiter/* u_xbar/g_channel*}
   counts          east                {u_bm/u_refcount* u_bm/u_pool*}
   buffer_manager  west                {u_bm/*}
   bank0           {macro bank0}       {u_xbar/u_bank0/*}
@@ -28,12 +33,11 @@ set fences {
   bank5           {macro bank5}       {u_xbar/u_bank5/*}
   bank6           {macro bank6}       {u_xbar/u_bank6/*}
   bank7           {macro bank7}       {u_xbar/u_bank7/*}
-  channel0        {partition 0}       {u_xbar/g_channel[0]*}
-  channel1        {partition 1}       {u_xbar/g_channel[1]*}
-  channel2        {partition 2}       {u_xbar/g_channel[2]*}
-  channel3        {partition 3}       {u_xbar/g_channel[3]*}
 }
 set fence_utilization 0.60
+
+# Cells at the crossbar's own level, the offer and bank input selects, join the fence of their loads or drivers
+set fence_followers {u_xbar/_*}
 
 # The read returns stand over their own partitions, so they need no padding against the banks' read data
 set padded_units {}
