@@ -330,6 +330,44 @@ proc crossing_cuts {} {
   return $cuts
 }
 
+# Sum the router's usage and capacity of the horizontal layers by band in the gcell column east of an edge
+proc cut_capacity {x} {
+  global band_names
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set grid_y [$grid getGridY]
+  set column [lsearch -exact [$grid getGridX] $x]
+  lassign [band partitions] - partitions_top
+  set lowest [[[ord::get_db_tech] findLayer $::min_routing_layer] getRoutingLevel]
+  set highest [[[ord::get_db_tech] findLayer $::max_routing_layer] getRoutingLevel]
+  set sums [dict create]
+  for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+    set y [um [expr {([lindex $grid_y $j] + [lindex $grid_y [expr {$j + 1}]]) / 2}]]
+    foreach name $band_names {
+      lassign [band $name] low high
+      if {$y < $partitions_top || $y < $low || $y >= $high} {
+        continue
+      }
+      foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"
+            || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+          continue
+        }
+        dict incr sums [list $name [$layer getName] usage] [expr {int([$grid getUsage $layer $column $j])}]
+        dict incr sums [list $name [$layer getName] capacity] [expr {int([$grid getCapacity $layer $column $j])}]
+      }
+    }
+  }
+  set line {}
+  foreach key [lsort [dict keys $sums]] {
+    lassign $key name layer what
+    if {$what eq "usage"} {
+      lappend line "$name $layer [dict get $sums $key]/[dict get $sums [lreplace $key end end capacity]]"
+    }
+  }
+  return $line
+}
+
 # Count the horizontal wire segments that cross the centre line and the channels west of the second partition and
 # east of the third, north of the partitions, from the global route's guides. A wire is followed through
 # repeaters, so that a buffered bus counts once, and sorted by kind: clock, scan enable tree, scan chain hop or scan
@@ -576,6 +614,7 @@ proc report_cut_crossing {summary table_path} {
       }
     }
     puts $summary "    by band and layer: [join [lsort $by_place] {; }]"
+    puts $summary "    router's usage, its reserve included, over capacity east of the cut: [join [cut_capacity $x] {; }]"
     set widest {}
     dict for {key count} $buses {
       lassign $key bus_cut kind label units what
