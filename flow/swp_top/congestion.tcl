@@ -711,9 +711,8 @@ proc paint {picture_name step box colour} {
   }
 }
 
-# Draw the router's overflow, a square of pixels a gcell, over the partitions, macros, fences and cuts: yellow at
-# one track short, red at eight or more
-proc write_congestion_map {congestion_file path {scale 2}} {
+# Draw the router's congestion, a square of pixels a gcell, over the partitions, macros, fences and cuts
+proc write_congestion_map {path {scale 2}} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   set grid_x [$grid getGridX]
@@ -745,23 +744,25 @@ proc write_congestion_map {congestion_file path {scale 2}} {
     paint picture $step [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $colour
   }
 
-  # Paint each overflowing gcell by its tracks short, both directions summed
-  set overflow [dict create]
-  set report [open $congestion_file]
-  while {[gets $report line] >= 0} {
-    if {[regexp {congestion:([0-9]+)} $line - short]} {
-      continue
-    }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\)} $line - x y]} {
-      dict incr overflow [list [expr {int([dbu $x] / $step)}] [expr {int([dbu $y] / $step)}]] $short
+  # Paint each gcell by the tracks short on its most crowded layer, yellow at one and red at eight or more
+  set lowest [[[ord::get_db_tech] findLayer $::min_routing_layer] getRoutingLevel]
+  set highest [[[ord::get_db_tech] findLayer $::max_routing_layer] getRoutingLevel]
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} {
+      lappend layers $layer
     }
   }
-  close $report
-  dict for {cell short} $overflow {
-    lassign $cell i j
-    if {$i < $columns && $j < $rows} {
-      set green [expr {max(0, 255 - 255 * ($short - 1) / 7)}]
-      lset picture $j $i [binary format c3 [list 255 $green 0]]
+  for {set j 0} {$j < $rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      set short 0
+      foreach layer $layers {
+        set short [expr {max($short, int([$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]))}]
+      }
+      if {$short > 0} {
+        set green [expr {max(0, 255 - 255 * ($short - 1) / 7)}]
+        lset picture $j $i [binary format c3 [list 255 $green 0]]
+      }
     }
   }
 

@@ -29,7 +29,7 @@ report_centre_crossing $summary
 # Count the segments across the centre line and the outer channels, and draw the overflow
 report_layer_overflow $summary
 report_cut_crossing $summary $results/6_crossing.tsv
-write_congestion_map $results/6_congestion.rpt $results/6_congestion.png
+write_congestion_map $results/6_congestion.png
 
 # Report setup with wires estimated from the global routes
 estimate_parasitics -global_routing
