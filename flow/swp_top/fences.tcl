@@ -223,11 +223,11 @@ foreach {name place patterns} $fences {
   dict set boxes $name [list [list $west $strip_low $east [expr {$strip_low + $depth}]]]
 }
 
-# Fence a unit across the centre line, or from it west or east, a column of sites at a time, until the strip's
-# rows around the fences made before it hold its logic
+# Fence a unit across the centre line, from it west or east, or from the west or east end of the strip, a
+# column of sites at a time, until the strip's rows around the fences made before it hold its logic
 set column [expr {50 * $site_width}]
 foreach {name place patterns} $fences {
-  if {$place ni {centre west east}} {
+  if {$place ni {centre west east west_end east_end}} {
     continue
   }
   set holes [concat {*}[dict values $boxes]]
@@ -240,6 +240,10 @@ foreach {name place patterns} $fences {
       set outer [list [expr {$centre - $reach / 2}] $strip_low [expr {$centre + $reach / 2}] $strip_high]
     } elseif {$place eq "west"} {
       set outer [list [expr {$centre - $reach}] $strip_low $centre $strip_high]
+    } elseif {$place eq "west_end"} {
+      set outer [list $core_west $strip_low [expr {$core_west + $reach}] $strip_high]
+    } elseif {$place eq "east_end"} {
+      set outer [list [expr {$core_east - $reach}] $strip_low $core_east $strip_high]
     } else {
       set outer [list $centre $strip_low [expr {$centre + $reach}] $strip_high]
     }

@@ -14,8 +14,8 @@ set centre_pin_offset 12.0
 # Fences, each with its place and its cells' name patterns (escapes removed, brackets literal). A cell joins the
 # first fence that matches it, and the rest of the logic stays anywhere in its strip. Places: macro ENTRY, along the macro's pin
 # edge and across its width; partition INDEX, along the partition's north edge and across its width; centre,
-# across the centre line, or west or east, from the line out, both across the crossbar strip around the fences
-# of the kinds before and those above them in the table.
+# across the centre line, west or east, from the line out, and west_end or east_end, from the strip's end in,
+# all across the crossbar strip around the fences of the kinds before and those above them in the table.
 set fences {
   descriptor_port {macro descriptors} {u_bm/u_desc/*}
   channel0        {partition 0}       {u_xbar/g_channel[0].u_write/g_slot* u_xbar/g_channel[0].u_read/g_entry* u_xbar/g_channel[0].u_return/*}
@@ -24,6 +24,8 @@ set fences {
   channel3        {partition 3}       {u_xbar/g_channel[3].u_write/g_slot* u_xbar/g_channel[3].u_read/g_entry* u_xbar/g_channel[3].u_return/*}
   arbiters        centre              {u_xbar/u_bank*/u_write_arbiter/* u_xbar/u_bank*/u_read_arbiter/* u_xbar/g_channel*}
   counts          east                {u_bm/u_refcount* u_bm/u_pool*}
+  register_copy   east                {u_rb_copy/*}
+  registers       west_end            {u_regs/* u_tap/* u_bist_ctrl/* u_reg_rst_sync/*}
   buffer_manager  west                {u_bm/*}
   bank0           {macro bank0}       {u_xbar/u_bank0/*}
   bank1           {macro bank1}       {u_xbar/u_bank1/*}
