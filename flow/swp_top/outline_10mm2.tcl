@@ -18,10 +18,6 @@ set centre_pin_offset 12.0
 # all across the crossbar strip around the fences of the kinds before and those above them in the table.
 set fences {
   descriptor_port {macro descriptors} {u_bm/u_desc/*}
-  channel0        {partition 0}       {u_xbar/g_channel[0].u_write/g_slot* u_xbar/g_channel[0].u_read/g_entry*}
-  channel1        {partition 1}       {u_xbar/g_channel[1].u_write/g_slot* u_xbar/g_channel[1].u_read/g_entry*}
-  channel2        {partition 2}       {u_xbar/g_channel[2].u_write/g_slot* u_xbar/g_channel[2].u_read/g_entry*}
-  channel3        {partition 3}       {u_xbar/g_channel[3].u_write/g_slot* u_xbar/g_channel[3].u_read/g_entry*}
   arbiters        centre              {u_xbar/u_bank*/u_write_arbiter/* u_xbar/u_bank*/u_read_arbiter/* u_xbar/g_channel*}
   counts          east                {u_bm/u_refcount* u_bm/u_pool*}
   register_copy   east                {u_rb_copy/*}
