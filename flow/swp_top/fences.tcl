@@ -193,7 +193,9 @@ set core_east [um [$core xMax]]
 set centre [expr {[um [[$block getDieArea] xMax]] / 2}]
 set boxes [dict create]
 
-# Fence a macro's logic along its pin edge and across its width, in the strip below it
+# Fence logic along a macro's pin edge and across its width, in the strip below it. A second fence along the
+# same macro stands below the first.
+set edges [dict create]
 foreach {name place patterns} $fences {
   lassign $place kind target
   if {$kind ne "macro"} {
@@ -202,11 +204,18 @@ foreach {name place patterns} $fences {
   set box [[row_macro $target] getBBox]
   set west [snap [um [$box xMin]] $site_width]
   set east [expr {floor([um [$box xMax]] / $site_width) * $site_width}]
-  set edge [um [$box yMin]]
-  set floor [expr {$edge < $bank_low ? $strip_low : $bank_low}]
+  set floor [expr {[um [$box yMin]] < $bank_low ? $strip_low : $bank_low}]
   set area [scan_area [dict get $members $name]]
-  set depth [snap [expr {$area / $fence_utilization / ($east - $west) + $macro_halo}] $row_height]
-  dict set boxes $name [list [list $west [expr {max($floor, $edge - $depth)}] $east $edge]]
+  set depth [expr {$area / $fence_utilization / ($east - $west)}]
+  if {[dict exists $edges $target]} {
+    set edge [dict get $edges $target]
+  } else {
+    set edge [um [$box yMin]]
+    set depth [expr {$depth + $macro_halo}]
+  }
+  set low [expr {max($floor, $edge - [snap $depth $row_height])}]
+  dict set boxes $name [list [list $west $low $east $edge]]
+  dict set edges $target $low
 }
 
 # Fence a channel's logic along its partition's north edge and across its width

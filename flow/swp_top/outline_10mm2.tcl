@@ -18,19 +18,22 @@ set centre_pin_offset 12.0
 # all across the crossbar strip around the fences of the kinds before and those above them in the table.
 set fences {
   descriptor_port {macro descriptors} {u_bm/u_desc/*}
-  arbiters        centre              {u_xbar/u_bank*/u_write_arbiter/* u_xbar/u_bank*/u_read_arbiter/* u_xbar/g_channel*}
+  bank4_wrapper   {macro bank4}       {u_xbar/u_bank4/u_sram/* u_xbar/u_bank4/u_mbist/*}
+  bank5_wrapper   {macro bank5}       {u_xbar/u_bank5/u_sram/* u_xbar/u_bank5/u_mbist/*}
+  bank6_wrapper   {macro bank6}       {u_xbar/u_bank6/u_sram/* u_xbar/u_bank6/u_mbist/*}
+  bank7_wrapper   {macro bank7}       {u_xbar/u_bank7/u_sram/* u_xbar/u_bank7/u_mbist/*}
+  arbiters        centre              {u_xbar/u_bank*/u_write_arbiter/* u_xbar/u_bank*/u_read_arbiter/* u_xbar/g_channel* u_xbar/u_bank5/*}
   counts          east                {u_bm/u_refcount* u_bm/u_pool*}
   register_copy   east                {u_rb_copy/*}
   registers       west_end            {u_regs/* u_tap/* u_bist_ctrl/* u_reg_rst_sync/*}
   buffer_manager  west                {u_bm/*}
   bank0           {macro bank0}       {u_xbar/u_bank0/*}
+  bank4           {macro bank0}       {u_xbar/u_bank4/*}
   bank1           {macro bank1}       {u_xbar/u_bank1/*}
   bank2           {macro bank2}       {u_xbar/u_bank2/*}
+  bank6           {macro bank2}       {u_xbar/u_bank6/*}
   bank3           {macro bank3}       {u_xbar/u_bank3/*}
-  bank4           {macro bank4}       {u_xbar/u_bank4/*}
-  bank5           {macro bank5}       {u_xbar/u_bank5/*}
-  bank6           {macro bank6}       {u_xbar/u_bank6/*}
-  bank7           {macro bank7}       {u_xbar/u_bank7/*}
+  bank7           {macro bank3}       {u_xbar/u_bank7/*}
 }
 set fence_utilization 0.60
 
