@@ -186,3 +186,9 @@ compares against.
      - release 1.0.1: netlist check, whole and release runs, fresh-clone build and views
      - netlist runs pass at every start at both levels; partition PASS (whole and release); top whole OPEN on its outline alone, release FAIL on its outline alone; mixed cause found, not fixed
      - `release 1.0.1 <2026-12-24-release-1.0.1.rst>`__
+   * - 2026-12-25
+     - 23165c1 to 7af1c95
+     - top
+     - 10 mm2 outline to the trial global route, six fence tables, arch netlist
+     - none routes: 103,325 to 406,333 tracks short, setup -3.477 to -7.275 ns at global route; release floorplan on the same netlist 15 tracks short, +0.477 ns
+     - `top outline 10 mm2 <2026-12-25-top-outline-10mm2.rst>`__
