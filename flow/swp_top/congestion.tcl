@@ -497,9 +497,13 @@ proc report_cut_crossing {summary table_path} {
       }
     }
     set crossings {}
+    set clock 0
     foreach member $nets {
       if {[dict exists $segments [$member getId]]} {
         lappend crossings {*}[dict get $segments [$member getId]]
+      }
+      if {[dict exists $clock_nets [$member getId]]} {
+        set clock 1
       }
     }
     if {![llength $crossings]} {
@@ -563,7 +567,7 @@ proc report_cut_crossing {summary table_path} {
           lset functional_sides $side 1
         }
       }
-      if {[dict exists $clock_nets [$net getId]]} {
+      if {$clock} {
         set kind clock
       } elseif {[lsearch -exact $nets $scan_enable] >= 0} {
         set kind "scan enable"
