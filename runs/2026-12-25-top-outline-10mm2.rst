@@ -269,8 +269,9 @@ both strips' logic items stay in ``signoff/pending``. The attempts show that the
 cannot hold the crossbar's long buses and the buffer manager's logic at 60% in one 359 um strip,
 whatever stands where along it.
 
-Not tried: a floorplan that is not a row of four partitions (the die is as wide as the row, so
-every unit shares the one strip), and a buffer manager whose counts leave the strip.
+The requirements put the four partitions abreast along the south edge, so the die is as wide as
+their row and every unit north of them shares the one strip. Not tried: a buffer manager whose
+reference counts leave the strip, and fences below 60% on a die between 11.0 and 11.35 mm2.
 
 Not checked
 -----------
