@@ -836,7 +836,7 @@ Outcome
 
 Three architectures built to this plan were judged at the trial global route of the 10 mm2
 floorplan, and none routed (``runs/2026-12-25-top-outline-10mm2.rst``). Candidates A, B and C
-took the wires across the centre line from 1,638 to 1,450, and E to 1,316, but the strip's
+took the wires across the centre line from 1,537 to 1,450, and E to 1,316, but the strip's
 cells at 64% to 65% and the buses along its whole length left the router 8% to 31% over its
 horizontal capacity at the centre line and at both outer channels. The release keeps the
 floorplan of 11.54 mm2, and the RTL of the attempts stays on side branches.

@@ -162,9 +162,9 @@ and Metal5 at the three cuts:
      - 926 and 943 of 857
      - 1,119 and 1,020 of 857
 
-The split crossbar took 356 segments off the centre line (a7 to r2 by the units at the ends:
-1,638 to 1,450 wires, 1,903 in r1) and the bus copy 68 more, but the usage at the outer
-channels did not fall. The congestion map of r2 shows the overflow across the whole strip from
+By the units at their ends, the wires across the centre line fell from 1,537 in a7 to 1,450
+in r2, which has no bus copy, and to 1,316 in r3 (1,903 in r1). The segments there fell from
+1,638 to 1,623 and 1,555, and the usage at the outer channels did not fall. The congestion map of r2 shows the overflow across the whole strip from
 about 600 to 3,600 um, worst inside the buffer manager's fence (240 to 1,920 um) and the counts'
 fence (2,208 to 3,936 um), and not at the line. Segments by kind in r3:
 
