@@ -835,8 +835,8 @@ Outcome
 -------
 
 Three architectures built to this plan were judged at the trial global route of the 10 mm2
-floorplan, and none routed (``runs/2026-12-25-top-outline-10mm2.rst``). Candidates A, B and C
-took the wires across the centre line from 1,537 to 1,450, and E to 1,316, but the strip's
+floorplan, and none routed (``runs/2026-12-25-top-outline-10mm2.rst``). The wires across the
+centre line came to 1,450 with A, B and C and to 1,316 with E as well, but the strip's
 cells at 64% to 65% and the buses along its whole length left the router 8% to 31% over its
 horizontal capacity at the centre line and at both outer channels. The release keeps the
 floorplan of 11.54 mm2, and the RTL of the attempts stays on side branches.
