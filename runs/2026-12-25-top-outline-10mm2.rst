@@ -53,8 +53,8 @@ Attempts
      - 40,311 (37,420)
      - ``mixed`` 99.87% (port 9 idle 3 cycles from 12041), the other eleven pass
 
-The RTL of attempts 2 and 3 stands on side branches (``r11`` at 1e20b03, ``r11e`` with the bus
-copy uncommitted on it), with its fence tables.
+The RTL of attempts 2 and 3 stands on side branches, ``r11`` at 1e20b03 and ``r11e`` at a6796c2,
+with their fence tables.
 
 .. list-table::
    :header-rows: 1

@@ -187,7 +187,7 @@ compares against.
      - netlist runs pass at every start at both levels; partition PASS (whole and release); top whole OPEN on its outline alone, release FAIL on its outline alone; mixed cause found, not fixed
      - `release 1.0.1 <2026-12-24-release-1.0.1.rst>`__
    * - 2026-12-25
-     - 23165c1 to 5313dbe; side branches r11 (1e20b03) and r11e
+     - 23165c1 to 5313dbe; side branches r11 (1e20b03) and r11e (a6796c2)
      - top
      - 10 mm2 outline to the trial global route: three architectures (release crossbar with shared registers, four-bit counts and bus copy; plan A, B and C; the same with E), ten fence tables
      - none routes: 103,325 to 406,333 tracks short, setup at global route -1.714 to -7.275 ns; plan's RTL at 10.99 mm2 still 13,013 short; main keeps the release design
