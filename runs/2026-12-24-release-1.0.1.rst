@@ -194,11 +194,50 @@ The disk had filled with the build folders of earlier trials, which were then de
 ``make signoff`` therefore did not run to its end in one go: its top run was replaced by
 the ``--release`` run and its last step was started by hand, in the same clone and build.
 
+Fresh clone, to its end
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=5`` ran again from a fresh clone of cc836e8 into an empty
+``build/`` on 2026-12-25, from 02:25, and ran to its end in one go at 05:02 (9,415 s,
+2 h 37 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - Synthesis and layout of both levels
+     - 02:30
+     - netlists and DEFs of both levels equal to release 1.0's byte for byte
+   * - Own checks and their bad cases (as above)
+     - 02:41
+     - all pass, each bad case fails as it must
+   * - ``swp_quad`` whole, ``--record``
+     - 03:14
+     - SIGNOFF PASS, 28 checks; the lock check does not apply in a clone outside the
+       project's working folder
+   * - ``swp_top`` whole, ``--record``
+     - 04:59
+     - SIGNOFF OPEN, 28 checks pass, goals open on the die area alone (lock not
+       applicable, as above); DRC took 6,352 s of it, and the bench's twelve runs 54 s
+   * - ``views``, ``views-check``, ``views-check-bad``
+     - 05:02
+     - 28 view files; read-back passes at both corners within 0.125 ns of sign-off, and
+       fails on the missing pin, the missing arc and the wrong corner as it must
+
+The figures equal those of the recorded runs: partition setup +0.268 ns, hold +0.059 ns,
+37.71 mW; top setup +0.050 ns, hold +0.030 ns, 283.26 mW. The runs' table in
+``runs/signoff.csv`` came out unchanged. The top flow of 7b68a2d, which adds the 10 mm2
+outline as a variant, rebuilt both levels in another fresh clone (``make views-quad
+synth-top top-gds THREADS=5``, 422 s) with netlists and DEFs equal to these byte for byte.
+
 CI
 --
 
 CI ran ``.ci/run`` on release 1.0's commit (e84d8c6), the first with the steps side by
-side, and passed in 1,147 s (19.1 minutes) against the 30-minute aim. This release adds
+side, and passed in 1,147 s (19.1 minutes) against the 30-minute aim, and on release
+1.0.1's commit (cc836e8) in 1,063 s (17.7 minutes). This release adds
 the memory wrappers' unit bench and ``unit-bad`` to the unit step, a few seconds.
 
 Open
@@ -211,4 +250,4 @@ Open
 - Run ``mixed`` at periods other than 8.00 ns: writes can wait behind many reads at a
   bank, and at 8.02 ns frames were lost (``runs/2026-12-24-mixed-periods.rst``). Not
   fixed in this release.
-- ``make signoff`` did not run to its end in one go (above).
+- ``make signoff`` ran to its end in one go only in the second fresh clone (above).
