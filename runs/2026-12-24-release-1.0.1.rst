@@ -220,7 +220,8 @@ Fresh clone, to its end
    * - ``swp_top`` whole, ``--record``
      - 04:59
      - SIGNOFF OPEN, 28 checks pass, goals open on the die area alone (lock not
-       applicable, as above); DRC took 6,352 s of it, and the bench's twelve runs 54 s
+       applicable, as above); DRC ended last, 6,352 s into the run, and the bench's twelve runs took 54 s
+       against the 40 s aim
    * - ``views``, ``views-check``, ``views-check-bad``
      - 05:02
      - 28 view files; read-back passes at both corners within 0.125 ns of sign-off, and
