@@ -71,7 +71,7 @@ demand on every shared resource with all sixteen ports busy.
      - 8 accesses a cycle
    * - Partition write or read channel
      - 0.5 words a cycle, 0.554 with 65-byte frames
-     - 1 a cycle with four credits
+     - 1 a cycle with four credits, 0.8 on the read channel
    * - Cell-link port A (pops, chain writes)
      - 0.74 a cycle with 65-byte frames
      - 1 a cycle
@@ -97,7 +97,10 @@ A credit leaves the top from a register and is taken into a register in the
 partition, and the next word needs the same two registers on its way back,
 so a credit returns four cycles after its word left. With ``n`` credits a
 channel moves at most ``n / 4`` words a cycle. Two credits give 0.5, below
-the 0.554 needed, so each channel has four.
+the 0.554 needed, so each channel has four. On the read channel the
+partition counts a returned credit in its credit register before it spends
+it, so a credit is used again five cycles after its word left, and four
+credits carry 0.8 words a cycle there.
 
 Bank rotation
 ~~~~~~~~~~~~~
