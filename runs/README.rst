@@ -192,3 +192,9 @@ compares against.
      - 10 mm2 outline to the trial global route: three architectures (release crossbar with shared registers, four-bit counts and bus copy; plan A, B and C; the same with E), ten fence tables
      - none routes: 103,325 to 406,333 tracks short, setup at global route -1.714 to -7.275 ns; plan's RTL at 10.99 mm2 still 13,013 short; main keeps the release design
      - `top outline 10 mm2 <2026-12-25-top-outline-10mm2.rst>`__
+   * - 2026-12-25
+     - mixed2 (3e1be47), rel102 (ea5947e)
+     - both
+     - ``mixed`` at 31 periods and rounds after restoring the bank bound and the four-cycle read loop, a start rule and due writes; fresh-clone ``make signoff`` of the change
+     - ``mixed`` 23 of 31 runs at 100% against 9, idle cycles 25 against 392, staging 3 words; partition PASS; top FAIL on one antenna ratio at a partition pin; not in the release
+     - `mixed jitter <2026-12-25-mixed-jitter.rst>`__

@@ -37,16 +37,25 @@ signed off.
   from all ones. In release 1.0 seed 2 stopped at the first clock edge on a
   memory wrapper's BIST enable assertion, which judged the random start state
   (`runs/2026-12-24-release-1.0.1.rst`).
-- `make signoff` from a fresh clone into an empty `build/` rebuilt both levels
-  byte for byte, passed every own check and bad case, and gave the partition
-  SIGNOFF PASS. Its top run stopped on a full disk, so the top's `--release`
-  run and the views were run in the same clone afterwards (`--release`:
-  goals alone fail; views: read-back within 0.125 ns of sign-off).
-- CI's side-by-side schedule passed in 1,147 s (19.1 minutes) on release 1.0's
-  commit, against an aim of 30 minutes.
+- `make signoff` from a fresh clone of cc836e8 into an empty `build/` ran to
+  its end in 2 h 37 min at five threads: both levels rebuilt byte for byte,
+  every own check and bad case passed, the partition gave SIGNOFF PASS, the top
+  SIGNOFF OPEN on the outline goal alone, and the views' read-back passed
+  within 0.125 ns of sign-off (`runs/2026-12-24-release-1.0.1.rst`).
+- CI's side-by-side schedule passed in 1,147 s on release 1.0's commit and in
+  1,063 s (17.7 minutes) on release 1.0.1's, against an aim of 30 minutes.
+- The top plan for 10 mm2 was built as three architectures and judged at the
+  trial global route. None routed: the one crossbar strip ran out of
+  horizontal tracks at every cut, so this design and floorplan stay
+  (`runs/2026-12-25-top-outline-10mm2.rst`). The floorplan is a variant of the
+  top flow (`TOP_OUTLINE=10mm2`), and the release floorplan builds byte for
+  byte as before.
 
 The figures below come from the build of commit `69b53fe`'s sources, which
-equals release 1.0's build, from sign-off's runs where they gave them.
+equals release 1.0's build and the fresh-clone builds of cc836e8 and 7b68a2d
+byte for byte, from sign-off's runs where they gave them. The commits after
+v1.0.1 add records, documents and the 10 mm2 variant of the top flow, and
+change neither design nor layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -73,20 +82,30 @@ netlist runs from every start, the scan shift runs, the four-state runs, the
 TAP and BIST runs on the final netlists, flat timing, the clock gates' enables
 timed in every mode, the hand-off views and their read-back test.
 
-Open: the top's outline (five attempts at 10 mm2, none routed:
-`runs/2026-12-24-top-outline.rst`), and with it the floorplan check's two
-items for the strips at 60%. `doc/top_plan.rst` plans the change of the
-crossbar and the buffer manager that is to bring the wires across the die's
-centre line down to a 10 mm2 outline, and `doc/design_review.rst` holds its
-review. Run `mixed` reaches 100% of the 65-byte line rate only at 8.00 ns:
-writes can wait behind many reads at a bank, and at 8.02 ns two staging FIFOs
-overflowed and frames were lost (`runs/2026-12-24-mixed-periods.rst`,
-specification section Bank arbitration). The twelve bench runs at 8.00 ns do
-not meet it. Five of the top's mutants survive with written arguments that no
+Open: the top's outline, and with it the floorplan check's two items for the
+strips at 60% (`signoff/pending`). Five outlines near 10 mm2
+(`runs/2026-12-24-top-outline.rst`) and three architectures of the plan in
+`doc/top_plan.rst` (`runs/2026-12-25-top-outline-10mm2.rst`) did not route.
+Run `mixed` reaches 100% of the 65-byte line rate only at 8.00 ns: writes can
+wait behind many reads at a bank, a read credit waits a cycle in a register
+before it is spent again, and at 8.02 ns two staging FIFOs overflowed and frames
+were lost (`runs/2026-12-24-mixed-periods.rst`, specification section Bank
+arbitration). A change that restores both bounds and reaches 23 of 31 runs at
+100% with no loss is on a side branch and not in this release
+(`runs/2026-12-25-mixed-jitter.rst`): its fresh-clone sign-off passed at the
+partition and failed at the top on one net's antenna ratio at a partition pin
+(224.65 against 200), which the flow's own antenna check does not see, since
+the partition's abstract gives its pins no gate area. The release's routes
+pass that check by their layout alone, so any change at the top can meet it.
+The twelve bench runs at 8.00 ns do not meet the `mixed` limit, and the bench
+holds its limit of twelve runs. The flat timing step's runs on the partition's
+timing views (`tests/flat/flat.mk`) report 4 unconstrained endpoints, the
+partitions' `rst_n` pins, in shift and capture mode; they only give the
+comparison figures and do not gate the step, which times the flat netlist. Five of the top's mutants survive with written arguments that no
 port sees them (`runs/2026-12-24-top-mutants.rst`). DRC does not check density,
 which the block leaves to the chip, and the top's equivalence job in the flow
 keeps the equivalence checker's control rule off (`tools/README.rst`). The twelve bench runs
-took 45 s in the recorded whole run on a loaded machine, against the 40 s aim.
+took 45 s in the recorded whole run and 54 s in the fresh clone's, on a loaded machine, against the 40 s aim.
 
 ## Use
 
