@@ -153,12 +153,11 @@ release's die (``taps_VDD``, ``taps_VSS``: sign-off sources differ).
    * - ``swp_top`` whole, ``--record``
      - FAIL on the antenna check: net126988 breaks the rule on Metal4 at the partition
        pin ``u_quad1/fbr_rsp_data[40]`` (ratio 224.65, at most 200.00), with a diode
-       beside the pin. Every other check that had ended when this record was written passed: design,
-       size, structure, placement, grid, equivalence, bench (17 of 17), crossings,
-       parasitics, electrical, slack, corners, macros, clocks, exceptions, constrained,
-       SDC, coverage, the netlist runs (24 of 24), power, RTL, routing, IR, LVS and
-       mutants. DRC was still running after 70 minutes, and the goals, levels and
-       record checks had not reported.
+       beside the pin. The run ended at 07:20 (6,906 s from the clone's start) with SIGNOFF FAIL, 27
+       checks passing, the antenna check failed and the goals open on the die area alone.
+       Setup +0.269 ns, hold +0.057 ns, 281.03 mW, DRC clean, LVS 13 of 13, the bench 17
+       of 17 and the netlist runs 24 of 24. ``make signoff`` stopped there, so the
+       views were not written.
 
 The net runs about 420 um south from its repeater at y = 1937 um, almost all of it on
 Metal4 with short Metal5 jogs, to the pin, and its diode (``partition_input_diode_356``)
