@@ -86,11 +86,15 @@ module swp_xbar_bank (
     assign read_wins  = (|read_request) && (!(|write_request) || !writes_first);
     assign write_wins = (|write_request) && !read_wins;
 
+    // Keep the count while no write asks, because a write channel offers its
+    // words in turn and its request to this bank drops out between offers.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_waits  <= 2'd0;
-        end else begin
-            write_waits  <= (|write_request) && read_wins ? write_waits + 2'd1 : 2'd0;
+            write_waits <= 2'd0;
+        end else if (write_wins) begin
+            write_waits <= 2'd0;
+        end else if ((|write_request) && read_wins) begin
+            write_waits <= write_waits + 2'd1;
         end
     end
 
