@@ -244,8 +244,9 @@ module swp_egress #(
 
     assign enq_credit = credit;
 
-    // read channel, up to four words a turn; the owner register also
-    // carries the lane of the request just sent
+    // Read channel, up to four words a turn. The owner register also carries
+    // the lane of the request just sent. A credit can be spent in the cycle in
+    // which it returns, so that four credits cover the four-cycle loop.
     reg [2:0] read_credits;
     reg [1:0] owner;
     reg [2:0] turn_count;
@@ -262,7 +263,7 @@ module swp_egress #(
                             want_2 ? 2'd1 :
                             want_3 ? 2'd2 : 2'd3;
     wire       stay       = word_want[owner] && !turn_count[2];
-    wire       can_issue  = (read_credits != 3'd0) && (word_want != 4'd0);
+    wire       can_issue  = (read_credits != 3'd0 || fbr_credit_q) && (word_want != 4'd0);
     wire [1:0] grant_lane = stay ? owner : first_lane + step;
 
     assign word_grant = {4{can_issue}} & (4'd1 << grant_lane);
