@@ -255,13 +255,17 @@ module swp_egress_lane #(
     wire [2:0]  head_end  = slot_end[3*read_slot +: 3];
     wire [7:0]  head_byte = head_word[8*byte_index +: 8];
 
-    // A frame that follows within 15 cycles of the previous one starts at
-    // four words. After the lane has been idle longer it waits for a fifth,
-    // two cycles more, so that later frames of a busy period can come up to
-    // two cycles later than the first without a gap.
-    wire [3:0] start_words = (follow_count != 4'd0) ? START : IDLE_START;
-    wire       enough      = (stored_count >= start_words) ||
-                             (data_valid && (stored_count == start_words - 4'd1));
+    // A frame that follows within 15 cycles of the previous one starts with
+    // three words stored and the fourth requested. Its fourth word can only be
+    // requested once the previous frame frees FIFO space, 17 cycles before
+    // that frame ends, and it still has 24 cycles from the start to arrive.
+    // After the lane has been idle longer it waits for five words stored, two
+    // cycles more, so that later frames of a busy period can come up to two
+    // cycles later than the first without a gap.
+    wire [3:0] held_words = stored_count + {3'd0, data_valid};
+    wire       enough     = (follow_count != 4'd0) ?
+                            (held_words >= START - 4'd1) && (used_count >= START) :
+                            (held_words >= IDLE_START);
     wire       start_ok  = !in_frame && !discard && (stored_count != 4'd0) &&
                            (enough || (whole_count != 4'd0) || arriving_last);
     wire       push      = (in_frame || start_ok) && !skid_valid;
