@@ -34,8 +34,10 @@ module swp_xbar (
     logic [35:0]  write_cell;
     logic [255:0] write_data;
     logic [3:0]   write_issue;
+    logic [3:0]   write_due;
     logic [31:0]  bank_read_request;
     logic [31:0]  bank_write_request;
+    logic [31:0]  bank_write_due;
     logic [63:0]  bank_grant;
     logic [31:0]  bank_rsp_select;
     logic [15:0]  bank_rsp_lane;
@@ -60,6 +62,7 @@ module swp_xbar (
             .offer_request (write_request[8*q +: 8]),
             .offer_cell    (write_cell[9*q +: 9]),
             .offer_data    (write_data[64*q +: 64]),
+            .offer_due     (write_due[q]),
             .credit        (fbw_credit[4*q +: 4])
         );
 
@@ -100,6 +103,7 @@ module swp_xbar (
             for (int c = 0; c < 4; c++) begin
                 bank_read_request[4*b + c]  = read_request[8*c + b];
                 bank_write_request[4*b + c] = write_request[8*c + b];
+                bank_write_due[4*b + c]     = write_due[c];
                 rsp_select[8*c + b]         = bank_rsp_select[4*b + c];
                 read_pop[c]                 = read_pop[c] | bank_grant[8*b + c];
                 write_issue[c]              = write_issue[c] | bank_grant[8*b + 4 + c];
@@ -116,6 +120,7 @@ module swp_xbar (
         .read_cell     (read_cell),
         .read_lane     (read_lane),
         .write_request (bank_write_request[4*0 +: 4]),
+        .write_due     (bank_write_due[4*0 +: 4]),
         .write_cell    (write_cell),
         .write_data    (write_data),
         .grant         (bank_grant[8*0 +: 8]),
@@ -136,6 +141,7 @@ module swp_xbar (
         .read_cell     (read_cell),
         .read_lane     (read_lane),
         .write_request (bank_write_request[4*1 +: 4]),
+        .write_due     (bank_write_due[4*1 +: 4]),
         .write_cell    (write_cell),
         .write_data    (write_data),
         .grant         (bank_grant[8*1 +: 8]),
@@ -156,6 +162,7 @@ module swp_xbar (
         .read_cell     (read_cell),
         .read_lane     (read_lane),
         .write_request (bank_write_request[4*2 +: 4]),
+        .write_due     (bank_write_due[4*2 +: 4]),
         .write_cell    (write_cell),
         .write_data    (write_data),
         .grant         (bank_grant[8*2 +: 8]),
@@ -176,6 +183,7 @@ module swp_xbar (
         .read_cell     (read_cell),
         .read_lane     (read_lane),
         .write_request (bank_write_request[4*3 +: 4]),
+        .write_due     (bank_write_due[4*3 +: 4]),
         .write_cell    (write_cell),
         .write_data    (write_data),
         .grant         (bank_grant[8*3 +: 8]),
@@ -196,6 +204,7 @@ module swp_xbar (
         .read_cell     (read_cell),
         .read_lane     (read_lane),
         .write_request (bank_write_request[4*4 +: 4]),
+        .write_due     (bank_write_due[4*4 +: 4]),
         .write_cell    (write_cell),
         .write_data    (write_data),
         .grant         (bank_grant[8*4 +: 8]),
@@ -216,6 +225,7 @@ module swp_xbar (
         .read_cell     (read_cell),
         .read_lane     (read_lane),
         .write_request (bank_write_request[4*5 +: 4]),
+        .write_due     (bank_write_due[4*5 +: 4]),
         .write_cell    (write_cell),
         .write_data    (write_data),
         .grant         (bank_grant[8*5 +: 8]),
@@ -236,6 +246,7 @@ module swp_xbar (
         .read_cell     (read_cell),
         .read_lane     (read_lane),
         .write_request (bank_write_request[4*6 +: 4]),
+        .write_due     (bank_write_due[4*6 +: 4]),
         .write_cell    (write_cell),
         .write_data    (write_data),
         .grant         (bank_grant[8*6 +: 8]),
@@ -256,6 +267,7 @@ module swp_xbar (
         .read_cell     (read_cell),
         .read_lane     (read_lane),
         .write_request (bank_write_request[4*7 +: 4]),
+        .write_due     (bank_write_due[4*7 +: 4]),
         .write_cell    (write_cell),
         .write_data    (write_data),
         .grant         (bank_grant[8*7 +: 8]),

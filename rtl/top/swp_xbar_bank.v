@@ -9,6 +9,7 @@ module swp_xbar_bank (
     input  logic [35:0]  read_cell,
     input  logic [7:0]   read_lane,
     input  logic [3:0]   write_request,
+    input  logic [3:0]   write_due,
     input  logic [35:0]  write_cell,
     input  logic [255:0] write_data,
     output logic [7:0]   grant,
@@ -26,8 +27,16 @@ module swp_xbar_bank (
     logic        write_wins;
     logic        writes_first;
     logic [1:0]  write_waits;
+    logic [3:0]  due_request;
+    logic [3:0]  write_offered;
+    logic        wrote_last;
 
-    assign writes_first = write_waits == 2'd2;
+    // A write goes first once the bank has served two reads while writes
+    // waited. A word that this bank has refused twice also goes first, except
+    // right after a write, so that reads still get every other cycle.
+    assign due_request   = write_request & write_due;
+    assign writes_first  = (write_waits == 2'd2) || ((|due_request) && !wrote_last);
+    assign write_offered = (|due_request) ? due_request : write_request;
     logic [3:0]  read_grant;
     logic [3:0]  write_grant;
     logic [8:0]  read_addr;
@@ -61,8 +70,8 @@ module swp_xbar_bank (
     logic [63:0] unused_b_din;
     logic [63:0] unused_b_bm;
 
-    // Pick a read and a write in turn within each kind, then let reads and
-    // writes alternate when both want the bank.
+    // Pick a read and a write in turn within each kind, with refused words
+    // ahead of the other writes.
     swp_xbar_rr #(
         .N (4)
     ) u_read_arbiter (
@@ -78,7 +87,7 @@ module swp_xbar_bank (
     ) u_write_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (write_request),
+        .request (write_offered),
         .advance (write_wins),
         .grant   (write_pick)
     );
@@ -95,6 +104,15 @@ module swp_xbar_bank (
             write_waits <= 2'd0;
         end else if ((|write_request) && read_wins) begin
             write_waits <= write_waits + 2'd1;
+        end
+    end
+
+    // remember a write just served
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wrote_last <= 1'b0;
+        end else begin
+            wrote_last <= write_wins;
         end
     end
 

@@ -14,6 +14,7 @@ module swp_xbar_write_port (
     output logic [7:0]  offer_request,
     output logic [8:0]  offer_cell,
     output logic [63:0] offer_data,
+    output logic        offer_due,
     output logic [3:0]  credit
 );
 
@@ -29,6 +30,11 @@ module swp_xbar_write_port (
     logic [3:0]  nominee_q;
     logic [3:0]  issued;
     logic [3:0]  issued_q;
+    logic [1:0]  refused_q [4];
+    logic [3:0]  due;
+    logic [3:0]  due_others;
+    logic [3:0]  due_pick;
+    logic [3:0]  keep;
     logic [78:0] slot [4];
     logic [8:0]  slot_cell [4];
     logic [2:0]  slot_bank [4];
@@ -87,10 +93,33 @@ module swp_xbar_write_port (
         end
     end
 
+    // Count the offers of each word that its bank refused, up to two. The
+    // count stays with the word, because the bank sees this channel's request
+    // only while the word is on offer.
+    for (genvar s = 0; s < 4; s++) begin : g_refused
+        assign due[s] = occupied_q[s] && refused_q[s] == 2'd2;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                refused_q[s] <= 2'd0;
+            end else if (!occupied[s] || issued[s]) begin
+                refused_q[s] <= 2'd0;
+            end else if (offer[s] && !due[s]) begin
+                refused_q[s] <= refused_q[s] + 2'd1;
+            end
+        end
+    end
+
+    assign offer_due = |(offer & due);
+
     // Choose the next offer among the other occupied slots in turn, so that a
     // slot whose bank is busy does not hold back the others. A slot alone is
-    // offered again.
-    assign others = occupied & ~offer;
+    // offered again. A word refused twice goes ahead of the turns and stays on
+    // offer until its bank takes it.
+    assign others     = occupied & ~offer;
+    assign due_others = others & due;
+    assign keep       = offer & due & ~issued;
+    assign due_pick   = due_others & ~(due_others - 4'd1);
 
     swp_xbar_rr #(
         .N (4)
@@ -105,6 +134,10 @@ module swp_xbar_write_port (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             nominee_q <= 4'd0;
+        end else if (|keep) begin
+            nominee_q <= keep;
+        end else if (|due_others) begin
+            nominee_q <= due_pick;
         end else begin
             nominee_q <= (|others) ? next_pick : offer;
         end
