@@ -95,8 +95,9 @@ Credits
 
 A credit leaves the top from a register and is taken into a register in the
 partition, and the next word needs the same two registers on its way back,
-so a credit returns four cycles after its word left. With ``n`` credits a
-channel moves at most ``n / 4`` words a cycle. Two credits give 0.5, below
+so a credit returns four cycles after its word left. The partition can spend
+a read credit in the cycle in which it arrives, so no further register joins
+the loop. With ``n`` credits a channel moves at most ``n / 4`` words a cycle. Two credits give 0.5, below
 the 0.554 needed, so each channel has four.
 
 Bank rotation
@@ -137,37 +138,47 @@ varied from frame to frame and each new maximum left a gap on the transmit
 side. With reads always first, bursts of egress prefetch held writes back and
 delayed frame ends instead, so a write is served after at most two reads.
 
-The present RTL does not keep that bound. A write port offers its occupied
-slots in turn, so while it holds words for two banks its request to each bank
-drops out every other cycle, and a bank clears its count of reads served
-whenever no write asks. A single write can then wait behind many reads: in
-run ``mixed`` up to 19 cycles at the bench's 8 ns and up to 25 at 8.05 ns. A
-frame end waits for the write of its last word, so its commit and its first
-read move by as much, and each new maximum leaves a gap on the transmit side.
+The bank counts the reads that it serves while a write asks. It keeps the
+count while no write asks and clears it when it serves a write. A write
+channel offers one word a cycle and takes its occupied slots in turn, so that
+a word whose bank is busy does not hold back the others. Its request to one
+bank therefore drops out between offers, and the bank's count alone let a
+single word wait behind many reads (up to 22 cycles in run ``mixed`` at
+8.02 ns). Each slot therefore also counts the offers of its word that the bank
+refused. A word refused twice is due. It stays on offer ahead of the other
+words until it is written. Its bank serves it ahead of words that are not due
+and, unless the bank wrote in the cycle before, ahead of reads. When writes
+keep a bank busy, reads still get every other cycle. Holding every refused
+word on offer filled staging FIFOs to 6 words, because one busy bank then held
+back its whole channel.
 
-Run ``mixed`` reaches 100% of the 65-byte line rate only at 8.00 ns. At other
-periods its traffic inside the measured window is the same, since ``reg_clk``
-is stopped there, but the bench's register writes before each round run on
-``reg_clk`` and move the start of each port's frames (port 6 starts 569 cycles
-into a round at 8.00 ns and 581 at 7.97 ns). The 65-byte round then meets a
-different backlog of 1,518-byte frames, and the lost cycles all fall inside
-the window. The loss is in the design, not in the measurement. From 7.97 to
-8.05 ns the run measured 99.48 to 99.96%, and at 8.02 ns the staging FIFOs of
-ports 11 and 15 overflowed, so a frame was dropped and the bench reported a
-frame sent ahead of the one before it. A read credit also passes through a
-register before it is used again, so the read loop takes five cycles and four
-credits carry 0.8 words a cycle on a read channel, not the one word a cycle
-that the table of rates gives. The twelve bench runs at 8.00 ns do not meet either effect.
+Run ``mixed`` ends with 40 frames of 65 bytes on every port after rounds of
+1,518- and 64-byte frames. Its traffic inside the measured window is the same
+at every clock period, since ``reg_clk`` is stopped there, but the register
+writes before each round run on ``reg_clk`` and move the start of each port's
+frames, so the 65-byte round meets a different backlog at each period. The
+table gives the runs at 21 periods from 7.90 to 8.10 ns and with one and
+three rounds at five of them.
 
-A trial fix kept the bank's read count while no write asks, kept a word that
-was offered twice on offer ahead of other writes, and gave each read channel
-seven credits and an eight-entry request FIFO. Run ``mixed`` then passed at
-7.99, 8.03 and 8.05 ns, stayed at 99.74 to 99.96% at 7.97, 7.98, 8.01 and
-8.02 ns with no overflow, and a synthesis of the crossbar alone gained about
-1,230 cells and lost 0.29 ns on its slowest path. It is not in this release.
-The bank arbitration and the channels are rebuilt with the crossbar's
-floorplan, which is where the bound is to be restored
-(``runs/2026-12-24-mixed-periods.rst``).
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Runs at 100%
+     - Idle transmit cycles
+     - Largest staging occupancy
+   * - Bank count cleared while no write asks, five-cycle read loop
+     - 9 of 31
+     - 392
+     - 6
+   * - Both counts, four-cycle read loop, start rule of the latency section
+     - 23 of 31
+     - 25
+     - 3
+
+The eight runs left measure 99.83 to 99.96%. Their gaps of 1 to 4 cycles
+come from frames whose commit or first read grant came up to 14 cycles later
+than in the frame before (``runs/2026-12-25-mixed-jitter.rst``).
 
 Commit order
 ~~~~~~~~~~~~
@@ -202,8 +213,8 @@ testbench reports the largest occupancy that this reaches.
 egress FIFO of 5 words cannot hold the 9 words of a 65-byte frame ahead of
 the next one, and the line rate with 65-byte frames falls to 91.43%
 (``line65``), so 6 is the nearest depth that keeps the switch working. The
-bench's largest staging occupancy at 6 is 1 word in ``workload``, 3 in
-``line65`` and 6 in ``mixed``, which fills the FIFO without an overflow.
+bench's largest staging occupancy at 6 is 1 word in ``workload``, 2 in
+``line65`` and 3 in ``mixed``.
 
 The egress FIFO needs the extra word for frames that follow each other. A
 9-word frame keeps its last two words in the FIFO until 9 cycles before its
@@ -241,19 +252,23 @@ which the last byte is on ``rx_tdata``.
    * - Read data into the partition, first byte at the output register
      - 2
    * - Fifth word, whose request waits for the first read credit to return
-     - 2
+     - 1
    * - Total
-     - 24
+     - 23
 
-This leaves no margin. The egress starts only when it holds four words or
-the whole frame, so that a bank conflict cannot empty its FIFO in mid-frame.
-If it empties anyway the frame is ended with ``tx_tuser`` set. A lane that
-has been idle for more than 15 cycles waits for a fifth word instead. The
-first frame of a busy period then starts two cycles later than it could,
-and later frames of that period, which start at four words, can be committed
-up to two cycles later than the first without a gap. The commit of a port
-still moves by one or two cycles from frame to frame when other traffic
-takes a write slot, a bank or a commit cycle.
+This leaves one cycle of margin. A lane that has been idle for more than 15
+cycles starts a frame when it holds five words or the whole frame, so that a
+bank conflict cannot empty its FIFO in mid-frame. If it empties anyway the
+frame is ended with ``tx_tuser`` set. A frame that follows within 15 cycles
+starts when it holds three words and has requested the fourth. Its words are
+requested as the frame ahead of it frees FIFO space, so its fourth word is
+requested only 17 cycles before that frame ends. A start that waited for the
+fourth word to arrive moved with that one read, and in run ``mixed`` its bank
+wait set a new largest latency, and a gap, every few frames. The fourth word
+still has 24 cycles from the start to arrive, against 8 for a read without
+contention. The first frame of a busy period starts two cycles later than it
+could, so later frames of that period can be committed at least two cycles
+later than the first without a gap.
 
 Memories
 --------

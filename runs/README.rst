@@ -186,3 +186,9 @@ compares against.
      - release 1.0.1: netlist check, whole and release runs, fresh-clone build and views
      - netlist runs pass at every start at both levels; partition PASS (whole and release); top whole OPEN on its outline alone, release FAIL on its outline alone; mixed cause found, not fixed
      - `release 1.0.1 <2026-12-24-release-1.0.1.rst>`__
+   * - 2026-12-25
+     - 3e1be47
+     - both
+     - ``mixed`` at 31 periods and rounds after restoring the bank bound and the four-cycle read loop, a start rule and due writes; bench checks
+     - ``mixed`` 23 of 31 runs at 100% against 9, idle cycles 25 against 392, staging 3 words; bench 17 of 17 and 15 of 15 items; crossbar -1.45 ns before repair
+     - `mixed jitter <2026-12-25-mixed-jitter.rst>`__
