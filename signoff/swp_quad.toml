@@ -102,55 +102,55 @@ workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
 sources.VDD = [
-    ["TopMetal1", 10.695, 1408.940],
-    ["TopMetal1", 53.475, 1408.940],
-    ["TopMetal1", 96.255, 1408.940],
-    ["TopMetal1", 139.035, 1408.940],
-    ["TopMetal1", 181.815, 1408.940],
-    ["TopMetal1", 224.595, 1408.940],
-    ["TopMetal1", 267.375, 1408.940],
-    ["TopMetal1", 310.155, 1408.940],
-    ["TopMetal1", 352.935, 1408.940],
-    ["TopMetal1", 395.715, 1408.940],
-    ["TopMetal1", 438.495, 1408.940],
-    ["TopMetal1", 481.275, 1408.940],
-    ["TopMetal1", 524.055, 1408.940],
-    ["TopMetal1", 566.835, 1408.940],
-    ["TopMetal1", 609.615, 1408.940],
-    ["TopMetal1", 652.395, 1408.940],
-    ["TopMetal1", 695.175, 1408.940],
-    ["TopMetal1", 737.955, 1408.940],
-    ["TopMetal1", 780.735, 1408.940],
-    ["TopMetal1", 823.515, 1408.940],
-    ["TopMetal1", 866.295, 1408.940],
-    ["TopMetal1", 909.075, 1408.940],
-    ["TopMetal1", 951.855, 1408.940],
-    ["TopMetal1", 994.635, 1408.940],
+    ["TopMetal1", 10.690, 1408.940],
+    ["TopMetal1", 53.450, 1408.940],
+    ["TopMetal1", 96.210, 1408.940],
+    ["TopMetal1", 138.970, 1408.940],
+    ["TopMetal1", 181.730, 1408.940],
+    ["TopMetal1", 224.490, 1408.940],
+    ["TopMetal1", 267.250, 1408.940],
+    ["TopMetal1", 310.010, 1408.940],
+    ["TopMetal1", 352.770, 1408.940],
+    ["TopMetal1", 395.530, 1408.940],
+    ["TopMetal1", 438.290, 1408.940],
+    ["TopMetal1", 481.050, 1408.940],
+    ["TopMetal1", 523.810, 1408.940],
+    ["TopMetal1", 566.570, 1408.940],
+    ["TopMetal1", 609.330, 1408.940],
+    ["TopMetal1", 652.090, 1408.940],
+    ["TopMetal1", 694.850, 1408.940],
+    ["TopMetal1", 737.610, 1408.940],
+    ["TopMetal1", 780.370, 1408.940],
+    ["TopMetal1", 823.130, 1408.940],
+    ["TopMetal1", 865.890, 1408.940],
+    ["TopMetal1", 908.650, 1408.940],
+    ["TopMetal1", 951.410, 1408.940],
+    ["TopMetal1", 994.170, 1408.940],
 ]
 sources.VSS = [
-    ["TopMetal1", 32.085, 1408.940],
-    ["TopMetal1", 74.865, 1408.940],
-    ["TopMetal1", 117.645, 1408.940],
-    ["TopMetal1", 160.425, 1408.940],
-    ["TopMetal1", 203.205, 1408.940],
-    ["TopMetal1", 245.985, 1408.940],
-    ["TopMetal1", 288.765, 1408.940],
-    ["TopMetal1", 331.545, 1408.940],
-    ["TopMetal1", 374.325, 1408.940],
-    ["TopMetal1", 417.105, 1408.940],
-    ["TopMetal1", 459.885, 1408.940],
-    ["TopMetal1", 502.665, 1408.940],
-    ["TopMetal1", 545.445, 1408.940],
-    ["TopMetal1", 588.225, 1408.940],
-    ["TopMetal1", 631.005, 1408.940],
-    ["TopMetal1", 673.785, 1408.940],
-    ["TopMetal1", 716.565, 1408.940],
-    ["TopMetal1", 759.345, 1408.940],
-    ["TopMetal1", 802.125, 1408.940],
-    ["TopMetal1", 844.905, 1408.940],
-    ["TopMetal1", 887.685, 1408.940],
-    ["TopMetal1", 930.465, 1408.940],
-    ["TopMetal1", 973.245, 1408.940],
+    ["TopMetal1", 32.070, 1408.940],
+    ["TopMetal1", 74.830, 1408.940],
+    ["TopMetal1", 117.590, 1408.940],
+    ["TopMetal1", 160.350, 1408.940],
+    ["TopMetal1", 203.110, 1408.940],
+    ["TopMetal1", 245.870, 1408.940],
+    ["TopMetal1", 288.630, 1408.940],
+    ["TopMetal1", 331.390, 1408.940],
+    ["TopMetal1", 374.150, 1408.940],
+    ["TopMetal1", 416.910, 1408.940],
+    ["TopMetal1", 459.670, 1408.940],
+    ["TopMetal1", 502.430, 1408.940],
+    ["TopMetal1", 545.190, 1408.940],
+    ["TopMetal1", 587.950, 1408.940],
+    ["TopMetal1", 630.710, 1408.940],
+    ["TopMetal1", 673.470, 1408.940],
+    ["TopMetal1", 716.230, 1408.940],
+    ["TopMetal1", 758.990, 1408.940],
+    ["TopMetal1", 801.750, 1408.940],
+    ["TopMetal1", 844.510, 1408.940],
+    ["TopMetal1", 887.270, 1408.940],
+    ["TopMetal1", 930.030, 1408.940],
+    ["TopMetal1", 972.790, 1408.940],
 ]
 
 # The top's memories, which the bench's surrounding RTL instantiates

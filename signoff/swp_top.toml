@@ -111,5 +111,5 @@ reason = "lockup latches at the chains' ends and where a chain passes from clk t
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-sources.VDD = [["TopMetal2", 344.04, 2738.88], ["TopMetal2", 1032.12, 2738.88], ["TopMetal2", 1720.20, 2738.88], ["TopMetal2", 2408.28, 2738.88], ["TopMetal2", 3096.36, 2738.88], ["TopMetal2", 3784.44, 2738.88]]
-sources.VSS = [["TopMetal2", 344.04, 2768.88], ["TopMetal2", 1032.12, 2768.88], ["TopMetal2", 1720.20, 2768.88], ["TopMetal2", 2408.28, 2768.88], ["TopMetal2", 3096.36, 2768.88], ["TopMetal2", 3784.44, 2768.88]]
+sources.VDD = [["TopMetal2", 343.88, 2742.66], ["TopMetal2", 1031.64, 2742.66], ["TopMetal2", 1719.40, 2742.66], ["TopMetal2", 2407.16, 2742.66], ["TopMetal2", 3094.92, 2742.66], ["TopMetal2", 3782.68, 2742.66]]
+sources.VSS = [["TopMetal2", 343.88, 2772.66], ["TopMetal2", 1031.64, 2772.66], ["TopMetal2", 1719.40, 2772.66], ["TopMetal2", 2407.16, 2772.66], ["TopMetal2", 3094.92, 2772.66], ["TopMetal2", 3782.68, 2772.66]]
