@@ -28,7 +28,8 @@ endef
 .PHONY: flat flat-bad clock-report clock-report-bad clock-gates clock-gates-bad
 
 # Time every mode at both corners, first with the partitions' timing views for comparison, then with their gates.
-# A session on the views may fail, as the top's own timing does; only the flat sessions decide.
+# A session on the views may miss timing, as the top's own timing does, but it must leave no endpoint unconstrained
+# beyond those that tests/flat/unconstrained.awk allows. The flat sessions decide the timing.
 flat:
 	$(flat_netlist)
 	@mkdir -p $(FLAT_DIR)/abstract
@@ -38,7 +39,10 @@ flat:
 	        $(call flat_env,$$corner,$$mode) FLAT_OUT=$(FLAT_DIR)/abstract \
 	            FLAT_QUAD_LIB=$(FLAT_QUAD_DIR)/swp_quad_$$corner.lib \
 	            $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/abstract/$${mode}_$$corner.log 2>&1; \
-	        grep "^flat: [a-z]* *[a-z]* setup\|FAIL" $(FLAT_DIR)/abstract/$${mode}_$$corner.log | sed 's/^flat:/abstract:/'; \
+	        grep "^flat: [a-z]* *[a-z]* setup\|FAIL" $(FLAT_DIR)/abstract/$${mode}_$$corner.log \
+	            | grep -v "FAIL [a-z_]*: [0-9]* unconstrained endpoints" | sed 's/^flat:/abstract:/'; \
+	        awk -v mode=$$mode -v session=$${mode}_$$corner -f tests/flat/unconstrained.awk \
+	            $(FLAT_DIR)/abstract/$${mode}_$${corner}_unconstrained.rpt || status=1; \
 	        $(call flat_env,$$corner,$$mode) $(call flat_gates,$$corner) FLAT_OUT=$(FLAT_DIR) \
 	            FLAT_COMPARE=$(FLAT_DIR)/abstract/$${mode}_$${corner}_pins.tsv \
 	            $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
@@ -61,7 +65,14 @@ flat-bad:
 		FLAT_OUT=$(FLAT_DIR)/bad/spef_cut $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/bad/spef_cut.log 2>&1; \
 		status=$$?; grep "^flat:" $(FLAT_DIR)/bad/spef_cut.log; test $$status -ne 0
 	grep -q "^flat: FAIL func_slow: [0-9]* drivers without parasitics" $(FLAT_DIR)/bad/spef_cut.log
-	@echo "flat: failed on the short clock and on the cut extraction, as it must"
+	$(call flat_env,slow,func) FLAT_SDC=tests/cases/swp_top_no_reg_clk.sdc FLAT_OUT=$(FLAT_DIR)/bad/no_reg_clk \
+		FLAT_QUAD_LIB=$(FLAT_QUAD_DIR)/swp_quad_slow.lib $(FLAT_RUN) scripts/flat_timing.tcl \
+		> $(FLAT_DIR)/bad/no_reg_clk_abstract.log 2>&1 || true
+	awk -v mode=func -v session=func_slow -f tests/flat/unconstrained.awk \
+		$(FLAT_DIR)/bad/no_reg_clk/func_slow_unconstrained.rpt > $(FLAT_DIR)/bad/no_reg_clk_unconstrained.txt; \
+		status=$$?; head -3 $(FLAT_DIR)/bad/no_reg_clk_unconstrained.txt; test $$status -ne 0
+	grep -q "^abstract: FAIL func_slow: unconstrained endpoint " $(FLAT_DIR)/bad/no_reg_clk_unconstrained.txt
+	@echo "flat: failed on the short clock, on the cut extraction and on the views without reg_clk, as it must"
 
 # Inputs of one level's session: level, corner, mode
 clock_env = SIGNOFF_MODE=$(3) CLOCK_CORNER=$(2) CLOCK_OUT=$(FLAT_DIR)/levels \
