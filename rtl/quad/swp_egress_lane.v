@@ -12,6 +12,7 @@ module swp_egress_lane #(
     output wire                       load_ready,
 
     output wire                       word_want,
+    output wire                       word_urgent,
     output wire [8:0]                 word_cell,
     output wire [2:0]                 word_index,
     output wire [2:0]                 word_rot,
@@ -116,6 +117,7 @@ module swp_egress_lane #(
 
     assign load_ready = !fetch_active && (pending_count != 2'd2);
     assign word_want  = fetch_active && (used_count < DEPTH) && (!crossing || next_valid);
+    assign word_urgent = (used_count < START);
     assign word_cell  = crossing ? next_cell : fetch_cell;
     assign word_index = fetch_index;
     assign word_rot   = fetch_rot;
