@@ -198,3 +198,9 @@ compares against.
      - ``mixed`` at 31 periods and rounds after restoring the bank bound and the four-cycle read loop, a start rule and due writes; fresh-clone ``make signoff`` of the change
      - ``mixed`` 23 of 31 runs at 100% against 9, idle cycles 25 against 392, staging 3 words; partition PASS; top FAIL on one antenna ratio at a partition pin; not in the release
      - `mixed jitter <2026-12-25-mixed-jitter.rst>`__
+   * - 2026-12-25
+     - b124efd, be0cdd3
+     - both
+     - ``mixed`` at 31 periods and rounds with a two-word start for following frames and lanes below four words read first; bench, unit benches, synthesis of the egress
+     - ``mixed`` 28 of 31 runs at 100% against 23, idle cycles 7 against 25, staging 3 words, no frame lost; twelve bench runs and unit benches pass; egress 11,693 cells against 11,674
+     - `mixed start rule <2026-12-25-mixed-start-rule.rst>`__
