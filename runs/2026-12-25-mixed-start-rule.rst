@@ -106,15 +106,19 @@ cycles each to first reads that returned 8 to 11 cycles after their grant::
     LAT rel=1463 src=5 dst=10 ready=10 commit=18 load=20 g0=21 d0=32 tx=34 gap=2
 
 ``line65``, ``workload``, ``stall``, ``grant``, ``mcast`` and ``drops`` passed at 11
-periods from 7.95 to 8.05 ns with the change, with no copy cut short. The twelve bench
+periods from 7.95 to 8.05 ns with the change, and ``basic``, ``policer``, ``resets`` and
+``rstphase`` at four of them. ``mixed`` with four and five rounds at five periods cut
+no copy and lost no frame (one run at 99.96%). The twelve bench
 runs at 8.00 ns pass in 42.6 s on a loaded machine, where the monitor builds of the
 sources before and after the change took 44.5 and 41.0 s for the same runs. The latency
 cases still measure 23 cycles, and the largest staging occupancy is 1 word in
 ``workload`` and 2 in ``line65`` and ``mixed``. The unit benches pass, and ``make
-unit-bad`` reports every planted access.
+unit-bad`` reports every planted access. Sign-off's bench checks pass at both levels
+(17 of 17 and 15 of 15 items), with the runs taking 48 and 45 s.
 
 A synthesis of ``swp_egress`` alone at 8 ns gave 11,735 cells against 11,674 (10,951
 against 10,943 without buffers). Its worst path with ideal clocks, from the read data's
 lane tag to a lane's FIFO count, had 0.13 ns to spare against 0.19 ns. The partition and
 the top were neither synthesized nor laid out with the change, and equivalence, mutants
-and coverage were not run.
+and coverage were not run. The read priority changes the read channel's order, which
+the design review's all-port multicast case relies on, and it has not been reviewed.
