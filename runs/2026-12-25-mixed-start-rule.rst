@@ -116,9 +116,12 @@ cases still measure 23 cycles, and the largest staging occupancy is 1 word in
 unit-bad`` reports every planted access. Sign-off's bench checks pass at both levels
 (17 of 17 and 15 of 15 items), with the runs taking 48 and 45 s.
 
-A synthesis of ``swp_egress`` alone at 8 ns gave 11,735 cells against 11,674 (10,951
-against 10,943 without buffers). Its worst path with ideal clocks, from the read data's
-lane tag to a lane's FIFO count, had 0.13 ns to spare against 0.19 ns. The partition and
+A synthesis of ``swp_egress`` alone at 8 ns gave 11,693 cells against 11,674 (10,917
+against 10,943 without buffers), within the spread between runs of the synthesis. The
+lanes came out at 1,561 to 1,581 cells without buffers against 1,571 to 1,586, and the
+read channel's logic at the egress level 16 cells larger. The worst path with ideal
+clocks, from the intake's head register to a lane's word count, had 0.46 ns to spare
+against 0.19 ns. The first-four-words variant had come out at 11,735 cells. The partition and
 the top were neither synthesized nor laid out with the change, and equivalence, mutants
 and coverage were not run. The read priority changes the read channel's order, which
 the design review's all-port multicast case relies on, and it has not been reviewed.
