@@ -62,7 +62,9 @@ the start the third word has 16 cycles and the fourth 24 to arrive. The read cha
 now serves lanes that hold or have requested fewer than four words ahead of the
 others, in turns as before.
 
-Three variants were set aside. Reading the first four words of a frame ahead of later
+The priority's bound of four words matches the start rule's fourth word requested.
+With a bound of three words 26 of 31 runs passed (13 idle cycles), and with five only 14
+(83), so the score is sensitive to it. Three other variants were set aside. Reading the first four words of a frame ahead of later
 words, with the two-word start, passed 27 of 31 runs, but cut frames short in
 ``mcast`` and ``drops`` at 8.00 ns (9 and 10 copies), because with the read channel
 short of credits it held back the last words of frames in progress. The priority with
