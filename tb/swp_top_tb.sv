@@ -135,6 +135,7 @@ module swp_top_tb;
   bit rx_ready_seen[PORTS];
   bit rx_hold = 1;
   int rx_window_bytes[PORTS];
+  int rx_first[PORTS];
   int last_end_cycle;
 
   // Egress monitors
@@ -304,8 +305,11 @@ module swp_top_tb;
   function automatic void rx_accept(int p);
     swp_frame f;
     f = rx_cur[p];
-    if (rx_index[p] == 0)
+    if (rx_index[p] == 0) begin
       f.t_first = cycle;
+      if (rx_first[p] < 0)
+        rx_first[p] = cycle;
+    end
     if (cycle >= win_start && cycle < win_end)
       rx_window_bytes[p]++;
     rx_index[p]++;
@@ -1854,6 +1858,7 @@ module swp_top_tb;
       if (shift % 4 == 0)
         shift++;
       note($sformatf("mixed round %0d: six ports alternate 1518- and 64-byte frames", r));
+      mark_starts();
       for (int p = 0; p < PORTS; p++) begin
         int dst;
         dst = (p + shift) % PORTS;
@@ -1867,10 +1872,13 @@ module swp_top_tb;
             send_route(p, 1 << dst, 64);
       end
       wait_rx_idle();
+      report_starts($sformatf("round %0d", r));
     end
 
     note("65-byte frames at line rate after the mixed rounds");
+    mark_starts();
     line_rate_run(65, 40, 0);
+    report_starts("65-byte part");
     check_free();
 
     note("stalling ports 8 to 15 and filling the buffer to 4 free cells");
@@ -1916,6 +1924,8 @@ module swp_top_tb;
     drain();
     check_counters();
     check_free();
+
+    mixed_replay();
   endtask
 
   // Reads of one partition for two banks at once, from two rotations
@@ -2686,6 +2696,110 @@ module swp_top_tb;
     end
     random_traffic(1500, 1518, 20, 0, 20);
     drain();
+    check_counters(0);
+    check_free();
+  endtask
+
+
+  // First byte of each port from the start of a part
+  int starts_origin;
+
+  function automatic void mark_starts();
+    starts_origin = cycle;
+    for (int p = 0; p < PORTS; p++)
+      rx_first[p] = -1;
+  endfunction
+
+  function automatic void report_starts(input string part);
+    string text;
+    text = "";
+    for (int p = 0; p < PORTS; p++)
+      text = {text, $sformatf(" %0d", rx_first[p] - starts_origin)};
+    note($sformatf("%s began at %0d, first bytes by port in cycles after that:%s", part, starts_origin, text));
+  endfunction
+
+  // Arrival times of run mixed at a clk period of 8.02 ns, in clk cycles. A round begins when the ports of the round
+  // before are idle, and a port's first byte follows its VL writes on reg_clk, which end at other clk cycles at other
+  // periods. The 65-byte part begins when the last round is idle.
+  localparam int REPLAY_ROUNDS = 2;
+  localparam int REPLAY_BEGIN[REPLAY_ROUNDS] = '{0, 4426};
+  localparam int REPLAY_FIRST[REPLAY_ROUNDS][PORTS] = '{
+    '{84, 166, 246, 326, 406, 486, 566, 648, 728, 808, 888, 968, 1048, 1130, 1210, 1290},
+    '{81, 161, 243, 323, 403, 483, 563, 643, 725, 805, 885, 965, 1045, 1125, 1207, 1287}
+  };
+  localparam int REPLAY_LINE_BEGIN = 8877;
+  localparam int REPLAY_LINE_FIRST = 12;
+
+  function automatic int mixed_dst(input int r, input int p);
+    int shift;
+    shift = 5 + 2 * r;
+    if (shift % 4 == 0)
+      shift++;
+    return (p + shift) % PORTS;
+  endfunction
+
+  function automatic bit mixed_long(input int r, input int p);
+    return (p + 3 * r) % 8 < 3;
+  endfunction
+
+  // Replay the 8.02 ns arrival times at the bench's own period. Every VL is written before the traffic, so no
+  // register access falls in it, and reg_clk and tck are stopped from the first frame to the end of the 65-byte part.
+  task automatic mixed_replay();
+    int origin;
+    int vl;
+    int gap;
+    note("replaying the arrival times of the mixed rounds at a clk period of 8.02 ns");
+    reset_all(1);
+    wait_up();
+
+    // Program the VLs of both rounds in their order
+    for (int r = 0; r < REPLAY_ROUNDS; r++)
+      for (int p = 0; p < PORTS; p++)
+        route(p, 1 << mixed_dst(r, p), 0, mixed_long(r, p) ? 2 * (1518 + 64) : 49 * 64, vl);
+    wait_cycles(100);
+    origin = cycle;
+
+    // Queue each round with the first frame of a port held back to its arrival time
+    for (int r = 0; r < REPLAY_ROUNDS; r++) begin
+      wait_until(origin + REPLAY_BEGIN[r]);
+      if (rx_busy())
+        fail($sformatf("replayed round %0d begins before the round ahead of it has arrived", r));
+      note($sformatf("replayed round %0d", r));
+      mark_starts();
+      sync_clk();
+      for (int p = 0; p < PORTS; p++) begin
+        swp_frame f;
+        route(p, 1 << mixed_dst(r, p), 0, 0, vl);
+        gap = starts_origin + REPLAY_FIRST[r][p] - cycle - 1;
+        if (gap < 0)
+          fail($sformatf("replayed round %0d cannot start port %0d at %0d", r, p, REPLAY_FIRST[r][p]));
+        for (int i = 0; i < (mixed_long(r, p) ? 4 : 49); i++) begin
+          f = model.make_frame(p, vl, (mixed_long(r, p) && i % 2 == 0) ? 1518 : 64);
+          if (i == 0)
+            f.gap_before = gap;
+          send(f);
+        end
+      end
+      wait_rx_idle();
+      report_starts($sformatf("replayed round %0d", r));
+      for (int p = 0; p < PORTS; p++)
+        if (rx_first[p] != starts_origin + REPLAY_FIRST[r][p])
+          fail($sformatf("replayed round %0d started port %0d at %0d, the table gives %0d", r, p,
+                         rx_first[p] - starts_origin, REPLAY_FIRST[r][p]));
+    end
+
+    // Run the 65-byte part from the cycle that the table gives
+    if (cycle != origin + REPLAY_LINE_BEGIN)
+      fail($sformatf("replayed rounds ended %0d cycles after the first began, the table gives %0d", cycle - origin,
+                     REPLAY_LINE_BEGIN));
+    note("65-byte frames at line rate after the replayed rounds");
+    mark_starts();
+    line_rate_run(65, 40, 0);
+    report_starts("replayed 65-byte part");
+    for (int p = 0; p < PORTS; p++)
+      if (rx_first[p] != starts_origin + REPLAY_LINE_FIRST)
+        fail($sformatf("replayed 65-byte part started port %0d at %0d, the table gives %0d", p,
+                       rx_first[p] - starts_origin, REPLAY_LINE_FIRST));
     check_counters(0);
     check_free();
   endtask
