@@ -2718,9 +2718,10 @@ module swp_top_tb;
     note($sformatf("%s began at %0d, first bytes by port in cycles after that:%s", part, starts_origin, text));
   endfunction
 
-  // Arrival times of run mixed at a clk period of 8.02 ns, in clk cycles. A round begins when the ports of the round
-  // before are idle, and a port's first byte follows its VL writes on reg_clk, which end at other clk cycles at other
-  // periods. The 65-byte part begins when the last round is idle.
+  // Arrival times of run mixed at a clk period of 8.02 ns, in clk cycles, as the bench of release 1.0.1 gave them
+  // with its power-up sequence. A round begins when the ports of the round before are idle, and a port's first byte
+  // follows its VL writes on reg_clk, which end at other clk cycles at other periods. The 65-byte part begins when
+  // the last round is idle.
   localparam int REPLAY_ROUNDS = 2;
   localparam int REPLAY_BEGIN[REPLAY_ROUNDS] = '{0, 4426};
   localparam int REPLAY_FIRST[REPLAY_ROUNDS][PORTS] = '{
@@ -2762,8 +2763,8 @@ module swp_top_tb;
     // Queue each round with the first frame of a port held back to its arrival time
     for (int r = 0; r < REPLAY_ROUNDS; r++) begin
       wait_until(origin + REPLAY_BEGIN[r]);
-      if (rx_busy())
-        fail($sformatf("replayed round %0d begins before the round ahead of it has arrived", r));
+      if (cycle != origin + REPLAY_BEGIN[r] || rx_busy())
+        fail($sformatf("replayed round %0d begins at %0d, the table gives %0d", r, cycle - origin, REPLAY_BEGIN[r]));
       note($sformatf("replayed round %0d", r));
       mark_starts();
       sync_clk();
