@@ -1048,7 +1048,6 @@ module swp_top_tb;
   // Reset twice: the first reset comes before any clock edge, and the second makes an edge on every internal
   // reset net, which a register behind a closed clock gate needs when the simulation starts with its reset low
   task automatic power_up();
-    int waited;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     trst_n = 1'b1;
@@ -1067,11 +1066,10 @@ module swp_top_tb;
     scan_in = 48'h0;
     #0.5;
     reset_all(0);
-    waited = 0;
-    while (rx_tready !== 16'hFFFF && waited < 5000) begin
-      @(negedge clk);
-      waited++;
-    end
+
+    // Reset again once the synchronizers have released, four clk edges in the partitions and two reg_clk edges,
+    // without waiting for the initialization that the second reset restarts
+    wait_cycles(32);
     @(negedge clk);
     #(clk_period * 0.3);
     reset_all(1);
