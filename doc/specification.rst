@@ -158,7 +158,9 @@ at every clock period, since ``reg_clk`` is stopped there, but the register
 writes before each round run on ``reg_clk`` and move the start of each port's
 frames, so the 65-byte round meets a different backlog at each period. The
 table gives the runs at 21 periods from 7.90 to 8.10 ns and with one and
-three rounds at five of them.
+three rounds at five of them. After its other parts the run resets the core and
+replays the arrival times of 8.02 ns at the bench's own period, with every VL
+written before the traffic (``runs/2026-12-25-mixed-replay.rst``).
 
 .. list-table::
    :header-rows: 1

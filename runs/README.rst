@@ -198,3 +198,9 @@ compares against.
      - ``mixed`` at 31 periods and rounds after restoring the bank bound and the four-cycle read loop, a start rule and due writes; fresh-clone ``make signoff`` of the change
      - ``mixed`` 23 of 31 runs at 100% against 9, idle cycles 25 against 392, staging 3 words; partition PASS; top FAIL on one antenna ratio at a partition pin; not in the release
      - `mixed jitter <2026-12-25-mixed-jitter.rst>`__
+   * - 2026-12-25
+     - a9c361f to 7002d72; release 1.0.1 (main)
+     - top
+     - ``mixed`` with its rounds replayed at the 8.02 ns arrival times; bench time of the twelve runs
+     - replay 97.08% with 2 frames lost on release 1.0.1 at every period, 100% with the bank bounds restored; twelve runs 403,937 cycles, 43.5 s at a load of 10 against 40 s
+     - `mixed replay <2026-12-25-mixed-replay.rst>`__
