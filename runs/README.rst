@@ -204,3 +204,9 @@ compares against.
      - ``mixed`` at 31 periods and rounds with a two-word start for following frames and lanes below four words read first; bench, unit benches, synthesis of the egress
      - ``mixed`` 28 of 31 runs at 100% against 23, idle cycles 7 against 25, staging 3 words, no frame lost; twelve bench runs and unit benches pass; egress 11,693 cells against 11,674
      - `mixed start rule <2026-12-25-mixed-start-rule.rst>`__
+   * - 2026-12-25
+     - a9c361f to 7002d72; release 1.0.1 (main)
+     - top
+     - ``mixed`` with its rounds replayed at the 8.02 ns arrival times; bench time of the twelve runs
+     - replay 97.08% with 2 frames lost on release 1.0.1 at every period, 100% with the bank bounds restored; twelve runs 403,937 cycles, 43.5 s at a load of 10 against 40 s
+     - `mixed replay <2026-12-25-mixed-replay.rst>`__
