@@ -659,6 +659,126 @@ module swp_xbar_tb;
         seen_rsp_data     = fbr_rsp_data;
     end
 
+    // Bank rules, sampled in mid-cycle at every bank: reads get every other
+    // cycle, writes that ask get the bank after two reads, and a due word goes
+    // ahead of other writes and, unless the bank wrote in the cycle before,
+    // ahead of reads.
+    int reads_while_asked [8];
+    bit bank_wrote [8];
+    int due_served;
+
+    always @(negedge clk) begin
+        logic [3:0] reads;
+        logic [3:0] writes;
+        logic [3:0] due;
+        logic [3:0] read_grant;
+        logic [3:0] write_grant;
+        for (int b = 0; b < 8; b++) begin
+            if (!rst_n) begin
+                reads_while_asked[b] = 0;
+                bank_wrote[b]        = 1'b0;
+                continue;
+            end
+            reads       = u_dut.bank_read_request[4*b +: 4];
+            writes      = u_dut.bank_write_request[4*b +: 4];
+            due         = writes & u_dut.bank_write_due[4*b +: 4];
+            read_grant  = u_dut.bank_grant[8*b +: 4];
+            write_grant = u_dut.bank_grant[8*b + 4 +: 4];
+            checks = checks + 1;
+            if ((|reads) && bank_wrote[b] && !(|read_grant)) begin
+                fail($sformatf("bank %0d wrote twice in a row while a read waited", b));
+            end
+            if ((|writes) && reads_while_asked[b] >= 2 && !(|write_grant)) begin
+                fail($sformatf("bank %0d served a third read while a write asked", b));
+            end
+            if ((|due) && !bank_wrote[b] && (write_grant & due) == 4'd0) begin
+                fail($sformatf("bank %0d passed over a due word after a cycle without a write", b));
+            end
+            if ((|due) && (|write_grant) && (write_grant & due) == 4'd0) begin
+                fail($sformatf("bank %0d wrote a word that was not due ahead of a due one", b));
+            end
+            if ((write_grant & due) != 4'd0) begin
+                due_served = due_served + 1;
+            end
+            if (|write_grant) begin
+                reads_while_asked[b] = 0;
+            end else if ((|writes) && (|read_grant)) begin
+                reads_while_asked[b] = reads_while_asked[b] + 1;
+            end
+            bank_wrote[b] = |write_grant;
+        end
+    end
+
+    // Write slot rules: a word refused twice is offered as due from then on
+    // and stays on offer until its bank takes it. The wait from arrival to
+    // issue and the refusals are kept for each phase's report.
+    int word_wait_max;
+    int refusals_max;
+    int due_words_seen;
+    int due_gap_max;
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_watch
+        int  refusals [SLOTS];
+        int  waited [SLOTS];
+        int  gap [SLOTS];
+        bit  held_due [SLOTS];
+
+        always @(negedge clk) begin
+            logic [3:0] offer;
+            logic [3:0] occupied;
+            logic [3:0] issued;
+            offer    = u_dut.g_channel[c].u_write.offer;
+            occupied = u_dut.g_channel[c].u_write.occupied;
+            issued   = u_dut.g_channel[c].u_write.issued;
+            for (int s = 0; s < SLOTS; s++) begin
+                if (!rst_n || !occupied[s]) begin
+                    refusals[s] = 0;
+                    waited[s]   = 0;
+                    gap[s]      = 0;
+                    held_due[s] = 1'b0;
+                    continue;
+                end
+                waited[s] = waited[s] + 1;
+                if (held_due[s] && !offer[s]) begin
+                    fail($sformatf("due word of channel %0d slot %0d left the offer before its write", c, s));
+                end
+                if (offer[s] && refusals[s] >= 2 && !u_dut.write_due[c]) begin
+                    fail($sformatf("word of channel %0d slot %0d refused %0d times offered as not due", c, s,
+                                   refusals[s]));
+                end
+                if (offer[s] && refusals[s] == 2 && !held_due[s]) begin
+                    due_words_seen = due_words_seen + 1;
+                end
+                if (!offer[s] && refusals[s] >= 2) begin
+                    gap[s] = gap[s] + 1;
+                    if (gap[s] > due_gap_max) begin
+                        due_gap_max = gap[s];
+                    end
+                end
+                held_due[s] = offer[s] && !issued[s] && refusals[s] >= 2;
+                if (issued[s]) begin
+                    if (waited[s] > word_wait_max) begin
+                        word_wait_max = waited[s];
+                    end
+                    if (refusals[s] > refusals_max) begin
+                        refusals_max = refusals[s];
+                    end
+                end else if (offer[s]) begin
+                    refusals[s] = refusals[s] + 1;
+                end
+            end
+        end
+    end
+
+    function automatic void report_waits(string name);
+        $display("  %s: write wait max %0d cycles from arrival to issue, %0d refused offers, due word off offer %0d cycles, %0d due words served, read latency max %0d",
+                 name, word_wait_max, refusals_max, due_gap_max, due_served, read_latency_max);
+        word_wait_max = 0;
+        refusals_max  = 0;
+        due_gap_max   = 0;
+        due_served    = 0;
+    endfunction
+
     // helpers for the sequence
     task automatic step(int count);
         repeat (count) @(posedge clk);
@@ -727,6 +847,37 @@ module swp_xbar_tb;
         write_latency_max = 0;
         read_latency_max  = 0;
     endtask
+
+    // Drop every access in flight when the crossbar is reset. The banks keep
+    // whatever was written before, so no address is known afterwards.
+    function automatic void forget_traffic();
+        for (int q = 0; q < CHANNELS; q++) begin
+            read_credits[q]       = 4;
+            expect_count[q]       = 0;
+            expect_head[q]        = 0;
+            read_queue_count[q]   = 0;
+            read_queue_head[q]    = 0;
+            next_fbw_valid[q]     = 1'b0;
+            next_fbr_req_valid[q] = 1'b0;
+            for (int l = 0; l < LANES; l++) begin
+                stage_count[q][l] = 0;
+                stage_head[q][l]  = 0;
+            end
+            for (int s = 0; s < SLOTS; s++) begin
+                slot_busy[q][s] = 1'b0;
+            end
+        end
+        for (int a = 0; a < ADDRESSES; a++) begin
+            known[a]         = 1'b0;
+            write_pending[a] = 0;
+            read_pending[a]  = 0;
+        end
+        pool_fill         = 0;
+        pool_next         = 0;
+        seen_write_credit = '0;
+        seen_read_credit  = '0;
+        seen_rsp_valid    = '0;
+    endfunction
 
     task automatic queue_read(int q, int address, int lane);
         int tail;
@@ -900,6 +1051,7 @@ module swp_xbar_tb;
         step(20000);
         mode = MODE_IDLE;
         drain("random traffic");
+        report_waits("random traffic");
         $display("  %0d writes and %0d reads on channel 0 in %0d cycles, read latency max %0d, write credit max %0d",
                  writes_done[0], reads_done[0], cycle - start, read_latency_max, write_latency_max);
 
@@ -920,6 +1072,7 @@ module swp_xbar_tb;
         write_rate = 0;
         read_rate  = 0;
         drain("saturation");
+        report_waits("saturation");
 
         // every channel on one bank, first with writes alone
         $display("swp_xbar_tb: one bank for all channels");
@@ -932,6 +1085,7 @@ module swp_xbar_tb;
         write_rate = 0;
         check_hot_bank(1'b1);
         drain("one bank, writes");
+        report_waits("one bank, writes");
 
         // A waiting read goes first, so writes get only the cycles that
         // reads leave, while the channels still take turns at reading.
@@ -946,6 +1100,106 @@ module swp_xbar_tb;
         hot_bank   = -1;
         check_hot_bank(1'b0);
         drain("one bank");
+        report_waits("one bank, writes and reads");
+
+        // One channel writes two banks in turn, so that its request to each
+        // drops out between offers, while the other three keep reading both.
+        $display("swp_xbar_tb: writes offered in turn to two banks that reads keep busy");
+        for (int w = 0; w < 48; w++) begin
+            stage_push(w % CHANNELS, 0, 200 + w / 2, (w % 2) ? 6 : 5, 0, -1);
+        end
+        drain("cells for the two banks");
+        report_waits("cells written");
+        clear_counts();
+        due_words_seen = 0;
+        for (int k = 0; k < 48; k++) begin
+            for (q = 1; q < CHANNELS; q++) begin
+                queue_read(q, ((k % 2) ? 6 : 5) * 512 + 200 + (k + q) % 24, k % LANES);
+            end
+        end
+        for (int w = 0; w < 48; w++) begin
+            stage_push(0, w % LANES, 300 + w / 2, (w % 2) ? 6 : 5, 0, -1);
+        end
+        drain("two banks");
+        report_waits("two banks");
+        checks = checks + 1;
+        if (due_words_seen == 0) begin
+            fail("no word became due while reads kept its bank busy");
+        end
+
+        // rst_n alone while all four channels write and read one bank, with
+        // due words on offer and refused counts held
+        $display("swp_xbar_tb: rst_n in mid-traffic on one bank");
+        clear_counts();
+        hot_bank   = 2;
+        write_rate = 1000;
+        read_rate  = 1000;
+        mode       = MODE_RANDOM;
+        step(200);
+        start = cycle;
+        while (u_dut.write_due == 4'd0 && cycle - start < 500) begin
+            step(1);
+        end
+        checks = checks + 1;
+        if (u_dut.write_due == 4'd0) begin
+            fail("no due word on offer when rst_n asserts");
+        end
+        $display("  rst_n asserts with due words on channels %b", u_dut.write_due);
+        report_waits("before rst_n");
+        mode = MODE_IDLE;
+        rst_n = 1'b0;
+        forget_traffic();
+        step(4);
+        rst_n = 1'b1;
+        checks = checks + 1;
+        if (fbw_credit != 16'd0 || fbr_credit != 4'd0 || fbr_rsp_valid != 4'd0) begin
+            fail("credits or responses out of the crossbar at the end of rst_n");
+        end
+        hot_bank = -1;
+        mode     = MODE_RANDOM;
+        step(2000);
+        mode       = MODE_IDLE;
+        write_rate = 0;
+        read_rate  = 0;
+        drain("traffic after rst_n");
+        report_waits("after rst_n");
+        $display("  %0d writes and %0d reads on channel 0 after rst_n", writes_done[0], reads_done[0]);
+
+        // BIST entered with the same traffic in flight: the functional logic
+        // is held in reset first, as a session started through the TAP does
+        $display("swp_xbar_tb: BIST entered in mid-traffic");
+        clear_counts();
+        hot_bank   = 2;
+        write_rate = 1000;
+        read_rate  = 1000;
+        mode       = MODE_RANDOM;
+        step(300);
+        report_waits("before BIST");
+        mode  = MODE_IDLE;
+        rst_n = 1'b0;
+        forget_traffic();
+        step(2);
+        bist_run = 1'b1;
+        start    = cycle;
+        while (!bist_done && cycle - start < 50000) begin
+            step(1);
+        end
+        checks = checks + 1;
+        $display("  done %0d after %0d cycles, fail %b", bist_done, cycle - start, bist_fail);
+        if (!bist_done || bist_fail != 8'd0) begin
+            fail("BIST entered in mid-traffic did not pass");
+        end
+        bist_run = 1'b0;
+        step(4);
+        rst_n    = 1'b1;
+        hot_bank = -1;
+        mode     = MODE_RANDOM;
+        step(2000);
+        mode       = MODE_IDLE;
+        write_rate = 0;
+        read_rate  = 0;
+        drain("traffic after BIST in mid-traffic");
+        report_waits("after BIST");
 
         // all ports at line rate, starting together
         $display("swp_xbar_tb: line rate, all ports starting together");
