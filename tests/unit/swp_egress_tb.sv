@@ -253,6 +253,10 @@ module swp_egress_tb;
     bit  due_last [$];
     logic [63:0] due_data [$];
     int  stall_until = 0;
+    int  hold_cell = -1;
+    int  hold_word = 0;
+    int  hold_extra = 0;
+    bit  hold_armed = 1'b0;
     int  stall_percent = 0;
     int  request_cycles [4][$];
     int  request_order [$];
@@ -273,6 +277,13 @@ module swp_egress_tb;
                 response_cycles[due_lane[0]].push_back(cycle + 1);
                 void'(due_lane.pop_front());
                 if (due_last.pop_front()) desc_last_sent[desc]++;
+            end
+
+            // hold back one chosen word once it is the oldest request
+            if (hold_armed && buffer_cell.size() != 0 && buffer_cell[0] == hold_cell &&
+                buffer_word[0] == hold_word) begin
+                hold_armed  = 1'b0;
+                stall_until = cycle + hold_extra;
             end
 
             // serve the oldest request
@@ -369,6 +380,7 @@ module swp_egress_tb;
     int  first_byte_cycle [4];
     int  sent_order [4][$];
     bit  measuring = 1'b0;
+    int  frame_starts [4][$];
     logic [7:0] frame_bytes [4][$];
     bit   held_valid [4];
     logic [10:0] held_beat [4];
@@ -444,6 +456,7 @@ module swp_egress_tb;
                 end
                 if (tx_tvalid[l] && first_byte_cycle[l] < 0) first_byte_cycle[l] = cycle;
                 if (tx_tvalid[l] && tx_tready[l]) begin
+                    if (frame_bytes[l].size() == 0) frame_starts[l].push_back(cycle);
                     if (measuring) transfers[l]++;
                     frame_bytes[l].push_back(tx_tdata[8*l +: 8]);
                     if (tx_tuser[l] && !tx_tlast[l]) fail("tuser without tlast");
@@ -792,6 +805,73 @@ module swp_egress_tb;
             end
         end
         check_counters("priority");
+
+        // A following frame starts with three words stored and its fourth
+        // requested. The fourth word is held back longer in each round, and
+        // the frame must be cut exactly when it comes too late for byte 24,
+        // which leaves the output register 24 cycles after byte 0. The second
+        // frame is queued either 40 cycles into the first or 7 cycles before
+        // its end, so that its fourth word is requested early or just before
+        // the start.
+        $display("start on three words");
+        for (int queued = 0; queued < 2; queued++) begin
+            int frames [2];
+            int late;
+            int waited;
+            int ahead;
+            int cut_before;
+            int longest_kept;
+            int shortest_cut;
+            int longest_read;
+            bit was_cut;
+            longest_kept = -1;
+            shortest_cut = -1;
+            longest_read = -1;
+            for (int extra = (queued == 0) ? 28 : 18; extra <= ((queued == 0) ? 38 : 30); extra++) begin
+                request_cycles[1].delete();
+                response_cycles[1].delete();
+                frame_starts[1].delete();
+                frames[0] = make_frame(65, 1);
+                enqueue(frames[0], 4'b0010, 0);
+                start = cycle;
+                while (frame_starts[1].size() == 0 && cycle - start < 400) @(posedge clk);
+                repeat ((queued == 0) ? 40 : 58) @(posedge clk);
+                frames[1]  = make_frame(65, 6);
+                hold_cell  = desc_cells[frames[1]][0];
+                hold_word  = 3;
+                hold_extra = extra;
+                hold_armed = 1'b1;
+                cut_before = cut_frames[1];
+                enqueue(frames[1], 4'b0010, 0);
+                drain("start on three words", 1000);
+                was_cut = cut_frames[1] != cut_before;
+                if (frame_starts[1].size() != 2 || response_cycles[1].size() < 13) begin
+                    fail("start on three words: frames or words missing");
+                    continue;
+                end
+
+                // the second frame's fourth word is the lane's 13th read
+                late   = response_cycles[1][12] - frame_starts[1][1];
+                waited = response_cycles[1][12] - request_cycles[1][12];
+                ahead  = frame_starts[1][1] - request_cycles[1][12];
+                if (was_cut && (shortest_cut < 0 || late < shortest_cut)) shortest_cut = late;
+                if (!was_cut && late > longest_kept) begin
+                    longest_kept = late;
+                    longest_read = waited;
+                end
+                if (extra % 4 == 0 || late == 21 || late == 22) begin
+                    $display("  held %0d: fourth word requested %0d cycles before the first byte, in %0d after it, read took %0d, %s",
+                             extra, ahead, late, waited, was_cut ? "cut" : "whole");
+                end
+            end
+            $display("  latest fourth word without a cut %0d cycles after the first byte, after a read of %0d, earliest cut %0d",
+                     longest_kept, longest_read, shortest_cut);
+            if (longest_kept != 21 || shortest_cut != 22) begin
+                fail("a following frame's fourth word does not have 24 cycles from the start");
+            end
+        end
+        check_counters("start on three words");
+        clear_counters();
 
         // underrun: the read channel stops under a long frame
         $display("underrun");
