@@ -207,6 +207,8 @@ module swp_bm_tb;
     int  latency_min;
     int  latency_max;
     int  same_desc_releases;
+    int  four_releases;
+    int  four_releases_commit;
     int  list_minimum;
     int  chain_waits;
     longint last_pop      [2];
@@ -697,6 +699,15 @@ module swp_bm_tb;
             end
         end
 
+        // All four partitions releasing one descriptor in one cycle, also beside a commit
+        if (next_rel_valid == 4'hF && next_rel_desc[7:0] == next_rel_desc[15:8]
+            && next_rel_desc[7:0] == next_rel_desc[23:16] && next_rel_desc[7:0] == next_rel_desc[31:24]) begin
+            four_releases++;
+            if (next_fin_valid != 4'd0) begin
+                four_releases_commit++;
+            end
+        end
+
         bm_cell_req  <= next_cell_req;
         bm_cell_lane <= next_cell_lane;
         bm_cell_link <= next_cell_link;
@@ -993,6 +1004,11 @@ module swp_bm_tb;
         $display("aligned multicast: %0d release pairs of one descriptor in one cycle", same_desc_releases);
         if (same_desc_releases == 0) begin
             fail("no two partitions released one descriptor in one cycle");
+        end
+        $display("aligned multicast: %0d cycles with four releases of one descriptor, %0d of them beside a frame end",
+                 four_releases, four_releases_commit);
+        if (four_releases == 0) begin
+            fail("no cycle with four releases of one descriptor");
         end
 
         // Sustained pops, first without chain writes, then two cells a frame
