@@ -715,12 +715,14 @@ module swp_xbar_tb;
     int word_wait_max;
     int refusals_max;
     int due_words_seen;
+    int due_wait_max;
     int due_gap_max;
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_watch
         int  refusals [SLOTS];
         int  waited [SLOTS];
         int  gap [SLOTS];
+        int  due_offers [SLOTS];
         bit  held_due [SLOTS];
 
         always @(negedge clk) begin
@@ -734,8 +736,9 @@ module swp_xbar_tb;
                 if (!rst_n || !occupied[s]) begin
                     refusals[s] = 0;
                     waited[s]   = 0;
-                    gap[s]      = 0;
-                    held_due[s] = 1'b0;
+                    gap[s]        = 0;
+                    due_offers[s] = 0;
+                    held_due[s]   = 1'b0;
                     continue;
                 end
                 waited[s] = waited[s] + 1;
@@ -755,6 +758,9 @@ module swp_xbar_tb;
                         due_gap_max = gap[s];
                     end
                 end
+                if (offer[s] && refusals[s] >= 2) begin
+                    due_offers[s] = due_offers[s] + 1;
+                end
                 held_due[s] = offer[s] && !issued[s] && refusals[s] >= 2;
                 if (issued[s]) begin
                     if (waited[s] > word_wait_max) begin
@@ -762,6 +768,16 @@ module swp_xbar_tb;
                     end
                     if (refusals[s] > refusals_max) begin
                         refusals_max = refusals[s];
+                    end
+                    if (due_offers[s] > due_wait_max) begin
+                        due_wait_max = due_offers[s];
+                    end
+
+                    // Four due channels at one bank take turns with reads
+                    // between them, so a due word is written by its eighth offer.
+                    if (due_offers[s] > 2 * CHANNELS) begin
+                        fail($sformatf("due word of channel %0d slot %0d offered %0d times before its write", c, s,
+                                       due_offers[s]));
                     end
                 end else if (offer[s]) begin
                     refusals[s] = refusals[s] + 1;
@@ -771,8 +787,9 @@ module swp_xbar_tb;
     end
 
     function automatic void report_waits(string name);
-        $display("  %s: write wait max %0d cycles from arrival to issue, %0d refused offers, due word off offer %0d cycles, %0d due words served, read latency max %0d",
-                 name, word_wait_max, refusals_max, due_gap_max, due_served, read_latency_max);
+        $display("  %s: write wait max %0d cycles from arrival to issue, %0d refused offers, due word off offer %0d cycles and on offer %0d, %0d due words served, read latency max %0d",
+                 name, word_wait_max, refusals_max, due_gap_max, due_wait_max, due_served, read_latency_max);
+        due_wait_max  = 0;
         word_wait_max = 0;
         refusals_max  = 0;
         due_gap_max   = 0;
