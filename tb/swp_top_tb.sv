@@ -2587,6 +2587,8 @@ module swp_top_tb;
       reg_expect(top_addr(TOP_ID), ID_VALUE, "identification after both resets");
     end
 
+    scan_entry_case();
+
     note("traffic after the resets");
     random_traffic(1200, 1518, 20, 0, 20);
     drain();
@@ -2690,6 +2692,20 @@ module swp_top_tb;
     check_free();
   endtask
 
+
+  // SCAN_MODE selected and left through the TAP while every port carries traffic, with scan_en low. Test mode
+  // only passes rst_n straight to the reset nets, which stay high, so every frame must still arrive whole. The
+  // traffic that follows drains these frames with its own and compares the counters.
+  task automatic scan_entry_case();
+    bit [63:0] data;
+    note("SCAN_MODE in mid-traffic with scan_en low, then BYPASS");
+    random_traffic(600, 300, 5, 0, 10);
+    wait_cycles(100);
+    tap_load(IR_SCAN_MODE);
+    wait_cycles(200);
+    tap_dr(1, 64'h1, data);
+    tap_load(IR_BYPASS);
+  endtask
 
   initial begin
     model = new();
