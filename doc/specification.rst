@@ -145,9 +145,12 @@ a word whose bank is busy does not hold back the others. Its request to one
 bank therefore drops out between offers, and the bank's count alone let a
 single word wait behind many reads (up to 22 cycles in run ``mixed`` at
 8.02 ns). Each slot therefore also counts the offers of its word that the bank
-refused. A word refused twice is due. It stays on offer ahead of the other
-words until it is written. Its bank serves it ahead of words that are not due
-and, unless the bank wrote in the cycle before, ahead of reads. When writes
+refused. A word refused twice is due. In the next cycle the channel still
+offers the word that it picked during that refusal. It then offers its due
+words lowest slot first and holds each on offer until it is written. A bank
+serves a due word ahead of words that are not due and, unless the bank wrote
+in the cycle before, ahead of reads. With ``n`` channels holding due words for
+one bank, a due word is therefore written by its ``2 n``-th offer. When writes
 keep a bank busy, reads still get every other cycle. Holding every refused
 word on offer filled staging FIFOs to 6 words, because one busy bank then held
 back its whole channel.
