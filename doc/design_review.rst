@@ -290,3 +290,130 @@ the slow corner.
        its wires.
      - The floorplan check (``make top-check-floorplan``) on the placed
        10 mm2 run.
+
+Bank bound and start rule
+-------------------------
+
+The change after release 1.0.1 keeps a bank's count of reads while no write
+asks, marks a write word that its bank refused twice as due, spends a read
+credit in the cycle in which it returns and starts a following frame on three
+stored words and a fourth requested. It was reviewed against the
+specification by working each limit below through the RTL of that change, with
+a directed case for each. The crossbar bench checks the bank rules of the
+section Bank arbitration at every bank and cycle, and the write slot rule at
+every slot: reads get every other cycle, a write that asks gets the bank after
+two reads, a due word goes ahead of other writes and, unless the bank wrote in
+the cycle before, ahead of reads, and a word refused twice is offered as due
+until it is written. Each of these checks was seen to fail on a copy of the RTL
+with that rule taken out. Write waits count from the word's arrival in its
+slot to its issue, read times from the request leaving the partition to the
+data at its input, where 5 cycles is the time without contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A following frame starts with three words stored and the fourth
+       requested, so the fourth word has 24 cycles from the start to arrive.
+       The frame is whole while that word reaches the partition 21 cycles
+       after the first byte leaves, and cut with ``tx_tuser`` from 22 on.
+       When the frame is queued 7 cycles before the frame ahead ends, its
+       fourth word is requested 6 cycles before its start, and a read of 28
+       cycles cuts it. With all four channels reading and writing one bank
+       the crossbar takes up to 33 cycles for a read. The release started on
+       four stored words, and its fifth word, held the same way, tolerated a
+       read of 34 cycles, so that case delayed the start instead of cutting
+       the frame. No run at the top has met it: the twelve runs, runs
+       ``mixed``, ``mcast`` and ``grant`` with seeds 2 to 9, and
+       ``mcast_rate`` (1,000 back-to-back all-port frames at 100%) cut no
+       frame.
+     - Medium
+     - Open. The read time tolerated is 21 cycles plus the age of the fourth
+       request at the first byte. Starting on three words only once that
+       request is about 12 cycles old, and on four stored words otherwise,
+       would cover 33 cycles and keep the back-to-back case, whose request
+       is 16 cycles old.
+     - Egress unit bench, phase start on three words, with the request 16
+       and 6 cycles before the start, at the bench's depth of 8 and at the
+       built depth of 7. Crossbar unit bench, phase one bank, writes and
+       reads.
+   * - The section Bank arbitration says that a word refused twice stays on
+       offer ahead of the other words until it is written. After its second
+       refusal the channel still offers the word that it nominated in that
+       cycle, and due words of one channel go lowest slot first, so a due
+       word was off offer for up to 6 cycles in random traffic.
+     - Low
+     - The section now gives the order of offers after a word becomes due.
+       The RTL needs no change, because every due word is written.
+     - Crossbar unit bench, slot check (a due word on offer stays there until
+       written) and the longest time off offer in each phase's report.
+   * - The specification gives no bound on a single write's wait, only the
+       bank's rule of two reads while a write asks. A word waited up to 19
+       cycles from arrival to issue in random traffic at 60% load, 14 when
+       one channel writes two banks in turn that the other three keep
+       reading, and 37 when all four channels write and read one bank.
+     - Low
+     - The section now gives the bound of ``2 n`` offers for a due word at a
+       bank that ``n`` channels hold due words for. The bench fails a due word
+       offered more than 8 times, and 8 was reached on one bank.
+     - Crossbar unit bench, phases random traffic, two banks and one bank;
+       the bank check of two reads while a write asks.
+   * - Ordinary traffic: random writes and reads on every channel at 60%
+       and at full load, and both line rates with all ports starting
+       together, under the bank and slot checks.
+     - None
+     - None needed. No rule was broken, a due word was written by its eighth
+       offer, and both line rates stayed at 100% with staging at 1 and 2
+       words.
+     - Crossbar unit bench, phases random traffic, saturation and line rate;
+       the twelve bench runs.
+   * - All four channels write one bank, then write and read it. The bank
+       must still serve reads every other cycle and every channel must get
+       its share.
+     - None
+     - None needed. Each channel wrote 0.25 words a cycle alone, and 0.125
+       written and 0.125 read with reads.
+     - Crossbar unit bench, phase one bank for all channels, with the bank
+       checks.
+   * - ``rst_n`` alone while all four channels write and read one bank, with
+       due words on offer on channels 1 to 3 and refused counts held.
+     - None
+     - None needed. No credit or response leaves the crossbar at the end of
+       the reset, and random traffic afterwards passes the payload checks.
+     - Crossbar unit bench, phase rst_n in mid-traffic on one bank. At the
+       top, run ``resets`` (``rst_n``, ``reg_rst_n`` and ``trst_n`` alone
+       and together in mid-traffic) and run ``rstphase`` (``rst_n`` at every
+       byte offset). A partition's reset is the top's synchronized
+       ``rst_n``, which these runs drive.
+   * - BIST entered with the same one-bank traffic in flight, the functional
+       logic held in reset first as a session started through the TAP does.
+     - None
+     - None needed. The march passed in 35,845 cycles with no access near a
+       change of the BIST enable, and traffic afterwards passed.
+     - Crossbar unit bench, phase BIST entered in mid-traffic; run ``bist``
+       at the top.
+   * - ``SCAN_MODE`` selected and left through the TAP in mid-traffic with
+       ``scan_en`` low. Test mode passes ``rst_n`` straight to the reset
+       nets, so a glitch would clear the design.
+     - None
+     - None needed in RTL, where both inputs of the selection are high. A
+       netlist selection with a static hazard could still pulse the reset
+       nets, which no run checks.
+     - Run ``resets``, scan entry part, which fails when test mode holds the
+       reset nets low instead.
+   * - The first byte after the last, without contention, must stay within
+       24 cycles with the credit spent in the cycle in which it returns.
+     - None
+     - None needed. Four port pairs measure 23 cycles.
+     - Run ``line65``, latency cases.
+   * - Four partitions release one descriptor in one cycle, also beside a
+       frame end.
+     - None
+     - None needed. 16 such cycles, 3 beside a frame end, with no
+       descriptor granted again while held and none missing after the drain.
+     - Buffer manager unit bench, phase aligned multicast, which now requires
+       such a cycle.
