@@ -420,11 +420,10 @@ Egress
 A lane takes its high-priority queue first. When the queue is empty the
 enqueued entry passes to the lane directly, bypassing the queue memory. The
 lane reads its frame through the read channel into a FIFO of ``STAGE_DEPTH +
-1`` words. It starts sending once it holds two words and has requested the
-fourth, or holds the whole frame, or five words if it has sent no frame's last
-byte in the 15 cycles before. Each lane requests up to four consecutive words
-before the read channel turns to the next lane, and lanes that hold or have
-requested fewer than four words are served first. A lane that
+1`` words. It starts sending once it holds four words or the whole frame, or
+five words if it has sent no frame's last byte in the 15 cycles before. Each
+lane requests up to four
+consecutive words before the read channel turns to the next lane. A lane that
 runs out of words mid-frame ends the frame with ``tx_tuser`` set on its last
 byte and counts ``underrun``. After the last word's request has been answered
 the lane releases the descriptor.

@@ -176,20 +176,14 @@ written before the traffic (``runs/2026-12-25-mixed-replay.rst``).
      - 9 of 31
      - 392
      - 6
-   * - Both counts, four-cycle read loop, start on three words stored
+   * - Both counts, four-cycle read loop, start rule of the latency section
      - 23 of 31
      - 25
      - 3
-   * - Start on two words stored, lanes below four words read first
-     - 28 of 31
-     - 7
-     - 3
 
-The three runs left measure 99.87 to 99.96%. Their gaps of 1 to 3 cycles
-come from a last write that waited for its write credit 15 cycles after the
-last byte, against 8 for the frame before, and from reads that took 8 to 11
-cycles to return, against 7 without contention
-(``runs/2026-12-25-mixed-start-rule.rst``).
+The eight runs left measure 99.83 to 99.96%. Their gaps of 1 to 4 cycles
+come from frames whose commit or first read grant came up to 14 cycles later
+than in the frame before (``runs/2026-12-25-mixed-jitter.rst``).
 
 Commit order
 ~~~~~~~~~~~~
@@ -224,8 +218,8 @@ testbench reports the largest occupancy that this reaches.
 egress FIFO of 5 words cannot hold the 9 words of a 65-byte frame ahead of
 the next one, and the line rate with 65-byte frames falls to 91.43%
 (``line65``), so 6 is the nearest depth that keeps the switch working. The
-bench's largest staging occupancy at 6 is 1 word in ``workload`` and 2 in
-``line65`` and ``mixed``.
+bench's largest staging occupancy at 6 is 1 word in ``workload``, 2 in
+``line65`` and 3 in ``mixed``.
 
 The egress FIFO needs the extra word for frames that follow each other. A
 9-word frame keeps its last two words in the FIFO until 9 cycles before its
@@ -271,23 +265,15 @@ This leaves one cycle of margin. A lane that has been idle for more than 15
 cycles starts a frame when it holds five words or the whole frame, so that a
 bank conflict cannot empty its FIFO in mid-frame. If it empties anyway the
 frame is ended with ``tx_tuser`` set. A frame that follows within 15 cycles
-starts when it holds two words and has requested the fourth. Its words are
+starts when it holds three words and has requested the fourth. Its words are
 requested as the frame ahead of it frees FIFO space, so its fourth word is
-requested only 17 cycles before that frame ends. From the start the third word
-has 16 cycles to arrive and the fourth 24, against 8 for a read without
-contention. The first frame of a busy period starts three cycles later than a
-following frame would, so later frames of that period can be committed up to
-three cycles later than the first without a gap. With three words stored at
-the start, a late commit, last write or read of a following frame set a new
-largest latency, and a gap, in 8 of the 31 runs of ``mixed`` described under
-Bank arbitration.
-
-The read channel serves the lanes in turn, up to four words a turn, but a lane
-that holds or has requested fewer than four words goes ahead of the others. A
-lane below four words is about to start a frame or to run short, while any
-other lane has at least 25 cycles of bytes stored or on the way. Together
-the two rules leave 28 of those 31 runs at 100%, the start rule alone 24 and
-the priority alone 15.
+requested only 17 cycles before that frame ends. A start that waited for the
+fourth word to arrive moved with that one read, and in run ``mixed`` its bank
+wait set a new largest latency, and a gap, every few frames. The fourth word
+still has 24 cycles from the start to arrive, against 8 for a read without
+contention. The first frame of a busy period starts two cycles later than it
+could, so later frames of that period can be committed at least two cycles
+later than the first without a gap.
 
 Memories
 --------

@@ -110,7 +110,6 @@ module swp_egress #(
     wire [3:0]   load_valid;
     wire [123:0] load_entry;
     wire [3:0]   word_want;
-    wire [3:0]   word_urgent;
     wire [35:0]  word_cell;
     wire [11:0]  word_index;
     wire [11:0]  word_rot;
@@ -142,7 +141,6 @@ module swp_egress #(
                 .load_entry    (load_entry[31*lane +: 31]),
                 .load_ready    (lane_ready[lane]),
                 .word_want     (word_want[lane]),
-                .word_urgent   (word_urgent[lane]),
                 .word_cell     (word_cell[9*lane +: 9]),
                 .word_index    (word_index[3*lane +: 3]),
                 .word_rot      (word_rot[3*lane +: 3]),
@@ -257,19 +255,14 @@ module swp_egress #(
     reg [2:0] req_word;
     reg [2:0] req_rot;
 
-    // Serve lanes that have requested fewer than four words ahead of the
-    // others, because such a lane is about to start a frame or to run short,
-    // while the others have at least 25 cycles of bytes stored or on the way.
-    wire [3:0] urgent_want = word_want & word_urgent;
-    wire [3:0] pick_want   = (urgent_want != 4'd0) ? urgent_want : word_want;
     wire [1:0] first_lane = owner + 2'd1;
-    wire       want_1     = pick_want[first_lane];
-    wire       want_2     = pick_want[first_lane + 2'd1];
-    wire       want_3     = pick_want[first_lane + 2'd2];
+    wire       want_1     = word_want[first_lane];
+    wire       want_2     = word_want[first_lane + 2'd1];
+    wire       want_3     = word_want[first_lane + 2'd2];
     wire [1:0] step       = want_1 ? 2'd0 :
                             want_2 ? 2'd1 :
                             want_3 ? 2'd2 : 2'd3;
-    wire       stay       = pick_want[owner] && !turn_count[2];
+    wire       stay       = word_want[owner] && !turn_count[2];
     wire       can_issue  = (read_credits != 3'd0 || fbr_credit_q) && (word_want != 4'd0);
     wire [1:0] grant_lane = stay ? owner : first_lane + step;
 

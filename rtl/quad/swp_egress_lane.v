@@ -12,7 +12,6 @@ module swp_egress_lane #(
     output wire                       load_ready,
 
     output wire                       word_want,
-    output wire                       word_urgent,
     output wire [8:0]                 word_cell,
     output wire [2:0]                 word_index,
     output wire [2:0]                 word_rot,
@@ -47,7 +46,6 @@ module swp_egress_lane #(
     localparam [3:0] DEPTH = STAGE_DEPTH[3:0];
     localparam [3:0] START = START_WORDS[3:0];
     localparam [3:0] IDLE_START = IDLE_WORDS[3:0];
-    localparam [3:0] FOLLOW_START = 4'd2;
     localparam [3:0] LAST  = DEPTH - 4'd1;
     localparam [SLOT_W-1:0] LAST_SLOT = LAST[SLOT_W-1:0];
     localparam SLOTS       = 1 << SLOT_W;
@@ -117,7 +115,6 @@ module swp_egress_lane #(
 
     assign load_ready = !fetch_active && (pending_count != 2'd2);
     assign word_want  = fetch_active && (used_count < DEPTH) && (!crossing || next_valid);
-    assign word_urgent = (used_count < START);
     assign word_cell  = crossing ? next_cell : fetch_cell;
     assign word_index = fetch_index;
     assign word_rot   = fetch_rot;
@@ -259,14 +256,15 @@ module swp_egress_lane #(
     wire [7:0]  head_byte = head_word[8*byte_index +: 8];
 
     // A frame that follows within 15 cycles of the previous one starts with
-    // two words stored and the fourth requested, so that a late commit or
-    // read costs no gap while the third word still has 16 cycles and the
-    // fourth 24 to arrive. After the lane has been idle longer it waits for
-    // five words stored, so that a bank conflict cannot empty the FIFO of the
-    // first frame of a busy period.
+    // three words stored and the fourth requested. Its fourth word can only be
+    // requested once the previous frame frees FIFO space, 17 cycles before
+    // that frame ends, and it still has 24 cycles from the start to arrive.
+    // After the lane has been idle longer it waits for five words stored, two
+    // cycles more, so that later frames of a busy period can come up to two
+    // cycles later than the first without a gap.
     wire [3:0] held_words = stored_count + {3'd0, data_valid};
     wire       enough     = (follow_count != 4'd0) ?
-                            (held_words >= FOLLOW_START) && (used_count >= START) :
+                            (held_words >= START - 4'd1) && (used_count >= START) :
                             (held_words >= IDLE_START);
     wire       start_ok  = !in_frame && !discard && (stored_count != 4'd0) &&
                            (enough || (whole_count != 4'd0) || arriving_last);
