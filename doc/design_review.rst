@@ -333,10 +333,17 @@ data at its input, where 5 cycles is the time without contention.
        frame.
      - Medium
      - Open. The read time tolerated is 21 cycles plus the age of the fourth
-       request at the first byte. Starting on three words only once that
-       request is about 12 cycles old, and on four stored words otherwise,
-       would cover 33 cycles and keep the back-to-back case, whose request
-       is 16 cycles old.
+       request at the first byte. A rule that starts on three words only once
+       that request is 12 cycles old, and on four stored words otherwise, kept
+       every frame whole up to reads of 34 cycles in the egress bench, but the
+       fourth request of a following frame is often younger than that, so
+       runs ``stall`` and ``mixed`` fell below line rate at 8.00 ns (99.89 and
+       99.69%) and ``mixed`` reached 100% in none of its 31 periods and rounds.
+       With an egress FIFO of 8 words, ``stall`` still lost 2 cycles. A start
+       on two words and a read priority for lanes below four words raised
+       ``mixed`` to 28 of 31 runs but left the third word a read of 21 cycles.
+       The release keeps the start on three words, and the README lists the
+       hazard (``runs/2026-12-25-mixed-start-rule.rst``).
      - Egress unit bench, phase start on three words, with the request 16
        and 6 cycles before the start, at the bench's depth of 8 and at the
        built depth of 7. Crossbar unit bench, phase one bank, writes and
