@@ -127,3 +127,16 @@ against 0.19 ns. The first-four-words variant had come out at 11,735 cells. The 
 the top were neither synthesized nor laid out with the change, and equivalence, mutants
 and coverage were not run. The read priority changes the read channel's order, which
 the design review's all-port multicast case relies on, and it has not been reviewed.
+
+Outcome
+-------
+
+The design review's egress case (``doc/design_review.rst``, section Bank bound
+and start rule) showed what the two-word start costs. With the fourth word
+requested late, a following frame is cut once its third word's read takes 21
+cycles, and ``mixed`` itself saw first reads of up to 20 cycles at 8.05 ns,
+while the crossbar bench reaches 33 with all four channels on one bank. Both
+commits were taken back (8c76302), and the release keeps the start on three
+words with the eight runs short as listed in ``runs/2026-12-25-mixed-jitter.rst``.
+The safe rule that was tried instead is recorded in
+``runs/2026-12-25-mixed-safe-start.rst``.

@@ -202,7 +202,7 @@ compares against.
      - b124efd, be0cdd3
      - both
      - ``mixed`` at 31 periods and rounds with a two-word start for following frames and lanes below four words read first; bench, unit benches, synthesis of the egress
-     - ``mixed`` 28 of 31 runs at 100% against 23, idle cycles 7 against 25, staging 3 words, no frame lost; twelve bench runs and unit benches pass; egress 11,693 cells against 11,674
+     - ``mixed`` 28 of 31 runs at 100% against 23, idle cycles 7 against 25, staging 3 words, no frame lost; twelve bench runs and unit benches pass; egress 11,693 cells against 11,674; taken back, since the third word is left a read of 21 cycles
      - `mixed start rule <2026-12-25-mixed-start-rule.rst>`__
    * - 2026-12-25
      - a9c361f to 7002d72; release 1.0.1 (main)
@@ -210,3 +210,9 @@ compares against.
      - ``mixed`` with its rounds replayed at the 8.02 ns arrival times; bench time of the twelve runs
      - replay 97.08% with 2 frames lost on release 1.0.1 at every period, 100% with the bank bounds restored; twelve runs 403,937 cycles, 43.5 s at a load of 10 against 40 s
      - `mixed replay <2026-12-25-mixed-replay.rst>`__
+   * - 2026-12-25
+     - jit2 (7a0abf9)
+     - partition
+     - a following frame started only when its first words' reads can take 34 cycles; the same with an egress FIFO of 8 words
+     - every frame whole up to reads of 34 cycles; ``mixed`` 0 of 31 runs at 100%, ``mixed`` and ``stall`` below line rate at 8.00 ns; with 8 words ``stall`` 99.98%; not in the release
+     - `mixed safe start <2026-12-25-mixed-safe-start.rst>`__
