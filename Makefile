@@ -169,8 +169,16 @@ TOP_THREADS := $(THREADS)
 # obstruction strips on the pins
 $(QUAD_DIR)/swp_quad_abstract.lef $(QUAD_DIR)/swp_quad_edge_wires.txt: $(QUAD_DIR)/swp_quad_slow.lib
 
-$(QUAD_DIR)/swp_quad.lef: $(QUAD_DIR)/swp_quad_abstract.lef $(QUAD_DIR)/swp_quad_edge_wires.txt flow/common/lef_trim.py
-	python3 flow/common/lef_trim.py $(QUAD_DIR)/swp_quad_abstract.lef $(QUAD_DIR)/swp_quad_edge_wires.txt $@
+# The gates and diffusion behind each pin, from the routed database, for the abstract's antenna areas
+$(QUAD_DIR)/swp_quad_pin_antennas.tsv: $(QUAD_DIR)/6_final.odb flow/common/pin_antennas.tcl
+	ANTENNA_DB=$< ANTENNA_OUT=$@ $(PNR_RUN) -threads $(THREADS) flow/common/pin_antennas.tcl 2>&1 \
+		| tee $(QUAD_DIR)/pin_antennas.log
+
+$(QUAD_DIR)/swp_quad.lef: $(QUAD_DIR)/swp_quad_abstract.lef $(QUAD_DIR)/swp_quad_edge_wires.txt \
+		$(QUAD_DIR)/swp_quad_pin_antennas.tsv flow/common/lef_trim.py flow/common/lef_antennas.py
+	python3 flow/common/lef_trim.py $(QUAD_DIR)/swp_quad_abstract.lef $(QUAD_DIR)/swp_quad_edge_wires.txt \
+		$(QUAD_DIR)/swp_quad_trimmed.lef
+	python3 flow/common/lef_antennas.py $(QUAD_DIR)/swp_quad_trimmed.lef $(QUAD_DIR)/swp_quad_pin_antennas.tsv $@
 -include flow/swp_top/stages.mk
 include tests/flat/flat.mk
 include tools/equiv.mk
