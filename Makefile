@@ -303,7 +303,8 @@ ci-floorplan: ci-flow-quad ci-flow-top
 # since the top's LVS takes the partition as a signed-off block. The views' read-back compares with the top's run.
 .PHONY: signoff
 signoff: views-quad synth-top top-gds
-	$(MAKE) unit unit-bad check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad flat flat-bad clock-report \
+	$(MAKE) unit unit-bad check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad top-check-antennas \
+		top-check-antennas-bad flat flat-bad clock-report \
 		clock-report-bad equiv-quad equiv-quad-bad equiv-top gate gate-final gate-bad
 	$(SIGNOFF) run signoff/swp_quad.toml -j $(THREADS) --record --out $(CI_OUT)/swp_quad
 	$(SIGNOFF) run signoff/swp_top.toml -j $(THREADS) --record --out $(CI_OUT)/swp_top

@@ -110,7 +110,7 @@ $(TOP_BUILD)/swp_top.gds: $(TOP_BUILD)/final.def $(TOP_FLOW)/stream.py $(TOP_QUA
 	-rd block_gds_files=$(TOP_QUAD_VIEWS)/6_final.gds -rd def_file=$< -rd out=$@ 2>&1 | tee $(TOP_BUILD)/swp_top_gds.log
 
 .PHONY: top-quad-views top-floorplan top-place top-groute top-cts top-route-global top-route top-gds top-pictures \
-	top-pictures-final top-check-floorplan top-check-floorplan-bad
+	top-pictures-final top-check-floorplan top-check-floorplan-bad top-check-antennas top-check-antennas-bad
 
 # Take the partition's views anew
 top-quad-views:
@@ -155,3 +155,18 @@ top-check-floorplan-bad: $(TOP_BUILD)/floorplan_bad.odb
 	grep -q "^FAIL chains" $(TOP_BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL lockup_loads" $(TOP_BUILD)/check_floorplan_bad.log
 	@echo "floorplan check failed on the damaged placement, as it must"
+
+# Check the final top's antennas with the partition's pin areas
+top-check-antennas: $(TOP_BUILD)/final.odb scripts/check_antennas.tcl
+	TOP_CHECK_DB=$< TOP_CHECK_REPORT=$(TOP_BUILD)/check_antennas.rpt $(top_env) $(PNR) -exit scripts/check_antennas.tcl
+
+# See the check fail at the partition pins once the diodes beside them are removed
+$(TOP_BUILD)/antenna_bad.odb: tests/cases/swp_top_antenna_bad.tcl $(top_common) $(TOP_BUILD)/final.odb
+	$(top_env) $(PNR) -exit -log $(TOP_BUILD)/antenna_bad.log $<
+
+top-check-antennas-bad: $(TOP_BUILD)/antenna_bad.odb scripts/check_antennas.tcl
+	TOP_CHECK_DB=$< TOP_CHECK_REPORT=$(TOP_BUILD)/check_antennas_bad.rpt $(top_env) $(PNR) -exit \
+		scripts/check_antennas.tcl > $(TOP_BUILD)/check_antennas_bad.log 2>&1; \
+		status=$$?; cat $(TOP_BUILD)/check_antennas_bad.log; test $$status -ne 0
+	grep -q "^partition_pin: .* at u_quad[0-3]/" $(TOP_BUILD)/check_antennas_bad.log
+	@echo "antenna check failed at the partition pins without their diodes, as it must"
