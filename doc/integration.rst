@@ -359,9 +359,13 @@ The top puts an antenna diode beside every signal input of each partition
 (1,032 on the current build). The partition's own metal behind a pin counts
 into the antenna ratio of the top's wire to it. The router's check does not
 see that metal, and the diode covers it whatever length the top's wire has.
-The block's own input pins have no such diode. Check and repair the
-antennas of your wires to the block with the gate, diffusion and metal
-areas that the abstract LEF gives for each pin.
+The block's own input pins have no such diode. In ``swp_top.lef`` each
+signal pin carries the gate area of the cells that its net reaches inside
+the block, and the diffusion area of its driver or diode, on the pin's own
+layer as the kit's cells give theirs on Metal1. The areas are taken from
+the final database when the LEF is written. Check and repair the antennas
+of your wires to the block with these areas and the partial metal areas
+that the LEF gives beside them.
 
 Timing views
 ------------

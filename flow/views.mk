@@ -61,8 +61,16 @@ $(TOP_BUILD)/swp_top_abstract.lef $(TOP_BUILD)/swp_top_edge_wires.txt: $(TOP_BUI
 # Keep the timing views that only pattern rules name, which make would delete as intermediate files
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/swp_top_$(corner).lib $(TOP_QUAD_VIEWS)/swp_quad_$(corner).lib)
 
-$(TOP_BUILD)/swp_top.lef: $(TOP_BUILD)/swp_top_abstract.lef $(TOP_BUILD)/swp_top_edge_wires.txt flow/common/lef_trim.py
-	python3 flow/common/lef_trim.py $(TOP_BUILD)/swp_top_abstract.lef $(TOP_BUILD)/swp_top_edge_wires.txt $@
+# The chip's router checks antennas at the block's pins with the areas that the final database gives behind them
+$(TOP_BUILD)/swp_top_pin_antennas.tsv: $(TOP_BUILD)/final.odb flow/common/pin_antennas.tcl
+	ANTENNA_DB=$< ANTENNA_OUT=$@ $(PNR_RUN) -threads $(TOP_THREADS) flow/common/pin_antennas.tcl 2>&1 \
+		| tee $(TOP_BUILD)/pin_antennas.log
+
+$(TOP_BUILD)/swp_top.lef: $(TOP_BUILD)/swp_top_abstract.lef $(TOP_BUILD)/swp_top_edge_wires.txt \
+		$(TOP_BUILD)/swp_top_pin_antennas.tsv flow/common/lef_trim.py flow/common/lef_antennas.py
+	python3 flow/common/lef_trim.py $(TOP_BUILD)/swp_top_abstract.lef $(TOP_BUILD)/swp_top_edge_wires.txt \
+		$(TOP_BUILD)/swp_top_trimmed.lef
+	python3 flow/common/lef_antennas.py $(TOP_BUILD)/swp_top_trimmed.lef $(TOP_BUILD)/swp_top_pin_antennas.tsv $@
 
 $(TOP_VIEWS_DIR)/swp_top.gds: $(TOP_BUILD)/swp_top.gds
 	$(copy_view)
