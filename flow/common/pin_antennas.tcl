@@ -19,7 +19,7 @@ puts $out "pin\tdirection\tgate_area\tdiff_area\tgates\tdiodes"
 set pins 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set gate 0.0
