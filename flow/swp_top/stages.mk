@@ -160,8 +160,9 @@ top-check-floorplan-bad: $(TOP_BUILD)/floorplan_bad.odb
 top-check-antennas: $(TOP_BUILD)/final.odb scripts/check_antennas.tcl
 	TOP_CHECK_DB=$< TOP_CHECK_REPORT=$(TOP_BUILD)/check_antennas.rpt $(top_env) $(PNR) -exit scripts/check_antennas.tcl
 
-# See the check fail at the partition pins once the diodes beside them are removed
-$(TOP_BUILD)/antenna_bad.odb: tests/cases/swp_top_antenna_bad.tcl $(top_common) $(TOP_BUILD)/final.odb
+# See the check fail at the partition pins once the diodes beside them are removed from the routed top. The final
+# top passes without them, because the ECO bridges every partition input that needs its diode.
+$(TOP_BUILD)/antenna_bad.odb: tests/cases/swp_top_antenna_bad.tcl $(top_common) $(TOP_BUILD)/9_route.odb
 	$(top_env) $(PNR) -exit -log $(TOP_BUILD)/antenna_bad.log $<
 
 top-check-antennas-bad: $(TOP_BUILD)/antenna_bad.odb scripts/check_antennas.tcl

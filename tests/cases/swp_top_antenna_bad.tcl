@@ -1,6 +1,6 @@
-# swp_top without its partition pin diodes
+# swp_top routed, before the ECO's bridges, without its partition pin diodes
 source flow/swp_top/settings.tcl
-read_db $results/final.odb
+read_db $results/9_route.odb
 set block [ord::get_db_block]
 
 # Remove the diodes beside the partition pins, leaving their wires in place
