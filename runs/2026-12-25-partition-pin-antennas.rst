@@ -73,15 +73,72 @@ abstract still gave ``clk`` its gate on Metal5, gave the same figures.
 ``make top-check-antennas-bad`` fails the check at partition pins, as it must,
 and passes.
 
-Open
-----
+Diode on the pin's layer
+------------------------
 
-The change does not cure the sign-off failure. The router's check now charges
-net126988's Metal4 wire to the pin's gate (ratio 234.20 with the partition's
-1.28 um2 of Metal4), but it counts the diode beside the pin, which joins the net
-through Metal3 and Metal2, from Metal4 up, so its limit there is 40,308.
-Sign-off's report gives the same wire a limit of 200 on Metal4 and counts the
-diode from Metal5 up (54,444). The route of that net and the ratio are the same
-in both builds. The next step is a repair of that net's Metal4 wire that both
-readings accept, such as a diode joined at the pin or a bridge to Metal5 near
-the pin.
+The abstract alone did not cure the sign-off failure. The router's check now
+charges net126988's Metal4 wire to the pin's gate (ratio 234.20 with the
+partition's 1.28 um2 of Metal4), but it counts the diode beside the pin, which
+joins the net through Metal3 and Metal2, from Metal4 up, so its limit there is
+40,308. Sign-off's report gives the same wire a limit of 200 on Metal4 and
+counts the diode from Metal5 up (54,444)::
+
+    Layer: Metal4
+      Cumulative area ratio:  224.65
+      Required ratio:  200.00 (Cumulative area) (VIOLATED)
+    Layer: Metal5
+      Cumulative area ratio:  338.88
+      Required ratio: 54444.00 (Cumulative area)
+
+The top's wire enters this pin from Metal3 through a via, and the diode hangs
+on that Metal3. A partition input therefore must not rely on its diode on the
+pin's own layer.
+
+The ECO (1694555) therefore holds the 1,032 partition pin diodes apart, checks,
+bridges every net that breaks a rule without them, joins the diodes again and
+routes. On the rebuilt top, 192 nets broke a rule without their diodes. Global
+routing bridged 132 of them, and detailed routing put 66 on other layers and
+bridged 7 more (9 bridges), after which none broke a rule. Net126988 now rises
+to Metal5 at y = 1,609.9 um, about 96 um above the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the bridges (bdc7a2f)
+     - With the bridges (1694555)
+   * - router's check on the final top
+     - 0
+     - 0
+   * - nets over a limit without the partition pin diodes
+     - 192
+     - 0
+   * - sign-off antenna
+     - FAIL, net126988, 224.65
+     - PASS (53 s)
+   * - sign-off routing, electrical, slack
+     - not run
+     - PASS (326 s)
+   * - sign-off setup and hold slack (ns)
+     - 0.269 and 0.057 (rel102's run)
+     - 0.260 and 0.057
+   * - flow's final setup WNS, slow corner (ns)
+     - 0.287
+     - 0.288
+   * - ECO stage
+     - 28 s
+     - 32 s
+   * - router violations after the ECO
+     - 0
+     - 0
+
+The bad case now takes the detailed route's database, since the final one
+passes without its diodes. Without them the check finds 192 nets, with 194
+breaches at partition pins (190 on Metal4).
+
+Not run
+-------
+
+The whole sign-off of either level was not run on this change. Sign-off's DRC
+and LVS of the top's GDS, the hand-off views and the flat timing across the
+hierarchy are open.

@@ -199,8 +199,8 @@ compares against.
      - ``mixed`` 23 of 31 runs at 100% against 9, idle cycles 25 against 392, staging 3 words; partition PASS; top FAIL on one antenna ratio at a partition pin; not in the release
      - `mixed jitter <2026-12-25-mixed-jitter.rst>`__
    * - 2026-12-25
-     - bdc7a2f (sources of rel102)
+     - bdc7a2f, 1694555 (sources of rel102)
      - top
-     - partition abstract with its pins' gate and diffusion areas on the pin's layer; top rebuilt from the floorplan
-     - flow's check on rel102's final 0 to 3 partition pin breaches; rebuilt top passes it; sign-off antenna still FAIL on net126988 (224.65)
+     - partition abstract with its pins' gate and diffusion areas on the pin's layer, top rebuilt from the floorplan; then bridges at the partition inputs in the ECO
+     - flow's check on rel102's final 0 to 3 partition pin breaches; sign-off antenna FAIL on net126988 (224.65) with the abstract alone, PASS with the bridges; routing, electrical and slack PASS
      - `partition pin antennas <2026-12-25-partition-pin-antennas.rst>`__
