@@ -216,3 +216,9 @@ compares against.
      - a following frame started only when its first words' reads can take 34 cycles; the same with an egress FIFO of 8 words
      - every frame whole up to reads of 34 cycles; ``mixed`` 0 of 31 runs at 100%, ``mixed`` and ``stall`` below line rate at 8.00 ns; with 8 words ``stall`` 99.98%; not in the release
      - `mixed safe start <2026-12-25-mixed-safe-start.rst>`__
+   * - 2026-12-25
+     - bdc7a2f, 1694555 (sources of rel102)
+     - top
+     - partition abstract with its pins' gate and diffusion areas on the pin's layer, top rebuilt from the floorplan; then bridges at the partition inputs in the ECO
+     - flow's check on rel102's final 0 to 3 partition pin breaches; sign-off antenna FAIL on net126988 (224.65) with the abstract alone, PASS with the bridges; routing, electrical and slack PASS
+     - `partition pin antennas <2026-12-25-partition-pin-antennas.rst>`__
