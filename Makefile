@@ -295,9 +295,10 @@ ci-early-quad: ci-flow-quad
 ci-early-top: ci-flow-top
 	$(SIGNOFF) run signoff/swp_top.toml -j $(THREADS) --early $(TOP_BUILD)/5_place.def --out $(CI_OUT)/top_early
 
-# Floorplan and scan targets, and the checks seen to fail on bad inputs
+# Floorplan, scan and antenna targets, and the checks seen to fail on bad inputs
 ci-floorplan: ci-flow-quad ci-flow-top
-	$(MAKE) check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad
+	$(MAKE) check-quad check-quad-bad top-check-floorplan top-check-floorplan-bad \
+		top-check-antennas top-check-antennas-bad
 
 # Rebuild both levels to GDS, run the project's own checks, then sign off the partition and the top in that order,
 # since the top's LVS takes the partition as a signed-off block. The views' read-back compares with the top's run.
