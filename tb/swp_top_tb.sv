@@ -1692,6 +1692,8 @@ module swp_top_tb;
     latency_case(0, 15);
     latency_case(9, 6);
     latency_case(12, 12);
+    for (int q = 0; q < PARTS; q++)
+      follow_case(5 * q, (12 + 5 * q) % PORTS);
     line_rate_run(65, frames, 0);
     check_counters(0);
     check_free();
@@ -2688,6 +2690,41 @@ module swp_top_tb;
     drain();
     check_counters(0);
     check_free();
+  endtask
+
+
+  // Two 64-byte frames to one idle port, the second 8 cycles behind the first at the ingress. The first starts on
+  // five words, 23 cycles after its last byte as the latency budget adds up. The second comes within 15 cycles of
+  // the first one's end, so it starts on three words with the fourth requested, two cycles sooner.
+  task automatic follow_case(input int src, input int dst);
+    int vl;
+    int seen;
+    int latency[2];
+    swp_frame f;
+    route(src, 1 << dst, 0, 128, vl);
+    wait_cycles(40);
+    seen = tx_frames_seen[dst];
+    send(model.make_frame(src, vl, 64));
+    f = model.make_frame(src, vl, 64);
+    f.gap_before = 8;
+    send(f);
+    for (int i = 0; i < 2; i++) begin
+      int waited;
+      waited = 0;
+      while (tx_frames_seen[dst] < seen + i + 1 && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      latency[i] = latency_last;
+    end
+    drain(2000);
+    note($sformatf("64-byte frames from port %0d to port %0d: first bytes %0d and %0d cycles after the last", src, dst,
+                   latency[0], latency[1]));
+    if (latency[0] != 23)
+      fail($sformatf("a frame into an idle port started %0d cycles after its last byte, not 23", latency[0]));
+    if (latency[1] != 21)
+      fail($sformatf("a frame that follows within 15 cycles started %0d cycles after its last byte, not 21",
+                     latency[1]));
   endtask
 
 
