@@ -739,6 +739,7 @@ module swp_xbar_tb;
     // check the share of one bank that each channel got in 4000 cycles
     task automatic check_hot_bank(bit writes_alone);
         int served;
+        int reads;
         served = 0;
         for (int q = 0; q < CHANNELS; q++) begin
             served = served + writes_done[q] + reads_done[q];
@@ -752,6 +753,16 @@ module swp_xbar_tb;
         checks = checks + 1;
         if (served < 3800) begin
             fail($sformatf("shared bank served %0d words in 4000 cycles", served));
+        end
+
+        // While every write channel keeps the bank busy, reads still get every other cycle
+        reads = 0;
+        for (int q = 0; q < CHANNELS; q++) begin
+            reads = reads + reads_done[q];
+        end
+        checks = checks + 1;
+        if (!writes_alone && reads < 1900) begin
+            fail($sformatf("shared bank served %0d reads in 4000 cycles under four write channels, not half", reads));
         end
     endtask
 
