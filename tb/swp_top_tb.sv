@@ -1694,6 +1694,7 @@ module swp_top_tb;
     latency_case(12, 12);
     for (int q = 0; q < PARTS; q++)
       follow_case(5 * q, (12 + 5 * q) % PORTS);
+    bank_turn_case();
     line_rate_run(65, frames, 0);
     check_counters(0);
     check_free();
@@ -2725,6 +2726,47 @@ module swp_top_tb;
     if (latency[1] != 21)
       fail($sformatf("a frame that follows within 15 cycles started %0d cycles after its last byte, not 21",
                      latency[1]));
+  endtask
+
+  // Port 6 sends a frame and port 7 another one word behind it, so that the two meet at every bank, while an
+  // all-port multicast from port 0 is read. Port 6's partition wrote every bank last, so at each bank the write
+  // turn is port 7's. The two latencies are pinned to what the design gives under this traffic, so that a bank
+  // that takes its turns in another order shows.
+  task automatic bank_turn_case();
+    int vl[4];
+    int seen[2];
+    int latency[2];
+    swp_frame frames[2];
+    route(6, 1 << 8, 0, 128, vl[0]);
+    route(7, 1 << 9, 0, 64, vl[1]);
+    route(0, 16'hFCFE, 0, 256, vl[2]);
+    wait_cycles(40);
+    send(model.make_frame(6, vl[0], 64));
+    drain(2000);
+    seen[0] = tx_frames_seen[8];
+    seen[1] = tx_frames_seen[9];
+    sync_clk();
+    send(model.make_frame(0, vl[2], 256));
+    for (int i = 0; i < 2; i++) begin
+      frames[i] = model.make_frame(6 + i, vl[i], 64);
+      frames[i].gap_before = 292 + 8 * i;
+      send(frames[i]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      int waited;
+      waited = 0;
+      while (tx_frames_seen[8 + i] <= seen[i] && waited < 4000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      latency[i] = tx_first[8 + i] - frames[i].t_last;
+    end
+    drain(4000);
+    note($sformatf("frames from ports 6 and 7 beside a multicast: first bytes %0d and %0d cycles after the last",
+                   latency[0], latency[1]));
+    if (latency[0] != 24 || latency[1] != 24)
+      fail($sformatf("frames from ports 6 and 7 started %0d and %0d cycles after their last bytes, not 24 and 24",
+                     latency[0], latency[1]));
   endtask
 
 
