@@ -18,7 +18,7 @@ equiv_libs = $(EQUIV_CELL_LIB) \
 EQUIV_QUAD_LIBS = $(call equiv_libs,$(QUAD_MACROS))
 EQUIV_TOP_LIBS = $(call equiv_libs,$(TOP_MACROS))
 
-.PHONY: equiv-quad equiv-quad-synth equiv-quad-routed equiv-top equiv-quad-bad clean-equiv
+.PHONY: equiv-quad equiv-quad-synth equiv-quad-routed equiv-top equiv-quad-bad equiv-mutant clean-equiv
 equiv-quad: equiv-quad-synth equiv-quad-routed
 
 # References from the RTL as synthesis reads it
@@ -82,6 +82,15 @@ equiv-quad-bad: $(EQUIV_DIR)/swp_quad_ref.v $(SYNTH_DIR)/swp_quad.v tools/equiv/
 	grep -q "Verdict: NOT-EQUIVALENT" $(EQUIV_DIR)/quad_bad_test_mode_1/result.txt
 	grep -h "suspect:" $(EQUIV_DIR)/quad_bad_test_mode_*/run.log | sed 's/.*diagnosis: /equiv: /' || true
 	@echo "equiv-quad-bad: the changed gate was found in both test modes, as it must be"
+
+# A mutant of the top, given as a patch of rtl/ in MUTANT, against the RTL with the partitions in place and every
+# SRAM compared at its pins. It passes only when no port or SRAM pin can tell the two apart.
+EQUIV_MUTANT_LIBS = $(call equiv_libs,$(sort $(TOP_MACROS) $(QUAD_MACROS)))
+EQUIV_MUTANT_BUDGET ?= 1500
+equiv-mutant:
+	@test -f "$(MUTANT)" || { echo "equiv-mutant: give MUTANT=tests/cases/NAME.patch"; exit 1; }
+	TOP_RTL="$(TOP_RTL)" EQUIV_TOOL=$(EQUIV_TOOL) tools/equiv/mutant.sh $(EQUIV_DIR)/$(basename $(notdir $(MUTANT))) \
+		$(MUTANT) $(EQUIV_MUTANT_BUDGET) $(EQUIV_MUTANT_LIBS)
 
 clean-equiv:
 	rm -rf $(EQUIV_DIR)
