@@ -198,3 +198,9 @@ compares against.
      - ``mixed`` at 31 periods and rounds after restoring the bank bound and the four-cycle read loop, a start rule and due writes; fresh-clone ``make signoff`` of the change
      - ``mixed`` 23 of 31 runs at 100% against 9, idle cycles 25 against 392, staging 3 words; partition PASS; top FAIL on one antenna ratio at a partition pin; not in the release
      - `mixed jitter <2026-12-25-mixed-jitter.rst>`__
+   * - 2026-12-25
+     - d3057de, fc3a328 to 5d276d2
+     - top
+     - mutant check after the bank rules and the start rule; new ``line65`` cases; crossbar bench's shared-bank reads; equivalence job on two argued survivors
+     - all 27 of 30 and control 16 of 20 against 26 and 15; 28 and 97 caught by ``line65``; 5, 100, 104 open; 0, 8, 103, 108 argued, 8 not equivalent at a macro pin and 108 without an answer
+     - `top mutants, bank rules <2026-12-25-top-mutants-bank-rules.rst>`__
