@@ -222,3 +222,9 @@ compares against.
      - partition abstract with its pins' gate and diffusion areas on the pin's layer, top rebuilt from the floorplan; then bridges at the partition inputs in the ECO
      - flow's check on rel102's final 0 to 3 partition pin breaches; sign-off antenna FAIL on net126988 (224.65) with the abstract alone, PASS with the bridges; routing, electrical and slack PASS
      - `partition pin antennas <2026-12-25-partition-pin-antennas.rst>`__
+   * - 2026-12-25
+     - d3057de, fc3a328 to 5d276d2
+     - top
+     - mutant check after the bank rules and the start rule; new ``line65`` cases; crossbar bench's shared-bank reads; equivalence job on two argued survivors
+     - all 27 of 30 and control 16 of 20 against 26 and 15; 28 and 97 caught by ``line65``; 5, 100, 104 open; 0, 8, 103, 108 argued, 8 not equivalent at a macro pin and 108 without an answer
+     - `top mutants, bank rules <2026-12-25-top-mutants-bank-rules.rst>`__
