@@ -182,8 +182,16 @@ written before the traffic (``runs/2026-12-25-mixed-replay.rst``).
      - 3
 
 The eight runs left measure 99.83 to 99.96%. Their gaps of 1 to 4 cycles
-come from frames whose commit or first read grant came up to 14 cycles later
-than in the frame before (``runs/2026-12-25-mixed-jitter.rst``).
+come from frames that started later, counted from their last byte, than any
+frame of the port before them. Their last word waited up to 25 cycles for its
+write credit against 9 to 11 before, their first read grant came 8 to 14
+cycles after the load while other lanes fetched words for later, or the reads
+of their first three words took 10 to 20 cycles. Each of these lies within the
+latency budget and the commit order (``runs/2026-12-25-mixed-jitter.rst``,
+``runs/2026-12-25-mixed-start-rule.rst``). A start on two words with a read
+priority for lanes short of four words brought 28 of the 31 runs to 100%, but
+left the third word of a following frame only 21 cycles for its read, so it
+is not used.
 
 Commit order
 ~~~~~~~~~~~~
@@ -273,7 +281,12 @@ wait set a new largest latency, and a gap, every few frames. The fourth word
 still has 24 cycles from the start to arrive, against 8 for a read without
 contention. The first frame of a busy period starts two cycles later than it
 could, so later frames of that period can be committed at least two cycles
-later than the first without a gap.
+later than the first without a gap. A following frame stays whole while its
+fourth word reaches the partition within 21 cycles of the first byte, so it
+tolerates a read of 21 cycles plus the age of that request at the start. With
+all four channels on one bank a read can take 33 cycles, and a frame whose
+fourth word was requested less than 12 cycles before its start is then cut
+with ``tx_tuser`` and counted.
 
 Memories
 --------
