@@ -44,10 +44,10 @@ Pins
      - six ``VDD`` and six ``VSS`` taps
      - see Supply
 
-On the current build the stream pins are 10.56 um apart, from x = 42.24 um
-(``rx_tdata[7]``) to x = 4086.72 um (``tx_tready[15]``). The control group
-spans y = 2024.02 to 2226.42 um and the scan group y = 1810.62 to
-2024.02 um. The pin placer orders the pins within each west group. Take
+On the current build the stream pins are 10.56 um apart, from x = 41.28 um
+(``rx_tdata[7]``) to x = 4085.76 um (``tx_tready[15]``). The control group's
+pins stand from y = 2028.18 to 2219.28 um and the scan group's from
+y = 1816.08 to 2017.68 um. The pin placer orders the pins within each west group. Take
 their positions from the abstract LEF.
 
 Stream order
@@ -108,9 +108,9 @@ lies north of the VDD strap.
      - standard cell rails
      - 0.44 um
 
-On the current build the taps stand at x = 344.04, 1032.12, 1720.20,
-2408.28, 3096.36 and 3784.44 um, with VDD at y = 2738.88 um and VSS at
-y = 2768.88 um.
+On the current build the taps stand at x = 343.88, 1031.64, 1719.40,
+2407.16, 3094.92 and 3782.68 um, with VDD at y = 2742.66 um and VSS at
+y = 2772.66 um.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -309,7 +309,7 @@ To test the block:
 1. Load ``SCAN_MODE`` through the TAP and keep it as the current
    instruction for the whole test.
 2. Drive ``clk`` and ``reg_clk`` in phase at 25 MHz with ``scan_en``
-   high, and shift one chain length (870 cycles on the current build).
+   high, and shift one chain length (871 cycles on the current build).
 3. Lower ``scan_en`` and give the capture pulses, at up to 125 MHz on
    ``clk`` and 50 MHz on ``reg_clk``.
 
