@@ -120,6 +120,7 @@ took 45 s in the recorded whole run and 54 s in the fresh clone's, on a loaded m
     make gate gate-final # netlist simulations: scan shift, four-state reset, TAP and BIST
     make signoff         # rebuild both levels, the own checks, both whole sign-off runs, then the views
     make views           # hand-off views of both levels in build/views
+    make top-check-antennas top-check-antennas-bad   # the top's antennas with the partition pins' areas
     make views-check views-check-bad   # the top's abstract and Liberty read back in a chip, against sign-off
     make images          # the layout pictures in doc/images, from the flows' pictures
 
@@ -127,3 +128,14 @@ The test command is `bash .ci/run`, which CI runs. It runs its steps side by
 side, each at a fixed thread count within the machine's 15 cores, starts a step
 only when the layouts that it reads are built, and keeps each step's log in
 `build/ci/`. `build/` may be a link to a cache folder.
+
+## Releases
+
+A tag may not travel with a clone, so each release is listed here with its
+commit.
+
+| Release | Tag | Commit | Content |
+|---|---|---|---|
+| 1.0 | `v1.0` | e84d8c6 | both levels laid out; partition signed off, top open on its outline |
+| 1.0.1 | `v1.0.1` | cc836e8 | release 1.0's netlists and layouts; every RTL assertion waits until its reset has acted |
+| 1.2 | `v1.2` | the commit that adds this row | bank bounds and the four-cycle read loop restored, start rule for following frames, antenna areas at the partition pins, bridges at the partition inputs |
