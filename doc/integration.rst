@@ -9,8 +9,8 @@ routes every layer up to TopMetal1 and uses TopMetal1 and TopMetal2 for its
 grid. Plan no chip wires across it. The east edge has no pins.
 
 Figures marked *current build* come from the latest layouts of both
-levels. On the current build the die is 4128.48 by 2795.38 um, and each
-partition is 1006.56 by 1409.94 um, placed every 1026.72 um. The top's
+levels. On the current build the die is 4126.56 by 2799.16 um, and each
+partition is 1006.08 by 1409.94 um, placed every 1026.24 um. The top's
 outline is still above its goal and may be reduced, so positions and drops
 can change, while the rules that set them will not.
 
@@ -130,21 +130,21 @@ because the top feeds each partition at its north edge.
      - Measured worst drop at 1.0 times (current build)
    * - ``swp_top``
      - 0.9%
-     - *not yet measured*, to come from the top's whole sign-off run
+     - 0.84% (10.03 mV)
    * - ``swp_quad``
      - 0.7%
-     - 0.26% VDD, 0.27% VSS (3.23 mV)
+     - 0.26% (3.12 mV)
    * - Both
      - 1.6%
-     - *not yet measured*, the sum of the two rows above
+     - 1.10%, the sum of the two rows above
 
 What remains of the 2% once the measured drops are taken at 1.25 times
 can be spent between your supply and the taps, if your chip holds the
 core's cells to the same 2%. Adding the two levels' worst drops is
 pessimistic, since they do not fall on the same cell. The block's power in
-the BIST window at the typical corner is *not yet measured* on the current
-build and will also come from the top's whole sign-off run. Divided by
-1.2 V it gives the current per rail, which the rail's six taps share.
+the BIST window at the typical corner is 281.0 mW on the current build,
+each partition counted with the 37.38 mW of its own run. Divided by 1.2 V it
+gives 234 mA per rail, which the rail's six taps share.
 
 Clocks
 ------
@@ -164,15 +164,15 @@ variation.
    * - ``clk``
      - 8 ns, 40 ns in shift
      - the clock of the MAC block's stream registers
-     - 2.53 to 3.54 ns, 0.97 to 1.46 ns
+     - 2.69 to 3.56 ns, 1.16 to 1.47 ns
    * - ``reg_clk``
      - 20 ns, 40 ns in shift
      - the register master's clock, asynchronous to ``clk``
-     - 0.67 to 0.79 ns, 0.26 to 0.32 ns
+     - 0.67 to 0.78 ns, 0.26 to 0.31 ns
    * - ``tck``
      - 50 ns
      - the TCK pin, asynchronous to both
-     - 0.70 to 0.78 ns, 0.28 to 0.31 ns
+     - 0.49 to 0.54 ns, 0.19 to 0.22 ns
 
 The insertion delays are those of the flat timing run, from the clock pin
 to the registers of the top and the partitions. The port budgets count
@@ -279,8 +279,9 @@ top.
 You must add the TDO retiming register: a flop on the falling edge of
 ``tck`` between ``tdo`` and the chip's TDO pin, so that the pin changes on
 the falling edge as IEEE 1149.1 requires. The block's constraints give
-``tdo`` 25 ns outside, which makes it valid at the falling edge. On the
-current build it leaves the pin 2.56 ns after ``tck`` at the slow corner.
+``tdo`` 25 ns outside, which makes it valid at the falling edge. On release
+1.0.1's build it left the pin 2.56 ns after ``tck`` at the slow corner, and
+this release did not measure it again.
 The block drives ``tdo`` low outside Shift-DR and Shift-IR and has no
 enable output. A chip that needs a high-impedance TDO outside the shift
 states must make that enable itself.
@@ -398,12 +399,12 @@ corners, so no figure rests on a typical-only SRAM model. Because the
 partitions' views are an abstract, a slack at a partition pin in the top's
 views is an estimate. The flat timing run, which reads the partitions'
 gates and parasitics, found the views kinder than the gates by at most
-0.10 ns of setup and 0.14 ns of hold at a partition pin. The exception is
-``rst_n`` in the test modes, by up to 4.39 ns, because the views end it
+0.17 ns of setup and 0.19 ns of hold at a partition pin. The exception is
+``rst_n`` in the test modes, by up to 4.37 ns, because the views end it
 at the partition's pin with the setup check of its reset synchronizer,
 while in those modes it passes straight through to every flop's clear. The
 flat run closes in every mode at both corners, with a worst setup slack of
-+0.177 ns at the slow corner and a worst hold slack of +0.033 ns at the
++0.288 ns at the slow corner and a worst hold slack of +0.066 ns at the
 fast corner (current build).
 
 Hand-off views
