@@ -210,3 +210,11 @@ decides the wall times, so the figures below are not comparable with earlier rec
    * - ``tb/run.sh`` on da11c43
      - 46.0 s
      - 1.5 s
+
+Release run
+-----------
+
+The top's ``--release`` run on the build of b0cf811, whose bench also holds the replay
+and the design review's cases, drew the same mutants and left the same survivors: all
+27 of 30 (90%, at least 85) and control 16 of 20 (80%, at least 70), survivors 0, 5, 8,
+100, 103, 104 and 108 (``runs/2026-12-25-release-1.2.rst``).

@@ -228,3 +228,9 @@ compares against.
      - mutant check after the bank rules and the start rule; new ``line65`` cases; crossbar bench's shared-bank reads; equivalence job on two argued survivors
      - all 27 of 30 and control 16 of 20 against 26 and 15; 28 and 97 caught by ``line65``; 5, 100, 104 open; 0, 8, 103, 108 argued, 8 not equivalent at a macro pin and 108 without an answer
      - `top mutants, bank rules <2026-12-25-top-mutants-bank-rules.rst>`__
+   * - 2026-12-25
+     - b0cf811
+     - both
+     - release 1.2: the replay case on both releases, ``mixed`` over 31 periods and rounds, fresh-clone ``make signoff``, whole and release runs
+     - replay 97.08% with frames lost on 1.0.1, 100% on 1.2; ``mixed`` 0 against 22 of 31; partition PASS (whole and release); top release FAIL on goals and record, whole run not ended at the record
+     - `release 1.2 <2026-12-25-release-1.2.rst>`__

@@ -1,21 +1,21 @@
 name,figure,value
-swp_quad,bench_bist_end_ns,209653
-swp_quad,bench_bist_start_ns,66293
-swp_quad,bench_cycles,55643
+swp_quad,bench_bist_end_ns,205661
+swp_quad,bench_bist_start_ns,62301
+swp_quad,bench_cycles,55142
 swp_quad,bench_line_rate_pct,100
-swp_quad,cell_area_um2,768703
-swp_quad,core_area_um2,1.40485e+06
-swp_quad,die_area_um2,1.41919e+06
+swp_quad,cell_area_um2,772824
+swp_quad,core_area_um2,1.40418e+06
+swp_quad,die_area_um2,1.41851e+06
 swp_quad,excepted_endpoints,32148
 swp_quad,exceptions,5
-swp_quad,hold_slack_ns,0.059008
+swp_quad,hold_slack_ns,0.058686
 swp_quad,max_delays_ns,8
 swp_quad,period_ns,8
-swp_quad,power_mw,37.7081
-swp_quad,setup_slack_ns,0.267574
-swp_quad,synth_cells,27608
+swp_quad,power_mw,37.3757
+swp_quad,setup_slack_ns,0.446319
+swp_quad,synth_cells,27478
 swp_quad,timed_endpoints,107792
-swp_quad,wire_length_um,2.43951e+06
+swp_quad,wire_length_um,2.30109e+06
 swp_top,bench_bist_end_ns,209653
 swp_top,bench_bist_start_ns,66293
 swp_top,bench_cycles,55643

@@ -19,93 +19,101 @@ are in `tools/README.rst`. The project needs the installed sign-off command
 
 ## Status
 
-Release 1.0.1 (tag `v1.0.1`, on the commit that states it here) keeps release
-1.0's netlists and layouts byte for byte. Every RTL assertion now waits until
-its reset has acted, so that sign-off's netlist runs pass from every random
-start, and the records follow the current bench. The top is not signed off:
-its outline misses the 10 mm2 goal of its limits, which stands in
-`signoff/pending` with the floorplan check's two strip items. The partition is
-signed off.
+Release 1.2 (tag `v1.2`) changes the design for the first time since release
+1.0. A bank keeps its count of reads served while a write asks until it serves
+the write, the partition spends a read credit in the cycle in which it
+returns, a following frame starts on three stored words with the fourth
+requested, and a write word that its bank refused twice goes ahead of other
+accesses. The partition's abstract gives each pin the antenna areas behind it,
+and the top bridges every partition input whose wire would rely on the diode
+beside the pin. The partition is signed off. The top is not: its outline
+misses the 10 mm2 goal of its limits, which stands in `signoff/pending` with
+the floorplan check's two strip items.
 
-- Partition, at the specification's 62% (1006.56 x 1409.94 um, 1.42 mm2): the
-  whole run with `--record` gave SIGNOFF PASS (29 checks) with the outline goal
-  in, and each `--release` run SIGNOFF PASS (30 checks).
-- Top, 4128.48 x 2795.38 um (11.54 mm2): the whole run with `--record` gave SIGNOFF OPEN, 29 checks passing and only the outline goal open, as listed. The `--release` run
-  gave SIGNOFF FAIL on the outline goal alone, with 30 checks passing.
-- Sign-off's netlist check passes all 24 items at both levels: the twelve runs
-  on the synthesized and the final netlist, from random start seeds 1 to 3 and
-  from all ones. In release 1.0 seed 2 stopped at the first clock edge on a
-  memory wrapper's BIST enable assertion, which judged the random start state
-  (`runs/2026-12-24-release-1.0.1.rst`).
-- `make signoff` from a fresh clone of cc836e8 into an empty `build/` ran to
-  its end in 2 h 37 min at five threads: both levels rebuilt byte for byte,
-  every own check and bad case passed, the partition gave SIGNOFF PASS, the top
-  SIGNOFF OPEN on the outline goal alone, and the views' read-back passed
-  within 0.125 ns of sign-off (`runs/2026-12-24-release-1.0.1.rst`).
-- CI's side-by-side schedule passed in 1,147 s on release 1.0's commit and in
-  1,063 s (17.7 minutes) on release 1.0.1's, against an aim of 30 minutes.
-- The top plan for 10 mm2 was built as three architectures and judged at the
-  trial global route. None routed: the one crossbar strip ran out of
-  horizontal tracks at every cut, so this design and floorplan stay
-  (`runs/2026-12-25-top-outline-10mm2.rst`). The floorplan is a variant of the
-  top flow (`TOP_OUTLINE=10mm2`), and the release floorplan builds byte for
-  byte as before.
+- Partition, 1006.08 x 1409.94 um (1.42 mm2) at the specification's 62%: the
+  whole run with `--record` gave SIGNOFF PASS (29 checks) and the `--release`
+  run SIGNOFF PASS (30 checks).
+- Top, 4126.56 x 2799.16 um (11.55 mm2): the `--release` run gave SIGNOFF
+  FAIL with 29 checks passing and two failing, the outline goal as listed and
+  the record of its power (281.03 mW against the 131.53 mW that a partial run
+  had written, which counts no partition). The whole run with `--record` on
+  the working build was still in DRC with the kit's extra rules when this
+  release was recorded, with 24 checks passed, so `runs/signoff.csv` keeps
+  release 1.0.1's top figures and this release's partition figures.
+- Run `mixed` now ends by replaying the arrival times that a period of 8.02 ns
+  gives, at the bench's own 8.00 ns. Release 1.0.1 loses frames there and holds
+  97.08% of the line rate; release 1.2 holds 100% and loses none. Over the 31
+  periods and rounds of `runs/2026-12-25-mixed-jitter.rst`, release 1.0.1 passes
+  none and loses frames in every run, and release 1.2 passes 22 with no frame
+  lost (`runs/2026-12-25-release-1.2.rst`).
+- `make signoff` from a fresh clone of b0cf811 into an empty `build/` rebuilt
+  both levels, passed every own check and bad case and gave the partition
+  SIGNOFF PASS. Its top run was killed by the kernel's out-of-memory handler
+  after 4,655 s, with 26 checks passed, while three sign-off runs went side by
+  side on the 48 GB machine, so the make target did not reach its end and its
+  views step did not run. The top's runs were made again on the working build
+  of the same sources (`runs/2026-12-25-release-1.2.rst`).
+- CI's side-by-side schedule passed in 917 s on the last landing (f8affe5); its
+  time on this release's commit is measured when it lands.
 
-The figures below come from the build of commit `69b53fe`'s sources, which
-equals release 1.0's build and the fresh-clone builds of cc836e8 and 7b68a2d
-byte for byte, from sign-off's runs where they gave them. The commits after
-v1.0.1 add records, documents and the 10 mm2 variant of the top flow, and
-change neither design nor layout.
+The figures below come from the build of commit b0cf811's sources, from
+sign-off's runs where they gave them. The commits after it change documents,
+pictures and records only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 125 MHz | partition setup +0.268 ns, hold +0.059 ns; top setup +0.050 ns, hold +0.030 ns; flat timing across both levels passes in all four modes at both corners | sign-off, `make flat` |
-| Partition outline | 1:1.4 at 62%, 1.5 mm2 goal | 1006.56 x 1409.94 um, 1.42 mm2, 61.9% | sign-off goals, `make check-quad` |
-| Top outline | 10 mm2 goal, top logic at 60% | 11.54 mm2, crossbar strip at 28.7%, bank strip at 27.2%: open | sign-off goals, `make top-check-floorplan` |
-| Partition cells | 26,000 planned | 27,610 synthesized, 26,348 without buffers | synthesis |
-| Top cells | 22,000 planned | 42,677 synthesized, 40,138 without buffers | synthesis |
+| Clock, slow corner | 125 MHz | partition setup +0.446 ns, hold +0.059 ns; top setup +0.260 ns, hold +0.057 ns; flat timing across both levels passes in all four modes at both corners | sign-off, `make flat` |
+| Partition outline | 1:1.4 at 62%, 1.5 mm2 goal | 1006.08 x 1409.94 um, 1.42 mm2, 61.9% | sign-off goals, `make check-quad` |
+| Top outline | 10 mm2 goal, top logic at 60% | 11.55 mm2, crossbar strip at 28.8%, bank strip at 27.3%: open | sign-off goals, `make top-check-floorplan` |
+| Partition cells | 26,000 planned | 27,480 synthesized, 26,195 without buffers | synthesis |
+| Top cells | 22,000 planned | 43,110 synthesized, 40,594 without buffers | synthesis |
 | Line rate, 64-byte frames | 100% | 100.00% | bench run `workload` |
-| Line rate, 65-byte frames | 100% | 100.00% at 8.00 ns; `mixed` 99.48 to 99.96% at 7.97 to 8.05 ns, frames lost at 8.02 ns | `line65`, `mixed`, `runs/2026-12-24-mixed-periods.rst` |
-| First byte after last byte | 24 cycles | 24 cycles | bench |
+| Line rate, 65-byte frames | 100% | 100.00% at 8.00 ns, the replay of 8.02 ns included; `mixed` at 100% in 22 of 31 periods and rounds, 99.78 to 99.96% in 9, no frame lost | `line65`, `mixed`, `runs/2026-12-25-release-1.2.rst` |
+| First byte after last byte | 24 cycles | 23 cycles | bench run `line65` |
 | BIST, 18 macros | 50,000 cycles | 36,157 cycles from BIST_START to done on the final netlist, all pass; a planted fault flags its macro alone | `make gate-final` |
-| Scan chains | at most 1,100 flops, within 2% | 12 per partition (669 or 670), 48 at the top (869 or 870) | `make chains-summary` |
-| Power, heavier workload (BIST) | measured | partition 37.71 mW; top 283.3 mW for the whole core | sign-off |
-| Static IR drop | 0.7% partition, 0.9% top | partition 0.27%; top 0.84% | sign-off |
-| Coverage, mutants | bars of the limits | partition lines 99.36%, branches 98.52%, mutants 93.3% and 90%; top lines 99.17%, branches 96.28%, mutants 93.3% and 85% | sign-off |
+| Scan chains | at most 1,100 flops, within 2% | 12 per partition (669 or 670), 48 at the top (870 or 871) | `make chains-summary` |
+| Power, heavier workload (BIST) | measured | partition 37.38 mW; top 281.0 mW for the whole core | sign-off |
+| Static IR drop | 0.7% partition, 0.9% top | partition 0.26%; top 0.84% | sign-off |
+| Coverage, mutants | bars of the limits | partition lines 99.36%, branches 98.52%, mutants 93.3% and 90%; top lines 99.18%, branches 96.32%, mutants 90% and 80% | sign-off |
 | Netlist runs from random starts | every run | 24 of 24 items at each level | sign-off gatesim |
-| DRC, router and kit deck | 0 | 0 at the partition; top 0; LVS clean at both levels | sign-off |
-
-Closed: the RTL of both levels and the bench, constraints in four modes, both
-layouts to GDS, the partition's sign-off at its outline goal, equivalence of
-the netlists with the RTL (every compare point of the top proved), sign-off's
-netlist runs from every start, the scan shift runs, the four-state runs, the
-TAP and BIST runs on the final netlists, flat timing, the clock gates' enables
-timed in every mode, the hand-off views and their read-back test.
+| DRC, router and kit deck | 0 | partition 0; top 0 (the partition as its signed-off block, the kit's extra rules not run at a release of this size); LVS clean at both levels | sign-off |
+| Antennas | kit's rules | partition and top pass; the flow's check sees the partition pins' areas | sign-off, `make top-check-antennas` |
 
 Open: the top's outline, and with it the floorplan check's two items for the
-strips at 60% (`signoff/pending`). Five outlines near 10 mm2
-(`runs/2026-12-24-top-outline.rst`) and three architectures of the plan in
-`doc/top_plan.rst` (`runs/2026-12-25-top-outline-10mm2.rst`) did not route.
-Run `mixed` reaches 100% of the 65-byte line rate only at 8.00 ns: writes can
-wait behind many reads at a bank, a read credit waits a cycle in a register
-before it is spent again, and at 8.02 ns two staging FIFOs overflowed and frames
-were lost (`runs/2026-12-24-mixed-periods.rst`, specification section Bank
-arbitration). A change that restores both bounds and reaches 23 of 31 runs at
-100% with no loss is on a side branch and not in this release
-(`runs/2026-12-25-mixed-jitter.rst`): its fresh-clone sign-off passed at the
-partition and failed at the top on one net's antenna ratio at a partition pin
-(224.65 against 200), which the flow's own antenna check does not see, since
-the partition's abstract gives its pins no gate area. The release's routes
-pass that check by their layout alone, so any change at the top can meet it.
-The twelve bench runs at 8.00 ns do not meet the `mixed` limit, and the bench
-holds its limit of twelve runs. The flat timing step's runs on the partition's
-timing views (`tests/flat/flat.mk`) report 4 unconstrained endpoints, the
-partitions' `rst_n` pins, in shift and capture mode; they only give the
-comparison figures and do not gate the step, which times the flat netlist. Five of the top's mutants survive with written arguments that no
-port sees them (`runs/2026-12-24-top-mutants.rst`). DRC does not check density,
-which the block leaves to the chip, and the top's equivalence job in the flow
-keeps the equivalence checker's control rule off (`tools/README.rst`). The twelve bench runs
-took 45 s in the recorded whole run and 54 s in the fresh clone's, on a loaded machine, against the 40 s aim.
+strips at 60% (`signoff/pending`). In run `mixed`, 9 of the 31 periods and
+rounds stay 1 to 4 idle cycles short of 100%, from last writes, commits and
+first reads that came later than in the frame before; a start on two words
+with a read priority reached 28 of 31 but left the third word of a following
+frame 21 cycles for its read, and a start that waits for old enough requests
+kept every frame whole but missed line rate at 8.00 ns
+(`runs/2026-12-25-mixed-safe-start.rst`). The design review's start rule
+finding stands open: a following frame whose fourth word was requested less
+than 12 cycles before its start is cut, and counted, if that read takes more
+than 21 cycles plus the request's age, and the crossbar bench reaches 33 with
+all four channels on one bank; no run at the top has met it
+(`doc/design_review.rst`). Seven of the top's mutants survive: 5, 100 and 104 in the bank's arbitration, where no case yet tells the bound of two reads from the due-word rule, and 0, 8, 103 and 108, whose written arguments that no port sees them are not proved; the equivalence checker found mutant 8 at the cell-link macro's write enable and gave no answer on 108 (`runs/2026-12-25-top-mutants-bank-rules.rst`). The twelve bench runs took 48.1 s
+on an idle machine from `tb/run.sh`'s build, and 37.2 to 57.8 s in sign-off's
+bench checks of this release under load, against the 40 s aim; the time
+follows their 410,000 cycles. The
+fresh-clone `make signoff` did not reach its end (above), and the views'
+read-back was not run on this build; the views were written. CI's time on
+this commit is measured when it lands. The flow's antenna check puts the
+partition's gate areas on the pin's layer and so charges the partition's own
+Metal4 behind a pin to it, which is stricter than sign-off. The `line65` case
+for the bank arbiter's turn pins two latencies measured on this RTL. DRC does
+not check density, which the block leaves to the chip, and the top's
+equivalence job keeps the equivalence checker's control rule off
+(`tools/README.rst`).
+
+Closed in this release: the frames that `mixed` lost, the antenna data at the
+partition pins for the top's flow and at the top's own pins for the chip, and
+the flat step's unconstrained endpoints. In shift and capture the partitions'
+`rst_n` pins stay without a clocked start on purpose: the tester changes
+`rst_n` with the clocks stopped, so it is bounded from the port by its maximum
+delay alone, and a clocked start would add removal checks against the 3.4 ns
+clock tree that the test protocol does not have (-2.997 ns as tried). The flat
+step now fails on any other unconstrained endpoint of the sessions on the
+partitions' timing views (`tests/flat/unconstrained.awk`).
 
 ## Use
 
