@@ -154,6 +154,7 @@ module swp_top_tb;
   int last_tx_cycle;
   int latency_last;
   int latency_max;
+  int latency_of[int unsigned];
   int underrun_seen;
   int win_start = -1;
   int win_end = -1;
@@ -405,6 +406,7 @@ module swp_top_tb;
         tx_order[d].push_back(id);
         if (model.by_id.exists(id) && model.by_id[id].t_last >= 0) begin
           latency_last = tx_first[d] - model.by_id[id].t_last;
+          latency_of[id] = latency_last;
           if (latency_last > latency_max)
             latency_max = latency_last;
         end
@@ -1697,6 +1699,7 @@ module swp_top_tb;
     for (int q = 0; q < PARTS; q++)
       follow_case(5 * q, (12 + 5 * q) % PORTS);
     bank_turn_case();
+    due_word_case();
     line_rate_run(65, frames, 0);
     check_counters(0);
     check_free();
@@ -2898,6 +2901,56 @@ module swp_top_tb;
                      latency[0], latency[1]));
   endtask
 
+
+  // Unicast frames from idle, with their first bytes held back by the gaps given, in order on each port. The
+  // latencies are pinned to what the design gives under this traffic from the state that the cases before leave,
+  // so that a bank that serves its accesses in another order shows.
+  task automatic timed_case(input string what, input int src[$], input int dst[$], input int len[$], input int gap[$],
+                            input int expected[$]);
+    int vl[$];
+    swp_frame frames[$];
+    string text;
+    string pinned;
+    bit differs;
+    foreach (src[i]) begin
+      int r;
+      route(src[i], 1 << dst[i], 0, len[i], r);
+      vl.push_back(r);
+    end
+    wait_cycles(10);
+    sync_clk();
+    foreach (src[i]) begin
+      swp_frame f;
+      f = model.make_frame(src[i], vl[i], len[i]);
+      f.gap_before = gap[i];
+      frames.push_back(f);
+      send(f);
+    end
+    drain(4000);
+
+    // Compare the latencies with the pinned ones
+    text = "";
+    pinned = "";
+    differs = 0;
+    foreach (frames[i]) begin
+      int latency;
+      latency = latency_of.exists(frames[i].id) ? latency_of[frames[i].id] : -1;
+      text = {text, $sformatf(" %0d", latency)};
+      pinned = {pinned, $sformatf(" %0d", expected[i])};
+      differs |= latency != expected[i];
+    end
+    note($sformatf("%s: first bytes%s cycles after the last", what, text));
+    if (differs)
+      fail($sformatf("%s: first bytes%s cycles after the last, not%s", what, text, pinned));
+  endtask
+
+  // Ports 4 and 8 of partition 0 and ports 11 and 15 of partition 3 end frames within 60 cycles. At bank 5 a word
+  // of partition 0 that reads have refused twice goes ahead of a read of partition 0, and the frames of ports 4 and
+  // 8 start a cycle later than with the read first.
+  task automatic due_word_case();
+    timed_case("frames from ports 4, 8, 11 and 15", '{4, 8, 11, 15}, '{0, 2, 1, 7}, '{96, 120, 64, 96},
+               '{23, 16, 104, 17}, '{24, 24, 23, 23});
+  endtask
 
   initial begin
     model = new();
