@@ -1700,6 +1700,7 @@ module swp_top_tb;
       follow_case(5 * q, (12 + 5 * q) % PORTS);
     bank_turn_case();
     due_word_case();
+    read_bound_case();
     line_rate_run(65, frames, 0);
     check_counters(0);
     check_free();
@@ -2950,6 +2951,15 @@ module swp_top_tb;
   task automatic due_word_case();
     timed_case("frames from ports 4, 8, 11 and 15", '{4, 8, 11, 15}, '{0, 2, 1, 7}, '{96, 120, 64, 96},
                '{23, 16, 104, 17}, '{24, 24, 23, 23});
+  endtask
+
+  // Twelve frames from eleven ports within 300 cycles. At bank 1 reads refuse two offers of partition 0, though no
+  // single word twice, so the bound of two reads lets its next word go first. The frame from port 13 to port 5
+  // then starts a cycle sooner than without the bound.
+  task automatic read_bound_case();
+    timed_case("twelve frames beside bank 1's read bound", '{0, 1, 1, 4, 5, 7, 8, 9, 10, 13, 14, 15},
+               '{4, 11, 5, 7, 13, 0, 4, 15, 15, 5, 6, 12}, '{120, 80, 104, 120, 120, 112, 112, 88, 88, 80, 128, 104},
+               '{118, 106, 6, 6, 156, 29, 13, 173, 40, 126, 6, 30}, '{22, 26, 21, 27, 23, 25, 23, 23, 28, 23, 24, 24});
   endtask
 
   initial begin
