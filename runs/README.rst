@@ -234,3 +234,9 @@ compares against.
      - release 1.2: the replay case on both releases, ``mixed`` over 31 periods and rounds, fresh-clone ``make signoff``, whole and release runs
      - replay 97.08% with frames lost on 1.0.1, 100% on 1.2; ``mixed`` 0 against 22 of 31; partition PASS (whole and release); top release FAIL on goals and record, whole run not ended at the record
      - `release 1.2 <2026-12-25-release-1.2.rst>`__
+   * - 2026-12-25
+     - fe2629d, ad581cc
+     - top
+     - mutant check on release 1.2's sources; probes and cut-down traffic for the bank survivors; two pinned ``line65`` cases
+     - all 28 of 30 and control 18 of 20 against 27 and 16; 5, 100 and 104 caught by ``line65``; 0, 8, 103, 108 stay argued; coverage unchanged
+     - `top mutants 104, 5 and 100 <2026-12-25-top-mutants-104.rst>`__
