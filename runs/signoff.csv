@@ -16,20 +16,20 @@ swp_quad,setup_slack_ns,0.446319
 swp_quad,synth_cells,27478
 swp_quad,timed_endpoints,107792
 swp_quad,wire_length_um,2.30109e+06
-swp_top,bench_bist_end_ns,209653
-swp_top,bench_bist_start_ns,66293
-swp_top,bench_cycles,55643
+swp_top,bench_bist_end_ns,205661
+swp_top,bench_bist_start_ns,62301
+swp_top,bench_cycles,55142
 swp_top,bench_line_rate_pct,100
-swp_top,cell_area_um2,1.17589e+06
-swp_top,core_area_um2,1.12361e+07
-swp_top,die_area_um2,1.15407e+07
-swp_top,excepted_endpoints,39774
+swp_top,cell_area_um2,1.16671e+06
+swp_top,core_area_um2,1.12464e+07
+swp_top,die_area_um2,1.15509e+07
+swp_top,excepted_endpoints,39961
 swp_top,exceptions,15
-swp_top,hold_slack_ns,0.03004
+swp_top,hold_slack_ns,0.057119
 swp_top,max_delays_ns,8
 swp_top,period_ns,8
-swp_top,power_mw,283.264
-swp_top,setup_slack_ns,0.050241
-swp_top,synth_cells,42663
-swp_top,timed_endpoints,136610
-swp_top,wire_length_um,9.36059e+06
+swp_top,power_mw,281.032
+swp_top,setup_slack_ns,0.259632
+swp_top,synth_cells,43096
+swp_top,timed_endpoints,137133
+swp_top,wire_length_um,8.3478e+06
