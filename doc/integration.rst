@@ -446,3 +446,14 @@ Hand-off views
 The GDS holds the cells', the SRAMs' and the partitions' layouts. The
 partition's own views are needed only to time or check the block flat, as
 the flat timing run does.
+
+Each corner's Liberty view is written in a session with only that corner
+loaded, so the fast view carries the fast corner's delays. Read back in a
+chip around the block at the slow corner, with the chip's registers clocked
+at the block's reference latency spread by 5%, the views give ``tx_tdata[0]``
+0.177 ns less setup slack than the block's sign-off and ``rx_tdata[0]``
+0.106 ns more, and at the fast corner they agree within 0.08 ns (release 1.2,
+``make views-check``). At the output the views agree within 0.004 ns with the
+flow's own timing of the block, and the gap to sign-off was not traced
+(``runs/2026-12-25-release-1.2.rst``). Keep 0.11 ns of setup margin at the
+stream inputs when you time the chip from the views.
