@@ -166,3 +166,7 @@ fe2629d without a mutant, and 410,782 in ``tb/run.sh`` on ad581cc, whose ``line6
 also gives 15,873 in the rebuilt bench of the draw. ``tb/run.sh`` took 45.3 s for the twelve runs
 (``line65`` 1.7 s), on four cores beside other work at a load average of 8 to 10, so
 the time is not comparable with earlier records.
+
+The top's whole run of release 1.2 (5816ce0, fresh clone, ``runs/2026-12-25-release-1.2.rst``)
+drew the same mutants and gave the same result: all 28 of 30, control 18 of 20,
+survivors 0, 8, 103 and 108.
