@@ -5,9 +5,11 @@ Release 1.2 restores the bank's bound on reads ahead of a waiting write and
 the four-cycle read credit loop, starts a following frame on three stored
 words with the fourth requested, serves a write word that its bank refused
 twice ahead of other accesses, and gives the partition's abstract the antenna
-areas behind its pins. Both levels were rebuilt from the sources of commit
-b0cf811 at 8 threads. The commits after it change documents, pictures and
-the records only.
+areas behind its pins. Its commit is 5816ce0, whose sources equal those of
+b0cf811 but for two ``line65`` cases that catch the bank arbitration's mutants 5,
+100 and 104 (``runs/2026-12-25-top-mutants-104.rst``). Both levels were rebuilt
+at 8 threads from a fresh clone of 5816ce0. The commits after it change
+documents, pictures and the records only.
 
 The bench case
 --------------
@@ -53,11 +55,15 @@ traces in ``runs/2026-12-25-mixed-start-rule.rst`` show. The bench's own run at
 Bench time
 ----------
 
-The twelve runs took 48.1 s one after another with the machine otherwise idle
-(load average 1.1), from the binary that ``tb/run.sh`` builds, against the
-40 s that sign-off asks for. Sign-off's own bench checks timed them at 37.2 s
-(top, first ``--release`` run), 45.5 s (partition ``--release``) and 57.8 s
-(partition, whole run in the clone), each with other runs going beside it. They simulate about 410,000 ``clk`` cycles, and
+The twelve runs of b0cf811's bench took 48.1 s one after another with the
+machine otherwise idle (load average 1.1), from the binary that ``tb/run.sh``
+builds, against the 40 s that sign-off asks for. This release's bench adds two
+``line65`` cases (1,735 cycles, 0.4%). Sign-off's own bench checks in the clone
+of 5816ce0 timed its twelve runs at 40.1 s (partition, whole run) and 39.2 s
+(top, whole run), and those in the clone of fe2629d at 45.2 s and 44.7 s, with
+the run's other checks, and at times another clone's run, going beside them. On the idle machine (load average 0.7) the twelve runs of this release's
+bench took 45.6 s from the binary that ``tb/run.sh`` builds, 5.6 s over the
+aim. They simulate about 410,000 ``clk`` cycles, and
 the time follows the cycle count at about 0.12 ms a cycle, almost all of it in
 the design's own evaluation. ``mixed`` (6.5 s) and ``drops`` (5.7 s) are the
 longest. The register reads of the counter checks take about 48,000 cycles,
@@ -65,25 +71,53 @@ the 67 resets with their initializations about 27,000, BIST about 36,000 and
 the replay 19,000. The second power-up reset now comes 32 cycles after the
 first, which saved 6,135 cycles.
 
-Own checks
-----------
+Fresh clones
+------------
 
-``make signoff THREADS=8`` ran from a fresh clone of b0cf811 into an empty
-``build/``, placed beside the working folder so that sign-off's lock applies.
-It rebuilt both levels, ran the own checks and the partition's whole run, and
-its top run was then killed by the kernel's out-of-memory handler at 12:23,
-4,655 s after the start, with 26 checks passed and DRC and mutants still
-running. The partition's ``--release`` run and a first ``--release`` run of the
-top went side by side with it on the 48 GB machine::
+``make signoff THREADS=8`` ran three times from a fresh clone into an empty
+``build/``, each clone placed beside the working folder so that sign-off's
+lock applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Run
+     - Result
+   * - b0cf811
+     - 2026-12-25, killed at 12:23 after 4,655 s
+     - own checks and the partition's whole run passed; the top's whole run
+       was killed by the kernel's out-of-memory handler with 26 checks passed,
+       while three sign-off runs went side by side on the 48 GB machine
+   * - fe2629d
+     - 14:49 to 16:49, 7,241 s, beside a mutant check and, from 16:19, the next clone
+     - own checks pass; partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN
+       (29 checks pass, the outline goal open as listed); 28 view files; the
+       views' read-back FAIL at the slow corner (below), so make stopped before
+       ``views-check-bad``
+   * - 5816ce0 (this release)
+     - 16:19 to 18:13, 6,872 s, with the partition's ``--release`` run beside the top's whole run
+     - own checks pass; partition SIGNOFF PASS (29 checks); top SIGNOFF OPEN
+       (29 checks pass, the outline goal open as listed); 28 view files; the
+       views' read-back FAIL at the slow corner as in fe2629d's clone, so make
+       stopped there. ``make views-check-bad``, run after it in the same clone,
+       failed on the missing pin, the missing arc and the wrong corner, as it
+       must
+
+The out-of-memory kill of the first clone::
 
     Out of memory: Killed process 8082 (python3) total-vm:13804688kB, anon-rss:9322636kB
 
-The target therefore did not reach its views step, and the top's runs below
-were made on the working build, whose DEFs and netlists equal the clone's.
+The three clones' netlists and DEFs equal each other's and those of the
+working build of b0cf811 byte for byte, since the two later commits change the
+bench and records only. DRC with the kit's extra rules took most of each top
+run (5,088 s of fe2629d's).
 
-Its layouts equal those of the working build of the same sources, in which
-the own checks had run first. Every own check passed and each bad case failed
-as it must:
+Own checks
+----------
+
+In the clone of 5816ce0 every own check passed and each bad case failed as it
+must:
 
 - unit benches, all seven, and the memory wrappers reporting every planted
   access;
@@ -107,13 +141,38 @@ as it must:
   all 18 macros passing after 36,157 cycles and a planted fault flagging its
   macro alone, on the synthesized and the final netlists.
 
-``make clock-gates`` ran on the working build (not part of ``make signoff``):
-every clock gate's enable is timed at both levels in every mode and corner,
-with 1.497 ns of setup and 0.249 ns of hold at the worst gates, and its bad
-case fails as it must.
+``make clock-gates`` ran on the working build of b0cf811, whose layouts are the
+same (not part of ``make signoff``): every clock gate's enable is timed at both
+levels in every mode and corner, with 1.497 ns of setup and 0.249 ns of hold at
+the worst gates, and its bad case fails as it must.
 
 Whole and release runs
 ----------------------
+
+On the build of the clone of 5816ce0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``swp_quad`` whole, ``--record``
+     - SIGNOFF PASS, 29 checks, lock included: setup +0.446 ns, hold +0.059 ns,
+       37.38 mW, IR drop 0.26%, lines 99.36%, branches 98.52%, mutants 93.3% and
+       90% (survivors 11, 29, 92 and 95), DRC 0, LVS clean
+   * - ``swp_top`` whole, ``--record``
+     - SIGNOFF OPEN, 29 checks pass, lock included, goals open on the die area
+       alone: setup +0.260 ns, hold +0.057 ns, 281.03 mW, IR drop 0.84%, lines
+       99.18%, branches 96.32%, mutants 93.3% and 90% (survivors 0, 8, 103 and
+       108), DRC 0 with the kit's extra rules (4,809 s), LVS 13 of 13
+   * - ``swp_quad`` ``--release``, beside the top's whole run
+     - SIGNOFF PASS, 30 checks, the record among them (1,612 s)
+   * - ``swp_top`` ``--release``, after the top's whole run
+     - SIGNOFF FAIL on the outline goal alone, as listed: 30 checks pass, the
+       record among them (1,634 s). A release run fails the goal that a whole
+       run leaves open
+
+Earlier runs of the same layouts, superseded by these:
 
 .. list-table::
    :header-rows: 1
@@ -121,45 +180,82 @@ Whole and release runs
    * - Run
      - Where
      - Verdict
-   * - ``swp_quad`` whole, ``--record``
-     - fresh clone
-     - SIGNOFF PASS, 29 checks, lock included: setup +0.446 ns, hold +0.059 ns,
-       37.38 mW, IR drop 0.26%, lines 99.36%, branches 98.52%, mutants 93.3% and
-       90% (survivors 11, 29, 92 and 95), DRC 0, LVS clean
    * - ``swp_quad`` ``--release``
-     - working build
+     - working build of b0cf811
      - SIGNOFF PASS, 30 checks
-   * - ``swp_top`` whole, ``--record``
-     - fresh clone
-     - killed after 26 checks had passed (above)
-   * - ``swp_top`` whole, ``--record``
-     - working build
-     - still running when this record was written: 24 checks passed, DRC with
-       the kit's extra rules, mutants, the netlist runs and macros not finished
    * - ``swp_top`` ``--release``, first
-     - working build
-     - stopped: it read the clone's partition report, whose GDS differs from the
-       working build's in its header's date only, so sign-off did not take the
-       partition as a signed-off block and checked the kit's SRAM cells inside it
-       under the names that the GDS merge gives them; DRC failed on
+     - working build of b0cf811
+     - stopped: it read the first clone's partition report, whose GDS differs
+       from the working build's in its header's date only, so sign-off did not
+       take the partition as a signed-off block and checked the kit's SRAM cells
+       inside it under the names that the GDS merge gives them; DRC failed on
        ``metal1_pin_Offgrid`` at 4,096 places inside the partition's SRAM
    * - ``swp_top`` ``--release``, second
-     - working build, with the partition's ``--release`` report
+     - working build of b0cf811, with the partition's ``--release`` report
      - SIGNOFF FAIL, 29 checks passed; failed: goals (outline, as listed) and
        record (power 281.03 mW against the 131.53 mW that a ``--only power
-       --record`` run had written before, since such a run counts no partition);
-       setup +0.260 ns, hold +0.057 ns, 281.0 mW, IR drop 0.84%, lines 99.18%,
-       branches 96.32%, mutants 90% and 80% (survivors 0, 5, 8, 100, 103, 104
-       and 108), DRC 0 with the kit's extra rules not run at a release of this
-       size, LVS 13 of 13
-   * - ``swp_top`` ``--release``, third
-     - working build, after the whole run's record
-     - SIGNOFF FAIL, 29 checks passed; failed goals and record as the second,
-       because it ended before the whole run could write the top's figures
+       --record`` run had written before, since such a run counts no partition)
+   * - ``swp_top`` whole, ``--record``
+     - working build of b0cf811
+     - not ended: stopped with the session while in DRC
+   * - ``swp_top`` whole, ``--record``
+     - clone of fe2629d
+     - SIGNOFF OPEN, 29 checks pass, goals open on the die area alone: setup
+       +0.260 ns, hold +0.057 ns, 281.03 mW, lines 99.18%, branches 96.32%,
+       mutants 90% and 80% (survivors 0, 5, 8, 100, 103, 104 and 108)
 
-The views of both levels were written on the working build (28 files); their
-read-back against the top's whole run was not run, since that run had not
-ended.
+Views and their read-back
+-------------------------
+
+The views of both levels are written in 28 files, each corner's Liberty in a
+session of its own with only that corner loaded. The partition's fast view
+gives clock-to-output arcs of 0.79 to 1.09 ns and its slow view 1.92 to
+2.85 ns, so the fast view does not carry the slow corner's delays.
+
+The read-back (``make views-check``) fails at the slow corner on the top's
+``tx_tdata[0]``: the views give its setup slack as 2.853 ns and sign-off as
+3.030 ns, 0.177 ns apart against the check's 0.15 ns. The other seven
+comparisons stay within 0.106 ns, and the fast corner passes::
+
+    views_check: rx_tdata0 setup slack 2.345 ns from the views, 2.239 ns from sign-off, +0.106 ns apart
+    views_check: rx_tdata0 hold slack 1.188 ns from the views, 1.251 ns from sign-off, -0.064 ns apart
+    views_check: tx_tdata0 setup slack 2.853 ns from the views, 3.030 ns from sign-off, -0.177 ns apart
+    views_check: tx_tdata0 hold slack 1.184 ns from the views, 1.200 ns from sign-off, -0.016 ns apart
+    views_check: FAIL slow: tx_tdata0 setup slack is -0.177 ns from sign-off's, over 0.15 ns
+
+Release 1.0.1's views agreed within 0.125 ns. The views are pessimistic on this
+path, so a chip that uses them is not misled on it, but the check stays failed
+and listed. The cause was traced only in part, in sessions of the flow on the
+final top at the slow corner with the flow's extraction and the ports'
+drivers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup slack
+     - ``rx_tdata[0]``
+     - ``tx_tdata[0]``
+   * - views, read back in the chip
+     - 2.345 ns
+     - 2.853 ns
+   * - flow session, constraints read after the extraction
+     - 2.239 ns
+     - 2.849 ns, reference ``u_regs/u_crossing/rdata_hold[15]``
+   * - the same, with sign-off's reference ``u_bm/u_links/head0_q[1]``
+     - not run
+     - 2.829 ns
+   * - sign-off
+     - 2.239 ns
+     - 3.030 ns
+
+The views agree with the flow's own timing of the block at the output within
+0.004 ns, and sign-off agrees with it exactly at the input. Sign-off gives the output 0.18 ns more than a session of the flow with
+the same reference register and a clock reconvergence credit of 0.134 ns. That
+gap lies in how sign-off times the output against its reference at the mean
+clock arrival, which was not looked into further. The view's 0.106 ns at the
+input is optimistic, and a chip that times the block from its views should
+keep that margin. The check's comment still names the 0.11 ns credit of release
+1.0.1's top.
 
 Worst paths at sign-off
 -----------------------
@@ -191,7 +287,7 @@ Partition, whole run (``timing/func/slow_1p08V_125C/setup.rpt`` and
                                            -0.7503   data arrival time
                                             0.0587   slack (MET)
 
-Top, first ``--release`` run (``timing/func/slow_1p08V_125C/setup.rpt`` and
+Top, whole run in the clone of 5816ce0 (``timing/func/slow_1p08V_125C/setup.rpt`` and
 ``timing/func/fast_1p32V_m40C/hold.rpt``)::
 
     # func/slow_1p08V_125C/setup.rpt worst slack 0.2596
@@ -221,6 +317,9 @@ Top, first ``--release`` run (``timing/func/slow_1p08V_125C/setup.rpt`` and
 Not run
 -------
 
-CI's time on the release commit is measured when it lands. The thirty-one
-periods and rounds ran in a bench build with a frame monitor, not under
-sign-off.
+CI passed in 1,045 s on fe2629d, whose sources differ from 5816ce0's in the
+bench's two cases only. Its time on the landing that records this release is
+measured when it lands. The thirty-one periods and rounds ran in a bench build
+with a frame monitor on b0cf811's bench, not under sign-off, and were not run
+again with this release's two ``line65`` cases, which ``mixed`` does not run.
+``make clock-gates`` was not run in the clones.

@@ -240,3 +240,9 @@ compares against.
      - mutant check on release 1.2's sources; probes and cut-down traffic for the bank survivors; two pinned ``line65`` cases
      - all 28 of 30 and control 18 of 20 against 27 and 16; 5, 100 and 104 caught by ``line65``; 0, 8, 103, 108 stay argued; coverage unchanged
      - `top mutants 104, 5 and 100 <2026-12-25-top-mutants-104.rst>`__
+   * - 2026-12-25
+     - fe2629d, 5816ce0
+     - both
+     - release 1.2: ``make signoff`` from a fresh clone of each, to its views' read-back; release runs on 5816ce0's build
+     - partition PASS (whole and release); top OPEN on the outline goal alone (whole), release FAIL on that goal alone (30 checks pass, record included); views' read-back FAIL at the slow corner (``tx_tdata[0]`` setup 0.177 ns from sign-off's, 0.15 allowed); 6,872 s for 5816ce0
+     - `release 1.2 <2026-12-25-release-1.2.rst>`__

@@ -19,45 +19,43 @@ are in `tools/README.rst`. The project needs the installed sign-off command
 
 ## Status
 
-Release 1.2 (tag `v1.2`) changes the design for the first time since release
-1.0. A bank keeps its count of reads served while a write asks until it serves
-the write, the partition spends a read credit in the cycle in which it
-returns, a following frame starts on three stored words with the fourth
-requested, and a write word that its bank refused twice goes ahead of other
-accesses. The partition's abstract gives each pin the antenna areas behind it,
-and the top bridges every partition input whose wire would rely on the diode
-beside the pin. The partition is signed off. The top is not: its outline
-misses the 10 mm2 goal of its limits, which stands in `signoff/pending` with
-the floorplan check's two strip items.
+Release 1.2 (tag `v1.2`, commit 5816ce0) changes the design for the first
+time since release 1.0. A bank keeps its count of reads served while a write
+asks until it serves the write, the partition spends a read credit in the
+cycle in which it returns, a following frame starts on three stored words with
+the fourth requested, and a write word that its bank refused twice goes ahead
+of other accesses. The partition's abstract gives each pin the antenna areas
+behind it, and the top bridges every partition input whose wire would rely on
+the diode beside the pin. The partition is signed off. The top is not: its
+outline misses the 10 mm2 goal of its limits, which stands in
+`signoff/pending` with the floorplan check's two strip items.
 
 - Partition, 1006.08 x 1409.94 um (1.42 mm2) at the specification's 62%: the
   whole run with `--record` gave SIGNOFF PASS (29 checks) and the `--release`
   run SIGNOFF PASS (30 checks).
-- Top, 4126.56 x 2799.16 um (11.55 mm2): the `--release` run gave SIGNOFF
-  FAIL with 29 checks passing and two failing, the outline goal as listed and
-  the record of its power (281.03 mW against the 131.53 mW that a partial run
-  had written, which counts no partition). The whole run with `--record` on
-  the working build was still in DRC with the kit's extra rules when this
-  release was recorded, with 24 checks passed, so `runs/signoff.csv` keeps
-  release 1.0.1's top figures and this release's partition figures.
+- Top, 4126.56 x 2799.16 um (11.55 mm2): the whole run with `--record` in the
+  fresh clone gave SIGNOFF OPEN with 29 checks passing and only the outline
+  goal open as listed, and the `--release` run SIGNOFF FAIL on that goal alone,
+  with 30 checks passing, the record among them.
 - Run `mixed` now ends by replaying the arrival times that a period of 8.02 ns
   gives, at the bench's own 8.00 ns. Release 1.0.1 loses frames there and holds
   97.08% of the line rate; release 1.2 holds 100% and loses none. Over the 31
   periods and rounds of `runs/2026-12-25-mixed-jitter.rst`, release 1.0.1 passes
   none and loses frames in every run, and release 1.2 passes 22 with no frame
   lost (`runs/2026-12-25-release-1.2.rst`).
-- `make signoff` from a fresh clone of b0cf811 into an empty `build/` rebuilt
-  both levels, passed every own check and bad case and gave the partition
-  SIGNOFF PASS. Its top run was killed by the kernel's out-of-memory handler
-  after 4,655 s, with 26 checks passed, while three sign-off runs went side by
-  side on the 48 GB machine, so the make target did not reach its end and its
-  views step did not run. The top's runs were made again on the working build
-  of the same sources (`runs/2026-12-25-release-1.2.rst`).
-- CI's side-by-side schedule passed in 917 s on the last landing (f8affe5); its
-  time on this release's commit is measured when it lands.
+- `make signoff THREADS=8` from a fresh clone of 5816ce0 into an empty
+  `build/`: both levels rebuilt, every own check and bad case passed, the
+  partition's whole run gave SIGNOFF PASS and the top's SIGNOFF OPEN as above,
+  and the 28 views were written, in 6,872 s. The views' read-back then failed
+  at the slow corner (open, below), so make stopped there. Its bad cases, run
+  after it in the same clone, failed as they must. A clone of fe2629d ran
+  in 7,241 s to the same end with the same verdicts.
+- CI passed in 1,045 s on fe2629d, whose sources differ from this release's
+  in the two bench cases only; its time on the landing that records this
+  release is measured when it lands.
 
-The figures below come from the build of commit b0cf811's sources, from
-sign-off's runs where they gave them. The commits after it change documents,
+The figures below come from the fresh clone of 5816ce0 and sign-off's runs on
+its build, where they gave them. The commits after it change documents,
 pictures and records only.
 
 | Target | Specification | Measured | Run |
@@ -74,9 +72,9 @@ pictures and records only.
 | Scan chains | at most 1,100 flops, within 2% | 12 per partition (669 or 670), 48 at the top (870 or 871) | `make chains-summary` |
 | Power, heavier workload (BIST) | measured | partition 37.38 mW; top 281.0 mW for the whole core | sign-off |
 | Static IR drop | 0.7% partition, 0.9% top | partition 0.26%; top 0.84% | sign-off |
-| Coverage, mutants | bars of the limits | partition lines 99.36%, branches 98.52%, mutants 93.3% and 90%; top lines 99.18%, branches 96.32%, mutants 90% and 80% | sign-off |
+| Coverage, mutants | bars of the limits | partition lines 99.36%, branches 98.52%, mutants 93.3% and 90%; top lines 99.18%, branches 96.32%, mutants 93.3% and 90% | sign-off |
 | Netlist runs from random starts | every run | 24 of 24 items at each level | sign-off gatesim |
-| DRC, router and kit deck | 0 | partition 0; top 0 (the partition as its signed-off block, the kit's extra rules not run at a release of this size); LVS clean at both levels | sign-off |
+| DRC, router and kit deck | 0 | partition 0; top 0 with the kit's extra rules in the whole run, the partition as its signed-off block; LVS clean at both levels | sign-off |
 | Antennas | kit's rules | partition and top pass; the flow's check sees the partition pins' areas | sign-off, `make top-check-antennas` |
 
 Open: the top's outline, and with it the floorplan check's two items for the
@@ -91,23 +89,29 @@ finding stands open: a following frame whose fourth word was requested less
 than 12 cycles before its start is cut, and counted, if that read takes more
 than 21 cycles plus the request's age, and the crossbar bench reaches 33 with
 all four channels on one bank; no run at the top has met it
-(`doc/design_review.rst`). Seven of the top's mutants survive: 5, 100 and 104 in the bank's arbitration, where no case yet tells the bound of two reads from the due-word rule, and 0, 8, 103 and 108, whose written arguments that no port sees them are not proved; the equivalence checker found mutant 8 at the cell-link macro's write enable and gave no answer on 108 (`runs/2026-12-25-top-mutants-bank-rules.rst`). The twelve bench runs took 48.1 s
-on an idle machine from `tb/run.sh`'s build, and 37.2 to 57.8 s in sign-off's
-bench checks of this release under load, against the 40 s aim; the time
-follows their 410,000 cycles. The
-fresh-clone `make signoff` did not reach its end (above), and the views'
-read-back was not run on this build; the views were written. CI's time on
-this commit is measured when it lands. The flow's antenna check puts the
-partition's gate areas on the pin's layer and so charges the partition's own
-Metal4 behind a pin to it, which is stricter than sign-off. The `line65` case
-for the bank arbiter's turn pins two latencies measured on this RTL. DRC does
-not check density, which the block leaves to the chip, and the top's
+(`doc/design_review.rst`). Four of the top's mutants survive, 0, 8, 103 and
+108, whose written arguments that no port sees them are not proved; the
+equivalence checker found mutant 8 at the cell-link macro's write enable and
+gave no answer on 108 (`runs/2026-12-25-top-mutants-bank-rules.rst`). The
+bank arbitration's mutants 5, 100 and 104 are caught by two `line65` cases
+that pin latencies measured on this RTL, as does the case for the arbiter's
+turn (`runs/2026-12-25-top-mutants-104.rst`). The views' read-back fails at
+the slow corner: the top's view gives `tx_tdata[0]` 0.177 ns less setup slack
+than sign-off, against the check's 0.15 ns, and the cause is traced only in
+part (`runs/2026-12-25-release-1.2.rst`). The twelve bench runs took 45.6 s on an idle machine
+from `tb/run.sh`'s build, and 39.2 and 40.1 s in sign-off's bench checks of
+the clone's whole runs, against the 40 s aim; the time follows their 410,000
+cycles. The flow's antenna
+check puts the partition's gate areas on the pin's layer and so charges the
+partition's own Metal4 behind a pin to it, which is stricter than sign-off.
+DRC does not check density, which the block leaves to the chip, and the top's
 equivalence job keeps the equivalence checker's control rule off
 (`tools/README.rst`).
 
 Closed in this release: the frames that `mixed` lost, the antenna data at the
-partition pins for the top's flow and at the top's own pins for the chip, and
-the flat step's unconstrained endpoints. In shift and capture the partitions'
+partition pins for the top's flow and at the top's own pins for the chip, the
+top's surviving mutants 5, 28, 97, 100 and 104, and the flat step's
+unconstrained endpoints. In shift and capture the partitions'
 `rst_n` pins stay without a clocked start on purpose: the tester changes
 `rst_n` with the clocks stopped, so it is bounded from the port by its maximum
 delay alone, and a clocked start would add removal checks against the 3.4 ns
@@ -146,4 +150,4 @@ commit.
 |---|---|---|---|
 | 1.0 | `v1.0` | e84d8c6 | both levels laid out; partition signed off, top open on its outline |
 | 1.0.1 | `v1.0.1` | cc836e8 | release 1.0's netlists and layouts; every RTL assertion waits until its reset has acted |
-| 1.2 | `v1.2` | the commit that adds this row | bank bounds and the four-cycle read loop restored, start rule for following frames, antenna areas at the partition pins, bridges at the partition inputs |
+| 1.2 | `v1.2` | 5816ce0 | bank bounds and the four-cycle read loop restored, start rule for following frames, antenna areas at the partition pins, bridges at the partition inputs, bench cases for the bank arbitration |
