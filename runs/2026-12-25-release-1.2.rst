@@ -197,7 +197,7 @@ Earlier runs of the same layouts, superseded by these:
        --record`` run had written before, since such a run counts no partition)
    * - ``swp_top`` whole, ``--record``
      - working build of b0cf811
-     - not ended: stopped with the session while in DRC
+     - not ended: stopped while in DRC
    * - ``swp_top`` whole, ``--record``
      - clone of fe2629d
      - SIGNOFF OPEN, 29 checks pass, goals open on the die area alone: setup
