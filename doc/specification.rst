@@ -565,6 +565,13 @@ those stripes at the partition's north edge only. The top's TopMetal2 straps
 spread the current from six taps per rail on the die's north edge. SRAMs get
 Metal5 straps over their Metal4 supply pins.
 
+The partition's Metal5 straps cross its whole width, one per rail every
+eight rows (30.24 um), 1.2 um wide. Each lies in the middle of a row, so that
+it crosses no rail, and joins the TopMetal1 stripes of its rail where it
+meets them. The rails reach the stripes through via stacks at the same
+crossings. The straps take about a tenth of the Metal5 tracks over the
+logic. Over the SRAMs the straps are 2 um wide every 15 um.
+
 The top's TopMetal1 straps continue the partitions' stripes. The partitions
 are placed at their width plus a 20 um channel, rounded up to whole sites
 (1026.72 um at the 1006.56 um outline), and the stripes repeat at a 24th of

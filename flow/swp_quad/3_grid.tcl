@@ -1,4 +1,4 @@
-# swp_quad power grid: Metal1 rails, TopMetal1 stripes as supply pins, Metal5 straps over the macros
+# swp_quad power grid: Metal1 rails, Metal5 straps, TopMetal1 stripes as supply pins
 
 source flow/common/stage.tcl
 open_stage 2_2_pins
@@ -32,6 +32,13 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch $stripe_pitch \
     -spacing $stripe_spacing -offset $stripe_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps across the logic, between the rails so that they cross no rail of their own net
+set strap_offset [expr {($row_height - $core_strap_width) / 2}]
+set strap_spacing [expr {$core_strap_pitch / 2 - $core_strap_width}]
+add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -pitch $core_strap_pitch \
+    -spacing $strap_spacing -offset $strap_offset
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAMs: their supply pins run upright on Metal4, so Metal5 straps cross them and reach the stripes
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -starts_with POWER

@@ -43,6 +43,9 @@ set stripe_width 8.0
 # on whole sites, so that the top's straps continue the stripes of every copy
 set partition_channel 20.0
 set stripes_per_pitch 24
+# Metal5 straps every eight rows, each in the middle of a row, and over the macros every 15 um
+set core_strap_width 1.2
+set core_strap_pitch 30.24
 set sram_strap_width 2.0
 set sram_strap_pitch 15.0
 
