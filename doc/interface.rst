@@ -56,8 +56,8 @@ ingress port:
        frame is discarded
    * - 4
      - ``vl``
-     - bytes 0 to 3 differ from ``CONST_FIELD``, or the VL ID (bytes 4 and
-       5) is 512 or more
+     - bytes 0 to 3 differ from ``CONST_FIELD``, the VL ID (bytes 4 and 5)
+       is 512 or more, or the frame has 1 to 5 bytes
    * - 5
      - ``crc``
      - the CRC-32 over the frame, FCS included, does not leave the residue
@@ -69,6 +69,10 @@ ingress port:
      - ``policer``
      - the VL's port mask is empty, or its account is below the frame's
        length
+
+Bytes 0 to 3 are compared as they arrive, so a frame is checked against the
+``CONST_FIELD`` value that each of them meets, even when the register is
+written before the frame ends.
 
 A frame that passes increments ``frames`` of its ingress port, loses its
 length from the VL's account, and is queued on every port in the VL's mask,
@@ -83,8 +87,36 @@ partition's account.
 
 At enqueue a copy for port ``p`` is dropped, counted on ``p`` and released at
 once when that queue already holds 64 frames (``queue_full``), or when the
-port holds ``QUOTA`` cells or more (``quota``). A port holds
-``ceil(length / 64)`` cells for each frame in its queues or being sent.
+port holds ``QUOTA`` cells or more (``quota``). A copy that meets both is
+counted as ``queue_full``. Each copy counts ``ceil(length / 64)`` cells
+against its port from its enqueue until the egress lane has read its last
+word and released it. The release comes before the frame has been sent, so
+the released frames that the egress FIFO (``STAGE_DEPTH + 1`` words) still
+holds do not count, and a port whose MAC holds ``tx_tready`` low can keep
+them beyond ``QUOTA``.
+
+A port that one ingress port feeds at line rate holds the frame that it is
+sending and every frame that arrives meanwhile, so its ``QUOTA`` must cover
+the cells of its longest frame and of the frames that arrive in that
+frame's time. A 1,518-byte frame (24 cells) followed by 64-byte frames back
+to back needs about ``24 + 23 = 47`` cells, and about ``24 + 23 * 2 = 70``
+with 65-byte frames, which take two cells each. The reset value of 32 does
+not carry such a flow, and drops short frames as ``quota`` once the port
+holds 32 cells.
+
+``QUOTA`` bounds each port alone, and the ports share 480 free cells (512
+less the 32 spares that the ingress lanes hold) and 240 free descriptors
+(256 less 16 spares). A commit waits for a free descriptor. Meanwhile its
+ingress lane keeps up to two received frames and drops later ones as
+``overflow``. Because ``QUOTA`` counts cells and not frames, a port whose MAC
+stops taking frames can hold up to ``QUOTA`` one-cell frames, each with its
+own descriptor. You therefore choose ``QUOTA`` so that ``QUOTA`` times the
+number of ports that may stop at once stays below 240 descriptors, with room
+for the frames in flight to the other ports, and below 480 cells less what
+the receiving ports need (see the specification, section Buffer space). At
+the reset value, eight stopped ports hold all 240 descriptors and the
+traffic between the other ports is lost as ``overflow``, while seven hold
+224 and leave 16.
 
 Each port sends its high-priority queue first and each queue in order. Two
 frames from one ingress port to one egress port leave in the order they
@@ -98,8 +130,10 @@ Every ``TICK_DIV + 1`` cycles of ``clk`` the top sends a tick, nominally one
 millisecond. Each partition then counts its ``ms_count`` up (7 bits,
 wrapping) and visits all 512 VL entries once. An entry whose ``ms_count`` is a
 multiple of ``2 ** bag`` gains ``max_len`` bytes, and its account is then
-limited to ``ceiling``. A tick that arrives while a sweep is still running is
-served after it, and further ticks meanwhile are lost.
+limited to ``ceiling``. ``ms_count`` is 0 after reset and counts up before
+each sweep, so the first tick's sweep runs with 1 and an entry first gains at
+tick ``2 ** bag`` after reset. A tick that arrives while a sweep is still
+running is served after it, and further ticks meanwhile are lost.
 
 Frame checks, the sweep and register accesses of one entry take effect in
 the order in which they reach the policer, each seeing the result of all
@@ -128,12 +162,13 @@ effect.
 The master must hold ``reg_req`` high until ``reg_ack`` rises. A master that
 lowers it earlier cannot lock the port. Outside reset, initialization and
 BIST sessions, the withdrawn access is either performed or dropped,
-``reg_ack`` may rise for one ``reg_clk`` cycle within 32 ``reg_clk`` cycles
-of ``reg_req`` falling, and after those 32 cycles the port takes the next
-request as usual.
+``reg_ack`` may rise for one or two ``reg_clk`` cycles within 32 ``reg_clk``
+cycles of ``reg_req`` falling, and after those 32 cycles the port takes the
+next request as usual.
 
 Counters are 16 bits wide, stop at 0xFFFF and are cleared by a write of any
-value. An event in the cycle of the clearing write is lost.
+value. A partition counter loses an event in the cycle of the clearing
+write, while the top's ``commits`` and ``drops`` count it and read 1.
 
 Resets
 ------
