@@ -119,51 +119,60 @@ Port                   Dir    Meaning
 
 Buffer manager (``bm_``). Each lane holds up to two spare cells and one
 spare descriptor. It takes a spare cell whenever it starts a cell, and asks
-for a new spare at once, giving the cell just taken and, for a cell that is
-not the frame's first, the cell before it so that the top links them. It
-takes the spare descriptor at a commit and asks for a new one. A lane has at
-most two cell requests outstanding, of which at most one links, and one
-descriptor request. A lane's frame end waits until its linking request has
-been sent. The top keeps one link per lane and writes it within 16 cycles of
-its arrival, so a lane links its next cell no sooner than 18 cycles after it
-sent its last linking request. The partition sends at most one request of each kind in a cycle.
+for a new spare at once. When the cell is not the frame's first, the request
+also asks the top to link it behind the cell before, with ``bm_cell_link``
+set. ``bm_cell_prev`` and ``bm_cell_cur`` are valid only with
+``bm_cell_link``. The lane takes the spare descriptor at a commit and asks
+for a new one, and a commit waits until it holds one. A lane has at most two
+cell requests outstanding and one descriptor request. A linking request
+counts as outstanding until the top has written its link, and its grant may
+come later. The top keeps one link per lane and writes it within 16 cycles
+of its arrival, so a lane sends its next linking request no sooner than 18
+cycles after the last, even while its grants are withheld. A lane's frame
+end waits until its linking request has been sent. The partition sends at
+most one request of each kind in a cycle.
 
-========================  =====  ============================================
-Port                      Dir    Meaning
-========================  =====  ============================================
-``bm_cell_req``           out    pulse: a lane asks for a new spare cell
-``bm_cell_lane[1:0]``     out    the lane
-``bm_cell_link``          out    1: write link[``prev``] = ``cur``
-``bm_cell_prev[8:0]``     out
-``bm_cell_cur[8:0]``      out
-``bm_cell_gnt``           in     pulse: a spare cell for the lane
-``bm_cell_gnt_lane[1:0]`` in
-``bm_cell_id[8:0]``       in
-``bm_desc_req``           out    pulse: a lane asks for a new spare descriptor
-``bm_desc_lane[1:0]``     out
-``bm_desc_gnt``           in     pulse
-``bm_desc_gnt_lane[1:0]`` in
-``bm_desc_id[7:0]``       in
-``bm_fin_valid``          out    pulse: a frame ends, committed or dropped
-``bm_fin_drop``           out    1: free the chain; the descriptor stays with
-                                 the lane
-``bm_fin_desc[7:0]``      out    commit only
-``bm_fin_first[8:0]``     out
-``bm_fin_last[8:0]``      out
-``bm_fin_cells[4:0]``     out    cells in the chain, 1 to 24
-``bm_fin_len[10:0]``      out    commit only
-``bm_fin_rot[2:0]``       out    commit only
-``bm_fin_mask[15:0]``     out    commit only, never zero
-``bm_fin_prio``           out    commit only
-``bm_fin_credit``         in     pulse: one credit back; four after reset
-``bm_rel_valid``          out    pulse: one copy of a frame has been read
-``bm_rel_desc[7:0]``      out
-========================  =====  ============================================
+==========================  =====  ============================================
+Port                        Dir    Meaning
+==========================  =====  ============================================
+``bm_cell_req``             out    pulse: a lane asks for a new spare cell
+``bm_cell_lane[1:0]``       out    the lane
+``bm_cell_link``            out    1: write link[``prev``] = ``cur``
+``bm_cell_prev[8:0]``       out
+``bm_cell_cur[8:0]``        out
+``bm_cell_gnt``             in     pulse: a spare cell for the lane
+``bm_cell_gnt_lane[1:0]``   in
+``bm_cell_id[8:0]``         in
+``bm_desc_req``             out    pulse: a lane asks for a new spare descriptor
+``bm_desc_lane[1:0]``       out
+``bm_desc_gnt``             in     pulse
+``bm_desc_gnt_lane[1:0]``   in
+``bm_desc_id[7:0]``         in
+``bm_fin_valid``            out    pulse: a frame ends, committed or dropped
+``bm_fin_drop``             out    1: free the chain; the descriptor stays with
+                                     the lane
+``bm_fin_desc[7:0]``        out    commit only
+``bm_fin_first[8:0]``       out
+``bm_fin_last[8:0]``        out
+``bm_fin_cells[4:0]``       out    cells in the chain, 1 to 24
+``bm_fin_len[10:0]``        out    commit only
+``bm_fin_rot[2:0]``         out    commit only
+``bm_fin_mask[15:0]``       out    commit only, never zero
+``bm_fin_prio``             out    commit only
+``bm_fin_credit``           in     pulse: one credit back; four after reset
+``bm_rel_valid``            out    pulse: one copy of a frame has been read
+``bm_rel_desc[7:0]``        out
+==========================  =====  ============================================
 
 A lane sends ``bm_fin_valid`` only after the write credit of the frame's last
 stored word has come back, so no freed cell still has a write in flight. A
-frame with no stored word sends no ``bm_fin_valid``. Of the lanes that are
-ready in one cycle the lowest sends first. The top takes one frame end a
+frame with no stored word sends no ``bm_fin_valid``. A dropped frame writes
+every word that it stored and frees their cells with its frame end. Storing
+stops at an overflow, and at the hard stop before the partial word, so a
+frame that reaches its 1,519th byte writes 189 whole words. A frame of 1 to 8
+bytes stores one word, unless it meets an overflow, and sends a frame end.
+None of these writes is seen at the top's ports. Of the lanes that are ready
+in one cycle the lowest sends first. The top takes one frame end a
 cycle, from the lowest partition whose head is eligible, and writes waiting
 links lowest index ``4 * q + l`` first. A frame end waits at the top only for
 a queued link that names its last cell, never for the links of other lanes.
@@ -372,7 +381,8 @@ Registers
 
 ``reg_addr[15:13]`` selects partition 0 to 3, or the top with 4. Addresses 5
 to 7 are acknowledged, read 0 and ignore writes. Within a partition
-``reg_addr[11:0]`` is the word address on ``rb_addr``.
+``reg_addr[11:0]`` is the word address on ``rb_addr`` and ``reg_addr[12]`` is
+ignored, so 0x1800 reads ``CONST_FIELD`` of partition 0.
 
 Partition registers:
 
@@ -388,16 +398,40 @@ Address            Access  Contents
 0x801              RO      status: bit 0 initialization done
 0x900 + 8l + c     RC      ingress counter ``c`` of lane ``l``
 0xA00 + 8l + c     RC      egress counter ``c`` of lane ``l``
-0xA40              RW      ``QUOTA`` in cells, 32 after reset
+0xA40              RW      ``QUOTA`` in cells in bits 9:0, 32 after reset
 =================  ======  ==================================================
 
+Unused bits of a register read 0. Other addresses read 0 and ignore writes.
 Counters are 16 bits, saturate at 0xFFFF and clear when written. Ingress
-counters: 0 ``frames`` (committed), 1 ``crc``, 2 ``length``, 3 ``vl``,
-4 ``policer``, 5 ``overflow``, 6 ``mac_error``, and at 7 the lane's staging
-high-water mark (the largest number of words its staging FIFO has held since
-it was last written). Egress counters: 0
-``frames`` (sent), 1 ``underrun``, 2 ``queue_full``, 3 ``quota``. Other
-addresses read 0 and ignore writes.
+counters 1 to 6 count the drops that the interface document gives in
+section Forwarding.
+
+===  ==============  ===========================================================
+c    Ingress         Counts
+===  ==============  ===========================================================
+0    ``frames``      frames committed
+1    ``crc``         frames dropped
+2    ``length``      frames dropped
+3    ``vl``          frames dropped
+4    ``policer``     frames dropped
+5    ``overflow``    frames dropped
+6    ``mac_error``   frames dropped
+7    high-water      the largest number of words that the lane's staging FIFO
+                     has held since this address was last written; a word that
+                     goes to the write channel in the cycle in which it is
+                     assembled is never held, so light traffic reads 0
+===  ==============  ===========================================================
+
+===  ==============  ===========================================================
+c    Egress          Counts
+===  ==============  ===========================================================
+0    ``frames``      frames sent whole
+1    ``underrun``    frames cut short with ``tx_tuser``, which ``frames`` does
+                     not count
+2    ``queue_full``  copies dropped at enqueue on a full queue, with or without
+                     ``QUOTA`` reached
+3    ``quota``       copies dropped at enqueue on ``QUOTA`` alone
+===  ==============  ===========================================================
 
 Top registers (``reg_addr[12:0]``):
 
@@ -405,14 +439,18 @@ Top registers (``reg_addr[12:0]``):
 Address    Access  Contents
 =========  ======  ==========================================================
 0x000      RO      identification 0x53570001
-0x001      RW      ``TICK_DIV``: ``bag_tick`` every ``TICK_DIV + 1`` cycles,
-                   124999 after reset
+0x001      RW      ``TICK_DIV`` in bits 19:0: ``bag_tick`` every
+                   ``TICK_DIV + 1`` cycles, 124999 after reset
 0x002      RO      free cells
 0x003      RO      free descriptors
 0x004      RO      status: bit 0 initialization done
-0x010      RC      commits (16 bits, saturating)
-0x011      RC      drops (16 bits, saturating)
+0x010      RC      commits: frames committed
+0x011      RC      drops: frames dropped at ingress after storing a word;
+                   copies dropped at enqueue are not counted
 =========  ======  ==========================================================
+
+Top addresses outside this table read 0 and ignore writes. ``commits`` and
+``drops`` are 16 bits and saturate like the partition counters.
 
 Egress
 ------
@@ -420,18 +458,13 @@ Egress
 A lane takes its high-priority queue first. When the queue is empty the
 enqueued entry passes to the lane directly, bypassing the queue memory. The
 lane reads its frame through the read channel into a FIFO of ``STAGE_DEPTH +
-1`` words. It starts sending once it holds four words or the whole frame, or
-five words if it has sent no frame's last byte in the 15 cycles before. Each
-lane requests up to four
-consecutive words before the read channel turns to the next lane. A lane that
-runs out of words mid-frame ends the frame with ``tx_tuser`` set on its last
-byte and counts ``underrun``. After the last word's request has been answered
-the lane releases the descriptor.
-
-At enqueue a copy for lane ``l`` is dropped, counted and released at once if
-the queue is full or the lane's port holds ``QUOTA`` cells or more; a port
-holds the cells of every frame in its queues and in its egress lane, counted
-as ``ceil(len / 64)``.
+1`` words, and starts sending by the rule of the specification, section
+Latency. Each lane requests up to four consecutive words before the read
+channel turns to the next lane. A lane that runs out of words mid-frame ends
+the frame with ``tx_tuser`` set on its last byte and counts ``underrun``.
+After the last word's request has been answered the lane releases the
+descriptor. The drops at enqueue and the cells that count against ``QUOTA``
+are specified in the interface document, section Forwarding.
 
 Free lists
 ----------
