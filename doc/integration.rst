@@ -9,8 +9,8 @@ routes every layer up to TopMetal1 and uses TopMetal1 and TopMetal2 for its
 grid. Plan no chip wires across it. The east edge has no pins.
 
 Figures marked *current build* come from the latest layouts of both
-levels. On the current build the die is 4126.56 by 2799.16 um, and each
-partition is 1006.08 by 1409.94 um, placed every 1026.24 um. The top's
+levels. The die's and the partition's outlines and the partitions' pitch are
+given in the specification, sections Floorplan and Power grid. The top's
 outline is still above its goal and may be reduced, so positions and drops
 can change, while the rules that set them will not.
 
@@ -96,8 +96,9 @@ lies north of the VDD strap.
    * - TopMetal1
      - north-south straps in line with the partitions' supply stripes, which
        they meet at the partitions' north edge
-     - 4.27 um every 42.78 um per rail, 10% of the layer per rail (current
-       build)
+     - 4.27 um per rail at the partitions' stripe pitch, which the
+       specification gives in section Power grid, 10% of the layer per rail
+       (current build)
    * - TopMetal1
      - one extra VDD strap in each channel between partitions
      - 1.95 to 1.96 um (current build)

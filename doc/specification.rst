@@ -478,9 +478,9 @@ with each flop counted at its scan twin's size.
      - the 384 stream pins and their repeaters
    * - Partition row
      - 1409.94
-     - four ``swp_quad`` abreast, 1006.56 um wide, 20.16 um channels
+     - four ``swp_quad`` abreast, 1006.08 um wide, 20.16 um channels
    * - Crossbar strip
-     - 733.32
+     - 737.10
      - the crossbar's ports, returns and arbiters, banks 0 to 2's registers,
        the buffer manager, register bus, TAP and BIST controller
    * - Bank row A
@@ -497,7 +497,7 @@ with each flop counted at its scan twin's size.
      - 70
      - the two supply tap straps, 25 um wide each
 
-A partition is 1006.56 by 1409.94 um (1:1.40, 1.42 mm2). That puts its
+A partition is 1006.08 by 1409.94 um (1:1.40, 1.42 mm2). That puts its
 synthesized logic, 576,263 um2 of cells and 116,572 um2 more once its 8,031
 flops take their scan size, at 62% of the area beside its two macros
 (300,753 um2). The macros sit at its south edge with their pins facing
@@ -525,7 +525,7 @@ well over 100,000 tracks. The bank strip's floor of 80 um, which keeps
 room for both rows' halos and row B's pin wires, leaves its logic at about
 32%.
 
-The top's die is therefore 4128.48 by 2795.38 um, 11.54 mm2, against
+The top's die is therefore 4126.56 by 2799.16 um, 11.55 mm2, against
 the goal of 10 mm2 in the limits. Its parts measure as follows:
 
 .. list-table::
@@ -534,7 +534,7 @@ the goal of 10 mm2 in the limits. Its parts measure as follows:
    * - Part
      - Area (mm2)
    * - Four partitions
-     - 5.68
+     - 5.67
    * - Ten top macros
      - 1.38
    * - Top logic at 60% (924,083 um2 with flops at scan size)
@@ -567,8 +567,8 @@ Metal5 straps over their Metal4 supply pins.
 
 The top's TopMetal1 straps continue the partitions' stripes. The partitions
 are placed at their width plus a 20 um channel, rounded up to whole sites
-(1026.72 um at the 1006.56 um outline), and the stripes repeat at a 24th of
-that pitch (42.78 um), so the straps that run south over the crossbar strip
+(1026.24 um at the 1006.08 um outline), and the stripes repeat at a 24th of
+that pitch (42.76 um), so the straps that run south over the crossbar strip
 stand in line with the stripes of all four copies. Each such strap is drawn down onto its
 stripe's pin at the partition's edge. The straps take 10% of TopMetal1 per
 rail. Each channel holds the VSS strap of that pattern and a narrower VDD

@@ -30,10 +30,10 @@ the diode beside the pin. The partition is signed off. The top is not: its
 outline misses the 10 mm2 goal of its limits, which stands in
 `signoff/pending` with the floorplan check's two strip items.
 
-- Partition, 1006.08 x 1409.94 um (1.42 mm2) at the specification's 62%: the
+- Partition, 1.42 mm2 at the specification's 62%: the
   whole run with `--record` gave SIGNOFF PASS (29 checks) and the `--release`
   run SIGNOFF PASS (30 checks).
-- Top, 4126.56 x 2799.16 um (11.55 mm2): the whole run with `--record` in the
+- Top, 11.55 mm2: the whole run with `--record` in the
   fresh clone gave SIGNOFF OPEN with 29 checks passing and only the outline
   goal open as listed, and the `--release` run SIGNOFF FAIL on that goal alone,
   with 30 checks passing, the record among them.
@@ -61,7 +61,7 @@ pictures and records only.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, slow corner | 125 MHz | partition setup +0.446 ns, hold +0.059 ns; top setup +0.260 ns, hold +0.057 ns; flat timing across both levels passes in all four modes at both corners | sign-off, `make flat` |
-| Partition outline | 1:1.4 at 62%, 1.5 mm2 goal | 1006.08 x 1409.94 um, 1.42 mm2, 61.9% | sign-off goals, `make check-quad` |
+| Partition outline | 1:1.4 at 62%, 1.5 mm2 goal | 1:1.40, 1.42 mm2, 61.9% | sign-off goals, `make check-quad` |
 | Top outline | 10 mm2 goal, top logic at 60% | 11.55 mm2, crossbar strip at 28.8%, bank strip at 27.3%: open | sign-off goals, `make top-check-floorplan` |
 | Partition cells | 26,000 planned | 27,480 synthesized, 26,195 without buffers | synthesis |
 | Top cells | 22,000 planned | 43,110 synthesized, 40,594 without buffers | synthesis |
