@@ -127,6 +127,19 @@ in the bench run ``line65``). Each lane therefore keeps two spare cells, so a
 grant has a whole frame's time to arrive. The lanes hold 32 of the 512 cells,
 and 480 are free when the switch is idle.
 
+Buffer space
+~~~~~~~~~~~~
+
+A frame holds its cells from its first stored word until the last of its
+copies has been released, which is when the egress lane has read its last
+word. A port that receives and sends at line rate therefore holds about two
+of its frames at once, the one that arrives and the one that is sent. With
+frames of ``n`` cells on all sixteen ports the buffer must hold about
+``16 * 2 * n`` cells, within the 480 free ones. All ports can carry frames of
+up to 14 cells (896 bytes) at once, which takes 448 cells and leaves a
+margin of 32. With maximum-length frames (24 cells) on every port the demand
+is about 768 cells, and frames are dropped as ``overflow``.
+
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
@@ -287,6 +300,20 @@ tolerates a read of 21 cycles plus the age of that request at the start. With
 all four channels on one bank a read can take 33 cycles, and a frame whose
 fourth word was requested less than 12 cycles before its start is then cut
 with ``tx_tuser`` and counted.
+
+No contention means that every step of the table finds its resource free:
+the policer, the write channel, the top's commit, an idle egress lane with
+an empty queue, the read channel and the banks. The budget therefore holds
+for a frame with one copy on an otherwise idle switch. The copies of a
+multicast frame contend with each other, because a partition's four lanes
+share one read channel, which gives a lane up to four words before it turns
+to the next, and because every copy reads the same banks in the same order.
+The copies leave lane by lane, about four cycles apart, and those of one
+lane one partition after another. On an idle switch the first copy of a
+frame to all sixteen ports leaves 35 to 36 cycles after its last byte and
+the last copy 50 to 53 cycles after it (bench runs ``mcast`` and
+``mcast_rate``). When another frame is written meanwhile they leave after 39
+and 54 cycles in run ``mcast``.
 
 Memories
 --------
