@@ -124,13 +124,14 @@ also asks the top to link it behind the cell before, with ``bm_cell_link``
 set. ``bm_cell_prev`` and ``bm_cell_cur`` are valid only with
 ``bm_cell_link``. The lane takes the spare descriptor at a commit and asks
 for a new one, and a commit waits until it holds one. A lane has at most two
-cell requests outstanding and one descriptor request. A linking request
-counts as outstanding until the top has written its link, and its grant may
-come later. The top keeps one link per lane and writes it within 16 cycles
-of its arrival, so a lane sends its next linking request no sooner than 18
-cycles after the last, even while its grants are withheld. A lane's frame
-end waits until its linking request has been sent. The partition sends at
-most one request of each kind in a cycle.
+cell requests waiting for a grant and one descriptor request. Only one of
+its links is outstanding at a time, from the linking request until the top
+has written the link, and that request's grant may come later. The top keeps
+one link per lane and writes it within 16 cycles of its arrival, so a lane
+sends its next linking request no sooner than 18 cycles after the last, even
+while its grants are withheld. A lane's frame end waits until its linking
+request has been sent. The partition sends at most one request of each kind
+in a cycle.
 
 ==========================  =====  ============================================
 Port                        Dir    Meaning
@@ -417,9 +418,9 @@ c    Ingress         Counts
 5    ``overflow``    frames dropped
 6    ``mac_error``   frames dropped
 7    high-water      the largest number of words that the lane's staging FIFO
-                     has held since this address was last written; a word that
-                     goes to the write channel in the cycle in which it is
-                     assembled is never held, so light traffic reads 0
+                     has held since this address was last written. A word
+                     that goes to the write channel in the cycle in which it
+                     is assembled is never held, so light traffic reads 0.
 ===  ==============  ===========================================================
 
 ===  ==============  ===========================================================
@@ -445,8 +446,8 @@ Address    Access  Contents
 0x003      RO      free descriptors
 0x004      RO      status: bit 0 initialization done
 0x010      RC      commits: frames committed
-0x011      RC      drops: frames dropped at ingress after storing a word;
-                   copies dropped at enqueue are not counted
+0x011      RC      drops: frames dropped at ingress after storing a word,
+                   and not copies dropped at enqueue
 =========  ======  ==========================================================
 
 Top addresses outside this table read 0 and ignore writes. ``commits`` and
