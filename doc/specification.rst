@@ -127,6 +127,19 @@ in the bench run ``line65``). Each lane therefore keeps two spare cells, so a
 grant has a whole frame's time to arrive. The lanes hold 32 of the 512 cells,
 and 480 are free when the switch is idle.
 
+Buffer space
+~~~~~~~~~~~~
+
+A frame holds its cells from its first stored word until the last of its
+copies has been released, which is when the egress lane has read its last
+word. A port that receives and sends at line rate therefore holds about two
+of its frames at once, the one that arrives and the one that is sent. With
+frames of ``n`` cells on all sixteen ports the buffer must hold about
+``16 * 2 * n`` cells, within the 480 free ones. All ports can carry frames of
+up to 14 cells (896 bytes) at once, which takes 448 cells and leaves a
+margin of 32. With maximum-length frames (24 cells) on every port the demand
+is about 768 cells, and frames are dropped as ``overflow``.
+
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
@@ -287,6 +300,20 @@ tolerates a read of 21 cycles plus the age of that request at the start. With
 all four channels on one bank a read can take 33 cycles, and a frame whose
 fourth word was requested less than 12 cycles before its start is then cut
 with ``tx_tuser`` and counted.
+
+No contention means that every step of the table finds its resource free:
+the policer, the write channel, the top's commit, an idle egress lane with
+an empty queue, the read channel and the banks. The budget therefore holds
+for a frame with one copy on an otherwise idle switch. The copies of a
+multicast frame contend with each other, because a partition's four lanes
+share one read channel, which gives a lane up to four words before it turns
+to the next, and because every copy reads the same banks in the same order.
+The copies leave lane by lane, about four cycles apart, and those of one
+lane one partition after another. On an idle switch the first copy of a
+frame to all sixteen ports leaves 35 to 36 cycles after its last byte and
+the last copy 50 to 53 cycles after it (bench runs ``mcast`` and
+``mcast_rate``). When another frame is written meanwhile they leave after 39
+and 54 cycles in run ``mcast``.
 
 Memories
 --------
@@ -478,9 +505,9 @@ with each flop counted at its scan twin's size.
      - the 384 stream pins and their repeaters
    * - Partition row
      - 1409.94
-     - four ``swp_quad`` abreast, 1006.56 um wide, 20.16 um channels
+     - four ``swp_quad`` abreast, 1006.08 um wide, 20.16 um channels
    * - Crossbar strip
-     - 733.32
+     - 737.10
      - the crossbar's ports, returns and arbiters, banks 0 to 2's registers,
        the buffer manager, register bus, TAP and BIST controller
    * - Bank row A
@@ -497,7 +524,7 @@ with each flop counted at its scan twin's size.
      - 70
      - the two supply tap straps, 25 um wide each
 
-A partition is 1006.56 by 1409.94 um (1:1.40, 1.42 mm2). That puts its
+A partition is 1006.08 by 1409.94 um (1:1.40, 1.42 mm2). That puts its
 synthesized logic, 576,263 um2 of cells and 116,572 um2 more once its 8,031
 flops take their scan size, at 62% of the area beside its two macros
 (300,753 um2). The macros sit at its south edge with their pins facing
@@ -525,7 +552,7 @@ well over 100,000 tracks. The bank strip's floor of 80 um, which keeps
 room for both rows' halos and row B's pin wires, leaves its logic at about
 32%.
 
-The top's die is therefore 4128.48 by 2795.38 um, 11.54 mm2, against
+The top's die is therefore 4126.56 by 2799.16 um, 11.55 mm2, against
 the goal of 10 mm2 in the limits. Its parts measure as follows:
 
 .. list-table::
@@ -534,7 +561,7 @@ the goal of 10 mm2 in the limits. Its parts measure as follows:
    * - Part
      - Area (mm2)
    * - Four partitions
-     - 5.68
+     - 5.67
    * - Ten top macros
      - 1.38
    * - Top logic at 60% (924,083 um2 with flops at scan size)
@@ -574,8 +601,8 @@ logic. Over the SRAMs the straps are 2 um wide every 15 um.
 
 The top's TopMetal1 straps continue the partitions' stripes. The partitions
 are placed at their width plus a 20 um channel, rounded up to whole sites
-(1026.72 um at the 1006.56 um outline), and the stripes repeat at a 24th of
-that pitch (42.78 um), so the straps that run south over the crossbar strip
+(1026.24 um at the 1006.08 um outline), and the stripes repeat at a 24th of
+that pitch (42.76 um), so the straps that run south over the crossbar strip
 stand in line with the stripes of all four copies. Each such strap is drawn down onto its
 stripe's pin at the partition's edge. The straps take 10% of TopMetal1 per
 rail. Each channel holds the VSS strap of that pattern and a narrower VDD
