@@ -100,9 +100,12 @@ module swp_policer (
         end
     end
 
+    // Leave a free cycle before every sweep read. Sweep write-backs then
+    // never hold the port two cycles running, so a frame check waits one
+    // cycle at most.
     wire issue_frame = can_issue & found;
     wire issue_reg   = can_issue & ~found & reg_valid;
-    wire issue_sweep = can_issue & ~found & ~reg_valid & sweep_active_q;
+    wire issue_sweep = can_issue & ~found & ~reg_valid & sweep_active_q & ~s1_valid_q;
     wire issue       = issue_frame | issue_reg | issue_sweep;
 
     reg [1:0] issue_op;
