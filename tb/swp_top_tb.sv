@@ -2400,9 +2400,90 @@ module swp_top_tb;
       end
     end
     note($sformatf("millisecond phases left %b; %0d of %0d trials placed the sweep between frames", phases, hits, trials));
+    sweep_latency_case(tick_base, period);
     drain();
     check_counters(0);
     check_free();
+  endtask
+
+  // Six frames of 64 to 128 bytes between random ports, one at a time, end during one sweep with a tick every
+  // 2,000 cycles. Their last bytes lie 1 mod 12 cycles apart, so the six cover every phase of a sweep whose reads
+  // repeat every 2, 3, 4 or 6 cycles. Each must start within the 24-cycle latency.
+  task automatic sweep_latency_case(input int tick_base, input int period);
+    localparam int FRAMES = 6;
+    swp_frame frames[FRAMES];
+    int lengths[FRAMES];
+    int targets[FRAMES];
+    int ends[FRAMES];
+    int old_tick;
+    int sweep_at;
+    int previous_src;
+    int previous_dst;
+    int worst;
+    string text;
+
+    // Change the divider where no old tick is near, so that the next tick comes 2,000 cycles after the last one
+    note("isolated frames through a sweep with TICK_DIV 1999");
+    old_tick = tick_base + ((cycle - tick_base) / period) * period;
+    if (cycle - old_tick > ((period < 2000) ? period : 2000) - 200) begin
+      old_tick += period;
+      wait_until(old_tick + 50);
+    end
+    reg_write(top_addr(TOP_TICK_DIV), 1999);
+    model.tick_div = 1999;
+    sweep_at = old_tick + 2000;
+
+    // Program one entry per frame with room for every refill
+    previous_src = -1;
+    previous_dst = -1;
+    for (int i = 0; i < FRAMES; i++) begin
+      int src;
+      do
+        src = $urandom_range(PORTS - 1, 0);
+      while (src == previous_src);
+      previous_src = src;
+      do
+        targets[i] = $urandom_range(PORTS - 1, 0);
+      while (targets[i] == previous_dst);
+      previous_dst = targets[i];
+      lengths[i] = $urandom_range(128, 64);
+      vl_write(src % PARTS, 16 + i, 1 << targets[i], 1518, 0, 0, 16'hFFFF, 16'hFFFF);
+      frames[i] = model.make_frame(src, 16 + i, lengths[i]);
+    end
+    if (cycle > sweep_at)
+      fail("the entries of the sweep case were written after its tick");
+
+    // Let each frame end after the one before it has left
+    ends[0] = sweep_at + 120;
+    for (int i = 1; i < FRAMES; i++) begin
+      ends[i] = ends[i - 1] + 24 + lengths[i - 1] + 8;
+      while ((ends[i] - ends[i - 1]) % 12 != 1)
+        ends[i]++;
+    end
+    for (int i = 0; i < FRAMES; i++) begin
+      wait_until(ends[i] - lengths[i] - 20);
+      sync_clk();
+      frames[i].gap_before = ends[i] - lengths[i] - cycle;
+      send(frames[i]);
+    end
+    drain(4000);
+
+    // Compare every latency with the budget
+    text = "";
+    worst = 0;
+    for (int i = 0; i < FRAMES; i++) begin
+      int latency;
+      latency = latency_of.exists(frames[i].id) ? latency_of[frames[i].id] : -1;
+      text = {text, $sformatf(" port %0d to %0d at +%0d, %0d;", frames[i].src, targets[i], frames[i].t_last - sweep_at,
+                              latency)};
+      if (latency < 0)
+        fail($sformatf("the frame from port %0d to port %0d was not seen", frames[i].src, targets[i]));
+      else if (latency > worst)
+        worst = latency;
+    end
+    note($sformatf("frames ending after the tick, first byte after the last:%s", text));
+    if (worst > 24)
+      fail($sformatf("a frame ending during a sweep started %0d cycles after its last byte, more than 24", worst));
   endtask
 
   // Register writes scheduled at a chosen cycle
