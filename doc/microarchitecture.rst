@@ -74,8 +74,11 @@ Bits       Field         Meaning
 Bits 47:0 are the static part and bits 63:48 the account. They are written
 separately through the macro's bit mask. Every ``bag_tick`` the partition's
 millisecond count ``ms_count`` (7 bits) increments, and the sweeper then
-visits all 512 entries once. An entry whose ``ms_count`` is a multiple of
-``2 ** bag`` gains ``max_len``, and the sum is limited to ``ceiling``.
+visits all 512 entries once. It reads an entry only after a cycle in which
+the table started no read, so a sweep takes 1,024 cycles, and about 1,170
+with a frame check every 16 cycles. An entry whose ``ms_count`` is a
+multiple of ``2 ** bag`` gains ``max_len``, and the sum is limited to
+``ceiling``.
 
 Queue entry (output queue macro, 32 bits): ``desc[7:0]`` in 7:0,
 ``first[8:0]`` in 16:8, ``len[10:0]`` in 27:17, ``rot[2:0]`` in 30:28, bit 31

@@ -269,8 +269,10 @@ which the last byte is on ``rx_tdata``.
    * - Total
      - 23
 
-This leaves one cycle of margin. A lane that has been idle for more than 15
-cycles starts a frame when it holds five words or the whole frame, so that a
+This leaves one cycle of margin, which the BAG sweep can take. A frame check
+that arrives while a sweep read is written back waits one cycle for the
+table. A lane that has been idle for more than 15 cycles starts a frame when
+it holds five words or the whole frame, so that a
 bank conflict cannot empty its FIFO in mid-frame. If it empties anyway the
 frame is ended with ``tx_tuser`` set. A frame that follows within 15 cycles
 starts when it holds three words and has requested the fourth. Its words are
