@@ -60,8 +60,11 @@ First review
      - One read-modify-write pipeline with forwarding of any operation in
        flight on the same entry. Account and static fields are written
        separately through the bit mask.
-     - ``policer``: sweep, second lane and register write at every offset
-       from -3 to +3 cycles, against the reference model.
+     - ``policer``: the sweep between a partition's frames, against the
+       reference model. The ingress unit bench: a second lane and a register
+       write at every offset from -2 to +2 cycles of a frame check, and the
+       sweep at -2 and +2, the nearest that a sweep read issues within a
+       sweep.
    * - A dropped frame's cells are freed while its last word still waits for
        its bank, and a reused cell is then overwritten by the stale word.
      - Medium

@@ -537,13 +537,14 @@ module swp_ingress_tb #(
         if (dut.u_policer.issue_sweep && dut.u_policer.sweep_index_q == 9'(sweep_vl)) sweep_issue = cycle;
     end
 
-    task automatic cover_offsets(input string what);
+    task automatic cover_offsets(input string what, input int nearest = 1);
         string text;
         text = "";
         foreach (seen_offset[offset]) text = {text, $sformatf(" %0d", offset)};
         $display("  %s offsets seen:%s", what, text);
         for (int offset = -2; offset <= 2; offset++) begin
-            if (offset != 0 && !seen_offset.exists(offset)) fail($sformatf("%s offset %0d not reached", what, offset));
+            if (offset != 0 && (offset >= nearest || offset <= -nearest) && !seen_offset.exists(offset))
+                fail($sformatf("%s offset %0d not reached", what, offset));
         end
         seen_offset.delete();
     endtask
@@ -784,7 +785,8 @@ module swp_ingress_tb #(
             end
             expect_count[3][f_drop[id] ? 4 : 0]++;
         end
-        cover_offsets("sweep");
+        // Within a sweep, no sweep read issues in the cycle before or after a frame check
+        cover_offsets("sweep", 2);
 
         $display("refill and ceiling");
         set_entry(40, 16'h0001, 100, 1, 1'b0, 250, 0);
