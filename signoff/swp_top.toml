@@ -53,7 +53,7 @@ reason = "the four-phase handshake levels, each into its own two-flop synchroniz
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_crossing.hold_we", "u_regs.u_crossing.hold_addr", "u_regs.u_crossing.hold_wdata", "u_regs.u_crossing.rdata_hold"]
-reason = "held while the request or acknowledge level crosses, and taken only behind its synchronizer"
+reason = "without reset, and loaded only while the level that qualifies them is low or as it rises, so they hold while it is high and crossing, whatever either reset does, and are taken only behind its synchronizer"
 
 # BIST start and status, tck to clk and back
 [[crossing]]

@@ -113,7 +113,9 @@ module swp_reg_crossing (
         end
     end
 
-    // Hold the request while it crosses
+    // Hold the request while it crosses. These fields have no reset, because
+    // the clk side may still copy them after reg_rst_n has cleared the
+    // request level. They change only with the rise of that level.
     wire hold_clk;
 
     swp_clock_gate u_hold_gate (
@@ -123,23 +125,17 @@ module swp_reg_crossing (
         .gclk    (hold_clk)
     );
 
-    always @(posedge hold_clk or negedge reg_rst_n) begin
-        if (!reg_rst_n) begin
-            hold_we    <= 1'b0;
-            hold_addr  <= 16'd0;
-            hold_wdata <= 32'd0;
-        end else begin
-            hold_we    <= reg_we;
-            hold_addr  <= reg_addr;
-            hold_wdata <= reg_wdata;
-        end
+    always @(posedge hold_clk) begin
+        hold_we    <= reg_we;
+        hold_addr  <= reg_addr;
+        hold_wdata <= reg_wdata;
     end
 
-    // Take the read data behind the acknowledge. A functional reset can
-    // clear the answer while its acknowledge is in flight, so reg_ack rises
-    // only once the acknowledge has been seen still high at the capture edge
-    // itself, two edges later. A request whose acknowledge vanished waits to
-    // be served again after initialization.
+    // Take the read data behind the acknowledge. A functional reset or a
+    // BIST session can withdraw the acknowledge while it crosses, so reg_ack
+    // rises only once the acknowledge has been seen still high at the capture
+    // edge itself, two edges later. A request whose acknowledge vanished
+    // waits to be served again after initialization.
     wire rdata_clk;
 
     swp_clock_gate u_rdata_gate (
@@ -222,7 +218,10 @@ module swp_reg_crossing (
         end
     end
 
-    // Hold the answer while the acknowledge is high
+    // Hold the answer while the acknowledge is high. It has no reset, so
+    // that a functional reset or a BIST session that clears the acknowledge
+    // leaves the data that reg_clk may be capturing. It changes only while
+    // the acknowledge is low.
     wire answer_clk;
 
     swp_clock_gate u_answer_gate (
@@ -232,12 +231,8 @@ module swp_reg_crossing (
         .gclk    (answer_clk)
     );
 
-    always @(posedge answer_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rdata_hold <= 32'd0;
-        end else begin
-            rdata_hold <= rsp_rdata;
-        end
+    always @(posedge answer_clk) begin
+        rdata_hold <= rsp_rdata;
     end
 
     assign reg_ack   = reg_ack_q;
