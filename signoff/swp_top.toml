@@ -64,7 +64,7 @@ reason = "the BIST request level and the done level, each into its own two-flop 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_ctrl.fail_q"]
-reason = "the fail flags are held while done is high and read in tck only behind the synchronized done"
+reason = "the fail flags have no reset and change only as a session ends, with done low since it began, and tck reads them only behind the synchronized done"
 
 # Functional and register port resets
 [[crossing]]

@@ -84,7 +84,6 @@ module swp_bist_ctrl (
             quad_start_q <= 4'd0;
             run_q        <= 1'b0;
             done_q       <= 1'b0;
-            fail_q       <= 18'd0;
         end else begin
             case (state)
                 IDLE: begin
@@ -105,7 +104,6 @@ module swp_bist_ctrl (
                 end
                 RUN: begin
                     if (all_done) begin
-                        fail_q       <= {quad_fail_q, bm_fail_q, xbar_fail_q};
                         done_q       <= 1'b1;
                         run_q        <= 1'b0;
                         quad_start_q <= 4'd0;
@@ -119,6 +117,15 @@ module swp_bist_ctrl (
                     end
                 end
             endcase
+        end
+    end
+
+    // Keep the fail flags through rst_n, which clears done while tck may
+    // still see it high. They change only as a session ends, with done low
+    // since the session began.
+    always @(posedge clk) begin
+        if (state == RUN && all_done) begin
+            fail_q <= {quad_fail_q, bm_fail_q, xbar_fail_q};
         end
     end
 
