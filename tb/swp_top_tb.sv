@@ -640,6 +640,42 @@ module swp_top_tb;
       fail($sformatf("register %h (%s) reads %h, expected %h", address, what, value & mask, expected & mask));
   endtask
 
+  // Partition commands on the top's register bus. The one-cycle request is steady at the falling edge of clk. The
+  // partitions keep their port names in every netlist, so the bench reads them there.
+  typedef struct {
+    int part;
+    bit we;
+    bit [11:0] address;
+    bit [31:0] data;
+  } bus_command_t;
+
+  bus_command_t bus_seen[$];
+  bit bus_watch = 0;
+
+  function automatic void bus_take(input int q, input logic req, input logic we, input logic [11:0] address,
+                                   input logic [31:0] data);
+    bus_command_t command;
+    if (req !== 1'b1)
+      return;
+    command.part = q;
+    command.we = we;
+    command.address = address;
+    command.data = data;
+    bus_seen.push_back(command);
+  endfunction
+
+  function automatic string access_kind(input bit we);
+    return we ? "write" : "read";
+  endfunction
+
+  always @(negedge clk)
+    if (bus_watch) begin
+      bus_take(0, dut.u_quad0.rb_req, dut.u_quad0.rb_we, dut.u_quad0.rb_addr, dut.u_quad0.rb_wdata);
+      bus_take(1, dut.u_quad1.rb_req, dut.u_quad1.rb_we, dut.u_quad1.rb_addr, dut.u_quad1.rb_wdata);
+      bus_take(2, dut.u_quad2.rb_req, dut.u_quad2.rb_we, dut.u_quad2.rb_addr, dut.u_quad2.rb_wdata);
+      bus_take(3, dut.u_quad3.rb_req, dut.u_quad3.rb_we, dut.u_quad3.rb_addr, dut.u_quad3.rb_wdata);
+    end
+
   // TAP master; the chip's retiming register samples tdo on the falling edge of tck
   logic tdo_retimed;
 
@@ -2602,13 +2638,150 @@ module swp_top_tb;
       reg_expect(top_addr(TOP_ID), ID_VALUE, "identification after both resets");
     end
 
+    reg_rst_command_case();
     scan_entry_case();
+    bist_read_case();
 
     note("traffic after the resets");
     random_traffic(1200, 1518, 20, 0, 20);
     drain();
     check_counters(0);
     check_free();
+  endtask
+
+  // reg_rst_n at every phase of a partition write, from the rise of reg_req to after reg_ack. The partition must
+  // see the master's write once or not at all, and nothing else, and the entry must then hold the written value or
+  // the one before.
+  localparam int ENTRY_WORD = 4 * 500 + 1;
+
+  task automatic reg_rst_command_case();
+    bit [31:0] prior[PARTS];
+    bit [31:0] value;
+    bit ok;
+    int begin_cycle;
+    real span;
+    real offset;
+    int step;
+    int performed_count;
+    int strays;
+    begin_cycle = cycle;
+    reg_read(top_addr(TOP_ID), value);
+    span = (cycle - begin_cycle) * clk_period + 3.0 * reg_period;
+    for (int q = 0; q < PARTS; q++)
+      reg_read(part_addr(q, ENTRY_WORD), prior[q]);
+    note($sformatf("reg_rst_n at every phase of a write, in steps of 2.9 ns over %0.0f ns", span));
+    step = 0;
+    performed_count = 0;
+    strays = 0;
+    offset = 0.7;
+    while (offset < span) begin
+      int q;
+      int performed;
+      bit answered;
+      bit [31:0] written;
+      q = step % PARTS;
+      written = 32'h400 + step;
+
+      // Cut the write with reg_rst_n
+      bus_seen.delete();
+      bus_watch = 1;
+      reg_start(1'b1, part_addr(q, ENTRY_WORD), written);
+      while (reg_req !== 1'b1)
+        @(negedge reg_clk);
+      #(offset);
+      reg_rst_n = 1'b0;
+      repeat (4) @(posedge reg_clk);
+      #(reg_period / 2.0);
+      reg_rst_n = 1'b1;
+      reg_finish(value, ok);
+      answered = ok;
+      wait_cycles(40);
+
+      // Read the entry back, and judge every command up to that read
+      reg_read(part_addr(q, ENTRY_WORD), value);
+      bus_watch = 0;
+      performed = 0;
+      foreach (bus_seen[i]) begin
+        if (i == bus_seen.size() - 1 && !bus_seen[i].we && bus_seen[i].part == q &&
+            bus_seen[i].address == 12'(ENTRY_WORD))
+          continue;
+        if (bus_seen[i].part == q && bus_seen[i].we && bus_seen[i].address == 12'(ENTRY_WORD) &&
+            bus_seen[i].data === written)
+          performed++;
+        else begin
+          strays++;
+          fail($sformatf("reg_rst_n %0.1f ns after reg_req: partition %0d got a %s of %h (%h), the master wrote %h to %h of partition %0d",
+                         offset, bus_seen[i].part, access_kind(bus_seen[i].we), bus_seen[i].address,
+                         bus_seen[i].data, written, ENTRY_WORD[11:0], q));
+        end
+      end
+      if (performed > 1)
+        fail($sformatf("reg_rst_n %0.1f ns after reg_req: the write was performed %0d times", offset, performed));
+      if (answered && performed == 0)
+        fail($sformatf("reg_rst_n %0.1f ns after reg_req: the write was acknowledged but not performed", offset));
+      if (value !== (performed > 0 ? written : prior[q]))
+        fail($sformatf("reg_rst_n %0.1f ns after reg_req: the entry reads %h, expected %h", offset, value,
+                       performed > 0 ? written : prior[q]));
+      if (performed > 0)
+        prior[q] = written;
+      performed_count += (performed > 0);
+      step++;
+      offset += 2.9;
+    end
+    note($sformatf("%0d writes cut by reg_rst_n, %0d performed, %0d stray commands", step, performed_count, strays));
+  endtask
+
+  // A read of the identification register whose answer is on its way to reg_clk when a BIST session takes the clk
+  // logic into reset. It must end with the register's value, either before the session or after initialization.
+  // The TAP edge that starts the session comes this long after reg_req rises (+bist_read_delay_ns=), at the next
+  // edge of tck. At 40 ns the session's reset falls less than a tck period before reg_ack would rise, so the read
+  // waits for the session and is served after initialization.
+  real bist_read_delay_ns = 40.0;
+
+  task automatic bist_read_case();
+    bit [31:0] value;
+    bit [63:0] status;
+    bit ok;
+    int waited;
+    note("a read across the start of a BIST session");
+    tap_reset();
+    tap_load(IR_BIST_START);
+
+    // The TAP raises its request at the first tck edge in Run-Test/Idle
+    reg_limit = 40000;
+    reg_start(1'b0, top_addr(TOP_ID), 0);
+    while (reg_req !== 1'b1)
+      @(negedge reg_clk);
+    void'($value$plusargs("bist_read_delay_ns=%f", bist_read_delay_ns));
+    #(bist_read_delay_ns);
+    tck_users++;
+    waited = 0;
+    while (!bist_active && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    tck_users--;
+    if (!bist_active)
+      fail("rx_tready did not fall within 400 cycles of the TAP edge that starts BIST");
+    reg_finish(value, ok);
+    reg_limit = 4000;
+    note($sformatf("the read was answered %0d cycles after the session took the ports", reg_ack_cycle - bist_start_cycle));
+    if (!ok || value !== ID_VALUE)
+      fail($sformatf("read across the start of BIST gives %h (answered %0d)", value, ok));
+    else if (reg_ack_cycle > bist_start_cycle + 20 && reg_ack_cycle < bist_run_cycle + MARCH_LONGEST)
+      fail($sformatf("read answered %0d cycles into the BIST session", reg_ack_cycle - bist_start_cycle));
+    waited = 0;
+    while (down && waited < 60000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (down)
+      fail("ports stayed closed after BIST");
+    tap_load(IR_BIST_STATUS);
+    tap_dr(20, 64'h0, status);
+    if (status[19:0] !== 20'h1)
+      fail($sformatf("BIST_STATUS reads %h after the session", status[19:0]));
+    wait_up();
   endtask
 
   // rst_n at every byte offset of a 64-byte frame, with the egress busy
