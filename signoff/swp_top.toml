@@ -53,7 +53,7 @@ reason = "the four-phase handshake levels, each into its own two-flop synchroniz
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_crossing.hold_we", "u_regs.u_crossing.hold_addr", "u_regs.u_crossing.hold_wdata", "u_regs.u_crossing.rdata_hold"]
-reason = "held while the request or acknowledge level crosses, and taken only behind its synchronizer"
+reason = "without reset, and loaded only while the level that qualifies them is low or as it rises, so they hold while it is high and crossing, whatever either reset does, and are taken only behind its synchronizer"
 
 # BIST start and status, tck to clk and back
 [[crossing]]
@@ -64,7 +64,7 @@ reason = "the BIST request level and the done level, each into its own two-flop 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_ctrl.fail_q"]
-reason = "the fail flags are held while done is high and read in tck only behind the synchronized done"
+reason = "the fail flags have no reset and change only as a session ends, with done low since it began, and tck reads them only behind the synchronized done"
 
 # Functional and register port resets
 [[crossing]]
