@@ -30,21 +30,62 @@ module swp_ingress_fin (
     input  wire        bm_fin_credit
 );
 
+    integer k;
+    integer m;
+
     reg       credit_in_q;
     reg [2:0] credits_q;
 
     // Take the lowest ready lane. A fixed order gives each lane the same
     // place among frames that end together, so its commit time does not
-    // move from frame to frame. A lane ends a frame at most every 64 cycles,
-    // so no lane waits behind more than three others.
-    wire [1:0] pick  = fin_ready[0] ? 2'd0 :
-                       fin_ready[1] ? 2'd1 :
-                       fin_ready[2] ? 2'd2 : 2'd3;
+    // move from frame to frame. A lane that has been passed over PASSES
+    // times goes ahead of the others while it has frame ends ready, and such
+    // lanes go least recently granted first. With frames of 64 bytes or more
+    // each other lane ends at most one frame while a lane waits, so the
+    // count is only reached once nothing else waits, and the order stays
+    // the fixed one. Runts can end a frame every eight cycles, and then the
+    // count bounds the wait.
+    localparam [1:0] PASSES = 2'd3;
+
+    // Bit pair(k, m) of newer_q, for m below k, is set while lane k was
+    // granted more recently than lane m
+    function automatic integer pair(input integer high, input integer low);
+        pair = high * (high - 1) / 2 + low;
+    endfunction
+
+    reg  [3:0] urgent_q;
+    reg  [5:0] newer_q;
+    reg  [3:0] ahead [0:3];
+    wire [3:0] chosen;
+
+    // Build each lane's set of lanes that go ahead of it, from registers only
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            for (m = 0; m < 4; m = m + 1) begin
+                if (m == k) begin
+                    ahead[k][m] = 1'b0;
+                end else if (urgent_q[m] && urgent_q[k]) begin
+                    ahead[k][m] = (m < k) ? newer_q[pair(k, m)] : !newer_q[pair(m, k)];
+                end else begin
+                    ahead[k][m] = urgent_q[m] || (!urgent_q[k] && (m < k));
+                end
+            end
+        end
+    end
+
+    genvar l;
+    generate
+        for (l = 0; l < 4; l = l + 1) begin : g_choose
+            assign chosen[l] = fin_ready[l] && ((fin_ready & ahead[l]) == 4'd0);
+        end
+    endgenerate
+
+    wire [1:0] pick  = {chosen[3] | chosen[2], chosen[3] | chosen[1]};
     wire       found = fin_ready != 4'd0;
 
     wire send = found & (credits_q != 3'd0);
 
-    assign fin_grant = send ? (4'd1 << pick) : 4'd0;
+    assign fin_grant = send ? chosen : 4'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -53,6 +94,45 @@ module swp_ingress_fin (
         end else begin
             credit_in_q <= bm_fin_credit;
             credits_q   <= credits_q - {2'd0, send} + {2'd0, credit_in_q};
+        end
+    end
+
+    // Count the passes a cycle late, from the registered grant
+    reg  [3:0] waited_q;
+    reg  [3:0] granted_q;
+    reg  [1:0] passes_q [0:3];
+    wire [3:0] passed = waited_q & {4{granted_q != 4'd0}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waited_q  <= 4'd0;
+            granted_q <= 4'd0;
+            urgent_q  <= 4'd0;
+            newer_q   <= 6'b111111;
+            for (k = 0; k < 4; k = k + 1) begin
+                passes_q[k] <= 2'd0;
+            end
+        end else begin
+            waited_q  <= fin_ready & ~fin_grant;
+            granted_q <= fin_grant;
+            for (k = 0; k < 4; k = k + 1) begin
+                urgent_q[k] <= fin_ready[k] && (urgent_q[k] || (passed[k] && (passes_q[k] == PASSES - 2'd1)));
+
+                if (!fin_ready[k] || granted_q[k] || urgent_q[k]) begin
+                    passes_q[k] <= 2'd0;
+                end else begin
+                    passes_q[k] <= passes_q[k] + {1'b0, passed[k]};
+                end
+
+                // Put a lane that is granted behind every other one
+                for (m = 0; m < k; m = m + 1) begin
+                    if (fin_grant[k]) begin
+                        newer_q[pair(k, m)] <= 1'b1;
+                    end else if (fin_grant[m]) begin
+                        newer_q[pair(k, m)] <= 1'b0;
+                    end
+                end
+            end
         end
     end
 

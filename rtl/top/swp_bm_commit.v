@@ -46,6 +46,7 @@ module swp_bm_commit (
 
     genvar q;
     integer k;
+    integer r;
 
     // Queue each partition's frame ends behind its four credits
     wire [3:0]  head_valid;
@@ -94,8 +95,83 @@ module swp_bm_commit (
     endgenerate
 
     // Take the lowest eligible partition, for the same reason as the lane
-    // order inside a partition. Each queue holds at most four frame ends.
-    assign take_partition = eligible & ~(eligible - 4'd1);
+    // order inside a partition. A partition whose head has been passed over
+    // PASSES times goes ahead of the others until its queue runs empty, and
+    // such partitions go least recently taken first. With frames of 64 bytes
+    // or more each of the other twelve lanes ends at most one frame while a
+    // head waits, so the count is only reached once nothing else waits, and
+    // the order stays the fixed one. Runts can end a frame every eight
+    // cycles on every lane, and then the count bounds the wait.
+    localparam [3:0] PASSES = 4'd12;
+
+    // Bit pair(k, r) of newer_q, for r below k, is set while partition k
+    // was taken more recently than partition r
+    function automatic integer pair(input integer high, input integer low);
+        pair = high * (high - 1) / 2 + low;
+    endfunction
+
+    reg  [3:0] urgent_q;
+    reg  [5:0] newer_q;
+    reg  [3:0] ahead [0:3];
+
+    // Build each partition's set of partitions that go ahead of it, from
+    // registers only, so that the take waits for no count
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            for (r = 0; r < 4; r = r + 1) begin
+                if (r == k) begin
+                    ahead[k][r] = 1'b0;
+                end else if (urgent_q[r] && urgent_q[k]) begin
+                    ahead[k][r] = (r < k) ? newer_q[pair(k, r)] : !newer_q[pair(r, k)];
+                end else begin
+                    ahead[k][r] = urgent_q[r] || (!urgent_q[k] && (r < k));
+                end
+            end
+        end
+    end
+
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_take
+            assign take_partition[q] = eligible[q] && ((eligible & ahead[q]) == 4'd0);
+        end
+    endgenerate
+
+    // Count the passes a cycle late, from the registered take, to keep the
+    // count off the take path
+    reg  [3:0] waited_q;
+    reg  [3:0] passes_q [0:3];
+    wire [3:0] passed = waited_q & {4{fin_credit != 4'd0}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waited_q <= 4'd0;
+            urgent_q <= 4'd0;
+            newer_q  <= 6'b111111;
+            for (k = 0; k < 4; k = k + 1) begin
+                passes_q[k] <= 4'd0;
+            end
+        end else begin
+            waited_q <= head_valid & ~take_partition;
+            for (k = 0; k < 4; k = k + 1) begin
+                urgent_q[k] <= head_valid[k] && (urgent_q[k] || (passed[k] && (passes_q[k] == PASSES - 4'd1)));
+
+                if (!head_valid[k] || fin_credit[k] || urgent_q[k]) begin
+                    passes_q[k] <= 4'd0;
+                end else begin
+                    passes_q[k] <= passes_q[k] + {3'd0, passed[k]};
+                end
+
+                // Put a partition that is taken behind every other one
+                for (r = 0; r < k; r = r + 1) begin
+                    if (take_partition[k]) begin
+                        newer_q[pair(k, r)] <= 1'b1;
+                    end else if (take_partition[r]) begin
+                        newer_q[pair(k, r)] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
 
     reg [62:0] chosen;
     always @(*) begin
