@@ -163,9 +163,11 @@ Port                      Dir    Meaning
 A lane sends ``bm_fin_valid`` only after the write credit of the frame's last
 stored word has come back, so no freed cell still has a write in flight. A
 frame with no stored word sends no ``bm_fin_valid``. Of the lanes that are
-ready in one cycle the lowest sends first. The top takes one frame end a
-cycle, from the lowest partition whose head is eligible, and writes waiting
-links lowest index ``4 * q + l`` first. A frame end waits at the top only for
+ready in one cycle the lowest sends first, unless a lane has been passed over
+three times. The top takes one frame end a cycle, from the lowest partition
+whose head is eligible unless a head has been passed over twelve times, and
+writes waiting links lowest index ``4 * q + l`` first. The specification
+derives both counts under Commit order. A frame end waits at the top only for
 a queued link that names its last cell, never for the links of other lanes.
 
 Cell links for the egress (``lk_``), at most one outstanding per lane:

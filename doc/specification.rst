@@ -208,10 +208,27 @@ the commit of each port moved by up to 22 cycles from one frame to the next
 in ``line65``. A frame end waits only for the link that names its last cell.
 When it waited for every queued link of its partition, the 65-byte frames
 that followed the mixed rounds of ``mixed`` were committed up to 14 cycles
-after they were ready, and the line rate was 99.87%. A fixed order cannot
-starve anyone here. A lane ends a frame at most every 64 cycles, a partition holds at most four frame ends at
-the top, and the top keeps one link per lane, so a frame end waits behind at
-most 15 others.
+after they were ready, and the line rate was 99.87%.
+
+A fixed order alone can starve a lane or a partition. A frame shorter than 64
+bytes still stores a word and needs a frame end to free its cell, so
+back-to-back 8-byte frames end a frame every 8 cycles on a lane, and eight
+such ports send as many frame ends as the top takes, one a cycle. A lane that has been passed over by
+three frame ends of the other lanes of its partition therefore goes ahead of
+the lanes that have not, and so does a partition whose head has been passed
+over by twelve frame ends of other partitions. Such lanes and partitions go
+least recently served first and keep their place while they have frame ends
+waiting. With frames of 64 bytes or more each other lane ends at most one
+frame while a frame end waits, so the count is reached only once all of them
+have gone, and the order is the fixed one. The count is kept a cycle late, off
+the arbitration path, so one more frame end can pass before the place takes
+effect. A frame end then waits behind at most seven frame ends of the other
+lanes of its partition, and the head of a partition's queue behind at most
+sixteen of other partitions, besides those taken while it cannot be taken
+itself (while it waits for its link, an enqueue credit or room in the free
+queue). The order of the link writes is unchanged. Only a frame of more than
+64 bytes has links, and the top holds at most one link per lane, so runts add
+no link writes.
 
 Staging depth
 ~~~~~~~~~~~~~
