@@ -1474,10 +1474,68 @@ module swp_top_tb;
     send(f);
   endtask
 
+  // Back-to-back 8-byte frames on the runt ports, and 64-byte frames from the valid ports to the next port, each
+  // after 20 to 100 idle cycles. Every runt stores a word, so its drop goes through the frame-end path like a
+  // commit, one every 8 cycles a lane, and twelve runt ports end more frames than the top takes. Runts may then be
+  // counted as overflow, but no 64-byte frame may be lost.
+  task automatic runt_case(input string what, input bit [15:0] runt_ports, input bit [15:0] valid_ports,
+                           input int frames);
+    bit [31:0] value;
+    int vl;
+    int dst;
+    int counted[PORTS];
+    int overflow[PORTS];
+    int received[PORTS];
+    note($sformatf("%s: runts beside %0d frames of 64 bytes a port", what, frames));
+    drain();
+    for (int p = 0; p < PORTS; p++)
+      if (valid_ports[p]) begin
+        dst = (p + 1) % PORTS;
+        route(p, 1 << dst, 0, 64 * frames, vl);
+        reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + IC_FRAMES), value);
+        counted[p] = value;
+        reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + IC_OVERFLOW), value);
+        overflow[p] = value;
+        received[dst] = tx_frames_seen[dst];
+      end
+    model.overflow_window = 1;
+    sync_clk();
+    for (int p = 0; p < PORTS; p++)
+      if (runt_ports[p])
+        for (int i = 0; i < 16 * frames; i++)
+          drop_case(p, 'h24, 8, 0, -1, 0);
+      else if (valid_ports[p])
+        for (int i = 0; i < frames; i++)
+          send_route(p, 1 << ((p + 1) % PORTS), 64, 0, $urandom_range(100, 20));
+    wait_rx_idle();
+    wait_cycles(200);
+    model.overflow_window = 0;
+    model.overflow_until = cycle;
+    drain();
+
+    for (int p = 0; p < PORTS; p++)
+      if (valid_ports[p]) begin
+        dst = (p + 1) % PORTS;
+        reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + IC_FRAMES), value);
+        counted[p] = (value - counted[p]) & 16'hFFFF;
+        reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + IC_OVERFLOW), value);
+        overflow[p] = (value - overflow[p]) & 16'hFFFF;
+        received[dst] = tx_frames_seen[dst] - received[dst];
+        note($sformatf("port %0d: %0d frames committed, %0d overflow, %0d sent by port %0d", p, counted[p],
+                       overflow[p], received[dst], dst));
+        if (counted[p] != frames || overflow[p] != 0 || received[dst] != frames)
+          fail($sformatf("%s: port %0d committed %0d of its %0d frames and lost %0d to overflow, port %0d sent %0d",
+                         what, p, counted[p], frames, overflow[p], dst, received[dst]));
+      end
+  endtask
+
   // Every drop class with its counter
   task automatic test_drops();
     swp_frame f;
     int vl;
+    int runt_frames;
+    if (!$value$plusargs("runt_frames=%d", runt_frames))
+      runt_frames = 20;
     power_up();
     note("programming drop cases");
     for (int q = 0; q < PARTS; q++) begin
@@ -1582,6 +1640,9 @@ module swp_top_tb;
     wait_rx_idle();
     reg_write(part_addr(1, Q_CONST), CONST_RESET);
     model.const_field[1] = CONST_RESET;
+
+    runt_case("runts on the twelve ports of partitions 0 to 2", 16'h7777, 16'h8888, runt_frames);
+    runt_case("runts on lanes 0 to 2 of every partition", 16'h0FFF, 16'hF000, runt_frames);
 
     // Each copy past the 64 queued is counted, so every queue_full counter passes 512 and shows its upper bits
     note("all-port frames into the full queues of all 16 stalled ports");
