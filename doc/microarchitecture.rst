@@ -176,9 +176,11 @@ stops at an overflow, and at the hard stop before the partial word, so a
 frame that reaches its 1,519th byte writes 189 whole words. A frame of 1 to 8
 bytes stores one word, unless it meets an overflow, and sends a frame end.
 None of these writes is seen at the top's ports. Of the lanes that are ready
-in one cycle the lowest sends first. The top takes one frame end a
-cycle, from the lowest partition whose head is eligible, and writes waiting
-links lowest index ``4 * q + l`` first. A frame end waits at the top only for
+in one cycle the lowest sends first, unless a lane has been passed over three
+times. The top takes one frame end a cycle, from the lowest partition whose
+head is eligible unless a head has been passed over twelve times, and writes
+waiting links lowest index ``4 * q + l`` first. The specification derives both
+counts under Commit order. A frame end waits at the top only for
 a queued link that names its last cell, never for the links of other lanes.
 
 Cell links for the egress (``lk_``), at most one outstanding per lane:
