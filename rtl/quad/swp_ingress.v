@@ -106,6 +106,7 @@ module swp_ingress #(
     wire [3:0]   fin_prio;
     wire [11:0]  fin_class;
     wire [3:0]   fin_grant;
+    wire [3:0]   frame_done;
 
     wire [3:0]   lost_frame;
     wire [15:0]  stage_count;
@@ -171,6 +172,7 @@ module swp_ingress #(
                 .fin_prio      (fin_prio[lane]),
                 .fin_class     (fin_class[3*lane +: 3]),
                 .fin_grant     (fin_grant[lane]),
+                .frame_done    (frame_done[lane]),
                 .lost_frame    (lost_frame[lane]),
                 .stage_count   (stage_count[4*lane +: 4])
             );
@@ -302,7 +304,7 @@ module swp_ingress #(
         .reg_rdata    (reg_rdata),
         .init_done    (init_done),
         .const_field  (const_field),
-        .fin_grant    (fin_grant),
+        .fin_grant    (frame_done),
         .fin_class    (fin_class),
         .lost_frame   (lost_frame),
         .stage_count  (stage_count),

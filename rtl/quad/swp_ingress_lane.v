@@ -57,6 +57,7 @@ module swp_ingress_lane #(
     output wire        fin_prio,
     output wire [2:0]  fin_class,
     input  wire        fin_grant,
+    output wire        frame_done,
 
     output wire        lost_frame,
     output wire [3:0]  stage_count
@@ -222,7 +223,8 @@ module swp_ingress_lane #(
     wire no_record   = first_word & records_full;
 
     wire fifo_empty  = count_q == 4'd0;
-    wire pop         = word_grant & ~fifo_empty;
+    wire discard;
+    wire pop         = (word_grant & ~fifo_empty) | discard;
     wire bypass      = word_grant & fifo_empty;
     wire full        = count_q == FULL_COUNT;
 
@@ -281,9 +283,12 @@ module swp_ingress_lane #(
     wire [3*SLOTS-1:0]        stage_word;
     wire [SLOTS-1:0]          stage_first;
     wire [SLOTS-1:0]          stage_tag;
+    wire [SLOTS-1:0]          stage_record;
     reg  [STAGE_DEPTH-1:0]    stage_tag_q;
+    reg  [STAGE_DEPTH-1:0]    stage_record_q;
 
-    assign stage_tag[STAGE_DEPTH-1:0] = stage_tag_q;
+    assign stage_tag[STAGE_DEPTH-1:0]    = stage_tag_q;
+    assign stage_record[STAGE_DEPTH-1:0] = stage_record_q;
 
     wire [PTR_W-1:0] rd_ptr_next = (rd_ptr_q == LAST_PTR) ? {PTR_W{1'b0}} : rd_ptr_q + 1'b1;
     wire [PTR_W-1:0] wr_ptr_next = (wr_ptr_q == LAST_PTR) ? {PTR_W{1'b0}} : wr_ptr_q + 1'b1;
@@ -326,6 +331,7 @@ module swp_ingress_lane #(
             assign stage_word[3*entry +: 3]   = 3'd0;
             assign stage_first[entry]         = 1'b0;
             assign stage_tag[entry]           = 1'b0;
+            assign stage_record[entry]        = 1'b0;
         end
     endgenerate
 
@@ -334,6 +340,7 @@ module swp_ingress_lane #(
     reg [8:0] chain_first_q;
     reg [8:0] chain_last_q;
     reg [4:0] chain_cells_q;
+    reg       chain_none_q;
 
     reg        head_opens_q;
 
@@ -346,7 +353,7 @@ module swp_ingress_lane #(
     wire       out_ready  = ~out_opens | (spare_ok & (out_first | link_clear));
     wire       take_cell  = word_grant & out_opens;
 
-    assign word_valid = out_ready & (~fifo_empty | (word_done & ~no_record));
+    assign word_valid = ~discard & out_ready & (~fifo_empty | (word_done & ~no_record));
     assign word_data  = fifo_empty ? assembled : stage_data[64*rd_ptr_q +: 64];
     assign word_cell  = out_cell;
     assign word_index = out_word;
@@ -364,6 +371,17 @@ module swp_ingress_lane #(
             chain_first_q <= chain_first_now;
             chain_last_q  <= chain_last_now;
             chain_cells_q <= chain_cells_now;
+        end
+    end
+
+    // mark a frame whose first word left unwritten, as it has no chain
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chain_none_q <= 1'b0;
+        end else if (discard & stage_first[rd_ptr_q]) begin
+            chain_none_q <= 1'b1;
+        end else if (word_grant & out_first) begin
+            chain_none_q <= 1'b0;
         end
     end
 
@@ -460,6 +478,7 @@ module swp_ingress_lane #(
     wire [31:0] rec_mask;
     wire [1:0]  rec_prio;
     wire [1:0]  rec_copying;
+    wire [1:0]  rec_empty;
 
     assign records_full = rec_valid[0] & rec_valid[1];
 
@@ -489,11 +508,12 @@ module swp_ingress_lane #(
             reg [4:0]  size_q;
             reg [15:0] mask_q;
             reg        prio_q;
+            reg        empty_q;
 
             wire here_create = create & (tail_q == record);
             wire here_result = result_valid & (check_entry_q == record);
             wire here_snap   = snap_old & (snap_target == record);
-            wire here_fin    = fin_grant & (head_q == record);
+            wire here_fin    = frame_done & (head_q == record);
             reg  here_chain;
 
             // The chain is copied a cycle after the last word leaves, from
@@ -568,10 +588,12 @@ module swp_ingress_lane #(
                     first_q <= 9'd0;
                     last_q  <= 9'd0;
                     size_q  <= 5'd0;
+                    empty_q <= 1'b0;
                 end else begin
                     first_q <= chain_first_q;
                     last_q  <= chain_last_q;
                     size_q  <= chain_cells_q;
+                    empty_q <= chain_none_q;
                 end
             end
 
@@ -605,6 +627,7 @@ module swp_ingress_lane #(
             assign rec_mask[16*record +: 16] = mask_q;
             assign rec_prio[record]          = prio_q;
             assign rec_copying[record]       = here_chain;
+            assign rec_empty[record]         = empty_q;
         end
     endgenerate
 
@@ -637,10 +660,17 @@ module swp_ingress_lane #(
     wire [3:0] head_wait    = rec_wait[4*head_q +: 4] & ~credit_now;
     wire       head_written = rec_sent[head_q] & ~rec_copying[head_q] & (head_wait == 4'd0);
 
-    // Link writes of the chain leave before its end is reported.
+    // Link writes of the chain leave before its end is reported. A dropped
+    // frame with no written word has no chain, so it is counted here and
+    // never sent to the top.
+    wire head_ends  = rec_valid[head_q] & head_done & head_written;
+    wire head_empty = rec_empty[head_q];
+    wire retire     = head_ends & head_empty;
+
     assign fin_drop   = result_here ? ~result_commit : rec_drop[head_q];
     assign fin_commit = ~fin_drop;
-    assign fin_ready  = rec_valid[head_q] & head_done & head_written & ~cell_link_q & (fin_drop | spare_desc_valid_q);
+    assign fin_ready  = head_ends & ~head_empty & ~cell_link_q & (fin_drop | spare_desc_valid_q);
+    assign frame_done = fin_grant | retire;
     assign fin_desc   = spare_desc_q;
     assign fin_first  = rec_first[9*head_q +: 9];
     assign fin_last   = rec_last[9*head_q +: 9];
@@ -656,12 +686,42 @@ module swp_ingress_lane #(
             head_q <= 1'b0;
             tail_q <= 1'b0;
         end else begin
-            head_q <= head_q ^ fin_grant;
+            head_q <= head_q ^ frame_done;
             tail_q <= tail_q ^ create;
         end
     end
 
     assign lost_frame = end_beat & ~words_now;
+
+    // Staged words of a dropped frame leave unwritten, one a cycle, so that
+    // a drop never waits for a cell. The frame still being received is
+    // dropped once it stops storing. A first word is written all the same
+    // unless the frame overflowed, so that every other drop reaches the top
+    // with a chain.
+    wire [1:0] rec_dropped;
+    wire [1:0] rec_overflowed;
+
+    assign rec_dropped[0]    = rec_valid[0] & rec_decided[0] & rec_drop[0];
+    assign rec_dropped[1]    = rec_valid[1] & rec_decided[1] & rec_drop[1];
+    assign rec_overflowed[0] = rec_dropped[0] & (rec_class[2:0] == CLASS_OVERFLOW);
+    assign rec_overflowed[1] = rec_dropped[1] & (rec_class[5:3] == CLASS_OVERFLOW);
+
+    wire head_record     = stage_record[rd_ptr_q];
+    wire head_first      = stage_first[rd_ptr_q];
+    wire input_frame     = in_frame_q & words_q & (head_record == tail_q);
+    wire head_dropped    = rec_dropped[head_record] | (input_frame & (overflow_q | hard_q));
+    wire head_overflowed = rec_overflowed[head_record] | (input_frame & overflow_q);
+
+    assign discard = ~fifo_empty & (head_first ? head_overflowed : head_dropped);
+
+    // record of each staged word
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_record_q <= {STAGE_DEPTH{1'b0}};
+        end else if (push) begin
+            stage_record_q[wr_ptr_q] <= tail_q;
+        end
+    end
 
     // spare requests
     reg [1:0] cell_owed_q;
