@@ -161,10 +161,14 @@ Port                      Dir    Meaning
 ========================  =====  ============================================
 
 A lane sends ``bm_fin_valid`` only after the write credit of the frame's last
-stored word has come back, so no freed cell still has a write in flight. A
-frame with no stored word sends no ``bm_fin_valid``. Of the lanes that are
-ready in one cycle the lowest sends first. The top takes one frame end a
-cycle, from the lowest partition whose head is eligible, and writes waiting
+written word has come back, so no freed cell still has a write in flight.
+Once a frame is dropped, its staged words leave the staging FIFO unwritten,
+one a cycle, so that an overflowed frame never waits for a cell. A frame
+dropped for another reason still writes its first word if that word is
+staged, so that it reaches the top with a chain. A frame that wrote no word
+sends no ``bm_fin_valid`` and is counted as ``overflow`` in its lane. Of the
+lanes that are ready in one cycle the lowest sends first. The top takes one
+frame end a cycle, from the lowest partition whose head is eligible, and writes waiting
 links lowest index ``4 * q + l`` first. A frame end waits at the top only for
 a queued link that names its last cell, never for the links of other lanes.
 

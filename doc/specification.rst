@@ -34,8 +34,9 @@ The switch stores and forwards. You can follow one frame through it.
    Word ``w`` of a frame from port ``p`` is stored in bank ``(w + p) mod 8``
    at the address of its cell.
 4. At the last byte the policer reads the VL entry and decides. A frame is
-   committed, or its cells freed after a drop, only once its last word has
-   been written.
+   committed only once its last word has been written. A dropped frame
+   stops writing its staged words, and its cells are freed once the words
+   it did write are complete.
 5. The top takes one commit a cycle, sets the frame's reference count to the
    number of ports in the mask, writes the descriptor and broadcasts the
    enqueue to all four partitions.
