@@ -348,6 +348,11 @@ module swp_ingress_tb #(
     int commits = 0;
     int drops   = 0;
 
+    logic [3:0] lane_retire;
+    for (genvar lane = 0; lane < 4; lane++) begin : g_retire
+        assign lane_retire[lane] = dut.g_lane[lane].u_lane.retire;
+    end
+
     always @(posedge clk) begin
         if (bm_fin_valid) begin
             int lane;
@@ -406,6 +411,27 @@ module swp_ingress_tb #(
                 cell_owner[chain[i]] = -1;
                 link_of[chain[i]]    = -1;
                 free_cells.push_back(chain[i]);
+            end
+        end
+
+        // A dropped frame that wrote no word ends in its lane, after the
+        // frame ends offered before it.
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane_retire[lane]) begin
+                int id;
+                id = -1;
+                while (lane_ids[lane].size() != 0 && id < 0) begin
+                    id = lane_ids[lane].pop_front();
+                    if (f_nofin[id]) id = -1;
+                end
+                if (id < 0) begin
+                    fail($sformatf("frame ended in lane %0d with no frame expected", lane));
+                end else begin
+                    f_fin[id]  = cycle;
+                    f_drop[id] = 1;
+                    if (f_expect[id] == 0) fail($sformatf("frame %0d dropped in its lane, expected a commit", id));
+                    drops++;
+                end
             end
         end
     end
@@ -690,8 +716,11 @@ module swp_ingress_tb #(
         credit_hold = 1;
         queue_frame(build(3, 10, 200, 5));
         repeat (150) @(posedge clk);
-        id = build(3, 10, 64, 5);
-        f_nofin[id] = 1;
+
+        // The overflowed frame's staged words leave unwritten, so this frame
+        // finds the FIFO empty and overflows only if its eight words do not fit.
+        if (STAGE_DEPTH >= 8) id = build(3, 10, 64, 0, 16'h00F0, 1'b1);
+        else id = build(3, 10, 64, 5);
         queue_frame(id, 2);
         repeat (90) @(posedge clk);
         credit_hold = 0;
@@ -712,6 +741,36 @@ module swp_ingress_tb #(
         cell_hold = 0;
         drain();
         check_counters();
+
+        // Each lane's first frame overflows with two cells written and its
+        // second with none. Both must end while the cells are still held.
+        $display("no cell granted while two long frames arrive on every lane");
+        begin
+            int held_ids [$];
+            int last_end;
+            cell_hold = 1;
+            for (int lane = 0; lane < 4; lane++) begin
+                for (int i = 0; i < 2; i++) begin
+                    id = build(lane, 10, 1518, 5);
+                    held_ids.push_back(id);
+                    queue_frame(id, 5 * lane + 40 * i);
+                end
+            end
+            while (beats[0].size() + beats[1].size() + beats[2].size() + beats[3].size() != 0) @(posedge clk);
+            last_end = cycle;
+            repeat (100) @(posedge clk);
+            foreach (held_ids[i]) begin
+                if (f_fin[held_ids[i]] < 0)
+                    fail($sformatf("frame %0d of lane %0d not ended %0d cycles after the last byte", held_ids[i],
+                                   f_lane[held_ids[i]], cycle - last_end));
+                else
+                    $display("  frame %0d of lane %0d ended %0d cycles after its last byte", held_ids[i],
+                             f_lane[held_ids[i]], f_fin[held_ids[i]] - f_end[held_ids[i]]);
+            end
+            cell_hold = 0;
+            drain();
+            check_counters();
+        end
 
         $display("two lanes on one VL, offsets -3 to +3");
         for (int offset = -3; offset <= 3; offset++) begin
