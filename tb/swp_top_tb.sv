@@ -1602,6 +1602,8 @@ module swp_top_tb;
     check_counters();
     check_free();
 
+    starved_cells_case();
+
     note("a VL drop on every port, then every counter cleared by a write");
     for (int p = 0; p < PORTS; p++)
       drop_case(p, 512, 80);
@@ -1625,6 +1627,79 @@ module swp_top_tb;
                      $sformatf("port %0d ingress counter %s after a write", p, ic_name(c)));
         end
     end
+  endtask
+
+  // Read the frame and overflow counters of every port and add them up
+  task automatic count_ended(output int total);
+    bit [31:0] value;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + IC_FRAMES), value);
+      total += value;
+      reg_read(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + IC_OVERFLOW), value);
+      total += value;
+    end
+  endtask
+
+  // Four stalled ports keep two long frames each from the first round. In the second round the partly received
+  // frames of all sixteen lanes use up the free cells and overflow together. Every frame must still end within a
+  // bounded time of its last byte, and the running ports forward.
+  task automatic starved_cells_case();
+    int stalled[4] = '{1, 6, 11, 12};
+    int counted_start;
+    int counted;
+    int free_cells;
+    int last_byte;
+    int seen;
+    int vl;
+    note("four stalled ports, two rounds of 1518-byte frames into them from every port");
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), QUOTA_RESET);
+      model.quota[q] = QUOTA_RESET;
+    end
+    foreach (stalled[i])
+      tx_stall[stalled[i]] = 1;
+    count_ended(counted_start);
+    model.overflow_window = 1;
+    for (int i = 0; i < 2; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        int dst;
+        dst = stalled[(p + i) % 4];
+        if (dst == p)
+          dst = stalled[(p + i + 1) % 4];
+        send_route(p, 1 << dst, 1518, 0, (i == 0) ? p % 4 : 0);
+      end
+    wait_rx_idle();
+    last_byte = cycle;
+    model.overflow_window = 0;
+    model.overflow_until = cycle;
+
+    // Count until every frame has ended, with a bound far above the few hundred cycles it takes
+    counted = counted_start;
+    while (counted - counted_start < 2 * PORTS && cycle < last_byte + 3000)
+      count_ended(counted);
+    note($sformatf("%0d of %0d frames committed or counted as overflow by cycle %0d, %0d cycles after the last byte",
+                   counted - counted_start, 2 * PORTS, cycle, cycle - last_byte));
+    if (counted - counted_start != 2 * PORTS)
+      fail($sformatf("only %0d of %0d frames ended %0d cycles after the last byte", counted - counted_start, 2 * PORTS,
+                     cycle - last_byte));
+    reg_read(top_addr(TOP_FREE_CELLS), free_cells);
+    note($sformatf("%0d free cells with the four ports stalled", free_cells));
+
+    note("a 64-byte frame from port 0 to running port 2");
+    route(0, 1 << 2, 0, 64, vl);
+    seen = tx_frames_seen[2];
+    send(model.make_frame(0, vl, 64));
+    wait_rx_idle();
+    wait_cycles(200);
+    if (tx_frames_seen[2] == seen)
+      fail("a frame between two running ports was not delivered while other ports are stalled");
+
+    foreach (stalled[i])
+      tx_stall[stalled[i]] = 0;
+    drain();
+    check_counters();
+    check_free();
   endtask
 
   // All ports back to back from the same cycle, unicast to another partition
