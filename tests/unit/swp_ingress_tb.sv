@@ -718,8 +718,9 @@ module swp_ingress_tb #(
         repeat (150) @(posedge clk);
 
         // The overflowed frame's staged words leave unwritten, so this frame
-        // finds the FIFO empty and overflows only if its eight words do not fit.
-        if (STAGE_DEPTH >= 8) id = build(3, 10, 64, 0, 16'h00F0, 1'b1);
+        // finds the FIFO empty. The credits come back at its fifth word, so
+        // from a depth of 4 it is committed.
+        if (STAGE_DEPTH >= 4) id = build(3, 10, 64, 0, 16'h00F0, 1'b1);
         else id = build(3, 10, 64, 5);
         queue_frame(id, 2);
         repeat (90) @(posedge clk);
@@ -729,12 +730,15 @@ module swp_ingress_tb #(
 
         // With both spares taken and their requests waiting, the third
         // frame's eight words wait in the FIFO and the fourth overflows.
+        // Below a depth of 8 the third overflows instead and leaves the FIFO
+        // unwritten, so the fourth is stored and overflows in turn. At 8 the
+        // fourth finds the FIFO full and stores nothing.
         cell_hold = 1;
         queue_frame(build(0, 10, 64, 0, 16'h00F0, 1'b1));
         queue_frame(build(0, 10, 64, 0, 16'h00F0, 1'b1));
         queue_frame(build(0, 10, 64, (STAGE_DEPTH < 8) ? 5 : 0, 16'h00F0, 1'b1));
         id = build(0, 10, 64, 5);
-        f_nofin[id] = STAGE_DEPTH <= 8;
+        f_nofin[id] = STAGE_DEPTH == 8;
         queue_frame(id);
         repeat (250) @(posedge clk);
         if (cell_asked[0] != 2) fail($sformatf("lane 0 has %0d cell requests waiting, expected 2", cell_asked[0]));
