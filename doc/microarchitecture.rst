@@ -169,13 +169,16 @@ Port                        Dir    Meaning
 ==========================  =====  ============================================
 
 A lane sends ``bm_fin_valid`` only after the write credit of the frame's last
-stored word has come back, so no freed cell still has a write in flight. A
-frame with no stored word sends no ``bm_fin_valid``. A dropped frame writes
-every word that it stored and frees their cells with its frame end. Storing
-stops at an overflow, and at the hard stop before the partial word, so a
-frame that reaches its 1,519th byte writes 189 whole words. A frame of 1 to 8
-bytes stores one word, unless it meets an overflow, and sends a frame end.
-None of these writes is seen at the top's ports. Of the lanes that are ready
+written word has come back, so no freed cell still has a write in flight.
+Storing stops at an overflow, and at the hard stop before the partial word.
+Once a frame is dropped, its staged words leave the staging FIFO unwritten,
+one a cycle, so that a dropped frame never waits for a cell. A frame dropped
+for a reason other than overflow still writes its first word if that word is
+staged, so that it reaches the top with a chain. Which other words of a
+dropped frame are written is free, and none is seen at the top's ports. A
+frame that wrote no word sends no ``bm_fin_valid`` and is counted as
+``overflow`` in its lane. A frame of 1 to 8 bytes stores one word, unless it
+meets an overflow, and sends a frame end. Of the lanes that are ready
 in one cycle the lowest sends first, unless a lane has been passed over three
 times. The top takes one frame end a cycle, from the lowest partition whose
 head is eligible unless a head has been passed over twelve times, and writes
