@@ -79,6 +79,10 @@ set setup_margin 0.1
 set hold_margin 0.1
 set shift_hold_margin 0.05
 
+# Repair on the routed wires
+set eco_setup_margin 0.1
+set eco_slew_margin 20
+
 # Routing: Metal2 to Metal5, with room left on the lower layers, which the pins and the tracks' offset crowd
 set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}
