@@ -224,6 +224,8 @@ module swp_ingress_lane #(
 
     wire fifo_empty  = count_q == 4'd0;
     wire discard;
+    wire expire;
+    wire head_record;
     wire pop         = (word_grant & ~fifo_empty) | discard;
     wire bypass      = word_grant & fifo_empty;
     wire full        = count_q == FULL_COUNT;
@@ -514,6 +516,7 @@ module swp_ingress_lane #(
             wire here_result = result_valid & (check_entry_q == record);
             wire here_snap   = snap_old & (snap_target == record);
             wire here_fin    = frame_done & (head_q == record);
+            wire here_expire = expire & (head_record == record);
             reg  here_chain;
 
             // The chain is copied a cycle after the last word leaves, from
@@ -550,6 +553,10 @@ module swp_ingress_lane #(
                             decided_q <= 1'b1;
                             drop_q    <= ~result_commit;
                             class_q   <= result_commit ? CLASS_FRAMES : (result_length ? CLASS_LENGTH : CLASS_POLICER);
+                        end
+                        if (here_expire) begin
+                            drop_q  <= 1'b1;
+                            class_q <= CLASS_OVERFLOW;
                         end
                         if (here_snap) begin
                             sent_q <= 1'b1;
@@ -706,13 +713,35 @@ module swp_ingress_lane #(
     assign rec_overflowed[0] = rec_dropped[0] & (rec_class[2:0] == CLASS_OVERFLOW);
     assign rec_overflowed[1] = rec_dropped[1] & (rec_class[5:3] == CLASS_OVERFLOW);
 
-    wire head_record     = stage_record[rd_ptr_q];
+    assign head_record   = stage_record[rd_ptr_q];
     wire head_first      = stage_first[rd_ptr_q];
     wire input_frame     = in_frame_q & words_q & (head_record == tail_q);
     wire head_dropped    = rec_dropped[head_record] | (input_frame & (overflow_q | hard_q));
     wire head_overflowed = rec_overflowed[head_record] | (input_frame & overflow_q);
 
     assign discard = ~fifo_empty & (head_first ? head_overflowed : head_dropped);
+
+    // A decided frame whose head word has waited CELL_WAIT cycles for a
+    // spare cell is dropped as overflow, so that it leaves through the
+    // discard path above. A grant round with every lane asking takes about
+    // 35 cycles, so no frame is dropped while the free lists still grant.
+    localparam [7:0] CELL_WAIT = 8'd128;
+
+    reg [7:0] cell_wait_q;
+
+    wire head_decided = rec_valid[head_record] & rec_decided[head_record];
+    wire cell_starved = ~fifo_empty & head_opens_q & ~spare_ok & head_decided & ~discard;
+    assign expire     = cell_starved & (cell_wait_q == CELL_WAIT - 8'd1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cell_wait_q <= 8'd0;
+        end else if (cell_starved & ~expire) begin
+            cell_wait_q <= cell_wait_q + 8'd1;
+        end else begin
+            cell_wait_q <= 8'd0;
+        end
+    end
 
     // record of each staged word
     always @(posedge clk or negedge rst_n) begin
