@@ -46,7 +46,9 @@ ingress port:
      - Condition
    * - 1
      - ``overflow``
-     - no buffer or staging space when a byte had to be stored
+     - no buffer or staging space when a byte had to be stored, or no
+       buffer cell for a staged word within the bound of the specification
+       (Spare cells)
    * - 2
      - ``mac_error``
      - ``rx_tuser`` high on any byte of the frame

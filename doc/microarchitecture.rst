@@ -165,7 +165,9 @@ written word has come back, so no freed cell still has a write in flight.
 Once a frame is dropped, its staged words leave the staging FIFO unwritten,
 one a cycle, so that an overflowed frame never waits for a cell. A frame
 dropped for another reason still writes its first word if that word is
-staged, so that it reaches the top with a chain. A frame that wrote no word
+staged and gets a cell within the bound, so that it reaches the top with a
+chain. A frame whose staged word outwaits that bound is dropped as
+``overflow`` in the same way. A frame that wrote no word
 sends no ``bm_fin_valid`` and is counted as ``overflow`` in its lane. Of the
 lanes that are ready in one cycle the lowest sends first. The top takes one
 frame end a cycle, from the lowest partition whose head is eligible, and writes waiting

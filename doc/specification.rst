@@ -128,6 +128,14 @@ in the bench run ``line65``). Each lane therefore keeps two spare cells, so a
 grant has a whole frame's time to arrive. The lanes hold 32 of the 512 cells,
 and 480 are free when the switch is idle.
 
+A received frame cannot wait for a cell without limit, because partly stored
+frames can hold every free cell between them. Once a frame is decided, its
+head staged word may wait 128 cycles for a spare cell, after which the frame
+is dropped as overflow and its staged words leave unwritten. The bound lies
+well above the longest grant wait while the free lists can pop, which is the
+35 cycles above, or about twice that when only one list can pop, since that
+list pops at most every second cycle.
+
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
