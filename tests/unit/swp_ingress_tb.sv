@@ -776,6 +776,56 @@ module swp_ingress_tb #(
             check_counters();
         end
 
+        // Each lane's third frame is fully staged behind two frames that
+        // took the spares. Held for less than the cell bound it is stored.
+        // Held longer, it is dropped as overflow within the bound, and so is
+        // a frame with a bad CRC whose first word waits for a cell.
+        $display("a received frame waits for a cell no longer than the bound");
+        for (int hold = 0; hold < 2; hold++) begin
+            int waiting_ids [$];
+            int last_end;
+            int latest;
+            waiting_ids.delete();
+            cell_hold = 1;
+            for (int lane = 0; lane < 4; lane++) begin
+                queue_frame(build(lane, 10, 64, 0, 16'h00F0, 1'b1), 3 * lane);
+                queue_frame(build(lane, 10, 64, 0, 16'h00F0, 1'b1));
+                if (hold == 0) begin
+                    id = build(lane, 10, 64, (STAGE_DEPTH < 8) ? 5 : 0, 16'h00F0, 1'b1);
+                end else begin
+                    id = build(lane, 10, 64, 5);
+                    if (lane >= 2) f_bytes[id][20] ^= 8'h01;
+                end
+                waiting_ids.push_back(id);
+                queue_frame(id);
+            end
+            while (beats[0].size() + beats[1].size() + beats[2].size() + beats[3].size() != 0) @(posedge clk);
+            last_end = cycle;
+            repeat ((hold == 0) ? 100 : 200) @(posedge clk);
+            cell_hold = 0;
+            latest = 0;
+            foreach (waiting_ids[i]) begin
+                id = waiting_ids[i];
+                if (hold == 1 && f_fin[id] < 0) begin
+                    fail($sformatf("frame %0d of lane %0d waits for a cell %0d cycles after its last byte", id,
+                                   f_lane[id], cycle - f_end[id]));
+                end else if (f_fin[id] >= 0 && f_fin[id] - f_end[id] > latest) begin
+                    latest = f_fin[id] - f_end[id];
+                end
+            end
+            if (hold == 1 && latest > 0)
+                $display("  held 200 cycles: waiting frames dropped by %0d cycles after their last bytes", latest);
+            drain();
+            if (hold == 0) begin
+                foreach (waiting_ids[i]) begin
+                    id = waiting_ids[i];
+                    if (f_fin[id] - f_end[id] > latest) latest = f_fin[id] - f_end[id];
+                end
+                $display("  held 100 cycles: waiting frames ended by %0d cycles after their last bytes", latest);
+            end
+            check_counters();
+        end
+
         $display("two lanes on one VL, offsets -3 to +3");
         for (int offset = -3; offset <= 3; offset++) begin
             int first_id;
