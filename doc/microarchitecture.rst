@@ -174,9 +174,11 @@ Storing stops at an overflow, and at the hard stop before the partial word.
 Once a frame is dropped, its staged words leave the staging FIFO unwritten,
 one a cycle, so that a dropped frame never waits for a cell. A frame dropped
 for a reason other than overflow still writes its first word if that word is
-staged, so that it reaches the top with a chain. Which other words of a
-dropped frame are written is free, and none is seen at the top's ports. A
-frame that wrote no word sends no ``bm_fin_valid`` and is counted as
+staged and gets a cell within the bound of the specification's Spare cells
+section, so that it reaches the top with a chain. A frame whose staged word
+outwaits that bound is dropped as ``overflow`` in the same way. Which other
+words of a dropped frame are written is free, and none is seen at the top's
+ports. A frame that wrote no word sends no ``bm_fin_valid`` and is counted as
 ``overflow`` in its lane. A frame of 1 to 8 bytes stores one word, unless it
 meets an overflow, and sends a frame end. Of the lanes that are ready
 in one cycle the lowest sends first, unless a lane has been passed over three
