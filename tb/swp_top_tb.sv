@@ -1873,6 +1873,7 @@ module swp_top_tb;
     bank_turn_case();
     due_word_case();
     read_bound_case();
+    out_of_step_cases();
     line_rate_run(65, frames, 0);
     check_counters(0);
     check_free();
@@ -3350,6 +3351,84 @@ module swp_top_tb;
     timed_case("twelve frames beside bank 1's read bound", '{0, 1, 1, 4, 5, 7, 8, 9, 10, 13, 14, 15},
                '{4, 11, 5, 7, 13, 0, 4, 15, 15, 5, 6, 12}, '{120, 80, 104, 120, 120, 112, 112, 88, 88, 80, 128, 104},
                '{118, 106, 6, 6, 156, 29, 13, 173, 40, 126, 6, 30}, '{22, 26, 21, 27, 23, 25, 23, 23, 28, 23, 24, 24});
+  endtask
+
+  // Every port sends 65-byte frames back to back to one other port, with its first frame held back by its own gap,
+  // so that the ports' words meet the banks out of step. No frame may be lost. Frames of a port arrive 65 cycles
+  // apart and leave back to back, so the idle cycles that its receiver sees between them add up to the rise of the
+  // latency from one frame to the next. They are reported for the first and the second half of the frames, with the
+  // staging high-water marks, which are then cleared for the case that follows.
+  task automatic out_of_step_case(input string what, input int dst[PORTS], input int gap[PORTS], input int frames);
+    int vl[PORTS];
+    swp_frame sent[PORTS][$];
+    int lost;
+    int idle[2];
+    int worst;
+    string text;
+    note($sformatf("%s: %0d frames of 65 bytes a port, ports out of step", what, frames));
+    for (int p = 0; p < PORTS; p++)
+      route(p, 1 << dst[p], 0, frames * 65, vl[p]);
+    wait_cycles(10);
+    sync_clk();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < frames; i++) begin
+        swp_frame f;
+        f = model.make_frame(p, vl[p], 65);
+        if (i == 0)
+          f.gap_before = gap[p];
+        sent[p].push_back(f);
+        send(f);
+      end
+    drain();
+
+    // Count the lost frames and the idle cycles between frames that left
+    lost = 0;
+    idle = '{0, 0};
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      int port_lost;
+      int port_idle;
+      port_lost = 0;
+      port_idle = 0;
+      foreach (sent[p][i]) begin
+        if (!latency_of.exists(sent[p][i].id)) begin
+          port_lost++;
+        end
+        else if (i > 0 && latency_of.exists(sent[p][i - 1].id)) begin
+          port_idle += latency_of[sent[p][i].id] - latency_of[sent[p][i - 1].id];
+          idle[2 * i >= frames] += latency_of[sent[p][i].id] - latency_of[sent[p][i - 1].id];
+        end
+      end
+      lost += port_lost;
+      if (port_lost > 0)
+        text = {text, $sformatf(" port %0d to %0d lost %0d;", p, dst[p], port_lost)};
+      if (port_idle > 0)
+        text = {text, $sformatf(" port %0d to %0d idle %0d;", p, dst[p], port_idle)};
+    end
+    read_high_water(worst);
+    for (int p = 0; p < PORTS; p++)
+      reg_write(part_addr(p % PARTS, Q_INGRESS + 8 * (p / PARTS) + IC_HIGH_WATER), 0);
+    note($sformatf("%s: %0d frames lost, %0d and %0d idle cycles in the first and second half, staging up to %0d words:%s",
+                   what, lost, idle[0], idle[1], worst, text));
+    if (lost > 0)
+      fail($sformatf("%s: %0d frames of 65 bytes lost:%s", what, lost, text));
+  endtask
+
+  // The first two permutations start each port after its own idle time. The third puts port p 8 * (p mod 8) cycles
+  // behind port 0, so that all sixteen ports write one bank in the same 8-cycle window, and the next bank in the
+  // next window, for as long as they run.
+  task automatic out_of_step_cases();
+    int gap[PORTS];
+    int dst[PORTS];
+    out_of_step_case("first permutation", '{6, 2, 0, 7, 5, 4, 13, 8, 14, 10, 15, 9, 11, 1, 12, 3},
+                     '{48, 30, 4, 25, 40, 19, 52, 7, 1, 19, 12, 57, 31, 57, 38, 55}, 48);
+    out_of_step_case("second permutation", '{12, 10, 14, 11, 13, 8, 2, 1, 15, 4, 6, 7, 9, 0, 3, 5},
+                     '{57, 35, 23, 50, 49, 62, 43, 2, 11, 23, 39, 22, 50, 39, 56, 30}, 16);
+    for (int p = 0; p < PORTS; p++) begin
+      gap[p] = 8 * (p % 8) + p / 8;
+      dst[p] = (p + 5) % PORTS;
+    end
+    out_of_step_case("one bank a window", dst, gap, 24);
   endtask
 
   initial begin
