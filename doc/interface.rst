@@ -93,7 +93,7 @@ port holds ``QUOTA`` cells or more (``quota``). A copy that meets both is
 counted as ``queue_full``. Each copy counts ``ceil(length / 64)`` cells
 against its port from its enqueue until the egress lane has read its last
 word and released it. The release comes before the frame has been sent, so
-the released frames that the egress FIFO (``STAGE_DEPTH + 1`` words) still
+the released frames that the egress FIFO (``EGRESS_DEPTH`` words) still
 holds do not count, and a port whose MAC holds ``tx_tready`` low can keep
 them beyond ``QUOTA``.
 

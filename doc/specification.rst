@@ -255,26 +255,36 @@ no link writes.
 Staging depth
 ~~~~~~~~~~~~~
 
-``STAGE_DEPTH`` (2 to 10) sets how many words a lane can hold while its
-requests wait for a bank. The ingress staging FIFO holds ``STAGE_DEPTH``
-words and the egress FIFO ``STAGE_DEPTH + 1``. The worst case is all sixteen ports starting 64-byte frames in one cycle. The
-testbench reports the largest occupancy that this reaches.
+``STAGE_DEPTH`` (2 to 10) sets how many words an ingress lane can hold while
+its write requests wait for a bank, and ``EGRESS_DEPTH`` how many words the
+egress FIFO holds. The worst case for the ingress is all sixteen ports
+starting 64-byte frames in one cycle, and the testbench reports the largest
+occupancy that this reaches.
 
-``STAGE_DEPTH`` is 6. The partition synthesizes to 25,762 cells at 5,
-26,917 at 6 and 29,179 at 8. Depth 5 comes nearer the 26,000 planned, but an
-egress FIFO of 5 words cannot hold the 9 words of a 65-byte frame ahead of
-the next one, and the line rate with 65-byte frames falls to 91.43%
-(``line65``), so 6 is the nearest depth that keeps the switch working. The
-bench's largest staging occupancy at 6 is 1 word in ``workload``, 2 in
-``line65`` and 3 in ``mixed``.
+``STAGE_DEPTH`` is 8, as planned. When the ports' 65-byte frames start out of
+step, their words meet the banks in bursts and a write word can wait up to 18
+cycles for its bank. A write channel then carries little more than the 0.554
+words a cycle that its four lanes need, since each of its four slots is busy
+until its word is written and the credit is back. At a depth of 6 the
+staging FIFOs filled and frames were dropped as ``overflow``. The three
+cases of ``line65`` that start the ports out of step lose no frame at 8 and
+reach 7 words. The partition synthesizes to 27,944 cells at a depth of 6 and
+29,345 at 8, and its outline grows to 1.499 mm2.
 
-The egress FIFO needs the extra word for frames that follow each other. A
-9-word frame keeps its last two words in the FIFO until 9 cycles before its
-end. With 6 words the next frame's fourth word could only be requested then,
-and it takes 8 cycles to come back, so any wait on the read channel or at a
-bank left a gap. With 7 words it is requested 17 cycles before the end. The
-partition then synthesizes to 27,646 cells, against 26,882 with a 6-word
-egress FIFO from the same synthesis.
+The wait at the banks still moves each frame's commit, and so its start, and
+a port leaves a gap whenever that time reaches a new maximum. While a busy
+period of ports out of step builds up, the receivers therefore see idle
+cycles between frames (up to 42 cycles a port over 48 frames in the first
+case). The bench reports them.
+
+``EGRESS_DEPTH`` is 7. A 9-word frame keeps its last two words in the FIFO
+until 9 cycles before its end. With 6 words the next frame's fourth word
+could only be requested then, and it takes 8 cycles to come back, so any wait
+on the read channel or at a bank left a gap. With 7 words it is requested 17
+cycles before the end. An egress FIFO of 8 words changed the order of the
+reads at the banks, so that the contention cases of ``line65`` started frames
+up to 26 cycles after their last byte and the replay in ``mixed`` fell to
+99.96%.
 
 Latency
 -------

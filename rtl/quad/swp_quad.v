@@ -1,7 +1,8 @@
 // Switch partition
 
 module swp_quad #(
-    parameter STAGE_DEPTH = 6,
+    parameter STAGE_DEPTH = 8,
+    parameter EGRESS_DEPTH = 7,
     parameter SCAN_CHAINS = 12
 ) (
     input  wire                   clk,
@@ -260,11 +261,10 @@ module swp_quad #(
         .bist_fail        (ingress_bist_fail)
     );
 
-    // The egress FIFO holds one word more than the ingress staging, so that
-    // the fourth word of the next 65-byte frame can be requested before the
-    // last two words of the frame being sent have left.
+    // Seven egress words let the fourth word of the next 65-byte frame be
+    // requested before the last two words of the frame being sent have left.
     swp_egress #(
-        .STAGE_DEPTH (STAGE_DEPTH + 1)
+        .STAGE_DEPTH (EGRESS_DEPTH)
     ) u_egress (
         .clk           (clk),
         .rst_n         (func_rst_n),
