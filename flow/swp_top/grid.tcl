@@ -71,6 +71,26 @@ set strap_offset [expr {fmod($first_vdd - $core_x, $strap_pitch)}]
 puts [format "TopMetal1 straps %.2f um every %.2f um per rail, %.1f%% of the layer per rail, in line with the stripes" \
   $strap_width $strap_pitch [expr {100 * $strap_width / $strap_pitch}]]
 
+# Remove the row pieces that no strap of either rail crosses, such as a short end beside a macro row's halo, since
+# their rails would be cut off from the grid
+set removed 0
+foreach row [$block getRows] {
+  set west [um [[$row getBBox] xMin]]
+  set east [um [[$row getBBox] xMax]]
+  set crossed 1
+  foreach first [list $first_vdd [expr {$first_vdd + $strap_pitch / 2}]] {
+    set centre [expr {$first + ceil(($west + $strap_width / 2 - $first) / $strap_pitch) * $strap_pitch}]
+    if {$centre > $east - $strap_width / 2} {
+      set crossed 0
+    }
+  }
+  if {!$crossed} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Row pieces that no strap pair crosses, removed: $removed"
+
 # Core grid: rails, TopMetal1 straps south, TopMetal2 straps east and west, offsets from the core's corner
 define_pdn_grid -name top -starts_with POWER
 add_pdn_stripe -layer Metal1 -width 0.44 -followpins

@@ -224,12 +224,16 @@ foreach {west east} $edges {
 }
 
 # Keep the routing gaps of both rows free of cells. Row B's gaps hold no logic either, and rails there drew via
-# stacks to the TopMetal1 straps that clashed with the SRAM straps' vias beside them.
+# stacks to the TopMetal1 straps that clashed with the SRAM straps' vias beside them. The rows' ends at the die's
+# edges go too, since a strap crosses such a short end only by chance and its rails would be cut off.
 foreach name {row_a row_b} row [list $row_a $row_b] {
   lassign [band $name] low high
-  for {set i 0} {$i < [llength $row] - 1} {incr i} {
-    set west [um [[[lindex $row $i] getBBox] xMax]]
-    set east [um [[[lindex $row [expr {$i + 1}]] getBBox] xMin]]
+  set sides [list 0]
+  foreach macro $row {
+    lappend sides [um [[$macro getBBox] xMin]] [um [[$macro getBBox] xMax]]
+  }
+  lappend sides [um [[$block getDieArea] xMax]]
+  foreach {west east} $sides {
     keep_out $west $low $east $high
   }
 }
