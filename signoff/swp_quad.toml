@@ -102,55 +102,55 @@ workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
 sources.VDD = [
-    ["TopMetal1", 10.690, 1408.940],
-    ["TopMetal1", 53.450, 1408.940],
-    ["TopMetal1", 96.210, 1408.940],
-    ["TopMetal1", 138.970, 1408.940],
-    ["TopMetal1", 181.730, 1408.940],
-    ["TopMetal1", 224.490, 1408.940],
-    ["TopMetal1", 267.250, 1408.940],
-    ["TopMetal1", 310.010, 1408.940],
-    ["TopMetal1", 352.770, 1408.940],
-    ["TopMetal1", 395.530, 1408.940],
-    ["TopMetal1", 438.290, 1408.940],
-    ["TopMetal1", 481.050, 1408.940],
-    ["TopMetal1", 523.810, 1408.940],
-    ["TopMetal1", 566.570, 1408.940],
-    ["TopMetal1", 609.330, 1408.940],
-    ["TopMetal1", 652.090, 1408.940],
-    ["TopMetal1", 694.850, 1408.940],
-    ["TopMetal1", 737.610, 1408.940],
-    ["TopMetal1", 780.370, 1408.940],
-    ["TopMetal1", 823.130, 1408.940],
-    ["TopMetal1", 865.890, 1408.940],
-    ["TopMetal1", 908.650, 1408.940],
-    ["TopMetal1", 951.410, 1408.940],
-    ["TopMetal1", 994.170, 1408.940],
+    ["TopMetal1", 10.995, 1446.740],
+    ["TopMetal1", 54.975, 1446.740],
+    ["TopMetal1", 98.955, 1446.740],
+    ["TopMetal1", 142.935, 1446.740],
+    ["TopMetal1", 186.915, 1446.740],
+    ["TopMetal1", 230.895, 1446.740],
+    ["TopMetal1", 274.875, 1446.740],
+    ["TopMetal1", 318.855, 1446.740],
+    ["TopMetal1", 362.835, 1446.740],
+    ["TopMetal1", 406.815, 1446.740],
+    ["TopMetal1", 450.795, 1446.740],
+    ["TopMetal1", 494.775, 1446.740],
+    ["TopMetal1", 538.755, 1446.740],
+    ["TopMetal1", 582.735, 1446.740],
+    ["TopMetal1", 626.715, 1446.740],
+    ["TopMetal1", 670.695, 1446.740],
+    ["TopMetal1", 714.675, 1446.740],
+    ["TopMetal1", 758.655, 1446.740],
+    ["TopMetal1", 802.635, 1446.740],
+    ["TopMetal1", 846.615, 1446.740],
+    ["TopMetal1", 890.595, 1446.740],
+    ["TopMetal1", 934.575, 1446.740],
+    ["TopMetal1", 978.555, 1446.740],
+    ["TopMetal1", 1022.535, 1446.740],
 ]
 sources.VSS = [
-    ["TopMetal1", 32.070, 1408.940],
-    ["TopMetal1", 74.830, 1408.940],
-    ["TopMetal1", 117.590, 1408.940],
-    ["TopMetal1", 160.350, 1408.940],
-    ["TopMetal1", 203.110, 1408.940],
-    ["TopMetal1", 245.870, 1408.940],
-    ["TopMetal1", 288.630, 1408.940],
-    ["TopMetal1", 331.390, 1408.940],
-    ["TopMetal1", 374.150, 1408.940],
-    ["TopMetal1", 416.910, 1408.940],
-    ["TopMetal1", 459.670, 1408.940],
-    ["TopMetal1", 502.430, 1408.940],
-    ["TopMetal1", 545.190, 1408.940],
-    ["TopMetal1", 587.950, 1408.940],
-    ["TopMetal1", 630.710, 1408.940],
-    ["TopMetal1", 673.470, 1408.940],
-    ["TopMetal1", 716.230, 1408.940],
-    ["TopMetal1", 758.990, 1408.940],
-    ["TopMetal1", 801.750, 1408.940],
-    ["TopMetal1", 844.510, 1408.940],
-    ["TopMetal1", 887.270, 1408.940],
-    ["TopMetal1", 930.030, 1408.940],
-    ["TopMetal1", 972.790, 1408.940],
+    ["TopMetal1", 32.985, 1446.740],
+    ["TopMetal1", 76.965, 1446.740],
+    ["TopMetal1", 120.945, 1446.740],
+    ["TopMetal1", 164.925, 1446.740],
+    ["TopMetal1", 208.905, 1446.740],
+    ["TopMetal1", 252.885, 1446.740],
+    ["TopMetal1", 296.865, 1446.740],
+    ["TopMetal1", 340.845, 1446.740],
+    ["TopMetal1", 384.825, 1446.740],
+    ["TopMetal1", 428.805, 1446.740],
+    ["TopMetal1", 472.785, 1446.740],
+    ["TopMetal1", 516.765, 1446.740],
+    ["TopMetal1", 560.745, 1446.740],
+    ["TopMetal1", 604.725, 1446.740],
+    ["TopMetal1", 648.705, 1446.740],
+    ["TopMetal1", 692.685, 1446.740],
+    ["TopMetal1", 736.665, 1446.740],
+    ["TopMetal1", 780.645, 1446.740],
+    ["TopMetal1", 824.625, 1446.740],
+    ["TopMetal1", 868.605, 1446.740],
+    ["TopMetal1", 912.585, 1446.740],
+    ["TopMetal1", 956.565, 1446.740],
+    ["TopMetal1", 1000.545, 1446.740],
 ]
 
 # The top's memories, which the bench's surrounding RTL instantiates

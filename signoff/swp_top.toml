@@ -111,5 +111,5 @@ reason = "lockup latches at the chains' ends and where a chain passes from clk t
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-sources.VDD = [["TopMetal2", 343.88, 2742.66], ["TopMetal2", 1031.64, 2742.66], ["TopMetal2", 1719.40, 2742.66], ["TopMetal2", 2407.16, 2742.66], ["TopMetal2", 3094.92, 2742.66], ["TopMetal2", 3782.68, 2742.66]]
-sources.VSS = [["TopMetal2", 343.88, 2772.66], ["TopMetal2", 1031.64, 2772.66], ["TopMetal2", 1719.40, 2772.66], ["TopMetal2", 2407.16, 2772.66], ["TopMetal2", 3094.92, 2772.66], ["TopMetal2", 3782.68, 2772.66]]
+sources.VDD = [["TopMetal2", 353.64, 2765.34], ["TopMetal2", 1060.92, 2765.34], ["TopMetal2", 1768.20, 2765.34], ["TopMetal2", 2475.48, 2765.34], ["TopMetal2", 3182.76, 2765.34], ["TopMetal2", 3890.04, 2765.34]]
+sources.VSS = [["TopMetal2", 353.64, 2795.34], ["TopMetal2", 1060.92, 2795.34], ["TopMetal2", 1768.20, 2795.34], ["TopMetal2", 2475.48, 2795.34], ["TopMetal2", 3182.76, 2795.34], ["TopMetal2", 3890.04, 2795.34]]
