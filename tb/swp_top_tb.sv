@@ -640,42 +640,6 @@ module swp_top_tb;
       fail($sformatf("register %h (%s) reads %h, expected %h", address, what, value & mask, expected & mask));
   endtask
 
-  // Partition commands on the top's register bus. The one-cycle request is steady at the falling edge of clk. The
-  // partitions keep their port names in every netlist, so the bench reads them there.
-  typedef struct {
-    int part;
-    bit we;
-    bit [11:0] address;
-    bit [31:0] data;
-  } bus_command_t;
-
-  bus_command_t bus_seen[$];
-  bit bus_watch = 0;
-
-  function automatic void bus_take(input int q, input logic req, input logic we, input logic [11:0] address,
-                                   input logic [31:0] data);
-    bus_command_t command;
-    if (req !== 1'b1)
-      return;
-    command.part = q;
-    command.we = we;
-    command.address = address;
-    command.data = data;
-    bus_seen.push_back(command);
-  endfunction
-
-  function automatic string access_kind(input bit we);
-    return we ? "write" : "read";
-  endfunction
-
-  always @(negedge clk)
-    if (bus_watch) begin
-      bus_take(0, dut.u_quad0.rb_req, dut.u_quad0.rb_we, dut.u_quad0.rb_addr, dut.u_quad0.rb_wdata);
-      bus_take(1, dut.u_quad1.rb_req, dut.u_quad1.rb_we, dut.u_quad1.rb_addr, dut.u_quad1.rb_wdata);
-      bus_take(2, dut.u_quad2.rb_req, dut.u_quad2.rb_we, dut.u_quad2.rb_addr, dut.u_quad2.rb_wdata);
-      bus_take(3, dut.u_quad3.rb_req, dut.u_quad3.rb_we, dut.u_quad3.rb_addr, dut.u_quad3.rb_wdata);
-    end
-
   // TAP master; the chip's retiming register samples tdo on the falling edge of tck
   logic tdo_retimed;
 
@@ -2867,13 +2831,17 @@ module swp_top_tb;
     check_free();
   endtask
 
-  // reg_rst_n at every phase of a partition write, from the rise of reg_req to after reg_ack. The partition must
-  // see the master's write once or not at all, and nothing else, and the entry must then hold the written value or
-  // the one before.
+  // reg_rst_n at every phase of a partition write, from the rise of reg_req to after reg_ack. The entry must then
+  // hold the written value or the one before, an acknowledged write must have been performed, and word 0 of
+  // partition 0, where a cleared held command would write, must keep its value. A stray read leaves no trace at the
+  // ports, so the crossing's unit bench watches the commands themselves.
   localparam int ENTRY_WORD = 4 * 500 + 1;
+  localparam bit [31:0] SENTINEL = 32'h0005_5A5A;
 
   task automatic reg_rst_command_case();
-    bit [31:0] prior[PARTS];
+    bit [31:0] prior;
+    bit [31:0] sentinel_prior;
+    bit [31:0] entry;
     bit [31:0] value;
     bit ok;
     int begin_cycle;
@@ -2881,28 +2849,26 @@ module swp_top_tb;
     real offset;
     int step;
     int performed_count;
-    int strays;
     begin_cycle = cycle;
     reg_read(top_addr(TOP_ID), value);
     span = (cycle - begin_cycle) * clk_period + 3.0 * reg_period;
-    for (int q = 0; q < PARTS; q++)
-      reg_read(part_addr(q, ENTRY_WORD), prior[q]);
+
+    // Mark word 0 of partition 0, where a cleared held address and write enable would write
+    reg_read(part_addr(0, 0), sentinel_prior);
+    reg_write(part_addr(0, 0), SENTINEL);
     note($sformatf("reg_rst_n at every phase of a write, in steps of 2.9 ns over %0.0f ns", span));
     step = 0;
     performed_count = 0;
-    strays = 0;
     offset = 0.7;
     while (offset < span) begin
       int q;
-      int performed;
       bit answered;
       bit [31:0] written;
       q = step % PARTS;
       written = 32'h400 + step;
+      reg_read(part_addr(q, ENTRY_WORD), prior);
 
       // Cut the write with reg_rst_n
-      bus_seen.delete();
-      bus_watch = 1;
       reg_start(1'b1, part_addr(q, ENTRY_WORD), written);
       while (reg_req !== 1'b1)
         @(negedge reg_clk);
@@ -2915,38 +2881,23 @@ module swp_top_tb;
       answered = ok;
       wait_cycles(40);
 
-      // Read the entry back, and judge every command up to that read
-      reg_read(part_addr(q, ENTRY_WORD), value);
-      bus_watch = 0;
-      performed = 0;
-      foreach (bus_seen[i]) begin
-        if (i == bus_seen.size() - 1 && !bus_seen[i].we && bus_seen[i].part == q &&
-            bus_seen[i].address == 12'(ENTRY_WORD))
-          continue;
-        if (bus_seen[i].part == q && bus_seen[i].we && bus_seen[i].address == 12'(ENTRY_WORD) &&
-            bus_seen[i].data === written)
-          performed++;
-        else begin
-          strays++;
-          fail($sformatf("reg_rst_n %0.1f ns after reg_req: partition %0d got a %s of %h (%h), the master wrote %h to %h of partition %0d",
-                         offset, bus_seen[i].part, access_kind(bus_seen[i].we), bus_seen[i].address,
-                         bus_seen[i].data, written, ENTRY_WORD[11:0], q));
-        end
-      end
-      if (performed > 1)
-        fail($sformatf("reg_rst_n %0.1f ns after reg_req: the write was performed %0d times", offset, performed));
-      if (answered && performed == 0)
+      // The entry holds the written value or the one before, and word 0 is untouched
+      reg_read(part_addr(q, ENTRY_WORD), entry);
+      if (entry !== written && entry !== prior)
+        fail($sformatf("reg_rst_n %0.1f ns after reg_req: the entry reads %h, neither the written %h nor the prior %h",
+                       offset, entry, written, prior));
+      if (answered && entry !== written)
         fail($sformatf("reg_rst_n %0.1f ns after reg_req: the write was acknowledged but not performed", offset));
-      if (value !== (performed > 0 ? written : prior[q]))
-        fail($sformatf("reg_rst_n %0.1f ns after reg_req: the entry reads %h, expected %h", offset, value,
-                       performed > 0 ? written : prior[q]));
-      if (performed > 0)
-        prior[q] = written;
-      performed_count += (performed > 0);
+      reg_read(part_addr(0, 0), value);
+      if (value !== SENTINEL)
+        fail($sformatf("reg_rst_n %0.1f ns after reg_req: word 0 of partition 0 reads %h, which nobody wrote",
+                       offset, value));
+      performed_count += (entry === written);
       step++;
       offset += 2.9;
     end
-    note($sformatf("%0d writes cut by reg_rst_n, %0d performed, %0d stray commands", step, performed_count, strays));
+    reg_write(part_addr(0, 0), sentinel_prior);
+    note($sformatf("%0d writes cut by reg_rst_n, %0d performed", step, performed_count));
   endtask
 
   // A read of the identification register whose answer is on its way to reg_clk when a BIST session takes the clk
