@@ -96,12 +96,12 @@ lies north of the VDD strap.
    * - TopMetal1
      - north-south straps in line with the partitions' supply stripes, which
        they meet at the partitions' north edge
-     - 4.27 um per rail at the partitions' stripe pitch, which the
+     - 4.39 um per rail at the partitions' stripe pitch, which the
        specification gives in section Power grid, 10% of the layer per rail
        (current build)
    * - TopMetal1
      - one extra VDD strap in each channel between partitions
-     - 1.95 to 1.96 um (current build)
+     - 2.19 um (current build)
    * - Metal5
      - straps over each SRAM's Metal4 supply pins
      - 3 um every 60 um
@@ -109,9 +109,9 @@ lies north of the VDD strap.
      - standard cell rails
      - 0.44 um
 
-On the current build the taps stand at x = 343.88, 1031.64, 1719.40,
-2407.16, 3094.92 and 3782.68 um, with VDD at y = 2742.66 um and VSS at
-y = 2772.66 um.
+On the current build the taps stand at x = 353.64, 1060.92, 1768.20,
+2475.48, 3182.76 and 3890.04 um, with VDD at y = 2765.34 um and VSS at
+y = 2795.34 um.
 
 Static IR drop
 ~~~~~~~~~~~~~~

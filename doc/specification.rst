@@ -542,10 +542,10 @@ with each flop counted at its scan twin's size.
      - 83.16
      - the 384 stream pins and their repeaters
    * - Partition row
-     - 1409.94
-     - four ``swp_quad`` abreast, 1006.08 um wide, 20.16 um channels
+     - 1447.74
+     - four ``swp_quad`` abreast, 1035.36 um wide, 20.16 um channels
    * - Crossbar strip
-     - 737.10
+     - 721.98
      - the crossbar's ports, returns and arbiters, banks 0 to 2's registers,
        the buffer manager, register bus, TAP and BIST controller
    * - Bank row A
@@ -562,8 +562,8 @@ with each flop counted at its scan twin's size.
      - 70
      - the two supply tap straps, 25 um wide each
 
-A partition is 1006.08 by 1409.94 um (1:1.40, 1.42 mm2). That puts its
-synthesized logic, 576,263 um2 of cells and 116,572 um2 more once its 8,031
+A partition is 1035.36 by 1447.74 um (1:1.40, 1.499 mm2). That puts its
+synthesized logic, 617,801 um2 of cells and 126,065 um2 more once its 8,685
 flops take their scan size, at 62% of the area beside its two macros
 (300,753 um2). The macros sit at its south edge with their pins facing
 north. Its 96 stream pins are on its south edge and about 470 other pins on
@@ -590,7 +590,7 @@ well over 100,000 tracks. The bank strip's floor of 80 um, which keeps
 room for both rows' halos and row B's pin wires, leaves its logic at about
 32%.
 
-The top's die is therefore 4126.56 by 2799.16 um, 11.55 mm2, against
+The top's die is therefore 4243.68 by 2821.84 um, 11.98 mm2, against
 the goal of 10 mm2 in the limits. Its parts measure as follows:
 
 .. list-table::
@@ -599,21 +599,21 @@ the goal of 10 mm2 in the limits. Its parts measure as follows:
    * - Part
      - Area (mm2)
    * - Four partitions
-     - 5.67
+     - 6.00
    * - Ten top macros
      - 1.38
-   * - Top logic at 60% (924,083 um2 with flops at scan size)
-     - 1.54
+   * - Top logic at 60% (937,181 um2 with flops at scan size)
+     - 1.56
    * - Corridor, channels, margins and north tap margin across the die
-     - 0.78
+     - 0.80
    * - Sum
-     - 9.38
+     - 9.74
 
-The four partitions and the top's macros alone take 7.06 mm2, so the 7 mm2
+The four partitions and the top's macros alone take 7.38 mm2, so the 7 mm2
 of the original estimate cannot hold at the measured cell areas: the
-partition synthesizes to 26,348 cells and the top to 40,138 (both without
+partition synthesizes to 28,155 cells and the top to 41,028 (both without
 buffers), against the 26,000 and 22,000 planned. The 10 mm2 goal leaves
-about 0.6 mm2 for everything that the macro rows and strips cannot pack.
+about 0.26 mm2 for everything that the macro rows and strips cannot pack.
 Five outlines that meet or nearly meet it were placed and routed globally,
 with the strips at 60%, the logic fenced by bank and channel, the banks
 mirrored to face one strip, the banks standing in columns, and the buffer
@@ -639,8 +639,8 @@ logic. Over the SRAMs the straps are 2 um wide every 15 um.
 
 The top's TopMetal1 straps continue the partitions' stripes. The partitions
 are placed at their width plus a 20 um channel, rounded up to whole sites
-(1026.24 um at the 1006.08 um outline), and the stripes repeat at a 24th of
-that pitch (42.76 um), so the straps that run south over the crossbar strip
+(1055.52 um at the 1035.36 um outline), and the stripes repeat at a 24th of
+that pitch (43.98 um), so the straps that run south over the crossbar strip
 stand in line with the stripes of all four copies. Each such strap is drawn down onto its
 stripe's pin at the partition's edge. The straps take 10% of TopMetal1 per
 rail. Each channel holds the VSS strap of that pattern and a narrower VDD
