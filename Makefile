@@ -159,6 +159,7 @@ check-quad-bad: $(QUAD_DIR)/3_place.odb scripts/check_quad.tcl tests/cases/swp_q
 	grep -q "^FAIL chains" $(QUAD_DIR)/check_bad.log
 	grep -q "^FAIL keep_outs" $(QUAD_DIR)/check_bad.log
 	grep -q "^FAIL outline_utilization" $(QUAD_DIR)/check_bad.log
+	grep -q "^FAIL grid_straps" $(QUAD_DIR)/check_bad.log
 	@echo "check-quad: failed on the damaged placement, as it must"
 
 # Top layout stages, kept with the top's floorplan, on the partition's views

@@ -392,6 +392,36 @@ set all_gates [llength [lmap inst [$block getInsts] {expr {[string match *slgcp*
 result [expr {$reached == $flops && $gates == $all_gates && $overloaded == 0 && $inverted_loads == 0}] scan_enable \
   "$reached of $flops scan flops and $gates of $all_gates clock gates on scan_en, $inverted_loads inverted, $overloaded nets over a fanout of $max_fanout"
 
+# Grid: Metal5 straps of each rail across the logic north of the upper macro, at most a strap pitch apart
+set logic_south [expr {$upper_north + $macro_halo}]
+set detail {}
+set straps_ok 1
+foreach net_name {VDD VSS} {
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal5"} {
+        continue
+      }
+      lassign [rect_um $sbox] west south east north
+      if {$east - $west >= ($core_east - $core_west) / 2 && $south >= $logic_south} {
+        lappend centres [expr {($south + $north) / 2}]
+      }
+    }
+  }
+  set widest 0.0
+  set previous $logic_south
+  foreach centre [concat [lsort -real -unique $centres] $core_north] {
+    set widest [expr {max($widest, $centre - $previous)}]
+    set previous $centre
+  }
+  if {[llength $centres] == 0 || $widest > $core_strap_pitch + $row_height} {
+    set straps_ok 0
+  }
+  lappend detail [format "%s %d straps, widest gap %.2f um" $net_name [llength $centres] $widest]
+}
+result $straps_ok grid_straps "[join $detail {, }] above the upper macro, at most [format %.2f [expr {$core_strap_pitch + $row_height}]] um"
+
 if {$failures} {
   puts "CHECK QUAD FAIL: $failures failed"
   exit 1

@@ -53,4 +53,18 @@ set die [$block getDieArea]
 $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(60.0 * $dbu)}] [$die yMax]]
 puts "damage: outline widened by 60 um"
 
+# Take the Metal5 straps off the logic, as a grid of rails and stripes alone would leave it
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "Metal5" && [$sbox xMax] - [$sbox xMin] > 500 * $dbu} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "damage: $removed Metal5 straps taken off"
+
 write_db $::env(BUILD_DIR)/check_bad.odb
