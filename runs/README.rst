@@ -246,3 +246,9 @@ compares against.
      - release 1.2: ``make signoff`` from a fresh clone of each, to its views' read-back; release runs on 5816ce0's build
      - partition PASS (whole and release); top OPEN on the outline goal alone (whole), release FAIL on that goal alone (30 checks pass, record included); views' read-back FAIL at the slow corner (``tx_tdata[0]`` setup 0.177 ns from sign-off's, 0.15 allowed); 6,872 s for 5816ce0
      - `release 1.2 <2026-12-25-release-1.2.rst>`__
+   * - 2026-12-26
+     - db2f0e9
+     - top
+     - mutant check's four survivors: each mutation by hand in a scratch copy, the twelve runs and a test-mode case inside a BIST session with every output traced
+     - 1, 9, 103 and 109 give the same port traces as the design in every run and stay argued; bench unchanged
+     - `top survivors <2026-12-26-top-survivors.rst>`__
