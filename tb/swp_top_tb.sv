@@ -1529,6 +1529,40 @@ module swp_top_tb;
       end
   endtask
 
+  // The first 64 bytes of the frame end in a valid FCS of their own, and the account holds the frame's length
+  // exactly. Only the last byte may start the policer check, so a second debit at byte 64 would drop the frame.
+  task automatic inner_fcs_case();
+    swp_frame f;
+    bit [31:0] crc;
+    bit [31:0] value;
+    int policed;
+    int seen;
+    note("a 160-byte frame with a valid FCS at byte 64, against an account of 160");
+    vl_write(0, 'h25, 1 << 3, 1518, 0, 0, 0, 160);
+    f = model.make_frame(0, 'h25, 160);
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 60; i++)
+      crc = crc32_byte(crc, f.data[i]);
+    crc = ~crc;
+    for (int i = 0; i < 4; i++)
+      f.data[60 + i] = crc[8 * i +: 8];
+    model.fix_fcs(f);
+    f.gap_before = 16;
+    reg_read(part_addr(0, Q_INGRESS + IC_POLICER), value);
+    policed = value;
+    seen = tx_frames_seen[3];
+    send(f);
+    wait_rx_idle();
+    for (int i = 0; i < 1000 && tx_frames_seen[3] == seen; i++)
+      wait_cycles(1);
+    reg_read(part_addr(0, Q_INGRESS + IC_POLICER), value);
+    note($sformatf("port 3 sent %0d frames, port 0 policed %0d", tx_frames_seen[3] - seen, value - policed));
+    if (tx_frames_seen[3] != seen + 1 || value != policed) begin
+      fail("the frame with an inner FCS was policed before its end");
+      finish_run();
+    end
+  endtask
+
   // Every drop class with its counter
   task automatic test_drops();
     swp_frame f;
@@ -1614,6 +1648,7 @@ module swp_top_tb;
     drop_case(10, 'h30, 64);
     drop_case(10, 'h24, 64);
     wait_rx_idle();
+    inner_fcs_case();
 
     note("more than 256 frames with an empty port mask");
     for (int i = 0; i < 19; i++)
@@ -1977,6 +2012,64 @@ module swp_top_tb;
 
     drain();
     check_counters();
+    check_free();
+
+    held_fin_case();
+  endtask
+
+  // Stalled ports hold every free descriptor and all but one usable free cell, as each free list keeps its last
+  // cell. Port 12 then ends a frame with its spare descriptor, which brings the lane the usable cell, and two more
+  // frames that take its two spare cells and wait for descriptors. The lane is then idle with no spare cell and
+  // both records waiting. Neither waiting frame has a word left to stage, so neither may be dropped.
+  task automatic held_fin_case();
+    int sources[$];
+    int src;
+    int dst;
+    bit [31:0] value;
+    int overflow;
+    note("ports 0 to 11 stalled and every free descriptor taken");
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), 500);
+      model.quota[q] = 500;
+    end
+    for (int d = 0; d < 12; d++)
+      tx_stall[d] = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (p != 12)
+        sources.push_back(p);
+
+    // Ten 1518-byte frames of 24 cells and seven of 128 bytes leave three cells, one of them usable
+    for (int i = 0; i < FREE_DESCS_IDLE; i++) begin
+      src = sources[i % sources.size()];
+      dst = i % 12;
+      if (dst == src)
+        dst = (dst + 1) % 12;
+      send_route(src, 1 << dst, (i < 10) ? 1518 : ((i < 17) ? 128 : 64));
+    end
+    wait_rx_idle();
+    wait_cycles(200);
+    reg_expect(top_addr(TOP_FREE_DESCS), 0, "free descriptors with the buffer held");
+    reg_expect(top_addr(TOP_FREE_CELLS), 3, "free cells with the buffer held");
+
+    note("port 12 ends three 64-byte frames to stalled port 11");
+    reg_read(part_addr(0, Q_INGRESS + 8 * 3 + IC_OVERFLOW), value);
+    overflow = value;
+    for (int i = 0; i < 3; i++)
+      send_route(12, 1 << 11, 64, 0, 16);
+    wait_rx_idle();
+    wait_cycles(400);
+    reg_expect(top_addr(TOP_FREE_CELLS), 2, "free cells with port 12's frames waiting");
+    reg_read(part_addr(0, Q_INGRESS + 8 * 3 + IC_OVERFLOW), value);
+    if (value != overflow) begin
+      fail($sformatf("port 12 counted %0d overflow while its frames waited for descriptors", value - overflow));
+      finish_run();
+    end
+
+    note("stalled ports released");
+    for (int d = 0; d < 12; d++)
+      tx_stall[d] = 0;
+    drain(20000);
+    check_counters(0);
     check_free();
   endtask
 
