@@ -44,8 +44,8 @@ Pins
      - six ``VDD`` and six ``VSS`` taps
      - see Supply
 
-On the current build the stream pins are 10.56 um apart, from x = 41.28 um
-(``rx_tdata[7]``) to x = 4085.76 um (``tx_tready[15]``). The control group's
+On the current build the stream pins are 10.56 um apart, from x = 99.84 um
+(``rx_tdata[7]``) to x = 4144.32 um (``tx_tready[15]``). The control group's
 pins stand from y = 2028.18 to 2219.28 um and the scan group's from
 y = 1816.08 to 2017.68 um. The pin placer orders the pins within each west group. Take
 their positions from the abstract LEF.
@@ -131,21 +131,21 @@ because the top feeds each partition at its north edge.
      - Measured worst drop at 1.0 times (current build)
    * - ``swp_top``
      - 0.9%
-     - 0.84% (10.03 mV)
+     - 0.83% (9.93 mV)
    * - ``swp_quad``
      - 0.7%
-     - 0.26% (3.12 mV)
+     - 0.29% (3.45 mV)
    * - Both
      - 1.6%
-     - 1.10%, the sum of the two rows above
+     - 1.12%, the sum of the two rows above
 
 What remains of the 2% once the measured drops are taken at 1.25 times
 can be spent between your supply and the taps, if your chip holds the
 core's cells to the same 2%. Adding the two levels' worst drops is
 pessimistic, since they do not fall on the same cell. The block's power in
-the BIST window at the typical corner is 281.0 mW on the current build,
-each partition counted with the 37.38 mW of its own run. Divided by 1.2 V it
-gives 234 mA per rail, which the rail's six taps share.
+the BIST window at the typical corner is 286.7 mW on the current build,
+each partition counted with the 38.09 mW of its own run. Divided by 1.2 V it
+gives 239 mA per rail, which the rail's six taps share.
 
 Clocks
 ------
@@ -165,15 +165,15 @@ variation.
    * - ``clk``
      - 8 ns, 40 ns in shift
      - the clock of the MAC block's stream registers
-     - 2.69 to 3.56 ns, 1.16 to 1.47 ns
+     - 2.55 to 3.45 ns, 1.09 to 1.41 ns
    * - ``reg_clk``
      - 20 ns, 40 ns in shift
      - the register master's clock, asynchronous to ``clk``
-     - 0.67 to 0.78 ns, 0.26 to 0.31 ns
+     - 0.75 to 0.86 ns, 0.29 to 0.34 ns
    * - ``tck``
      - 50 ns
      - the TCK pin, asynchronous to both
-     - 0.49 to 0.54 ns, 0.19 to 0.22 ns
+     - 0.56 to 0.62 ns, 0.26 to 0.29 ns
 
 The insertion delays are those of the flat timing run, from the clock pin
 to the registers of the top and the partitions. The port budgets count
@@ -311,7 +311,7 @@ To test the block:
 1. Load ``SCAN_MODE`` through the TAP and keep it as the current
    instruction for the whole test.
 2. Drive ``clk`` and ``reg_clk`` in phase at 25 MHz with ``scan_en``
-   high, and shift one chain length (871 cycles on the current build).
+   high, and shift one chain length (926 cycles on the current build).
 3. Lower ``scan_en`` and give the capture pulses, at up to 125 MHz on
    ``clk`` and 50 MHz on ``reg_clk``.
 
@@ -450,11 +450,10 @@ the flat timing run does.
 
 Each corner's Liberty view is written in a session with only that corner
 loaded, so the fast view carries the fast corner's delays. Read back in a
-chip around the block at the slow corner, with the chip's registers clocked
-at the block's reference latency spread by 5%, the views give ``tx_tdata[0]``
-0.177 ns less setup slack than the block's sign-off and ``rx_tdata[0]``
-0.106 ns more, and at the fast corner they agree within 0.08 ns (release 1.2,
-``make views-check``). At the output the views agree within 0.004 ns with the
-flow's own timing of the block, and the gap to sign-off was not traced
-(``runs/2026-12-25-release-1.2.rst``). Keep 0.11 ns of setup margin at the
-stream inputs when you time the chip from the views.
+chip around the block, with the chip's registers clocked at the block's
+reference latency spread by 5%, the views give slacks at ``rx_tdata[0]`` and
+``tx_tdata[0]`` within 0.13 ns of the block's sign-off at both corners
+(``make views-check`` on release 1.3). The views are optimistic by at most
+0.089 ns, in hold at ``rx_tdata[0]`` at the fast corner, and by 0.046 ns at
+the slow corner. Keep 0.1 ns of hold margin at the stream inputs when you
+time the chip from the views.

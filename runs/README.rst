@@ -252,3 +252,21 @@ compares against.
      - mutant check's four survivors: each mutation by hand in a scratch copy, the twelve runs and a test-mode case inside a BIST session with every output traced
      - 1, 9, 103 and 109 give the same port traces as the design in every run and stay argued; bench unchanged
      - `top survivors <2026-12-26-top-survivors.rst>`__
+   * - 2026-12-26
+     - f4943ea, db2f0e9
+     - both
+     - release 1.3's cases on release 1.2's RTL and on its own; staging depths 6/7, 7/8, 7/7 and 8/7 with the out-of-step cases; ``mixed`` over 31 periods and rounds on both releases
+     - every case fails on 1.2 and passes on 1.3 (the reset case only in the crossing's unit bench); 8/7 loses no frame with 7 words reached; ``mixed`` 20 of 31 on both
+     - `release 1.3 <2026-12-26-release-1.3.rst>`__
+   * - 2026-12-26
+     - db2f0e9, ce60891
+     - partition
+     - mutant check; two cases for survivors 92 and 99
+     - 28 of 30 and 17 of 20 on db2f0e9, 28 of 30 and 19 of 20 on ce60891; 12, 17 and 95 argued
+     - `release 1.3 <2026-12-26-release-1.3.rst>`__
+   * - 2026-12-26
+     - db2f0e9
+     - both
+     - release 1.3: ``make signoff`` from a fresh clone, whole and release runs
+     - 8,358 s; own checks pass; partition PASS (whole, 29 checks, and release, 30); top OPEN on the outline goal alone (29 checks pass); views read back within 0.13 ns at both corners
+     - `release 1.3 <2026-12-26-release-1.3.rst>`__

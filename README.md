@@ -19,105 +19,109 @@ are in `tools/README.rst`. The project needs the installed sign-off command
 
 ## Status
 
-Release 1.2 (tag `v1.2`, commit 5816ce0) changes the design for the first
-time since release 1.0. A bank keeps its count of reads served while a write
-asks until it serves the write, the partition spends a read credit in the
-cycle in which it returns, a following frame starts on three stored words with
-the fourth requested, and a write word that its bank refused twice goes ahead
-of other accesses. The partition's abstract gives each pin the antenna areas
-behind it, and the top bridges every partition input whose wire would rely on
-the diode beside the pin. The partition is signed off. The top is not: its
-outline misses the 10 mm2 goal of its limits, which stands in
-`signoff/pending` with the floorplan check's two strip items.
+Release 1.3 (tag `v1.3`, commit db2f0e9) mends six faults of release 1.2.
+An ingress lane drops a frame that cannot get a cell as overflow without
+waiting for one, and drops a received frame whose staged word has waited 128
+cycles for a cell the same way. The ingress staging holds 8 words, as
+planned, while the egress FIFO keeps its 7. A lane or partition that has been
+passed over by as many frame ends as there are other lanes goes first, so
+runts on some ports starve no other port. The policer starts a sweep read
+only after a cycle with no read. The register port's held command and answer
+and the BIST fail flags have no reset, so neither side's reset changes what
+the other side samples. The partition's grid has Metal5 straps across its
+logic. The partition is signed off. The top is not: its outline misses the
+10 mm2 goal of its limits, which stands in `signoff/pending` with the
+floorplan check's two strip items.
 
-- Partition, 1.42 mm2 at the specification's 62%: the
-  whole run with `--record` gave SIGNOFF PASS (29 checks) and the `--release`
-  run SIGNOFF PASS (30 checks).
-- Top, 11.55 mm2: the whole run with `--record` in the
+- Partition, 1035.36 x 1447.74 um (1.499 mm2) at the specification's 62%:
+  the whole run with `--record` gave SIGNOFF PASS (29 checks) and the
+  `--release` run SIGNOFF PASS (30 checks).
+- Top, 4243.68 x 2821.84 um (11.98 mm2): the whole run with `--record` in the
   fresh clone gave SIGNOFF OPEN with 29 checks passing and only the outline
-  goal open as listed, and the `--release` run SIGNOFF FAIL on that goal alone,
-  with 30 checks passing, the record among them.
-- Run `mixed` now ends by replaying the arrival times that a period of 8.02 ns
-  gives, at the bench's own 8.00 ns. Release 1.0.1 loses frames there and holds
-  97.08% of the line rate; release 1.2 holds 100% and loses none. Over the 31
-  periods and rounds of `runs/2026-12-25-mixed-jitter.rst`, release 1.0.1 passes
-  none and loses frames in every run, and release 1.2 passes 22 with no frame
-  lost (`runs/2026-12-25-release-1.2.rst`).
-- `make signoff THREADS=8` from a fresh clone of 5816ce0 into an empty
+  goal open as listed. No `--release` run was made at the top, since that goal
+  fails it.
+- `make signoff THREADS=8` from a fresh clone of db2f0e9 into an empty
   `build/`: both levels rebuilt, every own check and bad case passed, the
   partition's whole run gave SIGNOFF PASS and the top's SIGNOFF OPEN as above,
-  and the 28 views were written, in 6,872 s. The views' read-back then failed
-  at the slow corner (open, below), so make stopped there. Its bad cases, run
-  after it in the same clone, failed as they must. A clone of fe2629d ran
-  in 7,241 s to the same end with the same verdicts.
-- CI passed in 1,045 s on fe2629d, whose sources differ from this release's
-  in the two bench cases only; its time on the landing that records this
-  release is measured when it lands.
+  the 28 views were written and read back within the check's 0.15 ns at both
+  corners, and the views' bad cases failed as they must, in 8,358 s.
+- Each fault has a case that fails on release 1.2's RTL and passes on this
+  release, in the bench or a unit bench (`runs/2026-12-26-release-1.3.rst`).
+- CI passed in 882 s on f4943ea; `.ci/run` was not run locally on this
+  release, and its time here is measured when it lands.
 
-The figures below come from the fresh clone of 5816ce0 and sign-off's runs on
-its build, where they gave them. The commits after it change documents,
-pictures and records only.
+The figures below come from the fresh clone of db2f0e9 and sign-off's runs on
+its build, where they gave them. The commits after it add two bench cases
+that catch the partition's mutants 92 and 99, a check of the partition's
+Metal5 straps in `make check-quad`, documents and records; their own runs are
+named where they are cited.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 125 MHz | partition setup +0.446 ns, hold +0.059 ns; top setup +0.260 ns, hold +0.057 ns; flat timing across both levels passes in all four modes at both corners | sign-off, `make flat` |
-| Partition outline | 1:1.4 at 62%, 1.5 mm2 goal | 1:1.40, 1.42 mm2, 61.9% | sign-off goals, `make check-quad` |
-| Top outline | 10 mm2 goal, top logic at 60% | 11.55 mm2, crossbar strip at 28.8%, bank strip at 27.3%: open | sign-off goals, `make top-check-floorplan` |
-| Partition cells | 26,000 planned | 27,480 synthesized, 26,195 without buffers | synthesis |
-| Top cells | 22,000 planned | 43,110 synthesized, 40,594 without buffers | synthesis |
+| Clock, slow corner | 125 MHz | partition setup +0.315 ns, hold +0.047 ns; top setup +0.178 ns, hold +0.055 ns; flat timing across both levels passes in all four modes at both corners | sign-off, `make flat` |
+| Partition outline | 1:1.4 at 62%, 1.5 mm2 goal | 1:1.40, 1.499 mm2, 62.1% | sign-off goals, `make check-quad` |
+| Top outline | 10 mm2 goal, top logic at 60% | 11.98 mm2, crossbar strip at 28.8%, bank strip at 26.6%: open | sign-off goals, `make top-check-floorplan` |
+| Partition cells | 26,000 planned | 29,343 synthesized, 28,151 without buffers | synthesis, sign-off size |
+| Top cells | 22,000 planned | 43,428 synthesized, 41,012 without buffers | synthesis, sign-off size |
 | Line rate, 64-byte frames | 100% | 100.00% | bench run `workload` |
-| Line rate, 65-byte frames | 100% | 100.00% at 8.00 ns, the replay of 8.02 ns included; `mixed` at 100% in 22 of 31 periods and rounds, 99.78 to 99.96% in 9, no frame lost | `line65`, `mixed`, `runs/2026-12-25-release-1.2.rst` |
-| First byte after last byte | 24 cycles | 23 cycles | bench run `line65` |
+| Line rate, 65-byte frames | 100%, no frame lost | 100.00% at 8.00 ns with all ports starting together, the replay of 8.02 ns included; ports starting out of step lose no frame but leave idle cycles while the busy period builds up (open); `mixed` at 100% in 20 of 31 periods and rounds, 99.74 to 99.96% in 11, no frame lost, the same as release 1.2 in the same sweep | `line65`, `mixed`, `runs/2026-12-26-release-1.3.rst` |
+| First byte after last byte | 24 cycles | 23 cycles, 24 when the last byte meets a policer sweep | bench runs `line65`, `policer` |
 | BIST, 18 macros | 50,000 cycles | 36,157 cycles from BIST_START to done on the final netlist, all pass; a planted fault flags its macro alone | `make gate-final` |
-| Scan chains | at most 1,100 flops, within 2% | 12 per partition (669 or 670), 48 at the top (870 or 871) | `make chains-summary` |
-| Power, heavier workload (BIST) | measured | partition 37.38 mW; top 281.0 mW for the whole core | sign-off |
-| Static IR drop | 0.7% partition, 0.9% top | partition 0.26%; top 0.84% | sign-off |
-| Coverage, mutants | bars of the limits | partition lines 99.36%, branches 98.52%, mutants 93.3% and 90%; top lines 99.18%, branches 96.32%, mutants 93.3% and 90% | sign-off |
+| Scan chains | at most 1,100 flops, within 2% | 12 per partition (723 or 724), 48 at the top (925 or 926) | `make chains-summary` |
+| Power, heavier workload (BIST) | measured | partition 38.09 mW; top 286.7 mW for the whole core | sign-off |
+| Static IR drop | 0.7% partition, 0.9% top | partition 0.29%; top 0.83% | sign-off |
+| Coverage, mutants | bars of the limits | partition lines 99.31%, branches 98.57%, mutants 93.3% and 85%; top lines 99.16%, branches 96.43%, mutants 93.3% and 90% | sign-off |
 | Netlist runs from random starts | every run | 24 of 24 items at each level | sign-off gatesim |
-| DRC, router and kit deck | 0 | partition 0; top 0 with the kit's extra rules in the whole run, the partition as its signed-off block; LVS clean at both levels | sign-off |
+| DRC, router and kit deck | 0 | partition 0; top 0 with the kit's extra rules in the whole run (6,171 s of DRC), the partition as its signed-off block; LVS clean at both levels | sign-off |
 | Antennas | kit's rules | partition and top pass; the flow's check sees the partition pins' areas | sign-off, `make top-check-antennas` |
 
 Open: the top's outline, and with it the floorplan check's two items for the
-strips at 60% (`signoff/pending`). In run `mixed`, 9 of the 31 periods and
-rounds stay 1 to 4 idle cycles short of 100%, from last writes, commits and
-first reads that came later than in the frame before; a start on two words
-with a read priority reached 28 of 31 but left the third word of a following
-frame 21 cycles for its read, and a start that waits for old enough requests
-kept every frame whole but missed line rate at 8.00 ns
-(`runs/2026-12-25-mixed-safe-start.rst`). The design review's start rule
-finding stands open: a following frame whose fourth word was requested less
-than 12 cycles before its start is cut, and counted, if that read takes more
-than 21 cycles plus the request's age, and the crossbar bench reaches 33 with
-all four channels on one bank; no run at the top has met it
-(`doc/design_review.rst`). Four of the top's mutants survive, 0, 8, 103 and
-108, whose written arguments that no port sees them are not proved; the
-equivalence checker found mutant 8 at the cell-link macro's write enable and
-gave no answer on 108 (`runs/2026-12-25-top-mutants-bank-rules.rst`). The
-bank arbitration's mutants 5, 100 and 104 are caught by two `line65` cases
-that pin latencies measured on this RTL, as does the case for the arbiter's
-turn (`runs/2026-12-25-top-mutants-104.rst`). The views' read-back fails at
-the slow corner: the top's view gives `tx_tdata[0]` 0.177 ns less setup slack
-than sign-off, against the check's 0.15 ns, and the cause is traced only in
-part (`runs/2026-12-25-release-1.2.rst`). The twelve bench runs took 45.6 s on an idle machine
-from `tb/run.sh`'s build, and 39.2 and 40.1 s in sign-off's bench checks of
-the clone's whole runs, against the 40 s aim; the time follows their 410,000
-cycles. The flow's antenna
-check puts the partition's gate areas on the pin's layer and so charges the
-partition's own Metal4 behind a pin to it, which is stricter than sign-off.
-DRC does not check density, which the block leaves to the chip, and the top's
-equivalence job keeps the equivalence checker's control rule off
-(`tools/README.rst`).
+strips at 60% (`signoff/pending`). When the ports' 65-byte frames start out
+of step, no frame is lost, but the receivers see idle cycles between frames
+while the busy period builds up (424 over the 48 frames a port of the first
+such case in `line65`), because the wait of the last word's write at its bank
+still moves each frame's commit; a registered choice of each write channel's
+offer cut them to 40 but cost 4,535 cells and 3.7 ns at the crossbar. In run
+`mixed`, 11 of 31 periods and rounds stay 1 to 6 idle cycles short of 100%,
+the same runs as on release 1.2, from last writes, commits and first reads
+that came later than in the frame before (`runs/2026-12-25-mixed-jitter.rst`).
+The design review's start rule finding stands open: a following frame whose
+fourth word was requested less than 12 cycles before its start is cut, and
+counted, if that read takes more than 21 cycles plus the request's age, and
+the crossbar bench reaches 33 with all four channels on one bank; no run at
+the top has met it (`doc/design_review.rst`). A decided frame that waits 128
+cycles for a cell is dropped; the longest wait seen with cells to grant was
+64 cycles, in `mixed` while the buffer refilled from 4 free cells. Three of
+the partition's mutants (12, 17 and 95) and four of the top's (1, 9, 103 and
+109) survive, with written arguments that no port sees them, not proved
+(`runs/2026-12-26-release-1.3.rst`, `runs/2026-12-26-top-survivors.rst`).
+With `SCAN_MODE` selected through the TAP inside a BIST session, the ports
+open during the session and the cell-link macro sees functional enables
+while its BIST enable is high; the interface does not define test mode
+during a session, and no check judges it. The bank arbitration's mutants of
+release 1.2 are caught by two `line65` cases that pin latencies measured on
+the RTL, as does the case for the arbiter's turn. The twelve bench
+runs took 42.4 s (partition) and 38.3 s (top) of simulation in sign-off's bench checks
+of the clone's whole runs, against the 40 s aim, and 43.3 s from `tb/run.sh`'s
+build of ce60891 on a loaded machine, with the two cases for the partition's
+mutants. The flow's antenna check puts the partition's gate areas
+on the pin's layer and so charges the partition's own Metal4 behind a pin to
+it, which is stricter than sign-off. DRC does not check density, which the
+block leaves to the chip, and the top's equivalence job keeps the
+equivalence checker's control rule off (`tools/README.rst`).
 
-Closed in this release: the frames that `mixed` lost, the antenna data at the
-partition pins for the top's flow and at the top's own pins for the chip, the
-top's surviving mutants 5, 28, 97, 100 and 104, and the flat step's
-unconstrained endpoints. In shift and capture the partitions'
-`rst_n` pins stay without a clocked start on purpose: the tester changes
-`rst_n` with the clocks stopped, so it is bounded from the port by its maximum
-delay alone, and a clocked start would add removal checks against the 3.4 ns
-clock tree that the test protocol does not have (-2.997 ns as tried). The flat
-step now fails on any other unconstrained endpoint of the sessions on the
-partitions' timing views (`tests/flat/unconstrained.awk`).
+Closed in this release: a dropped frame's wait for a cell, the loss of
+65-byte frames whose ports start out of step, frames lost behind runts on
+other ports, the sweep's delay of an isolated frame past 24 cycles, the
+resets that cleared data that the register port's other side or the TAP was
+sampling, and the partition grid without Metal5 straps over its logic. In
+shift and capture the partitions' `rst_n` pins stay without a clocked start
+on purpose: the tester changes `rst_n` with the clocks stopped, so it is
+bounded from the port by its maximum delay alone, and a clocked start would
+add removal checks against the 3.4 ns clock tree that the test protocol does
+not have (-2.997 ns as tried). The flat step fails on any other
+unconstrained endpoint of the sessions on the partitions' timing views
+(`tests/flat/unconstrained.awk`).
 
 ## Use
 
@@ -151,3 +155,4 @@ commit.
 | 1.0 | `v1.0` | e84d8c6 | both levels laid out; partition signed off, top open on its outline |
 | 1.0.1 | `v1.0.1` | cc836e8 | release 1.0's netlists and layouts; every RTL assertion waits until its reset has acted |
 | 1.2 | `v1.2` | 5816ce0 | bank bounds and the four-cycle read loop restored, start rule for following frames, antenna areas at the partition pins, bridges at the partition inputs, bench cases for the bank arbitration |
+| 1.3 | `v1.3` | db2f0e9 | dropped frames leave without a cell, a bound on a frame's wait for a cell, 8 staging words, bounded wait of frame ends behind runts, sweep reads spaced, register crossing and BIST flags kept through resets, Metal5 straps over the partition's logic |
