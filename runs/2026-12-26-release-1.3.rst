@@ -61,9 +61,10 @@ Cases that fail on release 1.2
 The top bench's reset case judges only what the ports show. A stray read,
 the fault that f4943ea shows without skew in its reset tree, leaves no trace
 there, so on f4943ea that case passes and the crossing's unit bench is the
-one that fails. The issue's own figures for the runts (eight runt ports and
-valid frames on partition 3) did not fail on f4943ea in this bench's first
-try, so the case uses twelve runt ports, as the issue's second figure does.
+one that fails. Eight runt ports with valid frames on partition 3 did not
+lose a frame on f4943ea in this bench's first try, so the case puts runts on
+all twelve ports of partitions 0 to 2, and on lanes 0 to 2 of every
+partition.
 
 Staging depth
 -------------
