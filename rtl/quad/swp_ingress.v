@@ -17,12 +17,12 @@ module swp_ingress #(
     output wire [3:0]  rx_tready,
 
     output wire        fbw_valid,
-    output wire [1:0]  fbw_slot,
+    output wire [2:0]  fbw_slot,
     output wire [8:0]  fbw_cell,
     output wire [2:0]  fbw_word,
     output wire [2:0]  fbw_rot,
     output wire [63:0] fbw_data,
-    input  wire [3:0]  fbw_credit,
+    input  wire [7:0]  fbw_credit,
 
     output wire        bm_cell_req,
     output wire [1:0]  bm_cell_lane,
@@ -81,9 +81,6 @@ module swp_ingress #(
     wire [35:0]  word_cell;
     wire [11:0]  word_index;
     wire [3:0]   word_grant;
-    wire [1:0]   word_slot;
-    wire [15:0]  slot_mine;
-    wire [3:0]   credit_now;
 
     wire [3:0]   check_valid;
     wire [35:0]  check_vl;
@@ -149,9 +146,6 @@ module swp_ingress #(
                 .word_cell     (word_cell[9*lane +: 9]),
                 .word_index    (word_index[3*lane +: 3]),
                 .word_grant    (word_grant[lane]),
-                .word_slot     (word_slot),
-                .slot_mine     (slot_mine[4*lane +: 4]),
-                .credit_now    (credit_now),
                 .check_valid   (check_valid[lane]),
                 .check_vl      (check_vl[9*lane +: 9]),
                 .check_len     (check_len[11*lane +: 11]),
@@ -190,9 +184,6 @@ module swp_ingress #(
         .word_cell  (word_cell),
         .word_index (word_index),
         .word_grant (word_grant),
-        .word_slot  (word_slot),
-        .slot_mine  (slot_mine),
-        .credit_now (credit_now),
         .fbw_valid  (fbw_valid),
         .fbw_slot   (fbw_slot),
         .fbw_cell   (fbw_cell),

@@ -32,9 +32,6 @@ module swp_ingress_lane #(
     output wire [8:0]  word_cell,
     output wire [2:0]  word_index,
     input  wire        word_grant,
-    input  wire [1:0]  word_slot,
-    input  wire [3:0]  slot_mine,
-    input  wire [3:0]  credit_now,
 
     output wire        check_valid,
     output wire [8:0]  check_vl,
@@ -434,8 +431,6 @@ module swp_ingress_lane #(
     assign stage_count = count_q;
 
     // frame end records, in frame order
-    wire [3:0] sent_slot = word_grant ? (4'd1 << word_slot) : 4'd0;
-    wire [3:0] snap_mask = slot_mine | sent_slot;
 
     wire overflow_seen = (in_frame_q & overflow_q) | overflow_now;
     wire short_frame   = index < 11'd63;
@@ -471,7 +466,6 @@ module swp_ingress_lane #(
     wire [1:0]  rec_decided;
     wire [1:0]  rec_drop;
     wire [1:0]  rec_sent;
-    wire [7:0]  rec_wait;
     wire [5:0]  rec_class;
     wire [17:0] rec_first;
     wire [17:0] rec_last;
@@ -502,7 +496,6 @@ module swp_ingress_lane #(
             reg        decided_q;
             reg        drop_q;
             reg        sent_q;
-            reg [3:0]  wait_q;
             reg [2:0]  class_q;
             reg [10:0] len_q;
             reg [8:0]  first_q;
@@ -535,7 +528,6 @@ module swp_ingress_lane #(
                     decided_q <= 1'b0;
                     drop_q    <= 1'b0;
                     sent_q    <= 1'b0;
-                    wait_q    <= 4'd0;
                     class_q   <= 3'd0;
                 end else begin
                     if (here_create) begin
@@ -544,7 +536,6 @@ module swp_ingress_lane #(
                         drop_q    <= 1'b1;
                         class_q   <= local_class;
                         sent_q    <= create_sent;
-                        wait_q    <= snap_mask;
                     end else begin
                         if (here_fin) begin
                             valid_q <= 1'b0;
@@ -560,9 +551,6 @@ module swp_ingress_lane #(
                         end
                         if (here_snap) begin
                             sent_q <= 1'b1;
-                            wait_q <= snap_mask;
-                        end else begin
-                            wait_q <= wait_q & ~credit_now;
                         end
                     end
                 end
@@ -625,7 +613,6 @@ module swp_ingress_lane #(
             assign rec_decided[record]       = decided_q;
             assign rec_drop[record]          = drop_q;
             assign rec_sent[record]          = sent_q;
-            assign rec_wait[4*record +: 4]   = wait_q;
             assign rec_class[3*record +: 3]  = class_q;
             assign rec_len[11*record +: 11]  = len_q;
             assign rec_first[9*record +: 9]  = first_q;
@@ -664,8 +651,7 @@ module swp_ingress_lane #(
     // head record ready to finish
     wire       result_here  = result_valid & (check_entry_q == head_q);
     wire       head_done    = rec_decided[head_q] | result_here;
-    wire [3:0] head_wait    = rec_wait[4*head_q +: 4] & ~credit_now;
-    wire       head_written = rec_sent[head_q] & ~rec_copying[head_q] & (head_wait == 4'd0);
+    wire       head_written = rec_sent[head_q] & ~rec_copying[head_q];
 
     // Link writes of the chain leave before its end is reported. A dropped
     // frame with no written word has no chain, so it is counted here and

@@ -11,37 +11,31 @@ module swp_ingress_write (
     input  wire [35:0]  word_cell,
     input  wire [11:0]  word_index,
     output wire [3:0]   word_grant,
-    output wire [1:0]   word_slot,
-    output wire [15:0]  slot_mine,
-    output wire [3:0]   credit_now,
 
     output wire         fbw_valid,
-    output wire [1:0]   fbw_slot,
+    output wire [2:0]   fbw_slot,
     output wire [8:0]   fbw_cell,
     output wire [2:0]   fbw_word,
     output wire [2:0]   fbw_rot,
     output wire [63:0]  fbw_data,
-    input  wire [3:0]   fbw_credit
+    input  wire [7:0]   fbw_credit
 );
 
-    reg [3:0] credit_q;
-    reg [3:0] busy_q;
-    reg [7:0] owner_q;
+    reg [7:0] credit_q;
+    reg [7:0] busy_q;
     reg [3:0] after_q;
 
     // free slot, lowest first
-    wire [3:0] slot_free = ~busy_q | credit_q;
+    wire [7:0] slot_free = ~busy_q | credit_q;
     wire       any_free  = |slot_free;
-    reg  [1:0] free_slot;
+    reg  [2:0] free_slot;
+    integer    f;
     always @(*) begin
-        if (slot_free[0]) begin
-            free_slot = 2'd0;
-        end else if (slot_free[1]) begin
-            free_slot = 2'd1;
-        end else if (slot_free[2]) begin
-            free_slot = 2'd2;
-        end else begin
-            free_slot = 2'd3;
+        free_slot = 3'd7;
+        for (f = 6; f >= 0; f = f - 1) begin
+            if (slot_free[f]) begin
+                free_slot = f[2:0];
+            end
         end
     end
 
@@ -54,31 +48,17 @@ module swp_ingress_write (
     wire       send   = found & any_free;
 
     assign word_grant = send ? chosen : 4'd0;
-    assign word_slot  = free_slot;
-    assign credit_now = credit_q;
-
-    genvar slot;
-    generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : g_mine
-            assign slot_mine[slot]      = busy_q[slot] & ~credit_q[slot] & (owner_q[2*slot +: 2] == 2'd0);
-            assign slot_mine[4 + slot]  = busy_q[slot] & ~credit_q[slot] & (owner_q[2*slot +: 2] == 2'd1);
-            assign slot_mine[8 + slot]  = busy_q[slot] & ~credit_q[slot] & (owner_q[2*slot +: 2] == 2'd2);
-            assign slot_mine[12 + slot] = busy_q[slot] & ~credit_q[slot] & (owner_q[2*slot +: 2] == 2'd3);
-        end
-    endgenerate
 
     // slot state
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            credit_q <= 4'd0;
-            busy_q   <= 4'd0;
-            owner_q  <= 8'd0;
+            credit_q <= 8'd0;
+            busy_q   <= 8'd0;
             after_q  <= 4'b1111;
         end else begin
             credit_q <= fbw_credit;
-            busy_q   <= (busy_q & ~credit_q) | (send ? (4'd1 << free_slot) : 4'd0);
+            busy_q   <= (busy_q & ~credit_q) | (send ? (8'd1 << free_slot) : 8'd0);
             if (send) begin
-                owner_q <= (owner_q & ~(8'd3 << {free_slot, 1'b0})) | ({6'd0, lane} << {free_slot, 1'b0});
                 after_q <= ~((chosen << 1) - 4'd1);
             end
         end
@@ -87,7 +67,7 @@ module swp_ingress_write (
     // output registers
     wire        out_gclk;
     reg         valid_q;
-    reg  [1:0]  slot_q;
+    reg  [2:0]  slot_q;
     reg  [8:0]  cell_q;
     reg  [2:0]  word_q;
     reg  [2:0]  rot_q;
@@ -110,7 +90,7 @@ module swp_ingress_write (
 
     always @(posedge out_gclk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_q <= 2'd0;
+            slot_q <= 3'd0;
             cell_q <= 9'd0;
             word_q <= 3'd0;
             rot_q  <= 3'd0;

@@ -72,12 +72,12 @@ module swp_quad #(
     output wire                   enq_credit,
 
     output wire                   fbw_valid,
-    output wire [1:0]             fbw_slot,
+    output wire [2:0]             fbw_slot,
     output wire [8:0]             fbw_cell,
     output wire [2:0]             fbw_word,
     output wire [2:0]             fbw_rot,
     output wire [63:0]            fbw_data,
-    input  wire [3:0]             fbw_credit,
+    input  wire [7:0]             fbw_credit,
 
     output wire                   fbr_req_valid,
     output wire [1:0]             fbr_req_lane,

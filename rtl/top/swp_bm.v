@@ -56,7 +56,9 @@ module swp_bm (
 
     input  wire        bist_run,
     output wire        bist_done,
-    output wire [1:0]  bist_fail
+    output wire [1:0]  bist_fail,
+
+    input  wire [31:0] write_pending
 );
 
     // Capture every partition input
@@ -197,6 +199,7 @@ module swp_bm (
         .release_last    (release_last),
         .release_cells   (release_cells),
         .free_room       (free_room),
+        .write_pending   (write_pending),
         .free_cells      (free_cells),
         .init_done       (init_done),
         .bist_run        (bist_run),

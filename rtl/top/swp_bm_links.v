@@ -37,6 +37,7 @@ module swp_bm_links (
     input  wire [8:0]  release_last,
     input  wire [4:0]  release_cells,
     output wire        free_room,
+    input  wire [31:0] write_pending,
 
     output reg  [9:0]  free_cells,
     output reg         init_done,
@@ -322,6 +323,7 @@ module swp_bm_links (
     wire [22:0] release_word = {release_cells, release_last, release_first};
     wire [22:0] free_head    = free_word[free_read];
     wire [1:0]  release_slot = drop_push ? free_write + 2'd1 : free_write;
+    wire [FREE_DEPTH-1:0] free_clear;
 
     // Reserve an entry when a free is accepted, before its cells are known
     assign free_room = (free_used <= FREE_DEPTH - 2);
@@ -333,8 +335,25 @@ module swp_bm_links (
             wire       load_drop    = drop_push && (free_write == SLOT);
             wire       load_release = release_push && (release_slot == SLOT);
             reg [22:0] word;
+            reg [31:0] waits;
 
             assign free_word[i] = word;
+
+            // A committed frame may still have words in the crossbar's write
+            // slots, so its cells wait until every slot that held a word
+            // when the free was queued has been written. A freed cell can
+            // then never take a new word while an old one waits for it.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    waits <= 32'd0;
+                end else if (load_drop || load_release) begin
+                    waits <= write_pending;
+                end else begin
+                    waits <= waits & write_pending;
+                end
+            end
+
+            assign free_clear[i] = (waits == 32'd0);
 
             swp_clock_gate u_gate (
                 .clk     (clk),
@@ -357,7 +376,7 @@ module swp_bm_links (
     reg  free_turn;
     wire free_any  = (free_count != 3'd0);
     wire link_any  = |link_pending;
-    wire free_fire = init_done && free_any && (!link_any || free_turn);
+    wire free_fire = init_done && free_any && free_clear[free_read] && (!link_any || free_turn);
     wire link_fire = init_done && link_any && !free_fire;
 
     swp_bm_arbiter #(.WIDTH(16)) u_link_arbiter (

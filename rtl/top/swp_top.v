@@ -112,12 +112,12 @@ module swp_top (
 
     // Frame buffer channels
     wire [3:0]   fbw_valid;
-    wire [7:0]   fbw_slot;
+    wire [11:0]  fbw_slot;
     wire [35:0]  fbw_cell;
     wire [11:0]  fbw_word;
     wire [11:0]  fbw_rot;
     wire [255:0] fbw_data;
-    wire [15:0]  fbw_credit;
+    wire [31:0]  fbw_credit;
     wire [3:0]   fbr_req_valid;
     wire [7:0]   fbr_req_lane;
     wire [35:0]  fbr_req_cell;
@@ -194,6 +194,7 @@ module swp_top (
     wire [7:0]  xbar_bist_fail;
     wire        bm_bist_done;
     wire [1:0]  bm_bist_fail;
+    wire [31:0] write_pending;
     wire        bist_done;
     wire [17:0] bist_fail;
     wire        bist_request_n;
@@ -212,12 +213,12 @@ module swp_top (
         .tx_tuser         (quad_tx_tuser[3:0]),
         .tx_tready        (quad_tx_tready[3:0]),
         .fbw_valid        (fbw_valid[0]),
-        .fbw_slot         (fbw_slot[1:0]),
+        .fbw_slot         (fbw_slot[2:0]),
         .fbw_cell         (fbw_cell[8:0]),
         .fbw_word         (fbw_word[2:0]),
         .fbw_rot          (fbw_rot[2:0]),
         .fbw_data         (fbw_data[63:0]),
-        .fbw_credit       (fbw_credit[3:0]),
+        .fbw_credit       (fbw_credit[7:0]),
         .fbr_req_valid    (fbr_req_valid[0]),
         .fbr_req_lane     (fbr_req_lane[1:0]),
         .fbr_req_cell     (fbr_req_cell[8:0]),
@@ -299,12 +300,12 @@ module swp_top (
         .tx_tuser         (quad_tx_tuser[7:4]),
         .tx_tready        (quad_tx_tready[7:4]),
         .fbw_valid        (fbw_valid[1]),
-        .fbw_slot         (fbw_slot[3:2]),
+        .fbw_slot         (fbw_slot[5:3]),
         .fbw_cell         (fbw_cell[17:9]),
         .fbw_word         (fbw_word[5:3]),
         .fbw_rot          (fbw_rot[5:3]),
         .fbw_data         (fbw_data[127:64]),
-        .fbw_credit       (fbw_credit[7:4]),
+        .fbw_credit       (fbw_credit[15:8]),
         .fbr_req_valid    (fbr_req_valid[1]),
         .fbr_req_lane     (fbr_req_lane[3:2]),
         .fbr_req_cell     (fbr_req_cell[17:9]),
@@ -386,12 +387,12 @@ module swp_top (
         .tx_tuser         (quad_tx_tuser[11:8]),
         .tx_tready        (quad_tx_tready[11:8]),
         .fbw_valid        (fbw_valid[2]),
-        .fbw_slot         (fbw_slot[5:4]),
+        .fbw_slot         (fbw_slot[8:6]),
         .fbw_cell         (fbw_cell[26:18]),
         .fbw_word         (fbw_word[8:6]),
         .fbw_rot          (fbw_rot[8:6]),
         .fbw_data         (fbw_data[191:128]),
-        .fbw_credit       (fbw_credit[11:8]),
+        .fbw_credit       (fbw_credit[23:16]),
         .fbr_req_valid    (fbr_req_valid[2]),
         .fbr_req_lane     (fbr_req_lane[5:4]),
         .fbr_req_cell     (fbr_req_cell[26:18]),
@@ -473,12 +474,12 @@ module swp_top (
         .tx_tuser         (quad_tx_tuser[15:12]),
         .tx_tready        (quad_tx_tready[15:12]),
         .fbw_valid        (fbw_valid[3]),
-        .fbw_slot         (fbw_slot[7:6]),
+        .fbw_slot         (fbw_slot[11:9]),
         .fbw_cell         (fbw_cell[35:27]),
         .fbw_word         (fbw_word[11:9]),
         .fbw_rot          (fbw_rot[11:9]),
         .fbw_data         (fbw_data[255:192]),
-        .fbw_credit       (fbw_credit[15:12]),
+        .fbw_credit       (fbw_credit[31:24]),
         .fbr_req_valid    (fbr_req_valid[3]),
         .fbr_req_lane     (fbr_req_lane[7:6]),
         .fbr_req_cell     (fbr_req_cell[35:27]),
@@ -599,7 +600,8 @@ module swp_top (
         .drop_pulse       (drop_pulse),
         .bist_run         (bist_run),
         .bist_done        (bm_bist_done),
-        .bist_fail        (bm_bist_fail)
+        .bist_fail        (bm_bist_fail),
+        .write_pending    (write_pending)
     );
 
     // Crossbar and frame buffer
@@ -626,7 +628,8 @@ module swp_top (
         .fbr_rsp_data  (fbr_rsp_data),
         .bist_run      (bist_run),
         .bist_done     (xbar_bist_done),
-        .bist_fail     (xbar_bist_fail)
+        .bist_fail     (xbar_bist_fail),
+        .write_pending (write_pending)
     );
 
     // Registers

@@ -6,12 +6,12 @@ module swp_xbar (
     input  logic         base_rst_n,
     input  logic         scan_en,
     input  logic [3:0]   fbw_valid,
-    input  logic [7:0]   fbw_slot,
+    input  logic [11:0]  fbw_slot,
     input  logic [35:0]  fbw_cell,
     input  logic [11:0]  fbw_word,
     input  logic [11:0]  fbw_rot,
     input  logic [255:0] fbw_data,
-    output logic [15:0]  fbw_credit,
+    output logic [31:0]  fbw_credit,
     input  logic [3:0]   fbr_req_valid,
     input  logic [7:0]   fbr_req_lane,
     input  logic [35:0]  fbr_req_cell,
@@ -23,7 +23,8 @@ module swp_xbar (
     output logic [255:0] fbr_rsp_data,
     input  logic         bist_run,
     output logic         bist_done,
-    output logic [7:0]   bist_fail
+    output logic [7:0]   bist_fail,
+    output logic [31:0]  write_pending
 );
 
     logic [31:0]  read_request;
@@ -45,6 +46,9 @@ module swp_xbar (
     logic [7:0]   bank_done;
     logic [31:0]  rsp_select;
     logic         checks_on;
+    logic [31:0]  pending;
+    logic [287:0] pending_cell;
+    logic [95:0]  pending_bank;
 
     // channels of each partition
     for (genvar q = 0; q < 4; q++) begin : g_channel
@@ -53,7 +57,7 @@ module swp_xbar (
             .rst_n         (rst_n),
             .scan_en       (scan_en),
             .wr_valid      (fbw_valid[q]),
-            .wr_slot       (fbw_slot[2*q +: 2]),
+            .wr_slot       (fbw_slot[3*q +: 3]),
             .wr_cell       (fbw_cell[9*q +: 9]),
             .wr_word       (fbw_word[3*q +: 3]),
             .wr_rot        (fbw_rot[3*q +: 3]),
@@ -63,7 +67,10 @@ module swp_xbar (
             .offer_cell    (write_cell[9*q +: 9]),
             .offer_data    (write_data[64*q +: 64]),
             .offer_due     (write_due[q]),
-            .credit        (fbw_credit[4*q +: 4])
+            .credit        (fbw_credit[8*q +: 8]),
+            .pending       (pending[8*q +: 8]),
+            .pending_cell  (pending_cell[72*q +: 72]),
+            .pending_bank  (pending_bank[24*q +: 24])
         );
 
         swp_xbar_read_port u_read (
@@ -76,6 +83,9 @@ module swp_xbar (
             .req_word     (fbr_req_word[3*q +: 3]),
             .req_rot      (fbr_req_rot[3*q +: 3]),
             .pop          (read_pop[q]),
+            .pending      (pending),
+            .pending_cell (pending_cell),
+            .pending_bank (pending_bank),
             .head_request (read_request[8*q +: 8]),
             .head_cell    (read_cell[9*q +: 9]),
             .head_lane    (read_lane[2*q +: 2]),
@@ -279,7 +289,8 @@ module swp_xbar (
         .bist_fail     (bist_fail[7])
     );
 
-    assign bist_done = &bank_done;
+    assign bist_done     = &bank_done;
+    assign write_pending = pending;
 
     // Start the checks once reset has acted. A random start can set any flop,
     // reset synchronizers included, but the initial block runs after it.
@@ -312,6 +323,45 @@ module swp_xbar (
 
         assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
             (column & (column - 8'd1)) == 8'd0);
+    end
+
+    // No read is granted while a write channel still holds a word for the
+    // same bank and cell.
+    for (genvar b = 0; b < 8; b++) begin : g_order_check
+        for (genvar c = 0; c < 4; c++) begin : g_channel
+            logic stale;
+
+            always_comb begin
+                stale = 1'b0;
+                for (int k = 0; k < 32; k++) begin
+                    stale = stale | (pending[k] && pending_bank[3*k +: 3] == b[2:0] &&
+                                     pending_cell[9*k +: 9] == read_cell[9*c +: 9]);
+                end
+            end
+
+            assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
+                bank_grant[8*b + c] -> !stale);
+        end
+    end
+
+    // A word never reaches the write slots while another slot still holds a
+    // word for the same bank and cell.
+    for (genvar q = 0; q < 4; q++) begin : g_write_check
+        logic       twice;
+        logic [2:0] bank;
+
+        assign bank = fbw_word[3*q +: 3] + fbw_rot[3*q +: 3];
+
+        always_comb begin
+            twice = 1'b0;
+            for (int k = 0; k < 32; k++) begin
+                twice = twice | (pending[k] && pending_bank[3*k +: 3] == bank &&
+                                 pending_cell[9*k +: 9] == fbw_cell[9*q +: 9]);
+            end
+        end
+
+        assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
+            fbw_valid[q] -> !twice);
     end
 
     for (genvar q = 0; q < 4; q++) begin : g_response_check

@@ -10,6 +10,9 @@ module swp_xbar_read_port (
     input  logic [2:0] req_word,
     input  logic [2:0] req_rot,
     input  logic       pop,
+    input  logic [31:0]  pending,
+    input  logic [287:0] pending_cell,
+    input  logic [95:0]  pending_bank,
     output logic [7:0] head_request,
     output logic [8:0] head_cell,
     output logic [1:0] head_lane,
@@ -30,6 +33,11 @@ module swp_xbar_read_port (
     logic [3:0]  partition_credits_q;
     logic [3:0]  partition_credits;
     logic        checks_on;
+    logic [2:0]  req_bank;
+    logic        req_blocked;
+    logic [4:0]  req_index;
+    logic [3:0]  blocked_q;
+    logic [4:0]  index_q [4];
 
     // register the request valid
     always_ff @(posedge clk or negedge rst_n) begin
@@ -60,6 +68,44 @@ module swp_xbar_read_port (
         );
     end
 
+    // A frame commits once its last word has left the partition, so a read
+    // can reach the top while a write channel still holds a word of that
+    // frame. A request that finds a channel's slot holding a word for the
+    // same bank and cell is blocked until that slot has been written. No
+    // write for that word can arrive later, because a frame's words leave the
+    // partition at least six cycles before its first read, and a word is
+    // written once, so one slot at most matches.
+    assign req_bank = req_word + req_rot;
+
+    always_comb begin
+        req_blocked = 1'b0;
+        req_index   = 5'd0;
+        for (int k = 0; k < 32; k++) begin
+            if (pending[k] && pending_bank[3*k +: 3] == req_bank && pending_cell[9*k +: 9] == req_cell) begin
+                req_blocked = 1'b1;
+                req_index   = k[4:0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            blocked_q <= 4'd0;
+            for (int e = 0; e < 4; e++) begin
+                index_q[e] <= 5'd0;
+            end
+        end else begin
+            for (int e = 0; e < 4; e++) begin
+                if (req_valid && tail[1:0] == e[1:0]) begin
+                    blocked_q[e] <= req_blocked;
+                    index_q[e]   <= req_index;
+                end else begin
+                    blocked_q[e] <= blocked_q[e] & pending[index_q[e]];
+                end
+            end
+        end
+    end
+
     // advance the pointers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -75,7 +121,7 @@ module swp_xbar_read_port (
     assign head_valid = (write_ptr != read_ptr) || arrived;
     assign {head_lane, head_cell, head_word, head_rot} = entry[read_ptr[1:0]];
     assign head_bank    = head_word + head_rot;
-    assign head_request = head_valid ? (8'd1 << head_bank) : 8'd0;
+    assign head_request = (head_valid && !blocked_q[read_ptr[1:0]]) ? (8'd1 << head_bank) : 8'd0;
 
     // return one credit per entry that leaves
     always_ff @(posedge clk or negedge rst_n) begin

@@ -5,7 +5,7 @@ module swp_xbar_write_port (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        wr_valid,
-    input  logic [1:0]  wr_slot,
+    input  logic [2:0]  wr_slot,
     input  logic [8:0]  wr_cell,
     input  logic [2:0]  wr_word,
     input  logic [2:0]  wr_rot,
@@ -15,37 +15,40 @@ module swp_xbar_write_port (
     output logic [8:0]  offer_cell,
     output logic [63:0] offer_data,
     output logic        offer_due,
-    output logic [3:0]  credit
+    output logic [7:0]  credit,
+    output logic [7:0]  pending,
+    output logic [71:0] pending_cell,
+    output logic [23:0] pending_bank
 );
 
     logic        arrived;
-    logic [1:0]  arrived_slot;
-    logic [3:0]  arrival;
-    logic [3:0]  occupied_q;
-    logic [3:0]  occupied;
-    logic [3:0]  held_offer;
-    logic [3:0]  offer;
-    logic [3:0]  others;
-    logic [3:0]  next_pick;
-    logic [3:0]  nominee_q;
-    logic [3:0]  issued;
-    logic [3:0]  issued_q;
-    logic [1:0]  refused_q [4];
-    logic [3:0]  due;
-    logic [3:0]  due_others;
-    logic [3:0]  due_pick;
-    logic [3:0]  keep;
-    logic [78:0] slot [4];
-    logic [8:0]  slot_cell [4];
-    logic [2:0]  slot_bank [4];
-    logic [63:0] slot_data [4];
+    logic [2:0]  arrived_slot;
+    logic [7:0]  arrival;
+    logic [7:0]  occupied_q;
+    logic [7:0]  occupied;
+    logic [7:0]  held_offer;
+    logic [7:0]  offer;
+    logic [7:0]  others;
+    logic [7:0]  next_pick;
+    logic [7:0]  nominee_q;
+    logic [7:0]  issued;
+    logic [7:0]  issued_q;
+    logic [1:0]  refused_q [8];
+    logic [7:0]  due;
+    logic [7:0]  due_others;
+    logic [7:0]  due_pick;
+    logic [7:0]  keep;
+    logic [78:0] slot [8];
+    logic [8:0]  slot_cell [8];
+    logic [2:0]  slot_bank [8];
+    logic [63:0] slot_data [8];
     logic        checks_on;
 
     // register the request valid and slot
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arrived      <= 1'b0;
-            arrived_slot <= 2'd0;
+            arrived_slot <= 3'd0;
         end else begin
             arrived      <= wr_valid;
             arrived_slot <= wr_slot;
@@ -53,8 +56,8 @@ module swp_xbar_write_port (
     end
 
     // The word is captured straight into the slot that the partition named.
-    for (genvar s = 0; s < 4; s++) begin : g_slot
-        localparam logic [1:0] INDEX = s;
+    for (genvar s = 0; s < 8; s++) begin : g_slot
+        localparam logic [2:0] INDEX = s;
 
         logic [2:0] word;
         logic [2:0] rot;
@@ -76,6 +79,11 @@ module swp_xbar_write_port (
     end
 
     assign occupied = occupied_q | arrival;
+    assign pending  = occupied;
+    for (genvar s = 0; s < 8; s++) begin : g_pending
+        assign pending_cell[9*s +: 9] = slot_cell[s];
+        assign pending_bank[3*s +: 3] = slot_bank[s];
+    end
 
     // Offer the slot chosen in the last cycle while it is still occupied, and
     // otherwise the word that has just arrived, so the offer comes from flops.
@@ -86,7 +94,7 @@ module swp_xbar_write_port (
         offer_request = 8'd0;
         offer_cell    = 9'd0;
         offer_data    = 64'd0;
-        for (int s = 0; s < 4; s++) begin
+        for (int s = 0; s < 8; s++) begin
             offer_request = offer_request | ({8{offer[s]}} & (8'd1 << slot_bank[s]));
             offer_cell    = offer_cell | ({9{offer[s]}} & slot_cell[s]);
             offer_data    = offer_data | ({64{offer[s]}} & slot_data[s]);
@@ -96,7 +104,7 @@ module swp_xbar_write_port (
     // Count the offers of each word that its bank refused, up to two. The
     // count stays with the word, because the bank sees this channel's request
     // only while the word is on offer.
-    for (genvar s = 0; s < 4; s++) begin : g_refused
+    for (genvar s = 0; s < 8; s++) begin : g_refused
         assign due[s] = occupied_q[s] && refused_q[s] == 2'd2;
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -119,10 +127,10 @@ module swp_xbar_write_port (
     assign others     = occupied & ~offer;
     assign due_others = others & due;
     assign keep       = offer & due & ~issued;
-    assign due_pick   = due_others & ~(due_others - 4'd1);
+    assign due_pick   = due_others & ~(due_others - 8'd1);
 
     swp_xbar_rr #(
-        .N (4)
+        .N (8)
     ) u_nominate (
         .clk     (clk),
         .rst_n   (rst_n),
@@ -133,7 +141,7 @@ module swp_xbar_write_port (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            nominee_q <= 4'd0;
+            nominee_q <= 8'd0;
         end else if (|keep) begin
             nominee_q <= keep;
         end else if (|due_others) begin
@@ -144,11 +152,11 @@ module swp_xbar_write_port (
     end
 
     // free the slot once its bank takes the write
-    assign issued = offer & {4{issue}};
+    assign issued = offer & {8{issue}};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            occupied_q <= 4'd0;
+            occupied_q <= 8'd0;
         end else begin
             occupied_q <= occupied & ~issued;
         end
@@ -158,7 +166,7 @@ module swp_xbar_write_port (
     // macro samples the write.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issued_q <= 4'd0;
+            issued_q <= 8'd0;
         end else begin
             issued_q <= issued;
         end
@@ -188,9 +196,9 @@ module swp_xbar_write_port (
 
     // check slot use
     assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
-        (occupied_q & arrival) == 4'd0);
+        (occupied_q & arrival) == 8'd0);
 
     assert property (@(posedge clk) disable iff (!checks_on || !reset_seen)
-        issue -> (offer != 4'd0));
+        issue -> (offer != 8'd0));
 
 endmodule
