@@ -47,6 +47,7 @@ module swp_xbar (
     logic [31:0]  rsp_select;
     logic         checks_on;
     logic [31:0]  pending;
+    logic [31:0]  arriving;
     logic [287:0] pending_cell;
     logic [95:0]  pending_bank;
 
@@ -69,6 +70,7 @@ module swp_xbar (
             .offer_due     (write_due[q]),
             .credit        (fbw_credit[8*q +: 8]),
             .pending       (pending[8*q +: 8]),
+            .arriving      (arriving[8*q +: 8]),
             .pending_cell  (pending_cell[72*q +: 72]),
             .pending_bank  (pending_bank[24*q +: 24])
         );
@@ -334,7 +336,7 @@ module swp_xbar (
             always_comb begin
                 stale = 1'b0;
                 for (int k = 0; k < 32; k++) begin
-                    stale = stale | (pending[k] && pending_bank[3*k +: 3] == b[2:0] &&
+                    stale = stale | ((pending[k] || arriving[k]) && pending_bank[3*k +: 3] == b[2:0] &&
                                      pending_cell[9*k +: 9] == read_cell[9*c +: 9]);
                 end
             end
@@ -355,7 +357,7 @@ module swp_xbar (
         always_comb begin
             twice = 1'b0;
             for (int k = 0; k < 32; k++) begin
-                twice = twice | (pending[k] && pending_bank[3*k +: 3] == bank &&
+                twice = twice | ((pending[k] || arriving[k]) && pending_bank[3*k +: 3] == bank &&
                                  pending_cell[9*k +: 9] == fbw_cell[9*q +: 9]);
             end
         end

@@ -69,12 +69,11 @@ module swp_xbar_read_port (
     end
 
     // A frame commits once its last word has left the partition, so a read
-    // can reach the top while a write channel still holds a word of that
-    // frame. A request that finds a channel's slot holding a word for the
-    // same bank and cell is blocked until that slot has been written. No
-    // write for that word can arrive later, because a frame's words leave the
-    // partition at least six cycles before its first read, and a word is
-    // written once, so one slot at most matches.
+    // can reach the top while a write slot still holds a word of that frame.
+    // A request that finds its bank and cell in a slot is blocked until that
+    // slot has been written. A frame's words reach the slots at least five
+    // cycles before its first read request, and each word is written once,
+    // so one slot at most matches and none can match later.
     assign req_bank = req_word + req_rot;
 
     always_comb begin

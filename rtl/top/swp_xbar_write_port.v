@@ -17,6 +17,7 @@ module swp_xbar_write_port (
     output logic        offer_due,
     output logic [7:0]  credit,
     output logic [7:0]  pending,
+    output logic [7:0]  arriving,
     output logic [71:0] pending_cell,
     output logic [23:0] pending_bank
 );
@@ -38,7 +39,7 @@ module swp_xbar_write_port (
     logic [7:0]  due_others;
     logic [7:0]  due_pick;
     logic [7:0]  keep;
-    logic [78:0] slot [8];
+    logic [75:0] slot [8];
     logic [8:0]  slot_cell [8];
     logic [2:0]  slot_bank [8];
     logic [63:0] slot_data [8];
@@ -55,31 +56,31 @@ module swp_xbar_write_port (
         end
     end
 
-    // The word is captured straight into the slot that the partition named.
+    // The word is captured straight into the slot that the partition named,
+    // with its bank.
     for (genvar s = 0; s < 8; s++) begin : g_slot
         localparam logic [2:0] INDEX = s;
 
-        logic [2:0] word;
-        logic [2:0] rot;
-
         swp_xbar_gated_reg #(
-            .WIDTH (79)
+            .WIDTH (76)
         ) u_slot (
             .clk     (clk),
             .rst_n   (rst_n),
             .scan_en (scan_en),
             .en      (wr_valid && wr_slot == INDEX),
-            .d       ({wr_cell, wr_word, wr_rot, wr_data}),
+            .d       ({wr_cell, wr_word + wr_rot, wr_data}),
             .q       (slot[s])
         );
 
-        assign {slot_cell[s], word, rot, slot_data[s]} = slot[s];
-        assign slot_bank[s] = word + rot;
-        assign arrival[s]   = arrived && arrived_slot == INDEX;
+        assign {slot_cell[s], slot_bank[s], slot_data[s]} = slot[s];
+        assign arrival[s] = arrived && arrived_slot == INDEX;
     end
 
+    // The read and free checks take the occupied slots from flops. A word
+    // that has only just arrived cannot belong to a frame that they see.
     assign occupied = occupied_q | arrival;
-    assign pending  = occupied;
+    assign pending  = occupied_q;
+    assign arriving = arrival;
     for (genvar s = 0; s < 8; s++) begin : g_pending
         assign pending_cell[9*s +: 9] = slot_cell[s];
         assign pending_bank[3*s +: 3] = slot_bank[s];
