@@ -55,6 +55,7 @@ read_corner_spef $build/10_eco.spef $repair_corners
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 with_output_to_variable slews {report_check_types -max_slew -violators}
 set buffered 0
 foreach line [split $slews \n] {
