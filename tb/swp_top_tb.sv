@@ -3446,8 +3446,15 @@ module swp_top_tb;
       lost += port_lost;
       if (port_lost > 0)
         text = {text, $sformatf(" port %0d to %0d lost %0d;", p, dst[p], port_lost)};
-      if (port_idle > 0)
+      if (port_idle > 0) begin
+        string latencies;
+        latencies = "";
+        foreach (sent[p][i])
+          if (latency_of.exists(sent[p][i].id))
+            latencies = {latencies, $sformatf(" %0d", latency_of[sent[p][i].id])};
         text = {text, $sformatf(" port %0d to %0d idle %0d;", p, dst[p], port_idle)};
+        note($sformatf("%s: port %0d to %0d, first byte after the last by frame:%s", what, p, dst[p], latencies));
+      end
     end
     read_high_water(worst);
     for (int p = 0; p < PORTS; p++)
@@ -3464,15 +3471,20 @@ module swp_top_tb;
   task automatic out_of_step_cases();
     int gap[PORTS];
     int dst[PORTS];
+    int frames[3];
+    frames = '{48, 16, 24};
+    void'($value$plusargs("step_frames_a=%d", frames[0]));
+    void'($value$plusargs("step_frames_b=%d", frames[1]));
+    void'($value$plusargs("step_frames_c=%d", frames[2]));
     out_of_step_case("first permutation", '{6, 2, 0, 7, 5, 4, 13, 8, 14, 10, 15, 9, 11, 1, 12, 3},
-                     '{48, 30, 4, 25, 40, 19, 52, 7, 1, 19, 12, 57, 31, 57, 38, 55}, 48);
+                     '{48, 30, 4, 25, 40, 19, 52, 7, 1, 19, 12, 57, 31, 57, 38, 55}, frames[0]);
     out_of_step_case("second permutation", '{12, 10, 14, 11, 13, 8, 2, 1, 15, 4, 6, 7, 9, 0, 3, 5},
-                     '{57, 35, 23, 50, 49, 62, 43, 2, 11, 23, 39, 22, 50, 39, 56, 30}, 16);
+                     '{57, 35, 23, 50, 49, 62, 43, 2, 11, 23, 39, 22, 50, 39, 56, 30}, frames[1]);
     for (int p = 0; p < PORTS; p++) begin
       gap[p] = 8 * (p % 8) + p / 8;
       dst[p] = (p + 5) % PORTS;
     end
-    out_of_step_case("one bank a window", dst, gap, 24);
+    out_of_step_case("one bank a window", dst, gap, frames[2]);
   endtask
 
   initial begin
