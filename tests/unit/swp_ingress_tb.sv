@@ -8,6 +8,7 @@ module swp_ingress_tb #(
 
     localparam int MAX_FRAMES = 600;
     localparam int EITHER     = 7;
+    localparam int SLOTS      = 8;
 
     // clock, resets and ports
     logic clk = 1'b0;
@@ -23,12 +24,12 @@ module swp_ingress_tb #(
     wire  [3:0]  rx_tready;
 
     wire         fbw_valid;
-    wire  [1:0]  fbw_slot;
+    wire  [2:0]  fbw_slot;
     wire  [8:0]  fbw_cell;
     wire  [2:0]  fbw_word;
     wire  [2:0]  fbw_rot;
     wire  [63:0] fbw_data;
-    logic [3:0]  fbw_credit = '0;
+    logic [7:0]  fbw_credit = '0;
 
     wire         bm_cell_req;
     wire  [1:0]  bm_cell_lane;
@@ -313,16 +314,23 @@ module swp_ingress_tb #(
 
     // frame buffer and write channel model
     logic [63:0] buffer [4096];
-    int          slot_busy [4];
-    int          slot_cell [4];
-    int          slot_word [4];
-    logic [63:0] slot_data [4];
-    int          slot_due  [4];
+    int          slot_busy [SLOTS];
+    int          slot_cell [SLOTS];
+    int          slot_word [SLOTS];
+    logic [63:0] slot_data [SLOTS];
+    int          slot_due  [SLOTS];
     bit          credit_hold = 0;
     int          credit_extra = 0;
+    int          slots_most = 0;
+
+    // Chains wait for the slots that held a word at their frame end, as
+    // the top's free queue does, so a freed cell never meets an old word.
+    int          free_wait_mask [$];
+    int          free_wait_cells [$][$];
 
     always @(posedge clk) begin
-        for (int slot = 0; slot < 4; slot++) begin
+        int busy;
+        for (int slot = 0; slot < SLOTS; slot++) begin
             fbw_credit[slot] <= 1'b0;
             if (slot_busy[slot] && !credit_hold && slot_due[slot] <= cycle) begin
                 buffer[8 * slot_cell[slot] + slot_word[slot]] = slot_data[slot];
@@ -342,11 +350,50 @@ module swp_ingress_tb #(
             slot_data[fbw_slot] = fbw_data;
             slot_due[fbw_slot]  = cycle + 1 + $urandom_range(credit_extra, 0);
         end
+
+        // count the slots in use
+        busy = 0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            busy += slot_busy[slot];
+        end
+        if (busy > slots_most) slots_most = busy;
+
+        // free the chains whose slots have all been written
+        for (int i = 0; i < free_wait_mask.size(); i++) begin
+            for (int slot = 0; slot < SLOTS; slot++) begin
+                if (!slot_busy[slot]) free_wait_mask[i] &= ~(1 << slot);
+            end
+        end
+        while (free_wait_mask.size() != 0 && free_wait_mask[0] == 0) begin
+            foreach (free_wait_cells[0][i]) free_cells.push_back(free_wait_cells[0][i]);
+            void'(free_wait_mask.pop_front());
+            void'(free_wait_cells.pop_front());
+        end
     end
+
+    // A word of the frame is in the buffer, in a write slot or on its way to one
+    function automatic logic [63:0] word_seen(input int cell_index, input int word);
+        if (fbw_valid && fbw_cell == 9'(cell_index) && fbw_word == 3'(word)) return fbw_data;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (slot_busy[slot] && slot_cell[slot] == cell_index && slot_word[slot] == word) return slot_data[slot];
+        end
+        return buffer[8 * cell_index + word];
+    endfunction
+
+    function automatic int slots_held();
+        int mask;
+        mask = 0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (slot_busy[slot]) mask |= 1 << slot;
+        end
+        if (fbw_valid) mask |= 1 << fbw_slot;
+        return mask;
+    endfunction
 
     // frame ends
     int commits = 0;
     int drops   = 0;
+    int fins_before_write = 0;
 
     logic [3:0] lane_retire;
     for (genvar lane = 0; lane < 4; lane++) begin : g_retire
@@ -359,7 +406,9 @@ module swp_ingress_tb #(
             int id;
             int cell_index;
             int chain [$];
+            bit in_slot;
             chain.delete();
+            in_slot = 0;
             lane = cell_owner[bm_fin_first];
             fin_credit_due.push_back(cycle + 1 + $urandom_range(fin_jitter, 0));
             id = -1;
@@ -370,9 +419,10 @@ module swp_ingress_tb #(
             cell_index = bm_fin_first;
             for (int i = 0; i < bm_fin_cells; i++) begin
                 if (cell_owner[cell_index] != lane) fail("chain cell not held by the lane");
-                for (int slot = 0; slot < 4; slot++) begin
-                    if (slot_busy[slot] && slot_cell[slot] == cell_index) fail("frame end with a write still in flight");
+                for (int slot = 0; slot < SLOTS; slot++) begin
+                    if (slot_busy[slot] && slot_cell[slot] == cell_index) in_slot = 1;
                 end
+                if (fbw_valid && fbw_cell == 9'(cell_index)) in_slot = 1;
                 chain.push_back(cell_index);
                 if (i < bm_fin_cells - 1) begin
                     if (link_of[cell_index] < 0) begin
@@ -396,7 +446,7 @@ module swp_ingress_tb #(
                     if (bm_fin_mask != f_mask[id] || bm_fin_prio != f_prio[id]) fail($sformatf("frame %0d mask or priority", id));
                     if (bm_fin_cells != (f_len[id] + 63) / 64) fail($sformatf("frame %0d cells %0d", id, bm_fin_cells));
                     for (int i = 0; i < f_len[id]; i++) begin
-                        if (buffer[8 * chain[i / 64] + (i % 64) / 8][8 * (i % 8) +: 8] != f_bytes[id][i]) begin
+                        if (word_seen(chain[i / 64], (i % 64) / 8)[8 * (i % 8) +: 8] != f_bytes[id][i]) begin
                             fail($sformatf("frame %0d byte %0d", id, i));
                             break;
                         end
@@ -407,11 +457,13 @@ module swp_ingress_tb #(
                     drops++;
                 end
             end
+            if (in_slot) fins_before_write++;
             foreach (chain[i]) begin
                 cell_owner[chain[i]] = -1;
                 link_of[chain[i]]    = -1;
-                free_cells.push_back(chain[i]);
             end
+            free_wait_mask.push_back(slots_held());
+            free_wait_cells.push_back(chain);
         end
 
         // A dropped frame that wrote no word ends in its lane, after the
@@ -607,12 +659,16 @@ module swp_ingress_tb #(
         desc_wait.delete();
         desc_due.delete();
         fin_credit_due.delete();
+        free_wait_mask.delete();
+        free_wait_cells.delete();
         for (int i = 0; i < 4; i++) begin
             cell_asked[i]      = 0;
             requests_seen[i]   = 0;
             cells_taken[i]     = 0;
             link_busy_until[i] = 0;
-            slot_busy[i]       = 0;
+        end
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            slot_busy[slot] = 0;
         end
         wait (init_done);
         while (rx_tready !== 4'hF) @(posedge clk);
@@ -967,6 +1023,9 @@ module swp_ingress_tb #(
         fin_jitter      = 0;
         $display("  %0d commits, %0d overflow drops", commits - start,
                  expect_count[0][5] + expect_count[1][5] + expect_count[2][5] + expect_count[3][5]);
+        $display("  %0d frame ends with a word still in a write slot, at most %0d of %0d slots in use",
+                 fins_before_write, slots_most, SLOTS);
+        if (fins_before_write == 0) fail("no frame ended before the write of its last word");
         check_counters();
 
         $display("memory BIST");
