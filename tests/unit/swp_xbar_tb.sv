@@ -4,7 +4,7 @@ module swp_xbar_tb;
 
     localparam int CHANNELS  = 4;
     localparam int LANES     = 4;
-    localparam int SLOTS     = 4;
+    localparam int SLOTS     = 8;
     localparam int ADDRESSES = 4096;
     localparam int STAGE     = 64;
     localparam int EXPECT    = 16;
@@ -29,12 +29,12 @@ module swp_xbar_tb;
 
     // partition side of the channels
     logic [3:0]   fbw_valid     = '0;
-    logic [7:0]   fbw_slot      = '0;
+    logic [11:0]  fbw_slot      = '0;
     logic [35:0]  fbw_cell      = '0;
     logic [11:0]  fbw_word      = '0;
     logic [11:0]  fbw_rot       = '0;
     logic [255:0] fbw_data      = '0;
-    logic [15:0]  fbw_credit;
+    logic [31:0]  fbw_credit;
     logic [3:0]   fbr_req_valid = '0;
     logic [7:0]   fbr_req_lane  = '0;
     logic [35:0]  fbr_req_cell  = '0;
@@ -47,6 +47,7 @@ module swp_xbar_tb;
     logic         bist_run      = 1'b0;
     logic         bist_done;
     logic [7:0]   bist_fail;
+    logic [31:0]  slot_pending;
 
     swp_xbar u_dut (
         .clk           (clk),
@@ -71,7 +72,8 @@ module swp_xbar_tb;
         .fbr_rsp_data  (fbr_rsp_data),
         .bist_run      (bist_run),
         .bist_done     (bist_done),
-        .bist_fail     (bist_fail)
+        .bist_fail     (bist_fail),
+        .write_pending (slot_pending)
     );
 
     // test control, changed between edges
@@ -86,6 +88,7 @@ module swp_xbar_tb;
     int hot_bank    = -1;
     int write_loop  = WRITE_LOOP;
     int write_extra = 0;
+    int read_gap    = 0;
 
     // results
     int cycle;
@@ -128,6 +131,7 @@ module swp_xbar_tb;
     bit          known [ADDRESSES];
     int          write_pending [ADDRESSES];
     int          read_pending [ADDRESSES];
+    int          write_sent [ADDRESSES];
     int          pool [POOL];
     int          pool_fill;
     int          pool_next;
@@ -229,7 +233,7 @@ module swp_xbar_tb;
 
     // the partitions' output flops, before the edge that loads them
     logic [3:0]   next_fbw_valid     = '0;
-    logic [7:0]   next_fbw_slot      = '0;
+    logic [11:0]  next_fbw_slot      = '0;
     logic [35:0]  next_fbw_cell      = '0;
     logic [11:0]  next_fbw_word      = '0;
     logic [11:0]  next_fbw_rot       = '0;
@@ -241,7 +245,7 @@ module swp_xbar_tb;
     logic [11:0]  next_fbr_req_rot   = '0;
 
     // the partitions' input flops
-    logic [15:0]  seen_write_credit;
+    logic [31:0]  seen_write_credit;
     logic [3:0]   seen_read_credit;
     logic [3:0]   seen_rsp_valid;
     logic [7:0]   seen_rsp_lane;
@@ -265,7 +269,7 @@ module swp_xbar_tb;
         int f;
         for (q = 0; q < CHANNELS; q++) begin
             for (s = 0; s < SLOTS; s++) begin
-                if (seen_write_credit[4*q + s]) begin
+                if (seen_write_credit[SLOTS*q + s]) begin
                     checks = checks + 1;
                     if (!slot_busy[q][s]) begin
                         fail($sformatf("write credit for free slot %0d of channel %0d", s, q));
@@ -523,7 +527,8 @@ module swp_xbar_tb;
             end else if (read_queue_count[q] > 0) begin
                 address = read_queue_address[q][read_queue_head[q]];
                 lane    = read_queue_lane[q][read_queue_head[q]];
-                if (known[address] && write_pending[address] == 0) begin
+                if (known[address] && (write_pending[address] == 0
+                                       || (read_gap > 0 && cycle - write_sent[address] >= read_gap))) begin
                     found               = 1'b1;
                     read_queue_head[q]  = (read_queue_head[q] + 1) % STAGE;
                     read_queue_count[q] = read_queue_count[q] - 1;
@@ -605,6 +610,7 @@ module swp_xbar_tb;
                 model[address]         = stage_data[q][l][h];
                 known[address]         = 1'b1;
                 write_pending[address] = write_pending[address] + 1;
+                write_sent[address]    = cycle;
                 if (stage_frame[q][l][h] < 0) begin
                     pool[pool_next] = address;
                     pool_next       = (pool_next + 1) % POOL;
@@ -613,7 +619,7 @@ module swp_xbar_tb;
                     end
                 end
                 next_fbw_valid[q]         = 1'b1;
-                next_fbw_slot[2*q +: 2]   = 2'(s);
+                next_fbw_slot[3*q +: 3]   = 3'(s);
                 next_fbw_cell[9*q +: 9]   = 9'(stage_cell[q][l][h]);
                 next_fbw_word[3*q +: 3]   = 3'(stage_word[q][l][h]);
                 next_fbw_rot[3*q +: 3]    = 3'(stage_rot[q][l][h]);
@@ -709,6 +715,38 @@ module swp_xbar_tb;
         end
     end
 
+    // Count the reads that reach the crossbar while a write slot still holds
+    // their word, and check that the crossbar holds only words in slots that
+    // the partitions count as taken.
+    int held_reads;
+
+    always @(negedge clk) begin
+        int address;
+        if (rst_n) begin
+            for (int q = 0; q < CHANNELS; q++) begin
+                for (int s = 0; s < SLOTS; s++) begin
+                    if (slot_pending[SLOTS*q + s] && !slot_busy[q][s]) begin
+                        fail($sformatf("write slot %0d of channel %0d pending but free at the partition", s, q));
+                    end
+                end
+            end
+            for (int r = 0; r < CHANNELS; r++) begin
+                if (!fbr_req_valid[r]) begin
+                    continue;
+                end
+                address = address_of(int'(fbr_req_cell[9*r +: 9]), int'(fbr_req_word[3*r +: 3]),
+                                     int'(fbr_req_rot[3*r +: 3]));
+                for (int q = 0; q < CHANNELS; q++) begin
+                    for (int s = 0; s < SLOTS; s++) begin
+                        if (slot_pending[SLOTS*q + s] && slot_busy[q][s] && slot_address[q][s] == address) begin
+                            held_reads = held_reads + 1;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
     // Write slot rules: a word refused twice is offered as due from then on
     // and stays on offer until its bank takes it. The wait from arrival to
     // issue and the refusals are kept for each phase's report.
@@ -726,9 +764,9 @@ module swp_xbar_tb;
         bit  held_due [SLOTS];
 
         always @(negedge clk) begin
-            logic [3:0] offer;
-            logic [3:0] occupied;
-            logic [3:0] issued;
+            logic [SLOTS-1:0] offer;
+            logic [SLOTS-1:0] occupied;
+            logic [SLOTS-1:0] issued;
             offer    = u_dut.g_channel[c].u_write.offer;
             occupied = u_dut.g_channel[c].u_write.occupied;
             issued   = u_dut.g_channel[c].u_write.issued;
@@ -994,6 +1032,7 @@ module swp_xbar_tb;
         int b;
         int words;
         int start;
+        int held_gaps [4] = '{1, 2, 4, 8};
         if ($value$plusargs("seed=%d", random_state)) begin
             random_state = (random_state == 0) ? 1 : random_state;
         end
@@ -1068,6 +1107,52 @@ module swp_xbar_tb;
         exact       = 1'b0;
         $display("  read latency %0d cycles, write credit loop %0d cycles", read_latency_max,
                  write_latency_max);
+
+        // A read that reaches the crossbar while its word still waits in a
+        // write slot must return that word. Two channels keep the bank busy
+        // with reads, so that the eight words a third channel writes to it
+        // wait in their slots, and the fourth channel reads each of them one
+        // to eight cycles after it was sent.
+        $display("swp_xbar_tb: reads of words still held in a write slot");
+        for (b = 0; b < 8; b++) begin
+            for (int w = 0; w < 8; w++) begin
+                stage_push(w % CHANNELS, 0, 480 + w, w, (b + 8 - w) % 8, -1);
+            end
+        end
+        drain("cells for the busy banks");
+        foreach (held_gaps[g]) begin
+            int missed;
+            clear_counts();
+            held_reads = 0;
+            missed     = 0;
+            for (b = 0; b < 8; b++) begin
+                int held_before;
+                q = b % CHANNELS;
+                for (int k = 0; k < 12; k++) begin
+                    queue_read((q + 2) % CHANNELS, b * 512 + 480 + k % 8, k % LANES);
+                    queue_read((q + 3) % CHANNELS, b * 512 + 480 + (k + 3) % 8, (k + 1) % LANES);
+                end
+                step(4);
+                read_gap = held_gaps[g];
+                held_before = held_reads;
+                for (int w = 0; w < 8; w++) begin
+                    stage_push(q, w % LANES, 100 + 64 * g + 8 * b + w, w, (b + 8 - w) % 8, -1);
+                    queue_read((q + 1) % CHANNELS, b * 512 + 100 + 64 * g + 8 * b + w, w % LANES);
+                end
+                drain("held words");
+                read_gap = 0;
+                if (held_reads == held_before) begin
+                    missed = missed + 1;
+                end
+            end
+            checks = checks + 1;
+            $display("  reads sent with a gap of %0d after their write: %0d of 64 found their word in a write slot, read latency max %0d",
+                     held_gaps[g], held_reads, read_latency_max);
+            if (missed != 0) begin
+                fail($sformatf("no read sent %0d cycles after its write found it in a write slot at %0d of 8 banks",
+                               held_gaps[g], missed));
+            end
+        end
 
         // random traffic under the credit rules
         $display("swp_xbar_tb: random traffic");
@@ -1180,7 +1265,7 @@ module swp_xbar_tb;
         step(4);
         rst_n = 1'b1;
         checks = checks + 1;
-        if (fbw_credit != 16'd0 || fbr_credit != 4'd0 || fbr_rsp_valid != 4'd0) begin
+        if (fbw_credit != 32'd0 || fbr_credit != 4'd0 || fbr_rsp_valid != 4'd0) begin
             fail("credits or responses out of the crossbar at the end of rst_n");
         end
         hot_bank = -1;
