@@ -61,6 +61,7 @@ module swp_bm_tb;
     logic        bist_run = 1'b0;
     wire         bist_done;
     wire  [1:0]  bist_fail;
+    logic [31:0] write_pending = '0;
 
     swp_bm dut (
         .clk              (clk),
@@ -114,7 +115,8 @@ module swp_bm_tb;
         .drop_pulse       (drop_pulse),
         .bist_run         (bist_run),
         .bist_done        (bist_done),
-        .bist_fail        (bist_fail)
+        .bist_fail        (bist_fail),
+        .write_pending    (write_pending)
     );
 
     // Traffic settings of the current phase
@@ -836,6 +838,77 @@ module swp_bm_tb;
         end
     endtask
 
+    // Free a chain while write slots are pending. Its cells stay off the
+    // lists until every slot that was pending when it was queued has
+    // cleared, and a slot that becomes pending later does not hold it.
+    task automatic held_free(input string name, input int lane, input bit drop);
+        int appended;
+        int last_free;
+        int waited;
+        int held;
+        set_traffic(0, 100, 2, 2, 0, 0, 3, 0);
+        egress_hold        = 1'b1;
+        write_pending      = 32'h0100_0011;
+        frame_active[lane] = 1'b1;
+        frame_target[lane] = 2;
+        frame_drop[lane]   = drop;
+        frame_cells[lane].delete();
+        if (!drop) begin
+            wait_cycles(60);
+            egress_hold = 1'b0;
+        end
+
+        // wait for the chain to be handed back
+        waited = 0;
+        while (cells_returned == cells_appended && waited < 500) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (cells_returned == cells_appended) begin
+            fail($sformatf("%s: the chain was never handed back", name));
+        end
+        appended  = cells_appended;
+        last_free = int'(free_cells);
+
+        // clear the slots one by one, and set one that was not pending
+        held = 0;
+        for (int k = 0; k < 60; k++) begin
+            @(posedge clk);
+            if (k == 20) begin
+                write_pending = 32'h0100_4010;
+            end
+            if (k == 40) begin
+                write_pending = 32'h0000_4010;
+            end
+            if (cells_appended != appended) begin
+                fail($sformatf("%s: chain freed %0d cycles after it was handed back, while write slots %h were pending",
+                               name, k, write_pending));
+                break;
+            end
+            if (int'(free_cells) > last_free) begin
+                fail($sformatf("%s: free_cells rose from %0d to %0d while write slots %h were pending", name,
+                               last_free, free_cells, write_pending));
+            end
+            last_free = int'(free_cells);
+            held++;
+        end
+
+        // clear the last slot pending at the free
+        write_pending = 32'h0000_4000;
+        waited = 0;
+        while (cells_appended == appended && waited < 20) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (cells_appended == appended) begin
+            fail($sformatf("%s: chain not freed %0d cycles after its write slots cleared", name, waited));
+        end
+        $display("%s: held %0d of 60 cycles while its write slots were pending, freed %0d cycles after the last cleared",
+                 name, held, waited);
+        write_pending = '0;
+        drain(name);
+    endtask
+
     task automatic measure(input string name, input int length, output real pop_rate, output real port_a_rate);
         int pops_before;
         int uses_before;
@@ -928,6 +1001,12 @@ module swp_bm_tb;
         end
         drain("single commit");
         check_spares("single commit");
+
+        // Frees that wait for the crossbar's write slots
+        $display("frees held by pending write slots");
+        held_free("dropped chain", 6, 1'b1);
+        held_free("released chain", 9, 1'b0);
+        check_spares("held frees");
 
         // Random traffic
         $display("random traffic");
