@@ -1032,7 +1032,7 @@ module swp_xbar_tb;
         int b;
         int words;
         int start;
-        int held_gaps [4] = '{1, 2, 4, 8};
+        int held_gaps [4] = '{2, 3, 4, 8};
         if ($value$plusargs("seed=%d", random_state)) begin
             random_state = (random_state == 0) ? 1 : random_state;
         end
@@ -1111,8 +1111,10 @@ module swp_xbar_tb;
         // A read that reaches the crossbar while its word still waits in a
         // write slot must return that word. Two channels keep the bank busy
         // with reads, so that the eight words a third channel writes to it
-        // wait in their slots, and the fourth channel reads each of them one
-        // to eight cycles after it was sent.
+        // wait in their slots, and the fourth channel reads each of them two
+        // to eight cycles after it was sent. The read port sees a word from
+        // the second cycle after it was sent, and the partitions send a
+        // frame's first read at least seven cycles after its last word.
         $display("swp_xbar_tb: reads of words still held in a write slot");
         for (b = 0; b < 8; b++) begin
             for (int w = 0; w < 8; w++) begin
