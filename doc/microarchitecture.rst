@@ -168,8 +168,12 @@ Port                        Dir    Meaning
 ``bm_rel_desc[7:0]``        out
 ==========================  =====  ============================================
 
-A lane sends ``bm_fin_valid`` only after the write credit of the frame's last
-written word has come back, so no freed cell still has a write in flight.
+A lane sends ``bm_fin_valid`` once the frame's last stored word has left the
+staging FIFO and the chain registers have taken it. Its last words may still
+wait in the top's write slots. The top blocks a read of such a word, and
+holds a freed chain back from the free lists until its partition's write
+slots that held words when the free was queued have been written, so no
+freed cell still has a write in flight.
 Storing stops at an overflow, and at the hard stop before the partial word.
 Once a frame is dropped, its staged words leave the staging FIFO unwritten,
 one a cycle, so that a dropped frame never waits for a cell. A frame dropped
@@ -214,22 +218,22 @@ its own lane mask. Four credits after reset.
 ``enq_credit``          out    pulse: the enqueue has been taken
 ======================  =====  ==============================================
 
-Frame buffer write channel (``fbw_``). The partition owns four slots in the
+Frame buffer write channel (``fbw_``). The partition owns eight slots in the
 top's write buffer. It sends a word only into a free slot, and the top pulses
 that slot's credit in the cycle after the bank takes the word. The word is
 then held in the bank's input register, and the macro samples it at the next
-edge, before a new word can reach the slot or the frame can be committed.
+edge, before a new word can reach the slot.
 Writes of one channel may be served out of order. A bank serves a waiting
 read before a waiting write, unless the write has already waited two cycles.
 
 ======================  =====  ==============================================
 ``fbw_valid``           out    pulse
-``fbw_slot[1:0]``       out
+``fbw_slot[2:0]``       out
 ``fbw_cell[8:0]``       out
 ``fbw_word[2:0]``       out    word within the cell, ``w mod 8``
 ``fbw_rot[2:0]``        out
 ``fbw_data[63:0]``      out
-``fbw_credit[3:0]``     in     pulse per slot
+``fbw_credit[7:0]``     in     pulse per slot
 ======================  =====  ==============================================
 
 Frame buffer read channel (``fbr_``). Four credits after reset; the top

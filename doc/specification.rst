@@ -34,9 +34,9 @@ The switch stores and forwards. You can follow one frame through it.
    Word ``w`` of a frame from port ``p`` is stored in bank ``(w + p) mod 8``
    at the address of its cell.
 4. At the last byte the policer reads the VL entry and decides. A frame is
-   committed only once its last word has been written. A dropped frame
-   stops writing its staged words, and its cells are freed once the words
-   it did write are complete.
+   committed once its last word has left the staging FIFO for the top, and
+   its last words may still wait there for their banks. A dropped frame
+   stops writing its staged words.
 5. The top takes one commit a cycle, sets the frame's reference count to the
    number of ports in the mask, writes the descriptor and broadcasts the
    enqueue to all four partitions.
@@ -72,7 +72,7 @@ demand on every shared resource with all sixteen ports busy.
      - 8 accesses a cycle
    * - Partition write or read channel
      - 0.5 words a cycle, 0.554 with 65-byte frames
-     - 1 a cycle with four credits
+     - 1 a cycle with eight write or four read credits
    * - Cell-link port A (pops, chain writes)
      - 0.74 a cycle with 65-byte frames
      - 1 a cycle
@@ -99,7 +99,16 @@ partition, and the next word needs the same two registers on its way back,
 so a credit returns four cycles after its word left. The partition can spend
 a read credit in the cycle in which it arrives, so no further register joins
 the loop. With ``n`` credits a channel moves at most ``n / 4`` words a cycle.
-Two credits give 0.5, below the 0.554 needed, so each channel has four.
+Two credits give 0.5, below the 0.554 needed, so each read channel has four.
+
+A write credit returns only once the bank has taken the word, so a write
+slot is busy for four cycles plus the word's wait at its bank, and ``n``
+slots carry ``n / (4 + W)`` words a cycle at a mean wait of ``W`` cycles.
+When the ports' frames start out of step their words meet the banks in
+bursts, ``W`` averages about 3 and single words wait up to 18 cycles. Four
+slots then carried about 0.59 words a cycle, hardly more than the 0.554
+needed, and the staging FIFOs filled. Each write channel therefore has eight
+slots, which carry a word a cycle up to a mean wait of four cycles.
 
 Bank rotation
 ~~~~~~~~~~~~~
@@ -154,7 +163,7 @@ Bank arbitration
 
 A bank serves a waiting read before a waiting write, unless the write has
 already waited two cycles. A read is waited for by a lane that is about to
-send, while a write waits in the four-entry channel buffer and behind it in
+send, while a write waits in the eight-entry channel buffer and behind it in
 the staging FIFO. With reads and writes taking turns, the read return time
 varied from frame to frame and each new maximum left a gap on the transmit
 side. With reads always first, bursts of egress prefetch held writes back and
@@ -202,8 +211,12 @@ written before the traffic (``runs/2026-12-25-mixed-replay.rst``).
      - 23 of 31
      - 25
      - 3
+   * - Commit once the last word has left, eight write slots a channel
+     - 31 of 31
+     - 0
+     - 2
 
-The eight runs left measure 99.83 to 99.96%. Their gaps of 1 to 4 cycles
+With the second design the eight runs left measured 99.83 to 99.96%. Their gaps of 1 to 4 cycles
 come from frames that started later, counted from their last byte, than any
 frame of the port before them. Their last word waited up to 25 cycles for its
 write credit against 9 to 11 before, their first read grant came 8 to 14
@@ -213,7 +226,24 @@ latency budget and the commit order (``runs/2026-12-25-mixed-jitter.rst``,
 ``runs/2026-12-25-mixed-start-rule.rst``). A start on two words with a read
 priority for lanes short of four words brought 28 of the 31 runs to 100%, but
 left the third word of a following frame only 21 cycles for its read, so it
-is not used.
+is not used. The third design takes the write wait out of the commit (Reads
+and writes of one word) and gives each write channel eight slots (Credits).
+
+Reads and writes of one word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame commits once its last word has left its partition, so a copy's reads
+can reach the top while a word of the frame still waits in a write slot. A
+commit that waited for the last word's write credit moved with that word's
+bank wait, and each new largest wait left a gap on the transmit side. The top
+therefore orders the two accesses itself. As a read request arrives it is
+compared with the words held in all 32 write slots, and a request that finds
+its bank and cell there is not offered to the bank until that slot has been
+written. A frame's words reach the slots at least five cycles before its first
+read request, and each word is written once, so no write for the same word
+can arrive later.
+
+FREEGUARD
 
 Commit order
 ~~~~~~~~~~~~
@@ -262,20 +292,24 @@ starting 64-byte frames in one cycle, and the testbench reports the largest
 occupancy that this reaches.
 
 ``STAGE_DEPTH`` is 8, as planned. When the ports' 65-byte frames start out of
-step, their words meet the banks in bursts and a write word can wait up to 18
-cycles for its bank. A write channel then carries little more than the 0.554
-words a cycle that its four lanes need, since each of its four slots is busy
-until its word is written and the credit is back. At a depth of 6 the
-staging FIFOs filled and frames were dropped as ``overflow``. The three
-cases of ``line65`` that start the ports out of step lose no frame at 8 and
-reach 7 words. The partition synthesizes to 27,944 cells at a depth of 6 and
-29,345 at 8, and its outline grows to 1.499 mm2.
+step, their words meet the banks in bursts. With four write slots a channel
+(Credits) the staging FIFOs then reached 7 words, and at a depth of 6 frames
+were dropped as ``overflow``. With eight slots the three cases of ``line65``
+that start the ports out of step reach 1 to 3 words and lose no frame, and
+run ``mixed`` reaches 2. The partition synthesizes to 28,997 cells.
 
-The wait at the banks still moves each frame's commit, and so its start, and
-a port leaves a gap whenever that time reaches a new maximum. While a busy
-period of ports out of step builds up, the receivers therefore see idle
-cycles between frames (up to 42 cycles a port over 48 frames in the first
-case). The bench reports them.
+A frame's start no longer moves with the bank wait of its last word (Reads
+and writes of one word), but a port still leaves a gap whenever the time from
+a frame's last byte to its first byte rises. The first frame of a busy
+period leaves 23 cycles after its last byte, with the switch around it idle.
+Since all ports then send frames of one length, each port meets the others'
+traffic at a fixed offset, and where that traffic delays its frames the time
+rises once, by 1 to 4 cycles, and stays there (the step's cause was not
+traced to one resource). Over 48 and 16 frames a port the first two cases of
+``line65`` leave 1 and 6 idle cycles in all, and the same over 100 and 1,000
+frames. The third case, which puts all sixteen ports on one bank in each
+8-cycle window, leaves up to 13 idle cycles a port while its busy period
+builds up. The bench reports them.
 
 ``EGRESS_DEPTH`` is 7. A 9-word frame keeps its last two words in the FIFO
 until 9 cycles before its end. With 6 words the next frame's fourth word
@@ -299,7 +333,7 @@ which the last byte is on ``rx_tdata``.
    * - Step
      - Cycles
    * - Ingress input, end-of-frame check, policer read, data and decision,
-       waiting for the last word's write credit, commit out of the partition
+       the last word leaving for the top, commit out of the partition
      - 7
    * - Commit at the top, enqueue out of the top
      - 2
