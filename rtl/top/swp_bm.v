@@ -148,11 +148,13 @@ module swp_bm (
     wire [8:0]  drop_first;
     wire [8:0]  drop_last;
     wire [4:0]  drop_cells;
+    wire [1:0]  drop_quad;
     wire        release_reserve;
     wire        release_push;
     wire [8:0]  release_first;
     wire [8:0]  release_last;
     wire [4:0]  release_cells;
+    wire [1:0]  release_quad;
     wire        commit_valid;
     wire [7:0]  commit_desc;
     wire [63:0] commit_word;
@@ -193,11 +195,13 @@ module swp_bm (
         .drop_first      (drop_first),
         .drop_last       (drop_last),
         .drop_cells      (drop_cells),
+        .drop_quad       (drop_quad),
         .release_reserve (release_reserve),
         .release_push    (release_push),
         .release_first   (release_first),
         .release_last    (release_last),
         .release_cells   (release_cells),
+        .release_quad    (release_quad),
         .free_room       (free_room),
         .write_pending   (write_pending),
         .free_cells      (free_cells),
@@ -254,6 +258,7 @@ module swp_bm (
         .drop_first   (drop_first),
         .drop_last    (drop_last),
         .drop_cells   (drop_cells),
+        .drop_quad    (drop_quad),
         .commit_valid (commit_valid),
         .commit_desc  (commit_desc),
         .commit_word  (commit_word),
@@ -292,6 +297,7 @@ module swp_bm (
         .release_first   (release_first),
         .release_last    (release_last),
         .release_cells   (release_cells),
+        .release_quad    (release_quad),
         .return_valid    (return_valid),
         .return_desc     (return_desc),
         .bist_run        (bist_run),

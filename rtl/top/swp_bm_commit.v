@@ -35,6 +35,7 @@ module swp_bm_commit (
     output reg  [8:0]  drop_first,
     output reg  [8:0]  drop_last,
     output reg  [4:0]  drop_cells,
+    output reg  [1:0]  drop_quad,
 
     output reg         commit_valid,
     output reg  [7:0]  commit_desc,
@@ -192,6 +193,7 @@ module swp_bm_commit (
     wire [2:0]  chosen_rot   = chosen[44:42];
     wire [15:0] chosen_mask  = chosen[60:45];
     wire        chosen_prio  = chosen[61];
+    wire [1:0]  chosen_quad  = {take_partition[3] | take_partition[2], take_partition[3] | take_partition[1]};
 
     assign drop_reserve = take_drop;
 
@@ -209,6 +211,7 @@ module swp_bm_commit (
             drop_first   <= 9'd0;
             drop_last    <= 9'd0;
             drop_cells   <= 5'd0;
+            drop_quad    <= 2'd0;
             commit_valid <= 1'b0;
             commit_desc  <= 8'd0;
             commit_word  <= 64'd0;
@@ -237,11 +240,12 @@ module swp_bm_commit (
             drop_first <= chosen_first;
             drop_last  <= chosen_last;
             drop_cells <= chosen_cells;
+            drop_quad  <= chosen_quad;
 
             // Hand a commit to the descriptor memory and the reference counts
             commit_valid <= take_commit;
             commit_desc  <= chosen_desc;
-            commit_word  <= {11'd0, chosen_rot, chosen_mask, chosen_len, chosen_cells, chosen_last, chosen_first};
+            commit_word  <= {9'd0, chosen_quad, chosen_rot, chosen_mask, chosen_len, chosen_cells, chosen_last, chosen_first};
 
             commit_pulse <= take_commit;
             drop_pulse   <= take_drop;

@@ -18,6 +18,7 @@ module swp_bm_desc (
     output wire [8:0]  release_first,
     output wire [8:0]  release_last,
     output wire [4:0]  release_cells,
+    output wire [1:0]  release_quad,
     output wire        return_valid,
     output wire [7:0]  return_desc,
 
@@ -62,6 +63,7 @@ module swp_bm_desc (
     assign release_first = dout[8:0];
     assign release_last  = dout[17:9];
     assign release_cells = dout[22:18];
+    assign release_quad  = dout[54:53];
     assign return_valid  = read2_valid;
     assign return_desc   = read2_desc;
 

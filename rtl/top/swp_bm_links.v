@@ -31,11 +31,13 @@ module swp_bm_links (
     input  wire [8:0]  drop_first,
     input  wire [8:0]  drop_last,
     input  wire [4:0]  drop_cells,
+    input  wire [1:0]  drop_quad,
     input  wire        release_reserve,
     input  wire        release_push,
     input  wire [8:0]  release_first,
     input  wire [8:0]  release_last,
     input  wire [4:0]  release_cells,
+    input  wire [1:0]  release_quad,
     output wire        free_room,
     input  wire [31:0] write_pending,
 
@@ -312,17 +314,17 @@ module swp_bm_links (
     end
 
     // Free queue in front of port B
-    localparam FREE_DEPTH = 4;
+    localparam FREE_DEPTH = 8;
 
     wire [22:0] free_word [0:FREE_DEPTH-1];
-    reg  [1:0]  free_write;
-    reg  [1:0]  free_read;
-    reg  [2:0]  free_count;
-    reg  [2:0]  free_used;
+    reg  [2:0]  free_write;
+    reg  [2:0]  free_read;
+    reg  [3:0]  free_count;
+    reg  [3:0]  free_used;
     wire [22:0] drop_word    = {drop_cells, drop_last, drop_first};
     wire [22:0] release_word = {release_cells, release_last, release_first};
     wire [22:0] free_head    = free_word[free_read];
-    wire [1:0]  release_slot = drop_push ? free_write + 2'd1 : free_write;
+    wire [2:0]  release_slot = drop_push ? free_write + 3'd1 : free_write;
     wire [FREE_DEPTH-1:0] free_clear;
 
     // Reserve an entry when a free is accepted, before its cells are known
@@ -330,30 +332,37 @@ module swp_bm_links (
 
     generate
         for (i = 0; i < FREE_DEPTH; i = i + 1) begin : g_free
-            localparam [1:0] SLOT = i;
+            localparam [2:0] SLOT = i;
             wire       gated_clk;
             wire       load_drop    = drop_push && (free_write == SLOT);
             wire       load_release = release_push && (release_slot == SLOT);
             reg [22:0] word;
-            reg [31:0] waits;
+            reg [1:0]  quad;
+            reg [7:0]  waits;
 
             assign free_word[i] = word;
 
-            // A committed frame may still have words in the crossbar's write
-            // slots, so its cells wait until every slot that held a word
-            // when the free was queued has been written. A freed cell can
-            // then never take a new word while an old one waits for it.
+            // A committed frame may still have words in its partition's write
+            // slots, so its cells wait until every slot of that partition
+            // that held a word when the free was queued has been written. A
+            // freed cell can then never take a new word while an old one
+            // waits for it.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    waits <= 32'd0;
-                end else if (load_drop || load_release) begin
-                    waits <= write_pending;
+                    quad  <= 2'd0;
+                    waits <= 8'd0;
+                end else if (load_drop) begin
+                    quad  <= drop_quad;
+                    waits <= write_pending[8*drop_quad +: 8];
+                end else if (load_release) begin
+                    quad  <= release_quad;
+                    waits <= write_pending[8*release_quad +: 8];
                 end else begin
-                    waits <= waits & write_pending;
+                    waits <= waits & write_pending[8*quad +: 8];
                 end
             end
 
-            assign free_clear[i] = (waits == 32'd0);
+            assign free_clear[i] = (waits == 8'd0);
 
             swp_clock_gate u_gate (
                 .clk     (clk),
@@ -374,7 +383,7 @@ module swp_bm_links (
 
     // Share port B between link reads and frees, taking turns when both wait
     reg  free_turn;
-    wire free_any  = (free_count != 3'd0);
+    wire free_any  = (free_count != 4'd0);
     wire link_any  = |link_pending;
     wire free_fire = init_done && free_any && free_clear[free_read] && (!link_any || free_turn);
     wire link_fire = init_done && link_any && !free_fire;
@@ -396,10 +405,10 @@ module swp_bm_links (
         if (!rst_n) begin
             link_pending <= 16'd0;
             free_turn    <= 1'b0;
-            free_write   <= 2'd0;
-            free_read    <= 2'd0;
-            free_count   <= 3'd0;
-            free_used    <= 3'd0;
+            free_write   <= 3'd0;
+            free_read    <= 3'd0;
+            free_count   <= 4'd0;
+            free_used    <= 4'd0;
             link1_valid  <= 1'b0;
             link1_index  <= 4'd0;
             link2_valid  <= 1'b0;
@@ -414,10 +423,10 @@ module swp_bm_links (
             end else if (link_fire && free_any) begin
                 free_turn <= 1'b1;
             end
-            free_write <= free_write + {1'b0, drop_push} + {1'b0, release_push};
-            free_read  <= free_read + {1'b0, free_fire};
-            free_count <= free_count + {2'd0, drop_push} + {2'd0, release_push} - {2'd0, free_fire};
-            free_used  <= free_used + {2'd0, drop_reserve} + {2'd0, release_reserve} - {2'd0, free_fire};
+            free_write <= free_write + {2'd0, drop_push} + {2'd0, release_push};
+            free_read  <= free_read + {2'd0, free_fire};
+            free_count <= free_count + {3'd0, drop_push} + {3'd0, release_push} - {3'd0, free_fire};
+            free_used  <= free_used + {3'd0, drop_reserve} + {3'd0, release_reserve} - {3'd0, free_fire};
 
             // Return the link two cycles after the read
             link1_valid <= link_fire;
