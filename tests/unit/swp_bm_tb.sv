@@ -839,16 +839,21 @@ module swp_bm_tb;
     endtask
 
     // Free a chain while write slots are pending. Its cells stay off the
-    // lists until every slot that was pending when it was queued has
-    // cleared, and a slot that becomes pending later does not hold it.
+    // lists until every slot of its own partition that was pending when it
+    // was queued has cleared. A slot that becomes pending later, or a slot
+    // of another partition, does not hold it.
     task automatic held_free(input string name, input int lane, input bit drop);
         int appended;
         int last_free;
         int waited;
         int held;
+        int own;
+        int other;
+        own   = 8 * (lane / 4);
+        other = 8 * ((lane / 4 + 1) % 4);
         set_traffic(0, 100, 2, 2, 0, 0, 3, 0);
         egress_hold        = 1'b1;
-        write_pending      = 32'h0100_0011;
+        write_pending      = (32'd1 << own) | (32'd1 << (own + 4)) | (32'd1 << other);
         frame_active[lane] = 1'b1;
         frame_target[lane] = 2;
         frame_drop[lane]   = drop;
@@ -875,10 +880,10 @@ module swp_bm_tb;
         for (int k = 0; k < 60; k++) begin
             @(posedge clk);
             if (k == 20) begin
-                write_pending = 32'h0100_4010;
+                write_pending = (32'd1 << (own + 4)) | (32'd1 << (own + 6)) | (32'd1 << other);
             end
             if (k == 40) begin
-                write_pending = 32'h0000_4010;
+                write_pending = (32'd1 << (own + 4)) | (32'd1 << (own + 6));
             end
             if (cells_appended != appended) begin
                 fail($sformatf("%s: chain freed %0d cycles after it was handed back, while write slots %h were pending",
@@ -893,8 +898,9 @@ module swp_bm_tb;
             held++;
         end
 
-        // clear the last slot pending at the free
-        write_pending = 32'h0000_4000;
+        // clear the last slot pending at the free, with one of another
+        // partition pending again
+        write_pending = (32'd1 << (own + 6)) | (32'd1 << other);
         waited = 0;
         while (cells_appended == appended && waited < 20) begin
             @(posedge clk);
