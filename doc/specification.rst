@@ -243,7 +243,18 @@ written. A frame's words reach the slots at least five cycles before its first
 read request, and each word is written once, so no write for the same word
 can arrive later.
 
-FREEGUARD
+Freed cells need the same care, because a frame's copies can all be dropped
+at enqueue and released within a few cycles of its commit, and a freed cell
+goes to a lane at once when the free lists run low. A frame's words are
+written only through its own partition's write channel. Each entry of the
+free queue therefore records which of that channel's eight slots held a word
+when it was queued, and its chain joins a free list only once all of them
+have been written. A dropped frame's chain waits in the same way. The free
+queue holds eight chains, so that these waits overlap. With four, waiting for
+all 32 slots, it fell behind when every port wrote one bank a window, and
+frames were dropped as ``overflow``. The crossbar asserts both rules in
+simulation: no read is granted while a slot holds its word, and no word
+arrives while another slot holds the same bank and cell.
 
 Commit order
 ~~~~~~~~~~~~
