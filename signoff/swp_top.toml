@@ -111,5 +111,5 @@ reason = "lockup latches at the chains' ends and where a chain passes from clk t
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-sources.VDD = [["TopMetal2", 353.64, 2765.34], ["TopMetal2", 1060.92, 2765.34], ["TopMetal2", 1768.20, 2765.34], ["TopMetal2", 2475.48, 2765.34], ["TopMetal2", 3182.76, 2765.34], ["TopMetal2", 3890.04, 2765.34]]
-sources.VSS = [["TopMetal2", 353.64, 2795.34], ["TopMetal2", 1060.92, 2795.34], ["TopMetal2", 1768.20, 2795.34], ["TopMetal2", 2475.48, 2795.34], ["TopMetal2", 3182.76, 2795.34], ["TopMetal2", 3890.04, 2795.34]]
+sources.VDD = [["TopMetal2", 352.84, 2905.20], ["TopMetal2", 1058.52, 2905.20], ["TopMetal2", 1764.20, 2905.20], ["TopMetal2", 2469.88, 2905.20], ["TopMetal2", 3175.56, 2905.20], ["TopMetal2", 3881.24, 2905.20]]
+sources.VSS = [["TopMetal2", 352.84, 2935.20], ["TopMetal2", 1058.52, 2935.20], ["TopMetal2", 1764.20, 2935.20], ["TopMetal2", 2469.88, 2935.20], ["TopMetal2", 3175.56, 2935.20], ["TopMetal2", 3881.24, 2935.20]]
