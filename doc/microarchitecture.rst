@@ -87,7 +87,7 @@ written 0. Queue ``2 * l + h`` belongs to lane ``l``, high priority when
 
 Descriptor (descriptor macro, 64 bits): ``first[8:0]`` in 8:0, ``last[8:0]``
 in 17:9, ``cells[4:0]`` in 22:18, ``len[10:0]`` in 33:23, ``mask[15:0]`` in
-49:34, ``rot[2:0]`` in 52:50, the rest 0.
+49:34, ``rot[2:0]`` in 52:50, the frame's partition in 54:53, the rest 0.
 
 Cell link (cell-link macro, 16 bits): ``next[8:0]`` in 8:0, the rest 0.
 

@@ -588,9 +588,9 @@ with each flop counted at its scan twin's size.
      - the 384 stream pins and their repeaters
    * - Partition row
      - 1447.74
-     - four ``swp_quad`` abreast, 1035.36 um wide, 20.16 um channels
+     - four ``swp_quad`` abreast, 1032.96 um wide, 20.16 um channels
    * - Crossbar strip
-     - 721.98
+     - 861.84
      - the crossbar's ports, returns and arbiters, banks 0 to 2's registers,
        the buffer manager, register bus, TAP and BIST controller
    * - Bank row A
@@ -607,10 +607,9 @@ with each flop counted at its scan twin's size.
      - 70
      - the two supply tap straps, 25 um wide each
 
-A partition is 1035.36 by 1447.74 um (1:1.40, 1.499 mm2). That puts its
-synthesized logic, 617,801 um2 of cells and 126,065 um2 more once its 8,685
-flops take their scan size, at 62% of the area beside its two macros
-(300,753 um2). The macros sit at its south edge with their pins facing
+A partition is 1032.96 by 1447.74 um (1:1.40, 1.495 mm2). That puts its
+synthesized logic, 739,818 um2 with its 8,654 flops at their scan size, at
+61.9% of the area beside its two macros (300,753 um2). The macros sit at its south edge with their pins facing
 north. Its 96 stream pins are on its south edge and about 470 other pins on
 its north edge, 0.96 um apart on Metal4. Partitions route Metal1 to Metal5,
 with the grid on Metal5 and TopMetal1. The top routes through TopMetal1,
@@ -630,12 +629,12 @@ channel, buffer manager and register pins (about 510) and the register bus
 offers 3.69 horizontal tracks per um of height on Metal3 and Metal5 after
 the global router's reserve, and the macro rows only Metal5, reached over
 TopMetal1. The strip is therefore sized at 28% of its logic, which gives it
-about 2,700 tracks; at 60% it would be 341 um high and the route short by
-well over 100,000 tracks. The bank strip's floor of 80 um, which keeps
+about 3,200 tracks. At 60% it would be 401 um high, and at that share the
+routes of earlier releases were short by well over 100,000 tracks. The bank strip's floor of 80 um, which keeps
 room for both rows' halos and row B's pin wires, leaves its logic at about
 32%.
 
-The top's die is therefore 4243.68 by 2821.84 um, 11.98 mm2, against
+The top's die is therefore 4234.08 by 2961.70 um, 12.54 mm2, against
 the goal of 10 mm2 in the limits. Its parts measure as follows:
 
 .. list-table::
@@ -644,21 +643,21 @@ the goal of 10 mm2 in the limits. Its parts measure as follows:
    * - Part
      - Area (mm2)
    * - Four partitions
-     - 6.00
+     - 5.98
    * - Ten top macros
      - 1.38
-   * - Top logic at 60% (937,181 um2 with flops at scan size)
-     - 1.56
+   * - Top logic at 60% (1,097,289 um2 with flops at scan size)
+     - 1.83
    * - Corridor, channels, margins and north tap margin across the die
      - 0.80
    * - Sum
-     - 9.74
+     - 9.99
 
 The four partitions and the top's macros alone take 7.38 mm2, so the 7 mm2
 of the original estimate cannot hold at the measured cell areas: the
-partition synthesizes to 28,155 cells and the top to 41,028 (both without
+partition synthesizes to 27,722 cells and the top to 47,824 (both without
 buffers), against the 26,000 and 22,000 planned. The 10 mm2 goal leaves
-about 0.26 mm2 for everything that the macro rows and strips cannot pack.
+about 0.01 mm2 for everything that the macro rows and strips cannot pack.
 Five outlines that meet or nearly meet it were placed and routed globally,
 with the strips at 60%, the logic fenced by bank and channel, the banks
 mirrored to face one strip, the banks standing in columns, and the buffer
@@ -684,8 +683,8 @@ logic. Over the SRAMs the straps are 2 um wide every 15 um.
 
 The top's TopMetal1 straps continue the partitions' stripes. The partitions
 are placed at their width plus a 20 um channel, rounded up to whole sites
-(1055.52 um at the 1035.36 um outline), and the stripes repeat at a 24th of
-that pitch (43.98 um), so the straps that run south over the crossbar strip
+(1053.12 um at the 1032.96 um outline), and the stripes repeat at a 24th of
+that pitch (43.88 um), so the straps that run south over the crossbar strip
 stand in line with the stripes of all four copies. Each such strap is drawn down onto its
 stripe's pin at the partition's edge. The straps take 10% of TopMetal1 per
 rail. Each channel holds the VSS strap of that pattern and a narrower VDD

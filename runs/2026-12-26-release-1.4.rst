@@ -1,0 +1,136 @@
+Release 1.4 runs
+================
+
+Release 1.4 takes the write wait out of the frame's commit. In release 1.3
+(db2f0e9) 65-byte frames whose ports start out of step lost no frame in the
+bench's 48-frame case, but the receivers saw idle cycles between frames while
+a busy period built up, and longer runs of the same traffic lost frames.
+
+Cause
+-----
+
+A frame committed once the write credit of its last word was back, so its
+start moved with that word's wait at its bank. Out of step, the words meet the
+banks in bursts, and the wait averaged about 3 cycles with single words at
+up to 18. Every new largest wait left a gap on the transmit side. The same wait
+kept each of a channel's four write slots busy for about 7 cycles, so a
+channel carried about 0.59 words a cycle against the 0.554 that 65-byte frames
+need, and the staging FIFOs filled to their 8 words.
+
+Mend
+----
+
+- The lane sends its frame end once the last word has left the staging FIFO.
+  Its per-record tracking of write credits is gone.
+- A read request that finds its bank and cell in any of the 32 write slots is
+  blocked until that slot has been written.
+- A queued free waits until the slots of its own partition's channel that
+  held words when it was queued have been written, and the free queue holds
+  eight chains instead of four.
+- Each write channel has eight slots instead of four (``fbw_slot[2:0]``,
+  ``fbw_credit[7:0]``).
+
+The crossbar asserts in simulation that no read is granted while a slot holds
+its word and that no word arrives while another slot holds the same bank and
+cell. Neither fired in the bench and unit runs of this release's RTL.
+
+Out-of-step cases
+-----------------
+
+The three cases of ``line65`` (two permutations with the first frames after
+1 to 62 idle cycles, and every port one bank a window), run with this
+release's bench code on both releases' RTL in scratch builds outside the
+repository. Each entry gives frames lost, idle transmit cycles after the
+first frames over all ports, and the largest staging occupancy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, frames a port
+     - Release 1.3
+     - Release 1.4
+   * - first permutation, 48
+     - 0 lost, 424 idle, 7 words
+     - 0 lost, 1 idle, 1 word
+   * - first permutation, 100
+     - 2 lost, 605 idle, 8 words
+     - 0 lost, 1 idle, 1 word
+   * - second permutation, 16
+     - 0 lost, 216 idle, 4 words
+     - 0 lost, 6 idle, 2 words
+   * - second permutation, 1,000
+     - 0 lost, 612 idle, 8 words
+     - 0 lost, 6 idle, 2 words
+   * - one bank a window, 24
+     - 0 lost, 293 idle, 7 words
+     - 0 lost, 102 idle, 3 words
+   * - one bank a window, 100
+     - 7 lost, 732 idle, 8 words
+     - 0 lost, 140 idle, 4 words
+
+Run ``mixed`` at the 21 periods from 7.90 to 8.10 ns and with ``+rounds=1``
+and ``+rounds=3`` at 7.98 to 8.02 ns reaches 100% in 31 of 31 runs, against
+20 of 31 on release 1.3, with at most 2 staged words.
+
+The idle cycles left are steps. In the first permutation port 3 sends its
+first frame 23 cycles after its last byte and every later one 24 cycles after
+it. In the second, port 11 goes from 23 to 27 cycles at its sixth frame and
+stays there. All ports send frames of one length, so each meets the others'
+traffic at a fixed offset, and a delay that it meets once it meets at every
+frame. Which resource gives each step was not traced. In the third case all
+sixteen ports write one bank in each 8-cycle window, twice what a bank can
+take, so the words spread out over the first frames, and the idle cycles fall
+from 75 in the first half of the 24 frames to 27 in the second (121 and 19 in
+the two halves of 100 frames).
+
+Variants built and not used
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Variant
+     - Outcome
+   * - Commit on the last word's departure, four write slots a channel
+     - 1, 0 and 165 idle cycles in the three bench cases, ``mixed`` 27 of 31;
+       7 frames lost in the third case over 100 frames, staging at 8 words
+   * - Eight slots, with the lanes that hold fewer than four words of their
+       frame first on the partition's read channel
+     - 0, 12 and 91 idle cycles; the second case worse
+   * - Eight slots, queued frees waiting for all 32 slots, four entries
+     - 39 frames lost as overflow in the third case over 100 frames, and the
+       traffic did not drain, since the free queue fell behind
+   * - Eight slots, no hold on frees
+     - the figures of this release; not safe, since a freed cell could take a
+       new word while an old one still waited for it
+
+Checks seen to fail
+-------------------
+
+No run of the top bench met a blocked read: a probe that printed every
+request blocked on arrival printed none in the twelve runs. The unit benches
+therefore carry the cases for both rules, and each was seen to fail on a
+scratch copy of the RTL:
+
+- the crossbar bench's reads of words held in a slot, with the read block
+  removed: the crossbar's assertion fired (``g_order_check[0].g_channel[1]``),
+  and with the run continued 32 of 32 bank and gap combinations read old
+  data (``channel 1 bank 0 cell 100 read 0000000000000000, expected
+  731b8954441001cc``);
+- the buffer manager bench's held frees, with the hold removed: ``dropped
+  chain: chain freed 3 cycles after it was handed back, while write slots
+  00011100 were pending`` and the same for the released chain.
+
+Timing at the top
+-----------------
+
+The first layout compared each arriving read with the slots' occupancy
+including the word that arrived in the same cycle, behind the bank adder of
+each slot. At the top's global route a path from one channel's arrival
+register to another channel's read entry missed setup by 0.70 ns, and the
+routed top met setup by 0.020 ns and missed hold at the fast corner by
+0.031 ns on a write-data path into bank 3. The slots now store the bank, the
+read and free checks take the occupancy from its register, and the ECO stage
+repairs hold again after its second setup round. The top's global route then
+met setup by 0.13 ns and the routed top by 0.16 ns.
