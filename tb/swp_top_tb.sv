@@ -3472,7 +3472,7 @@ module swp_top_tb;
     int gap[PORTS];
     int dst[PORTS];
     int frames[3];
-    frames = '{48, 16, 24};
+    frames = '{100, 16, 100};
     void'($value$plusargs("step_frames_a=%d", frames[0]));
     void'($value$plusargs("step_frames_b=%d", frames[1]));
     void'($value$plusargs("step_frames_c=%d", frames[2]));
