@@ -41,7 +41,11 @@ The three cases of ``line65`` (two permutations with the first frames after
 1 to 62 idle cycles, and every port one bank a window), run with this
 release's bench code on both releases' RTL in scratch builds outside the
 repository. Each entry gives frames lost, idle transmit cycles after the
-first frames over all ports, and the largest staging occupancy.
+first frames over all ports, and the largest staging occupancy. The rows of
+48, 16 and 24 frames come from one run of the three cases, as are those of
+100, 1,000 and 100 frames, since each case starts from the state that the one
+before it leaves. The bench now runs 100, 16 and 100 frames, where release
+1.3 loses 2 frames in the first case and none in the third.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +81,15 @@ first frame 23 cycles after its last byte and every later one 24 cycles after
 it. In the second, port 11 goes from 23 to 27 cycles at its sixth frame and
 stays there. All ports send frames of one length, so each meets the others'
 traffic at a fixed offset, and a delay that it meets once it meets at every
-frame. Which resource gives each step was not traced. In the third case all
+frame. Port 11's step was traced with a scratch probe of the lanes and the
+commits. Its frames end, commit and reach port 7's lane at the same times
+from frame to frame (the lane loads each frame 10 cycles after its last
+byte). Up to the fourth frame the first words of the next frame come back 7
+cycles after their read requests, and the frame starts as the one before it
+ends. From the sixth frame on they take 10 to 11 cycles, since other lanes'
+reads reach the same banks then, and the frame starts 4 cycles after the one
+before it ends. The first permutation's step at port 3 was not traced. In
+the third case all
 sixteen ports write one bank in each 8-cycle window, twice what a bank can
 take, so the words spread out over the first frames, and the idle cycles fall
 from 75 in the first half of the 24 frames to 27 in the second (121 and 19 in
@@ -99,8 +111,11 @@ Variants built and not used
        frame first on the partition's read channel
      - 0, 12 and 91 idle cycles; the second case worse
    * - Eight slots, queued frees waiting for all 32 slots, four entries
-     - 39 frames lost as overflow in the third case over 100 frames, and the
-       traffic did not drain, since the free queue fell behind
+     - 180 frames lost as overflow in the third case over 100 frames, and
+       one frame never left, since the free queue fell behind
+   * - Eight slots, queued frees waiting for their own partition's eight
+       slots, four entries
+     - 39 frames lost as overflow in the third case over 100 frames
    * - Eight slots, no hold on frees
      - the figures of this release; not safe, since a freed cell could take a
        new word while an old one still waited for it
