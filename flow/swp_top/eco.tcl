@@ -107,34 +107,43 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Bridge the partition inputs that break a rule without the diode beside the pin. Sign-off's check can leave
 # that diode out on the pin's own layer where the top's wire reaches the pin from below, so the wire on that
-# layer must pass without it. The diodes are joined again and routed once the bridges stand.
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match partition_*diode_* [$inst getName]]} {
-    continue
+# layer must pass without it. The diodes are joined again and routed once the bridges stand. That route can
+# move other nets onto such a pin, so the check runs again on the routed wires, with the diodes held apart,
+# until it finds none.
+for {set round 1} {$round <= 3} {incr round} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match partition_*diode_* [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend held $iterm $net [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+    }
   }
-  set iterm [$inst findITerm A]
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    lappend held $iterm $net [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm disconnect
+  set bridged [check_antennas -report_file $build/10_eco_antenna_undiode_$round.rpt]
+  puts "eco: round $round, [expr {[llength $held] / 3}] partition pin diodes held apart, $bridged nets break a rule without them"
+  if {$bridged} {
+    global_route -start_incremental
+    repair_antennas $antenna_cell -jumper_only -ratio_margin $antenna_margin
+    global_route -end_incremental
+    detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
   }
-}
-set bridged [check_antennas -report_file $build/10_eco_antenna_undiode.rpt]
-puts "eco: [expr {[llength $held] / 3}] partition pin diodes held apart, $bridged nets break a rule without them"
-if {$bridged} {
-  global_route -start_incremental
-  repair_antennas $antenna_cell -jumper_only -ratio_margin $antenna_margin
-  global_route -end_incremental
+  foreach {iterm net kept} $held {
+    $iterm connect $net
+    $net setDoNotTouch $kept
+  }
+  if {!$bridged} {
+    break
+  }
   detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
-  puts "eco: [check_antennas -report_file $build/10_eco_antenna_bridged.rpt] nets still break a rule without the diodes"
 }
-foreach {iterm net kept} $held {
-  $iterm connect $net
-  $net setDoNotTouch $kept
+if {$bridged} {
+  error "eco: $bridged nets still break an antenna rule without the partition pin diodes after three rounds"
 }
-detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
 
 # Fill again and check
 filler_placement $fill_cells
