@@ -145,6 +145,69 @@ if {$bridged} {
   error "eco: $bridged nets still break an antenna rule without the partition pin diodes after three rounds"
 }
 
+# Buffer each partition input whose wire reaches the pin from below and carries more pin-layer metal than
+# the rule allows the pin's gate without the diode. Sign-off's check leaves that diode out, while this stage's
+# check still counts it and so cannot see such a net. The buffer stands just outside the partition and drives
+# the pin and its diode; the long wire then ends at the buffer's own gate, which the repair below sees.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set shape [odb::dbShape]
+set input_buffers 0
+foreach quad [$block getInsts] {
+  if {[[$quad getMaster] getName] ne $quad_master} {
+    continue
+  }
+  set outline [$quad getBBox]
+  foreach iterm [$quad getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set area 0.0
+    set from_below 0
+    set walker [odb::dbWireShapeItr]
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+      if {![$shape isVia]} {
+        if {[[$shape getTechLayer] getName] eq $pin_layer} {
+          set area [expr {$area + double([$shape xMax] - [$shape xMin]) * ([$shape yMax] - [$shape yMin]) / $units / $units}]
+        }
+        continue
+      }
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      if {[[$via getTopLayer] getName] eq $pin_layer &&
+          $x >= [$pin xMin] && $x <= [$pin xMax] && $y >= [$pin yMin] && $y <= [$pin yMax]} {
+        set from_below 1
+      }
+    }
+    if {!$from_below || $area <= $input_antenna_area} {
+      continue
+    }
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}]
+    set y [expr {([$pin yMin] > ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + 4000 : [$outline yMin] - 8000) / double($units)}]
+    puts "eco: [$net getName] reaches [$quad getName]/[[$iterm getMTerm] getName] from below with [format %.1f $area] um2 of $pin_layer, buffered"
+    insert_buffer -net [$net getName] -buffer_cell $slew_buffer -location [list $x $y] \
+      -buffer_name partition_input_buffer_$input_buffers -net_name partition_input_buffer_$input_buffers
+    incr input_buffers
+  }
+}
+puts "eco: $input_buffers partition inputs buffered beside their pins"
+if {$input_buffers} {
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental
+  detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
+  global_route -start_incremental
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  global_route -end_incremental
+  detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
+}
+
 # Fill again and check
 filler_placement $fill_cells
 global_connect

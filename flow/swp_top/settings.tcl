@@ -145,6 +145,11 @@ set slew_buffer sg13g2_buf_4
 # Antenna diodes and fill
 set antenna_margin 10
 
+# Partition inputs reached from below: the pin layer and the metal area above which the ECO buffers the pin. The
+# partitions' input gates are about 0.18 um2, so 30 um2 stays below the ratio of 200 that the rule allows.
+set pin_layer Metal4
+set input_antenna_area 30.0
+
 # Outline of a variant, whose settings replace the release's above
 if {[info exists ::env(TOP_OUTLINE)] && $::env(TOP_OUTLINE) ne ""} {
   source [file dirname [info script]]/outline_$::env(TOP_OUTLINE).tcl
