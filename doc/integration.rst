@@ -358,11 +358,14 @@ the fill over the block with the rest of the chip and check density on the
 chip, since the block's DRC did not check density.
 
 The top puts an antenna diode beside every signal input of each partition
-(1,032 on the current build). The partition's own metal behind a pin counts
+(1,048 in release 1.4). The partition's own metal behind a pin counts
 into the antenna ratio of the top's wire to it, and the diode covers it
 whatever length the top's wire has. A wire that breaks a rule without its
 diode is also bridged to a higher layer, so no pin relies on the diode on its
-own layer.
+own layer. A wire that reaches a pin through a via from below and carries
+more than 30 um2 of Metal4 gets a buffer just outside the partition instead
+(82 in release 1.4), since the pin's layer is then judged without the
+diode.
 The block's own input pins have no such diode. In ``swp_top.lef`` each
 signal pin carries the gate area of the cells that its net reaches inside
 the block, and the diffusion area of its driver or diode, on the pin's own

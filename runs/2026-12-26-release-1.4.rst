@@ -124,9 +124,12 @@ Checks seen to fail
 -------------------
 
 No run of the top bench met a blocked read: a probe that printed every
-request blocked on arrival printed none in the twelve runs. The unit benches
-therefore carry the cases for both rules, and each was seen to fail on a
-scratch copy of the RTL:
+request blocked on arrival printed none in the twelve runs. The free queue's
+hold did delay frees (its head waited in 8,711 cycles of ``line65``), but
+with the hold removed the twelve runs still passed and neither assertion
+fired, so no case of the top bench needs it. The unit benches therefore
+carry the cases for both rules, and each was seen to fail on a scratch copy
+of the RTL:
 
 - the crossbar bench's reads of words held in a slot, with the read block
   removed: the crossbar's assertion fired (``g_order_check[0].g_channel[1]``),
@@ -149,3 +152,28 @@ routed top met setup by 0.020 ns and missed hold at the fast corner by
 read and free checks take the occupancy from its register, and the ECO stage
 repairs hold again after its second setup round. The top's global route then
 met setup by 0.13 ns and the routed top by 0.16 ns.
+
+Antennas at the partition pins
+------------------------------
+
+The first whole run of the top's sign-off on this release failed one
+antenna item::
+
+    FAIL  antenna      0 of 1 items passed, 149 s
+            fail nets: 1 nets break an antenna rule: net128448 on Metal4 at
+            u_quad3/fbr_rsp_data[43] (ratio 329.75, at most 200.00)
+
+The net's wire comes down from the crossbar's return register to the pin
+and reaches it through a Via3 from below, with about 297 um of Metal4 on the
+way. Sign-off's check leaves the pin's diode out on the pin's own layer in
+that case. The layout stage's own check, with the partition pin diodes held
+apart as its bridging step holds them, found no violation on this net, on
+the routed database or on the DEF, so the bridging step could not see it.
+Two changes went into the ECO stage. The check with the diodes held apart
+now runs again after the route that joins the diodes back (it found two more
+nets in its second round, and none in its third). And every partition input
+whose wire reaches the pin through a via from below with more than 30 um2 of
+Metal4 gets a buffer just outside the partition (82 inputs), so that the long
+wire ends at a cell's gate, which the usual repair covers. Sign-off's
+antenna check alone on the new layout then passed (93 s). The partition, its
+views and the top's synthesis were not touched.
