@@ -131,7 +131,7 @@ add_pdn_stripe -layer TopMetal2 -width $spread_width -pitch $spread_pitch -spaci
 # Make the taps along the north edge. pdngen places the first strap's centre at the offset but fits the set from
 # the offset up, so the VDD strap starts a micron above the core.
 lassign [band north_margin] low high
-add_pdn_stripe -layer TopMetal2 -width $tap_width -pitch $spread_pitch -spacing $spread_gap \
+add_pdn_stripe -layer TopMetal2 -width $tap_width -pitch [expr {2 * ($tap_width + $spread_gap)}] -spacing $spread_gap \
   -offset [expr {$low - $core_y + $tap_width / 2 + 1.0}] -number_of_straps 1 -allow_out_of_core
 
 add_pdn_connect -layers {Metal1 TopMetal1}
