@@ -77,14 +77,14 @@ set top_metal1_pitch 3.28
 set top_metal1_offset 1.64
 
 # Power grid
-set strap_share 0.103
+set strap_share 0.10
 set strap_spacing 2.0
 set strap_clearance 2.0
 set spread_width 10.0
 set spread_pitch 60.0
 set spread_gap 5.0
 set tap_width 25.0
-set taps_per_rail 6
+set taps_per_rail 8
 set tap_length 10.0
 set sram_strap_width 3.0
 set sram_strap_pitch 60.0
