@@ -671,7 +671,7 @@ Power grid
 The partition has Metal1 rails, Metal5 straps and TopMetal1 stripes that run
 its full height and are its supply pins. The top's TopMetal1 straps meet
 those stripes at the partition's north edge only. The top's TopMetal2 straps
-spread the current from six taps per rail on the die's north edge. SRAMs get
+spread the current from eight taps per rail on the die's north edge. SRAMs get
 Metal5 straps over their Metal4 supply pins.
 
 The partition's Metal5 straps cross its whole width, one per rail every
