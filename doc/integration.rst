@@ -74,9 +74,9 @@ ports. Port 0 is westmost and each port's 24 pins stand together, so pin
 Supply
 ------
 
-The block's only supply pins are six taps per rail on its north edge. Each
+The block's only supply pins are eight taps per rail on its north edge. Each
 tap is a 10 um long TopMetal2 pin on the rail's tap strap, which runs the
-full width of the die. The taps of one rail are spaced a sixth of the die's
+full width of the die. The taps of one rail are spaced an eighth of the die's
 width apart, the first half a spacing from the west edge, and the VSS strap
 lies north of the VDD strap.
 
@@ -143,9 +143,9 @@ What remains of the 2% once the measured drops are taken at 1.25 times
 can be spent between your supply and the taps, if your chip holds the
 core's cells to the same 2%. Adding the two levels' worst drops is
 pessimistic, since they do not fall on the same cell. The block's power in
-the BIST window at the typical corner is 286.7 mW on the current build,
-each partition counted with the 38.09 mW of its own run. Divided by 1.2 V it
-gives 239 mA per rail, which the rail's six taps share.
+the BIST window at the typical corner is 287.6 mW in release 1.4,
+each partition counted with the 37.88 mW of its own run. Divided by 1.2 V it
+gives 240 mA per rail, which the rail's eight taps share.
 
 Clocks
 ------

@@ -177,3 +177,93 @@ Metal4 gets a buffer just outside the partition (82 inputs), so that the long
 wire ends at a cell's gate, which the usual repair covers. Sign-off's
 antenna check alone on the new layout then passed (93 s). The partition, its
 views and the top's synthesis were not touched.
+
+Static drop at the top
+----------------------
+
+The next whole run of the top's sign-off, on the buffered layout, failed
+the static drop by a hair::
+
+    FAIL  ir           1 of 2 items passed, 1439 s
+            fail drop/VDD: 0.90342 % (at most 0.9), 10.8 mV at u_quad3 (3695.11, 807.03)
+
+The crossbar strip is 140 um taller than in release 1.3, so the TopMetal1
+straps carry the current further south to the partitions. From the run's
+pin voltages, about 2 mV falls along the north edge, 5 mV in the straps down
+to the partitions and 4 mV inside u_quad3. Two tap straps of 30 um did not
+fit the north margin as the grid generator lays them out, and straps of 10.3%
+of TopMetal1 changed the routing so much that the ECO's bridges no longer
+closed (111 inputs still broke the rule without their diodes after three
+rounds). The release keeps the metal of the buffered layout and places eight
+supply pins a rail on the tap straps instead of six, so that each tap's
+current spreads over a shorter piece of the edge.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Partition outline
+     - 1035.36 x 1447.74 um, 1.499 mm2
+     - 1032.96 x 1447.74 um, 1.495 mm2
+   * - Partition cells (synthesized)
+     - 29,343
+     - 28,997
+   * - Partition setup, hold
+     - +0.315, +0.047 ns
+     - +0.404, +0.055 ns
+   * - Partition power, drop
+     - 38.09 mW, 0.29%
+     - 37.88 mW, 0.28%
+   * - Top die
+     - 4243.68 x 2821.84 um, 11.98 mm2
+     - 4234.08 x 2961.70 um, 12.54 mm2
+   * - Top cells (synthesized)
+     - 43,428
+     - 51,283
+   * - Top setup, hold
+     - +0.178, +0.055 ns
+     - +0.165, +0.052 ns (flow's final report)
+   * - Top power, drop
+     - 286.69 mW, 0.83%
+     - 287.6 mW, 0.87%
+   * - Scan chains
+     - 723 or 724, top 925 or 926
+     - 721 or 722, top 954 or 955
+
+Sign-off
+--------
+
+``make signoff THREADS=8`` ran in a fresh clone of bf2b996 into an empty
+``build/`` from 09:57 and stopped after 979 s at the top's floorplan check,
+whose tap items found sign-off's supply sources at the old die's north edge.
+With c9165c1, which moves them, it ran again in the same clone from 10:16,
+reusing the layouts, and passed every own check and bad case. The
+partition's whole run gave::
+
+    SIGNOFF PASS swp_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's whole run failed its antenna item and was stopped (above). After
+the ECO and tap changes the clone was brought to 11b281c, the top rebuilt
+from its floorplan by ``make top-gds`` (461 s), and its own checks, the
+netlist runs and the views run again by ``make top-check-floorplan
+top-check-floorplan-bad top-check-antennas top-check-antennas-bad flat
+flat-bad clock-report clock-report-bad gate-final gate views`` (802 s, all
+passed, every bad case failed as it must). The partition's whole run was
+made again with the bench of 9129059, the same as 11b281c's, into its own
+folder, and gave SIGNOFF PASS with 29 checks and the same figures; its twelve
+bench runs took 42 s.
+
+The top's whole run on 11b281c's build, started at 12:21, had passed 27
+checks when this record was written, among them antenna, drop (0.87% of VDD,
+10.5 mV, from eight taps a rail), bench (17 items, 51 s of runs), gatesim,
+LVS, slack (90 items) and mutants (26 of 30 and 17 of 20 caught; survivors 1,
+6, 9 and 29, and 100, 102 and 108 of the control draw). Its DRC with the
+kit's extra rules was still running, so the run has no verdict here, and the
+views' read-back against it was not run. The drop and power figures above
+come from the run's own files (its pin voltages, and its instance table plus
+the partitions' 37.88 mW each), since its report is written at its end.

@@ -270,3 +270,15 @@ compares against.
      - release 1.3: ``make signoff`` from a fresh clone, whole and release runs
      - 8,358 s; own checks pass; partition PASS (whole, 29 checks, and release, 30); top OPEN on the outline goal alone (29 checks pass); views read back within 0.13 ns at both corners
      - `release 1.3 <2026-12-26-release-1.3.rst>`__
+   * - 2026-12-26
+     - db2f0e9, bf2b996
+     - top
+     - release 1.4's out-of-step cases on release 1.3's RTL and on its own, at the bench's lengths and at 100, 1,000 and 100 frames; variants with four slots, a read priority and three free-queue holds; ``mixed`` over 31 periods and rounds; probes of blocked reads, held frees and one port's step
+     - no frame lost on 1.4 where 1.3 lost 2 and 7 over 100 frames; idle cycles 1, 6 and 102 against 424, 216 and 293; ``mixed`` 31 of 31 against 20; no blocked read in the bench; read block and free hold seen to fail in the unit benches
+     - `release 1.4 <2026-12-26-release-1.4.rst>`__
+   * - 2026-12-26
+     - bf2b996, 9129059, 11b281c
+     - both
+     - release 1.4: ``make signoff`` from a fresh clone, the top's whole runs, ECO and grid changes, the top's rebuild and own checks, both levels' whole runs
+     - partition PASS (29 checks, twice); top failed on a partition pin antenna, then on a drop of 0.903%; on 11b281c partition PASS again and the top's whole run with 27 checks passed and its DRC still running at landing
+     - `release 1.4 <2026-12-26-release-1.4.rst>`__

@@ -3,19 +3,19 @@ swp_quad,bench_bist_end_ns,204365
 swp_quad,bench_bist_start_ns,61005
 swp_quad,bench_cycles,54977
 swp_quad,bench_line_rate_pct,100
-swp_quad,cell_area_um2,837478
-swp_quad,core_area_um2,1.48419e+06
-swp_quad,die_area_um2,1.49893e+06
-swp_quad,excepted_endpoints,34764
+swp_quad,cell_area_um2,834969
+swp_quad,core_area_um2,1.48074e+06
+swp_quad,die_area_um2,1.49546e+06
+swp_quad,excepted_endpoints,34640
 swp_quad,exceptions,5
-swp_quad,hold_slack_ns,0.04735
+swp_quad,hold_slack_ns,0.054523
 swp_quad,max_delays_ns,8
 swp_quad,period_ns,8
-swp_quad,power_mw,38.0866
-swp_quad,setup_slack_ns,0.315436
-swp_quad,synth_cells,29343
-swp_quad,timed_endpoints,116334
-swp_quad,wire_length_um,2.49287e+06
+swp_quad,power_mw,37.8844
+swp_quad,setup_slack_ns,0.403524
+swp_quad,synth_cells,28995
+swp_quad,timed_endpoints,115935
+swp_quad,wire_length_um,2.43585e+06
 swp_top,bench_bist_end_ns,204365
 swp_top,bench_bist_start_ns,61005
 swp_top,bench_cycles,54977
