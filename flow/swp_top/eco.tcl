@@ -24,6 +24,17 @@ proc partition_antenna_pins {report quad_master} {
   return [concat {*}[lmap {pin net} $found {list $net $pin}]]
 }
 
+# Buffer a partition input just outside the partition, beside the pin, so that the pin's net is only the short
+# wire from the buffer and the long wire ends at the buffer's own gate
+proc buffer_partition_input {net_name quad iterm name} {
+  set pin [$iterm getBBox]
+  set outline [$quad getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}]
+  set y [expr {([$pin yMin] > ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + 4000 : [$outline yMin] - 8000) / double($units)}]
+  insert_buffer -net $net_name -buffer_cell $::slew_buffer -location [list $x $y] -buffer_name $name -net_name $name
+}
+
 set clock_tree_built 1
 open_stage_corners 9_route $repair_corners
 set_propagated_clock [all_clocks]
@@ -109,8 +120,11 @@ for {set round 1} {$round <= 3} {incr round} {
 # that diode out on the pin's own layer where the top's wire reaches the pin from below, so the wire on that
 # layer must pass without it. The diodes are joined again and routed once the bridges stand. That route can
 # move other nets onto such a pin, so the check runs again on the routed wires, with the diodes held apart,
-# until it finds none.
-for {set round 1} {$round <= 3} {incr round} {
+# until it finds none. An input that a bridge cannot mend, because its wire runs into the partition on the pin's
+# layer, is buffered beside its pin in the next round, and the long wire that then ends at the buffer is
+# repaired as any other net of the top.
+set bridge_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match partition_*diode_* [$inst getName]]} {
@@ -126,23 +140,40 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set bridged [check_antennas -report_file $build/10_eco_antenna_undiode_$round.rpt]
   puts "eco: round $round, [expr {[llength $held] / 3}] partition pin diodes held apart, $bridged nets break a rule without them"
-  if {$bridged} {
+  set mend [expr {$bridged && $round < 4}]
+  if {$mend} {
     global_route -start_incremental
-    repair_antennas $antenna_cell -jumper_only -ratio_margin $antenna_margin
-    global_route -end_incremental
-    detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
+    if {$round == 1} {
+      repair_antennas $antenna_cell -jumper_only -ratio_margin $antenna_margin
+    } else {
+      foreach {net_name pin_name} [partition_antenna_pins $build/10_eco_antenna_undiode_$round.rpt $quad_master] {
+        set slash [string last / $pin_name]
+        set quad [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set iterm [$quad findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        buffer_partition_input $net_name $quad $iterm partition_bridge_buffer_$bridge_buffers
+        incr bridge_buffers
+      }
+      puts "eco: round $round, $bridge_buffers partition inputs buffered beside their pins in all"
+    }
   }
   foreach {iterm net kept} $held {
     $iterm connect $net
     $net setDoNotTouch $kept
   }
-  if {!$bridged} {
-    break
+  if {$mend} {
+    if {$round > 1} {
+      legalize
+      repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    }
+    global_route -end_incremental
   }
   detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
+  if {!$mend} {
+    break
+  }
 }
 if {$bridged} {
-  error "eco: $bridged nets still break an antenna rule without the partition pin diodes after three rounds"
+  error "eco: $bridged nets still break an antenna rule without the partition pin diodes after three rounds of repair"
 }
 
 # Buffer each partition input whose wire reaches the pin from below and carries more pin-layer metal than
@@ -157,7 +188,6 @@ foreach quad [$block getInsts] {
   if {[[$quad getMaster] getName] ne $quad_master} {
     continue
   }
-  set outline [$quad getBBox]
   foreach iterm [$quad getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getWire] eq "NULL"} {
@@ -188,11 +218,8 @@ foreach quad [$block getInsts] {
     if {!$from_below || $area <= $input_antenna_area} {
       continue
     }
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}]
-    set y [expr {([$pin yMin] > ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + 4000 : [$outline yMin] - 8000) / double($units)}]
     puts "eco: [$net getName] reaches [$quad getName]/[[$iterm getMTerm] getName] from below with [format %.1f $area] um2 of $pin_layer, buffered"
-    insert_buffer -net [$net getName] -buffer_cell $slew_buffer -location [list $x $y] \
-      -buffer_name partition_input_buffer_$input_buffers -net_name partition_input_buffer_$input_buffers
+    buffer_partition_input [$net getName] $quad $iterm partition_input_buffer_$input_buffers
     incr input_buffers
   }
 }
