@@ -170,6 +170,7 @@ foreach {name low high} $strips {
 
 # Each strip's synthesized logic, flops at scan size, at the specification's 60% of its rows, within one point.
 # The floorplan records that logic before any cell is added.
+set planned_logic [dict create]
 foreach {name low high} $strips {
   set recorded [odb::dbDoubleProperty_find $block logic.$name]
   if {$recorded eq "NULL"} {
@@ -177,11 +178,21 @@ foreach {name low high} $strips {
     continue
   }
   set planned [expr {100.0 * [$recorded getValue] / max(1.0, [dict get $strip_rows $name])}]
+  dict set planned_logic $name $planned
   result [expr {abs($planned - 100.0 * $logic_utilization) <= 1.0}] logic_$name \
     [format "synthesized logic at scan size %.0f um2, %.1f%% of %.0f um2 of rows, %.0f%% wanted within one point" \
       [$recorded getValue] $planned [dict get $strip_rows $name] [expr {100.0 * $logic_utilization}]]
 }
 puts [format "NOTE cells: %.0f um2 in all" $cell_area]
+
+# The outline's goal is a listed miss, which may not grow past the figures first listed for it: 11.55 mm2, with
+# the crossbar and bank strips' logic at 28.8% and 27.3% of their rows or more
+set die_mm2 [expr {($die_east - $die_west) * ($die_north - $die_south) / 1e6}]
+set crossbar_logic [expr {[dict exists $planned_logic crossbar_strip] ? [dict get $planned_logic crossbar_strip] : 0.0}]
+set bank_logic [expr {[dict exists $planned_logic bank_strip] ? [dict get $planned_logic bank_strip] : 0.0}]
+result [expr {$die_mm2 <= 11.55 && $crossbar_logic >= 28.8 && $bank_logic >= 27.3}] outline_bound \
+  [format "die %.2f mm2, strips' logic at %.1f%% and %.1f%%, within 11.55 mm2 and at least 28.8%% and 27.3%%" \
+    $die_mm2 $crossbar_logic $bank_logic]
 
 # Pins: streams south in the MAC block's order, everything else west
 set stream {}
@@ -222,7 +233,8 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $off_west] == 0}] west_pins "[llength $off_west] control, TAP or scan ports off the west edge [lrange $off_west 0 4]"
 
-# Supply taps: six a rail on the north edge, the ones sign-off feeds
+# Supply taps: six a rail on the north edge, as the requirements fix them, the ones sign-off feeds
+set required_taps 6
 set config [read [open signoff/swp_top.toml]]
 foreach name {VDD VSS} {
   set bterm [$block findBTerm $name]
@@ -242,7 +254,7 @@ foreach name {VDD VSS} {
     }
   }
   set north [llength [lmap tap $taps {expr {[lindex $tap 1] > $row_b_north ? 1 : [continue]}}]]
-  result [expr {[llength $taps] == $taps_per_rail && $north == $taps_per_rail && [lsort $taps] eq [lsort $sources]}] \
+  result [expr {[llength $taps] == $required_taps && $north == $required_taps && [lsort $taps] eq [lsort $sources]}] \
     taps_$name "[llength $taps] taps, $north on the north margin, sign-off sources [expr {[lsort $taps] eq [lsort $sources] ? "agree" : "differ"}]"
 }
 

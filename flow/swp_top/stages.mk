@@ -154,6 +154,7 @@ top-check-floorplan-bad: $(TOP_BUILD)/floorplan_bad.odb
 	grep -q "^FAIL keep_outs" $(TOP_BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL chains" $(TOP_BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL lockup_loads" $(TOP_BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL taps_VDD" $(TOP_BUILD)/check_floorplan_bad.log
 	@echo "floorplan check failed on the damaged placement, as it must"
 
 # Check the final top's antennas with the partition's pin areas

@@ -52,4 +52,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Add a seventh VDD tap on the north edge, a copy of the westmost one moved east by a tenth of the die
+set vdd [$block findBTerm VDD]
+set west_box {}
+foreach bpin [$vdd getBPins] {
+  foreach box [$bpin getBoxes] {
+    if {$west_box eq "" || [$box xMin] < [$west_box xMin]} {
+      set west_box $box
+    }
+  }
+}
+set shift [expr {[[$block getDieArea] xMax] / 10}]
+set extra_pin [odb::dbBPin_create $vdd]
+odb::dbBox_create $extra_pin [$west_box getTechLayer] [expr {[$west_box xMin] + $shift}] [$west_box yMin] \
+  [expr {[$west_box xMax] + $shift}] [$west_box yMax]
+$extra_pin setPlacementStatus FIRM
+
 write_db $results/floorplan_bad.odb
