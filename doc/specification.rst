@@ -393,10 +393,9 @@ share one read channel, which gives a lane up to four words before it turns
 to the next, and because every copy reads the same banks in the same order.
 The copies leave lane by lane, about four cycles apart, and those of one
 lane one partition after another. On an idle switch the first copy of a
-frame to all sixteen ports leaves 35 to 36 cycles after its last byte and
-the last copy 50 to 53 cycles after it (bench runs ``mcast`` and
-``mcast_rate``). When another frame is written meanwhile they leave after 39
-and 54 cycles in run ``mcast``.
+frame to all sixteen ports leaves 35 to 39 cycles after its last byte and
+the last copy 50 to 54 cycles after it (bench runs ``mcast`` and
+``mcast_rate``).
 
 Memories
 --------
