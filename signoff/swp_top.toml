@@ -106,10 +106,10 @@ names = ["scan_lockup_*"]
 reason = "lockup latches at the chains' ends and where a chain passes from clk to reg_clk flops, added by the layout flow"
 
 # Power and drop while all 18 march engines run, the heavier of the two workloads (runs/2026-12-24-power.rst), from
-# eight taps per rail on the north edge, as the grid stage prints them
+# six taps per rail on the north edge, as the grid stage prints them
 [power]
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-sources.VDD = [["TopMetal2", 264.63, 2905.20], ["TopMetal2", 793.89, 2905.20], ["TopMetal2", 1323.15, 2905.20], ["TopMetal2", 1852.41, 2905.20], ["TopMetal2", 2381.67, 2905.20], ["TopMetal2", 2910.93, 2905.20], ["TopMetal2", 3440.19, 2905.20], ["TopMetal2", 3969.45, 2905.20]]
-sources.VSS = [["TopMetal2", 264.63, 2935.20], ["TopMetal2", 793.89, 2935.20], ["TopMetal2", 1323.15, 2935.20], ["TopMetal2", 1852.41, 2935.20], ["TopMetal2", 2381.67, 2935.20], ["TopMetal2", 2910.93, 2935.20], ["TopMetal2", 3440.19, 2935.20], ["TopMetal2", 3969.45, 2935.20]]
+sources.VDD = [["TopMetal2", 352.84, 2670.84], ["TopMetal2", 1058.52, 2670.84], ["TopMetal2", 1764.20, 2670.84], ["TopMetal2", 2469.88, 2670.84], ["TopMetal2", 3175.56, 2670.84], ["TopMetal2", 3881.24, 2670.84]]
+sources.VSS = [["TopMetal2", 352.84, 2700.84], ["TopMetal2", 1058.52, 2700.84], ["TopMetal2", 1764.20, 2700.84], ["TopMetal2", 2469.88, 2700.84], ["TopMetal2", 3175.56, 2700.84], ["TopMetal2", 3881.24, 2700.84]]

@@ -37,9 +37,9 @@ set macro_halo 11.34
 
 # The crossbar strip is sized for its wires rather than its cells. About 1,700 nets cross the die's centre line
 # there (the crossbar's write and read buses, the buffer manager's and the register bus to the far partitions),
-# and the strip's Metal3 and Metal5 tracks carry them only at this utilization; at 60% the strip would be
-# 272 um high and the global route over 100,000 tracks short.
-set crossbar_utilization 0.28
+# and the strip's Metal3 and Metal5 tracks carry them at this utilization; at 60% the strip would be 272 um high
+# and the global route over 100,000 tracks short. At 38.3% the strip routed clean with setup and hold met.
+set crossbar_utilization 0.383
 
 # Macro rows, west to east. Row A holds the cell-link and descriptor memories beside the buffer manager, so
 # only the banks of row B send their requests and read data across it.
@@ -49,9 +49,10 @@ set row_b_macros {bank3 bank4 bank5 bank6 bank7}
 # Logic in the bank strip: beside each bank of row B its wrapper, whose register captures the read data at the
 # pins, its BIST engine and the gates that synthesis drew out of the engine to the bank's own level; then the units
 # listed. The bank's arbiters, input registers and write data multiplexer stay in the crossbar strip with the
-# channels that they serve, so that each bank's 64 bits cross row A instead of the four write channels' 256.
+# channels that they serve, so that each bank's 64 bits cross row A instead of the four write channels' 256. The
+# BIST controller sits between the two macro rows, whose ten engines it starts and reads.
 set bank_side_units {u_sram u_mbist}
-set bank_strip_units {}
+set bank_strip_units {u_bist_ctrl}
 
 # Pins
 set stream_pin_layer Metal2
@@ -84,7 +85,7 @@ set spread_width 10.0
 set spread_pitch 60.0
 set spread_gap 5.0
 set tap_width 25.0
-set taps_per_rail 8
+set taps_per_rail 6
 set tap_length 10.0
 set sram_strap_width 3.0
 set sram_strap_pitch 60.0
