@@ -315,12 +315,31 @@ a frame's last byte to its first byte rises. The first frame of a busy
 period leaves 23 cycles after its last byte, with the switch around it idle.
 Since all ports then send frames of one length, each port meets the others'
 traffic at a fixed offset, and where that traffic delays its frames the time
-rises once, by 1 to 4 cycles, and stays there (the step's cause was not
-traced to one resource). Over 48 and 16 frames a port the first two cases of
-``line65`` leave 1 and 6 idle cycles in all, and the same over 100 and 1,000
-frames. The third case, which puts all sixteen ports on one bank in each
-8-cycle window, leaves up to 13 idle cycles a port while its busy period
-builds up. The bench reports them.
+rises once, by 1 to 4 cycles, and stays there. Over 48 and 16 frames a port
+the first two cases of ``line65`` leave 1 and 6 idle cycles in all, and the
+same over 100 and 1,000 frames. The third case, which puts all sixteen ports
+on one bank in each 8-cycle window, leaves up to 13 idle cycles a port while
+its busy period builds up. The bench reports them.
+
+The time rises whenever more frames end within a few cycles of a port's
+frame than ended beside the first frame of its busy period, because three
+steps on the way serve one frame at a time in a fixed order: the top commits
+one frame a cycle, writes the waiting cell links lowest lane first, and a
+partition's four lanes share one read channel. Bench run ``mixed_start``
+shows it. All ports start together, the odd ports with 15 frames of 64 bytes
+and then 40 of 65 bytes, the even ports with three of 1,518 bytes first, so
+that the even ports' second long frames end 4 cycles before the odd ports'
+32nd short ones. The frame from port 7 to port 15 is then enqueued 21 cycles
+after its last byte instead of 16, and its first read is requested 9 cycles
+after that instead of 3, behind the new frames of the three other lanes of
+partition 3, so port 15 leaves 5 idle cycles. The run leaves 14 idle cycles
+between 65-byte frames on four ports, and loses no frame, and the bench
+lists it as a miss. These steps serve frames in a fixed order, not by how
+long each port's transmitter can wait, and the egress has two cycles of
+slack in its start rule (Latency), so a port whose frames meet more frame
+ends than at the start of its busy period leaves a gap. Read requests taken
+fewest held words first, or one word a lane in turn, left more idle cycles
+(``runs/2026-12-26-mixed-start.rst``).
 
 ``EGRESS_DEPTH`` is 7. A 9-word frame keeps its last two words in the FIFO
 until 9 cycles before its end. With 6 words the next frame's fourth word
@@ -394,8 +413,10 @@ to the next, and because every copy reads the same banks in the same order.
 The copies leave lane by lane, about four cycles apart, and those of one
 lane one partition after another. On an idle switch the first copy of a
 frame to all sixteen ports leaves 35 to 39 cycles after its last byte and
-the last copy 50 to 54 cycles after it (bench runs ``mcast`` and
-``mcast_rate``).
+the last copy 50 to 54 cycles after it: 35 and 50 for the first such frame
+after reset, 39 and 54 for every later one. A scratch run of 48 frames from
+every port, at both priorities and of 64 to 1,518 bytes, each sent once every
+copy of the one before had left, gave these figures.
 
 Memories
 --------
@@ -589,16 +610,17 @@ with each flop counted at its scan twin's size.
      - 1447.74
      - four ``swp_quad`` abreast, 1032.96 um wide, 20.16 um channels
    * - Crossbar strip
-     - 861.84
+     - 627.48
      - the crossbar's ports, returns and arbiters, banks 0 to 2's registers,
-       the buffer manager, register bus, TAP and BIST controller
+       the buffer manager, register bus and TAP
    * - Bank row A
      - 223.02
      - banks 0 to 2, the cell-link and descriptor macros, pins south, gaps
        kept free for row B's buses
    * - Bank strip
      - 83.16
-     - the wrappers and BIST engines of banks 3 to 7
+     - the wrappers and BIST engines of banks 3 to 7, and the BIST
+       controller between the ten engines of both rows
    * - Bank row B
      - 192.78
      - banks 3 to 7, pins south
@@ -627,13 +649,14 @@ channel, buffer manager and register pins (about 510) and the register bus
 (about 70). A strip
 offers 3.69 horizontal tracks per um of height on Metal3 and Metal5 after
 the global router's reserve, and the macro rows only Metal5, reached over
-TopMetal1. The strip is therefore sized at 28% of its logic, which gives it
-about 3,200 tracks. At 60% it would be 401 um high, and at that share the
-routes of earlier releases were short by well over 100,000 tracks. The bank strip's floor of 80 um, which keeps
-room for both rows' halos and row B's pin wires, leaves its logic at about
-32%.
+TopMetal1. The strip is therefore sized at 38.3% of its logic over the
+die's width (39.5% of its rows), which gives it about 2,300 tracks. At 60% it
+would be 399 um high, and at that share the routes of earlier releases were
+short by well over 100,000 tracks. The bank strip's floor of 80 um, which
+keeps room for both rows' halos and row B's pin wires, leaves its logic at
+27.6%.
 
-The top's die is therefore 4234.08 by 2961.70 um, 12.54 mm2, against
+The top's die is therefore 4234.08 by 2727.34 um, 11.55 mm2, against
 the goal of 10 mm2 in the limits. Its parts measure as follows:
 
 .. list-table::
@@ -662,7 +685,8 @@ with the strips at 60%, the logic fenced by bank and channel, the banks
 mirrored to face one strip, the banks standing in columns, and the buffer
 manager in a block of its own. None routed: the best left 33,000 tracks
 short. ``runs/2026-12-24-top-outline.rst`` gives each attempt's figures and
-cause. The goal stays open in ``signoff/pending``.
+cause. The goal stays open in ``signoff/pending``. The trials that set the
+crossbar strip's share are in ``runs/2026-12-26-top-outline-taps.rst``.
 
 Power grid
 ----------
@@ -670,7 +694,7 @@ Power grid
 The partition has Metal1 rails, Metal5 straps and TopMetal1 stripes that run
 its full height and are its supply pins. The top's TopMetal1 straps meet
 those stripes at the partition's north edge only. The top's TopMetal2 straps
-spread the current from eight taps per rail on the die's north edge. SRAMs get
+spread the current from six taps per rail on the die's north edge. SRAMs get
 Metal5 straps over their Metal4 supply pins.
 
 The partition's Metal5 straps cross its whole width, one per rail every
@@ -696,7 +720,12 @@ workloads, all-port multicast at line rate and all 18 BIST engines at once.
 Static drop scales with current, so at 1.0 times that power the two levels
 together may drop ``2% / 1.25 = 1.6%``. The share is 0.9% at the top and 0.7%
 in the partition, since the top carries the current of all four partitions
-over the longer path. All 18 macros accessed every cycle draw about 190 mW at
+over the longer path. Most of the top's drop comes from the partitions'
+current, which the top carries from the taps to the partitions' north edges:
+a run of the ``ir`` check that left it out read 0.23% where the whole current
+gave 0.76% (``runs/2026-12-26-top-outline-taps.rst``). The share therefore
+holds with six taps once the strips between them are no higher than their
+wires need. All 18 macros accessed every cycle draw about 190 mW at
 the typical corner, which makes BIST the heavier workload, about 230 mW
 against 170 mW. Both are measured and sign-off gets the heavier.
 
@@ -749,10 +778,10 @@ Budgets
    * - Budget
      - Figure
    * - Partition cells
-     - 26,000 planned; 26,348 synthesized without buffers (the limits allow
+     - 26,000 planned; 27,722 synthesized without buffers (the limits allow
        78,000)
    * - Top cells
-     - 22,000 planned; 40,138 synthesized without buffers (66,000)
+     - 22,000 planned; 47,824 synthesized without buffers (66,000)
    * - Outline
      - 10 mm2 (goal in the limits); partition 1.5 mm2
    * - First byte after last byte, no contention
@@ -774,7 +803,9 @@ needs. The reference counts are 256 five-bit counts that each take up to
 four releases and a commit in one cycle, which is about 50 cells a count,
 and the queue of counts that reached zero searches all 256. Each bank's BIST
 engine is a march C- sequencer with its own address and data generators and
-its comparator.
+its comparator. Each write port holds eight slots of 76 bits, and each read
+port compares every request with the 32 slots (Reads and writes of one
+word).
 
 .. list-table::
    :header-rows: 1
@@ -783,44 +814,44 @@ its comparator.
      - Cells
      - Area (um2)
    * - Reference counts (``u_bm/u_refcount``)
-     - 13,967
-     - 197,428
+     - 13,711
+     - 196,871
    * - Commit queues (``u_bm/u_commit``)
-     - 3,518
-     - 90,903
+     - 3,699
+     - 93,195
    * - Cell links and free lists (``u_bm/u_links``)
-     - 2,935
-     - 64,995
+     - 4,035
+     - 81,891
    * - Descriptor pool (``u_bm/u_pool``)
-     - 1,949
-     - 33,276
+     - 1,925
+     - 33,213
    * - Descriptor memory port and BIST (``u_bm/u_desc``)
-     - 725
-     - 14,096
+     - 723
+     - 14,190
    * - Buffer manager's own logic
-     - 1,173
-     - 30,028
+     - 1,202
+     - 30,268
    * - Eight banks: input registers, wrappers, BIST engines
-     - 8,939
-     - 169,982
+     - 8,791
+     - 169,369
    * - Four write ports
-     - 1,561
-     - 67,835
+     - 3,499
+     - 137,825
    * - Four read returns
-     - 1,610
-     - 27,775
+     - 1,604
+     - 27,739
    * - Four read ports
-     - 401
-     - 16,143
+     - 3,507
+     - 53,586
    * - Crossbar's own logic (arbitration, request regrouping)
-     - 2,069
-     - 18,768
+     - 3,762
+     - 34,192
    * - Register bus and its crossing
-     - 756
-     - 21,606
+     - 757
+     - 21,613
    * - TAP, BIST controller, BAG tick, reset synchronizers
-     - 521
-     - 9,857
+     - 507
+     - 9,756
    * - Top in all
-     - 40,124
-     - 762,692
+     - 47,810
+     - 904,211
