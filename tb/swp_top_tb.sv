@@ -3248,6 +3248,82 @@ module swp_top_tb;
   endtask
 
 
+  // From an idle switch with QUOTA at 200 and no sweep, every port starts in the same cycle and sends three frames of
+  // 1,518 bytes (even ports) or 64 bytes (odd ports), twelve of 64 bytes and forty of 65 bytes, back to back to one
+  // other port. No frame may be lost, and no idle transmit cycle may come between two 65-byte frames. Idle cycles
+  // before the other frames are reported.
+  task automatic test_mixed_start();
+    int dst[PORTS];
+    int vl[PORTS];
+    swp_frame sent[PORTS][$];
+    int lost;
+    int idle_65;
+    int idle_other;
+    string text;
+    dst = '{11, 6, 4, 9, 5, 10, 13, 15, 0, 14, 3, 2, 12, 1, 7, 8};
+    power_up();
+    note("mixed start: 1518- or 64-byte, 64-byte and then 65-byte frames on every port, all from one cycle");
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), 200);
+      model.quota[q] = 200;
+    end
+    reg_write(top_addr(TOP_TICK_DIV), 'hFFFFF);
+    model.tick_div = 'hFFFFF;
+    for (int p = 0; p < PORTS; p++)
+      route(p, 1 << dst[p], 0, 3 * 1518 + 12 * 64 + 40 * 65, vl[p]);
+    wait_cycles(10);
+    sync_clk();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 55; i++) begin
+        swp_frame f;
+        f = model.make_frame(p, vl[p], (i < 3) ? ((p % 2 == 0) ? 1518 : 64) : (i < 15) ? 64 : 65);
+        sent[p].push_back(f);
+        send(f);
+      end
+    drain();
+
+    // Count lost frames and the idle cycles before each frame that follows one that left
+    lost = 0;
+    idle_65 = 0;
+    idle_other = 0;
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (sent[p][i]) begin
+        int idle;
+        if (!latency_of.exists(sent[p][i].id)) begin
+          lost++;
+          text = {text, $sformatf(" port %0d frame %0d lost;", p, i + 1)};
+          continue;
+        end
+        if (i == 0 || !latency_of.exists(sent[p][i - 1].id))
+          continue;
+        idle = sent[p][i].t_last + latency_of[sent[p][i].id]
+               - (sent[p][i - 1].t_last + latency_of[sent[p][i - 1].id] + sent[p][i - 1].len());
+        if (idle <= 0)
+          continue;
+        if (i >= 16)
+          idle_65 += idle;
+        else
+          idle_other += idle;
+        text = {text, $sformatf(" port %0d to %0d idle %0d before frame %0d;", p, dst[p], idle, i + 1)};
+      end
+    end
+    note($sformatf("mixed start: %0d frames lost, %0d idle cycles between 65-byte frames, %0d before other frames:%s",
+                   lost, idle_65, idle_other, text));
+    if (lost > 0 || idle_65 > 0)
+      fail($sformatf("mixed start: %0d frames lost and %0d idle transmit cycles between 65-byte frames", lost,
+                     idle_65));
+    reg_write(top_addr(TOP_TICK_DIV), TICK_DIV_RESET);
+    model.tick_div = TICK_DIV_RESET;
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), QUOTA_RESET);
+      model.quota[q] = QUOTA_RESET;
+    end
+    check_counters(0);
+    check_free();
+  endtask
+
+
   // SCAN_MODE selected and left through the TAP while every port carries traffic, with scan_en low. Test mode
   // only passes rst_n straight to the reset nets, which stay high, so every frame must still arrive whole. The
   // traffic that follows drains these frames with its own and compares the counters.
@@ -3519,6 +3595,7 @@ module swp_top_tb;
       "mcast_rate": test_mcast_rate();
       "stall": test_stall();
       "mixed": test_mixed();
+      "mixed_start": test_mixed_start();
       "grant": test_grant();
       "bist": test_bist();
       "resets": test_resets();
