@@ -121,8 +121,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # layer must pass without it. The diodes are joined again and routed once the bridges stand. That route can
 # move other nets onto such a pin, so the check runs again on the routed wires, with the diodes held apart,
 # until it finds none. An input that a bridge cannot mend, because its wire runs into the partition on the pin's
-# layer, is buffered beside its pin in the next round, and the long wire that then ends at the buffer is
-# repaired as any other net of the top.
+# layer, is buffered beside its pin in the next round, unless its net or driver is fixed, and the long wire that
+# then ends at the buffer is repaired as any other net of the top.
 set bridge_buffers 0
 for {set round 1} {$round <= 4} {incr round} {
   set held {}
@@ -150,6 +150,11 @@ for {set round 1} {$round <= 4} {incr round} {
         set slash [string last / $pin_name]
         set quad [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
         set iterm [$quad findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {[$net isDoNotTouch] || ($driver ne "NULL" && [[$driver getInst] isDoNotTouch])} {
+          continue
+        }
         buffer_partition_input $net_name $quad $iterm partition_bridge_buffer_$bridge_buffers
         incr bridge_buffers
       }
@@ -172,8 +177,13 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+
+# A net that three rounds leave, a tree's fixed net among them, keeps the diode beside its pin. The step below
+# buffers every input that sign-off judges without that diode.
 if {$bridged} {
-  error "eco: $bridged nets still break an antenna rule without the partition pin diodes after three rounds of repair"
+  foreach {net_name pin_name} [partition_antenna_pins $build/10_eco_antenna_undiode_4.rpt $quad_master] {
+    puts "eco: $net_name to $pin_name keeps its diode"
+  }
 }
 
 # Buffer each partition input whose wire reaches the pin from below and carries more pin-layer metal than
