@@ -124,7 +124,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # layer, is buffered beside its pin in the next round, unless its net or driver is fixed, and the long wire that
 # then ends at the buffer is repaired as any other net of the top.
 set bridge_buffers 0
-for {set round 1} {$round <= 4} {incr round} {
+set antenna_rounds 6
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match partition_*diode_* [$inst getName]]} {
@@ -140,7 +141,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set bridged [check_antennas -report_file $build/10_eco_antenna_undiode_$round.rpt]
   puts "eco: round $round, [expr {[llength $held] / 3}] partition pin diodes held apart, $bridged nets break a rule without them"
-  set mend [expr {$bridged && $round < 4}]
+  set mend [expr {$bridged && $round < $antenna_rounds}]
   if {$mend} {
     global_route -start_incremental
     if {$round == 1} {
@@ -178,10 +179,11 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# A net that three rounds leave, a tree's fixed net among them, keeps the diode beside its pin. The step below
-# buffers every input that sign-off judges without that diode.
+# A net that the rounds leave, a tree's fixed net among them, keeps the diode beside its pin. The step below
+# buffers every input that sign-off judges without that diode, and the antenna check after the stage judges
+# the rest with the partition pins' areas.
 if {$bridged} {
-  foreach {net_name pin_name} [partition_antenna_pins $build/10_eco_antenna_undiode_4.rpt $quad_master] {
+  foreach {net_name pin_name} [partition_antenna_pins $build/10_eco_antenna_undiode_$antenna_rounds.rpt $quad_master] {
     puts "eco: $net_name to $pin_name keeps its diode"
   }
 }
