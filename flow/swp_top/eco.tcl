@@ -25,14 +25,23 @@ proc partition_antenna_pins {report quad_master} {
 }
 
 # Buffer a partition input just outside the partition, beside the pin, so that the pin's net is only the short
-# wire from the buffer and the long wire ends at the buffer's own gate
+# wire from the buffer and the long wire ends at the buffer's own gate. The buffer drives the pin and the diode
+# beside it alone, since a wire from it to the net's other loads would again reach the pin on the pin's layer.
 proc buffer_partition_input {net_name quad iterm name} {
   set pin [$iterm getBBox]
   set outline [$quad getBBox]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}]
   set y [expr {([$pin yMin] > ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + 4000 : [$outline yMin] - 8000) / double($units)}]
-  insert_buffer -net $net_name -buffer_cell $::slew_buffer -location [list $x $y] -buffer_name $name -net_name $name
+  set pin_name "[$quad getName]/[[$iterm getMTerm] getName]"
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets $net_name]] {
+    set load_name [get_full_name $load]
+    if {$load_name eq $pin_name || [string match partition_*diode_*/A $load_name]} {
+      lappend loads $load
+    }
+  }
+  insert_buffer -load_pins $loads -buffer_cell $::slew_buffer -location [list $x $y] -buffer_name $name -net_name $name
 }
 
 set clock_tree_built 1
