@@ -127,14 +127,11 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Bridge the partition inputs that break a rule without the diode beside the pin. Sign-off's check can leave
 # that diode out on the pin's own layer where the top's wire reaches the pin from below, so the wire on that
-# layer must pass without it. The diodes are joined again and routed once the bridges stand. That route can
+# layer should pass without it. The diodes are joined again and routed once the bridges stand. That route can
 # move other nets onto such a pin, so the check runs again on the routed wires, with the diodes held apart,
-# until it finds none. An input that a bridge cannot mend, because its wire runs into the partition on the pin's
-# layer, is buffered beside its pin in the next round, unless its net or driver is fixed, and the long wire that
-# then ends at the buffer is repaired as any other net of the top.
-set bridge_buffers 0
-set antenna_rounds 6
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
+# for three rounds. A net that the bridges cannot mend, because its wire runs into the partition on the pin's
+# layer, keeps its diode, and the step below buffers each such input that sign-off judges without it.
+for {set round 1} {$round <= 3} {incr round} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match partition_*diode_* [$inst getName]]} {
@@ -150,49 +147,23 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   }
   set bridged [check_antennas -report_file $build/10_eco_antenna_undiode_$round.rpt]
   puts "eco: round $round, [expr {[llength $held] / 3}] partition pin diodes held apart, $bridged nets break a rule without them"
-  set mend [expr {$bridged && $round < $antenna_rounds}]
-  if {$mend} {
+  if {$bridged} {
     global_route -start_incremental
-    if {$round == 1} {
-      repair_antennas $antenna_cell -jumper_only -ratio_margin $antenna_margin
-    } else {
-      foreach {net_name pin_name} [partition_antenna_pins $build/10_eco_antenna_undiode_$round.rpt $quad_master] {
-        set slash [string last / $pin_name]
-        set quad [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        set iterm [$quad findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        set net [$iterm getNet]
-        set driver [$net getFirstOutput]
-        if {[$net isDoNotTouch] || ($driver ne "NULL" && [[$driver getInst] isDoNotTouch])} {
-          continue
-        }
-        buffer_partition_input $net_name $quad $iterm partition_bridge_buffer_$bridge_buffers
-        incr bridge_buffers
-      }
-      puts "eco: round $round, $bridge_buffers partition inputs buffered beside their pins in all"
-    }
+    repair_antennas $antenna_cell -jumper_only -ratio_margin $antenna_margin
+    global_route -end_incremental
+    detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
   }
   foreach {iterm net kept} $held {
     $iterm connect $net
     $net setDoNotTouch $kept
   }
-  if {$mend} {
-    if {$round > 1} {
-      legalize
-      repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    }
-    global_route -end_incremental
-  }
-  detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
-  if {!$mend} {
+  if {!$bridged} {
     break
   }
+  detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
 }
-
-# A net that the rounds leave, a tree's fixed net among them, keeps the diode beside its pin. The step below
-# buffers every input that sign-off judges without that diode, and the antenna check after the stage judges
-# the rest with the partition pins' areas.
 if {$bridged} {
-  foreach {net_name pin_name} [partition_antenna_pins $build/10_eco_antenna_undiode_$antenna_rounds.rpt $quad_master] {
+  foreach {net_name pin_name} [partition_antenna_pins $build/10_eco_antenna_undiode_3.rpt $quad_master] {
     puts "eco: $net_name to $pin_name keeps its diode"
   }
 }
