@@ -44,10 +44,10 @@ Pins
      - six ``VDD`` and six ``VSS`` taps
      - see Supply
 
-On the current build the stream pins are 10.56 um apart, from x = 99.84 um
-(``rx_tdata[7]``) to x = 4144.32 um (``tx_tready[15]``). The control group's
-pins stand from y = 2028.18 to 2219.28 um and the scan group's from
-y = 1816.08 to 2017.68 um. The pin placer orders the pins within each west group. Take
+On the current build the stream pins are 10.56 um apart, from x = 95.04 um
+(``rx_tdata[7]``) to x = 4139.52 um (``tx_tready[15]``). The control group's
+pins stand from y = 1956.78 to 2147.88 um and the scan group's from
+y = 1744.68 to 1946.28 um. The pin placer orders the pins within each west group. Take
 their positions from the abstract LEF.
 
 Stream order
@@ -74,9 +74,9 @@ ports. Port 0 is westmost and each port's 24 pins stand together, so pin
 Supply
 ------
 
-The block's only supply pins are eight taps per rail on its north edge. Each
+The block's only supply pins are six taps per rail on its north edge. Each
 tap is a 10 um long TopMetal2 pin on the rail's tap strap, which runs the
-full width of the die. The taps of one rail are spaced an eighth of the die's
+full width of the die. The taps of one rail are spaced a sixth of the die's
 width apart, the first half a spacing from the west edge, and the VSS strap
 lies north of the VDD strap.
 
@@ -96,12 +96,12 @@ lies north of the VDD strap.
    * - TopMetal1
      - north-south straps in line with the partitions' supply stripes, which
        they meet at the partitions' north edge
-     - 4.39 um per rail at the partitions' stripe pitch, which the
+     - 4.38 um per rail at the partitions' stripe pitch, which the
        specification gives in section Power grid, 10% of the layer per rail
        (current build)
    * - TopMetal1
      - one extra VDD strap in each channel between partitions
-     - 2.19 um (current build)
+     - 2.17 to 2.18 um (current build)
    * - Metal5
      - straps over each SRAM's Metal4 supply pins
      - 3 um every 60 um
@@ -109,9 +109,9 @@ lies north of the VDD strap.
      - standard cell rails
      - 0.44 um
 
-On the current build the taps stand at x = 353.64, 1060.92, 1768.20,
-2475.48, 3182.76 and 3890.04 um, with VDD at y = 2765.34 um and VSS at
-y = 2795.34 um.
+On the current build the taps stand at x = 352.84, 1058.52, 1764.20,
+2469.88, 3175.56 and 3881.24 um, with VDD at y = 2670.84 um and VSS at
+y = 2700.84 um.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -131,13 +131,13 @@ because the top feeds each partition at its north edge.
      - Measured worst drop at 1.0 times (current build)
    * - ``swp_top``
      - 0.9%
-     - 0.83% (9.93 mV)
+     - 0.77% (9.20 mV)
    * - ``swp_quad``
      - 0.7%
-     - 0.29% (3.45 mV)
+     - 0.28% (3.37 mV)
    * - Both
      - 1.6%
-     - 1.12%, the sum of the two rows above
+     - 1.05%, the sum of the two rows above
 
 What remains of the 2% once the measured drops are taken at 1.25 times
 can be spent between your supply and the taps, if your chip holds the
@@ -145,7 +145,7 @@ core's cells to the same 2%. Adding the two levels' worst drops is
 pessimistic, since they do not fall on the same cell. The block's power in
 the BIST window at the typical corner is 287.6 mW in release 1.4,
 each partition counted with the 37.88 mW of its own run. Divided by 1.2 V it
-gives 240 mA per rail, which the rail's eight taps share.
+gives 240 mA per rail, which the rail's six taps share.
 
 Clocks
 ------
@@ -165,15 +165,15 @@ variation.
    * - ``clk``
      - 8 ns, 40 ns in shift
      - the clock of the MAC block's stream registers
-     - 2.55 to 3.45 ns, 1.09 to 1.41 ns
+     - 2.60 to 3.54 ns, 1.07 to 1.44 ns
    * - ``reg_clk``
      - 20 ns, 40 ns in shift
      - the register master's clock, asynchronous to ``clk``
-     - 0.75 to 0.86 ns, 0.29 to 0.34 ns
+     - 0.94 to 1.07 ns, 0.39 to 0.44 ns
    * - ``tck``
      - 50 ns
      - the TCK pin, asynchronous to both
-     - 0.56 to 0.62 ns, 0.26 to 0.29 ns
+     - 0.93 to 1.04 ns, 0.37 to 0.41 ns
 
 The insertion delays are those of the flat timing run, from the clock pin
 to the registers of the top and the partitions. The port budgets count
@@ -311,7 +311,7 @@ To test the block:
 1. Load ``SCAN_MODE`` through the TAP and keep it as the current
    instruction for the whole test.
 2. Drive ``clk`` and ``reg_clk`` in phase at 25 MHz with ``scan_en``
-   high, and shift one chain length (926 cycles on the current build).
+   high, and shift one chain length (955 cycles on the current build).
 3. Lower ``scan_en`` and give the capture pulses, at up to 125 MHz on
    ``clk`` and 50 MHz on ``reg_clk``.
 
@@ -358,14 +358,15 @@ the fill over the block with the rest of the chip and check density on the
 chip, since the block's DRC did not check density.
 
 The top puts an antenna diode beside every signal input of each partition
-(1,048 in release 1.4). The partition's own metal behind a pin counts
+(1,048 in release 1.5). The partition's own metal behind a pin counts
 into the antenna ratio of the top's wire to it, and the diode covers it
 whatever length the top's wire has. A wire that breaks a rule without its
-diode is also bridged to a higher layer, so no pin relies on the diode on its
-own layer. A wire that reaches a pin through a via from below and carries
-more than 30 um2 of Metal4 gets a buffer just outside the partition instead
-(82 in release 1.4), since the pin's layer is then judged without the
-diode.
+diode is also bridged to a higher layer, so that no pin relies on the diode
+on its own layer; in release 1.5 the bridges left no such wire. A wire that
+reaches a pin through a via from below and carries more than 30 um2 of
+Metal4 gets a buffer just outside the partition instead, which drives the
+pin and its diode alone (81 in release 1.5), since the pin's layer is then
+judged without the diode.
 The block's own input pins have no such diode. In ``swp_top.lef`` each
 signal pin carries the gate area of the cells that its net reaches inside
 the block, and the diffusion area of its driver or diode, on the pin's own
@@ -403,12 +404,12 @@ corners, so no figure rests on a typical-only SRAM model. Because the
 partitions' views are an abstract, a slack at a partition pin in the top's
 views is an estimate. The flat timing run, which reads the partitions'
 gates and parasitics, found the views kinder than the gates by at most
-0.17 ns of setup and 0.19 ns of hold at a partition pin. The exception is
-``rst_n`` in the test modes, by up to 4.37 ns, because the views end it
+0.20 ns of setup and 0.22 ns of hold at a partition pin. The exception is
+``rst_n`` in the test modes, by up to 4.34 ns, because the views end it
 at the partition's pin with the setup check of its reset synchronizer,
 while in those modes it passes straight through to every flop's clear. The
 flat run closes in every mode at both corners, with a worst setup slack of
-+0.288 ns at the slow corner and a worst hold slack of +0.066 ns at the
++0.075 ns at the slow corner and a worst hold slack of +0.033 ns at the
 fast corner (current build).
 
 Hand-off views
