@@ -331,8 +331,8 @@ and then 40 of 65 bytes, the even ports with three of 1,518 bytes first, so
 that the even ports' second long frames end 4 cycles before the odd ports'
 32nd short ones. The frame from port 7 to port 15 is then enqueued 21 cycles
 after its last byte instead of 16, and its first read is requested 9 cycles
-after that instead of 3, behind the new frames of the three other lanes of
-partition 3, so port 15 leaves 5 idle cycles. The run leaves 14 idle cycles
+after that instead of 3, behind four words each for the new frames of two
+other lanes of partition 3, so port 15 leaves 5 idle cycles. The run leaves 14 idle cycles
 between 65-byte frames on four ports, and loses no frame, and the bench
 lists it as a miss. These steps serve frames in a fixed order, not by how
 long each port's transmitter can wait, and the egress has two cycles of
