@@ -143,9 +143,9 @@ What remains of the 2% once the measured drops are taken at 1.25 times
 can be spent between your supply and the taps, if your chip holds the
 core's cells to the same 2%. Adding the two levels' worst drops is
 pessimistic, since they do not fall on the same cell. The block's power in
-the BIST window at the typical corner is 287.6 mW in release 1.4,
+the BIST window at the typical corner is 287.15 mW in release 1.5,
 each partition counted with the 37.88 mW of its own run. Divided by 1.2 V it
-gives 240 mA per rail, which the rail's six taps share.
+gives 239 mA per rail, which the rail's six taps share.
 
 Clocks
 ------
@@ -456,8 +456,15 @@ Each corner's Liberty view is written in a session with only that corner
 loaded, so the fast view carries the fast corner's delays. Read back in a
 chip around the block, with the chip's registers clocked at the block's
 reference latency spread by 5%, the views give slacks at ``rx_tdata[0]`` and
-``tx_tdata[0]`` within 0.13 ns of the block's sign-off at both corners
-(``make views-check`` on release 1.3). The views are optimistic by at most
-0.089 ns, in hold at ``rx_tdata[0]`` at the fast corner, and by 0.046 ns at
-the slow corner. Keep 0.1 ns of hold margin at the stream inputs when you
-time the chip from the views.
+``tx_tdata[0]`` within 0.07 ns of the block's sign-off at the fast corner
+(``make views-check`` on release 1.5). At the slow corner they are within
+0.14 ns but for the setup slack at ``tx_tdata[0]``, which the views give
+0.208 ns below sign-off, so the read-back fails there against its tolerance
+of 0.15 ns. The constraints take as the reference register one whose clock
+arrives at the mean, and the session picks it: the flow, whose timing the
+views follow, took ``u_bist_ctrl/bm_fail_q[0]`` and gives the path 2.806 ns
+against the views' 2.795 ns, while sign-off took
+``u_bm/u_refcount/u_zero/stored_q[55]`` and gives 3.003 ns. The 0.2 ns
+between the two was not traced further. The views are optimistic by at most 0.134 ns, in setup at ``rx_tdata[0]`` at the
+slow corner, and by 0.023 ns in hold. Keep 0.15 ns of setup margin and 0.1 ns
+of hold margin at the stream ports when you time the chip from the views.

@@ -74,9 +74,12 @@ strip to 27.6%.
 
 In trial 2 the check with the partition pin diodes held apart found 243
 nets after the first repair, and the bridges left 134, whose wires run into
-the partition on the pin's layer. The ECO stage now buffers such an input
-beside its pin in the next round and repairs the wire that then ends at the
-buffer as any other net (62458a5). Trial 3 needed that for two inputs.
+the partition on the pin's layer, so the stage stopped. For trial 3 the ECO
+stage buffered such inputs beside their pins in later rounds (62458a5), and
+needed that for two inputs. The release's own build showed those buffers
+to be unsettled (``runs/2026-12-26-release-1.5.rst``), and the stage now
+bridges in three rounds as in release 1.4 and leaves a net that they do not
+mend to its diode.
 
 A first ``--only ir`` run of trial 1 read 0.23%, because its build held no
 partition run, so the partitions' current was left out. With release 1.4's

@@ -282,3 +282,21 @@ compares against.
      - release 1.4: ``make signoff`` from a fresh clone, the top's whole runs, ECO and grid changes, the top's rebuild and own checks, both levels' whole runs
      - partition PASS (29 checks, twice); top failed on a partition pin antenna, then on a drop of 0.903%; on 11b281c partition PASS again and the top's whole run with 27 checks passed and its DRC still running at landing
      - `release 1.4 <2026-12-26-release-1.4.rst>`__
+   * - 2026-12-26
+     - 09a8c6d's RTL and flow, a93093f's settings
+     - top
+     - three trials of the top's outline and taps on release 1.4's netlist: an area limit of 11.55 mm2, the crossbar strip at 39% and at 38.3% with the BIST controller in the bank strip, to the ECO stage and sign-off's ``ir`` check
+     - 11.55 mm2 routed clean, setup +0.083 ns, hold +0.033 ns, drop 0.767% and 0.751% at six taps; at 39% one Metal4 spacing error and an ECO that stopped; without the BIST controller the bank strip's logic at 26.2%
+     - `outline and taps <2026-12-26-top-outline-taps.rst>`__
+   * - 2026-12-26
+     - 11b281c's RTL, ea51fdf's bench
+     - top
+     - bench run ``mixed_start`` with a monitor of frame ends, enqueues and reads in a scratch build; two read channel orders; 48 multicast frames on an idle switch
+     - 14 idle cycles between 65-byte frames, traced to the commit, link writes and read channel at frame 47; fewest held words first 15, one word a turn 30; copies at 35 and 50 cycles after reset, then 39 and 54
+     - `mixed start <2026-12-26-mixed-start.rst>`__
+   * - 2026-12-26
+     - ea51fdf, 3b99460, 0b62007, ab5241a, 8657418
+     - both
+     - release 1.5: ``make signoff`` from a fresh clone, four mends of the ECO's antenna repair at partition inputs, the top's rebuild, own checks and whole run
+     - partition PASS (28 checks) on 0b62007's build; on 8657418 the top SIGNOFF OPEN on its 10 mm2 goal alone, 28 checks passed, setup +0.020 ns and hold +0.040 ns in sign-off, drop 0.77%, 11.55 mm2; earlier commits stopped in the ECO or failed an antenna
+     - `release 1.5 <2026-12-26-release-1.5.rst>`__

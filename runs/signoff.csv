@@ -20,16 +20,16 @@ swp_top,bench_bist_end_ns,204365
 swp_top,bench_bist_start_ns,61005
 swp_top,bench_cycles,54977
 swp_top,bench_line_rate_pct,100
-swp_top,cell_area_um2,1.19581e+06
-swp_top,core_area_um2,1.08438e+07
-swp_top,die_area_um2,1.1975e+07
-swp_top,excepted_endpoints,39667
+swp_top,cell_area_um2,1.37416e+06
+swp_top,core_area_um2,1.04191e+07
+swp_top,die_area_um2,1.15478e+07
+swp_top,excepted_endpoints,45853
 swp_top,exceptions,15
-swp_top,hold_slack_ns,0.055152
+swp_top,hold_slack_ns,0.039648
 swp_top,max_delays_ns,8
 swp_top,period_ns,8
-swp_top,power_mw,286.689
-swp_top,setup_slack_ns,0.177751
-swp_top,synth_cells,43428
-swp_top,timed_endpoints,137125
-swp_top,wire_length_um,9.70376e+06
+swp_top,power_mw,287.147
+swp_top,setup_slack_ns,0.02026
+swp_top,synth_cells,51269
+swp_top,timed_endpoints,157345
+swp_top,wire_length_um,9.78518e+06
