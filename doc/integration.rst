@@ -464,7 +464,9 @@ of 0.15 ns. The constraints take as the reference register one whose clock
 arrives at the mean, and the session picks it: the flow, whose timing the
 views follow, took ``u_bist_ctrl/bm_fail_q[0]`` and gives the path 2.806 ns
 against the views' 2.795 ns, while sign-off took
-``u_bm/u_refcount/u_zero/stored_q[55]`` and gives 3.003 ns. The 0.2 ns
-between the two was not traced further. The views are optimistic by at most 0.134 ns, in setup at ``rx_tdata[0]`` at the
+``u_bm/u_refcount/u_zero/stored_q[55]`` and gives 3.003 ns. With sign-off's
+register the flow gives 2.845 ns, so the choice accounts for 0.04 ns, and
+the other 0.16 ns lies between the flow's and sign-off's timing of the same
+path, which was not traced further. The views are optimistic by at most 0.134 ns, in setup at ``rx_tdata[0]`` at the
 slow corner, and by 0.023 ns in hold. Keep 0.15 ns of setup margin and 0.1 ns
 of hold margin at the stream ports when you time the chip from the views.

@@ -136,8 +136,19 @@ The constraints take as the reference register one whose clock arrives at
 the mean, and each session picks its own. In the flow, whose timing the views
 follow, it was ``u_bist_ctrl/bm_fail_q[0]``, and the flow's timing of the
 path gave 2.806 ns with 0.113 ns of reconvergence credit. Sign-off took
-``u_bm/u_refcount/u_zero/stored_q[55]``. The 0.2 ns between the two was not
-traced further, and the check's tolerance was left as it is.
+``u_bm/u_refcount/u_zero/stored_q[55]``. With that register as the
+reference, a flow session on the final database gave 2.845 ns, again with
+0.113 ns of credit:
+
+::
+
+    0.000   11.075 ^ u_bm/u_refcount/u_zero/stored_q[55]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    0.113   10.938   clock reconvergence pessimism
+            2.845   slack (MET)
+
+So the choice of register accounts for 0.04 ns, and the other 0.16 ns lies
+between the flow's and sign-off's timing of the same path. It was not traced
+further, and the check's tolerance was left as it is.
 ``make views-check-bad`` then failed on the missing pin, the missing arc and
 the wrong corner, as it must.
 

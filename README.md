@@ -42,9 +42,10 @@ floorplan check's two strip items.
   passes at the fast corner and fails at the slow one: the views give the
   setup slack at `tx_tdata[0]` 0.208 ns below sign-off, against its tolerance
   of 0.15 ns. The flow, whose timing the views follow, and sign-off took
-  different reference registers at the mean clock arrival, and the 0.2 ns
-  between their timings of that path was not traced further
-  (`doc/integration.rst`, Hand-off views). Its bad cases fail as they must.
+  different reference registers at the mean clock arrival, which accounts
+  for 0.04 ns; the rest lies between the flow's and sign-off's timing of
+  that path and was not traced further (`doc/integration.rst`, Hand-off
+  views). Its bad cases fail as they must.
 - Bench run `mixed_start` starts every port in one cycle with three 1,518- or
   64-byte frames, twelve of 64 bytes and forty of 65 bytes. It loses no frame
   but leaves 14 idle transmit cycles between 65-byte frames on four ports, and
