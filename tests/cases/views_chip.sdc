@@ -14,7 +14,12 @@ set_input_delay -clock mac_clk -min 0.0 [get_ports rx_tdata0]
 set_output_delay -clock mac_clk -max 3.2 [get_ports tx_tdata0]
 set_output_delay -clock mac_clk -min 0.0 [get_ports tx_tdata0]
 
-# Drivers and loads, as the block's own constraints give them. No derate is set, because the block's timing view
-# already holds its own.
+# Drivers and loads, as the block's own constraints give them
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+
+# The block's timing views hold nominal delays: their clock-to-output arc at tx_tdata[0] is the block's delay with no
+# derate. The chip therefore derates every cell and wire, the block's arcs included, by the 5% that the block's own
+# constraints give for on-chip variation.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

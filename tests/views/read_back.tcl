@@ -13,9 +13,9 @@ set report_json $signoff_dir/report.json
 set problems {}
 puts "views_check: $corner corner, $lef and $lib against the sign-off run in $signoff_dir"
 
-# Sign-off credits the clock path that its reference register shares with the registers behind each port
-# (reconvergence pessimism, 0.11 ns on tx_tdata[0] at the slow corner), and a view carries no such credit. The two
-# therefore agree within this tolerance, in ns.
+# The chip's driver sees the block's clock pin as one capacitance, where sign-off spreads the wire behind it, so the
+# views' clock-to-output time is up to 0.13 ns longer at the slow corner. The two therefore agree within this
+# tolerance, in ns.
 set tolerance 0.15
 
 # End the session, failing on every problem found so far
@@ -176,14 +176,14 @@ puts [format "views_check: the block is placed in a %.0f x %.0f um die, with its
     [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
 
 # Time the stream ports against the chip's constraints. The MAC's registers take the clock when the block's
-# reference register does. Sign-off gives the middle of that register's early and late arrival, which its 5%
-# derate spreads.
+# reference register does, and sign-off times that register as its timing gives a port's reference: its late
+# arrival in every setup check, launch and capture alike, and its early arrival in every hold check, with no
+# reconvergence credit. Sign-off reports the middle of the two, which its 5% derate spreads.
 read_sdc $chip_sdc
-set_clock_latency -max [expr {$latency * 1.05}] [get_clocks mac_clk]
-set_clock_latency -min [expr {$latency * 0.95}] [get_clocks mac_clk]
 foreach key $keys {
     lassign $key port check
     set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set_clock_latency [expr {$latency * ($delay eq "max" ? 1.05 : 0.95)}] [get_clocks mac_clk]
     if {$port eq "rx_tdata0"} {
         set paths [find_timing_paths -from [get_ports $port] -path_delay $delay]
     } else {
