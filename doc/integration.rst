@@ -453,20 +453,25 @@ partition's own views are needed only to time or check the block flat, as
 the flat timing run does.
 
 Each corner's Liberty view is written in a session with only that corner
-loaded, so the fast view carries the fast corner's delays. Read back in a
-chip around the block, with the chip's registers clocked at the block's
-reference latency spread by 5%, the views give slacks at ``rx_tdata[0]`` and
-``tx_tdata[0]`` within 0.07 ns of the block's sign-off at the fast corner
-(``make views-check`` on release 1.5). At the slow corner they are within
-0.14 ns but for the setup slack at ``tx_tdata[0]``, which the views give
-0.208 ns below sign-off, so the read-back fails there against its tolerance
-of 0.15 ns. The constraints take as the reference register one whose clock
-arrives at the mean, and the session picks it: the flow, whose timing the
-views follow, took ``u_bist_ctrl/bm_fail_q[0]`` and gives the path 2.806 ns
-against the views' 2.795 ns, while sign-off took
-``u_bm/u_refcount/u_zero/stored_q[55]`` and gives 3.003 ns. With sign-off's
-register the flow gives 2.845 ns, so the choice accounts for 0.04 ns, and
-the other 0.16 ns lies between the flow's and sign-off's timing of the same
-path, which was not traced further. The views are optimistic by at most 0.134 ns, in setup at ``rx_tdata[0]`` at the
-slow corner, and by 0.023 ns in hold. Keep 0.15 ns of setup margin and 0.1 ns
-of hold margin at the stream ports when you time the chip from the views.
+loaded, so the fast view carries the fast corner's delays. The views hold
+nominal delays: derate the block's arcs with the rest of your chip, by the
+5% of the block's own constraints.
+
+The block's sign-off times a port's budget from the reference register
+whose clock arrives at the mean. It takes that register's late arrival in
+every setup check and its early arrival in every hold check, and gives no
+reconvergence credit at the ports. Read back in a chip around the block
+that derates by 5% and clocks the MAC's registers the same way, the views
+give slacks at ``rx_tdata[0]`` and ``tx_tdata[0]`` within 0.128 ns of the
+block's sign-off at the slow corner and within 0.015 ns at the fast one
+(``make views-check`` on release 1.5's build,
+``runs/2026-12-26-views-read-back.rst``). They are optimistic by at most
+0.109 ns in setup (at ``rx_tdata[0]``) and 0.113 ns in hold (at
+``tx_tdata[0]``), both at the slow corner. If your chip clocks the MAC's
+capture register early by 5%, as on-chip variation would have it, an
+output's setup slack is up to 0.32 ns below what the block's sign-off
+reports at the slow corner, less the credit of the clock path that the MAC
+shares with the block; the worst stream output, ``tx_tdata[24]``, has
++1.220 ns in sign-off. Keep 0.15 ns of setup and hold margin at the stream
+ports when you time the chip from the views, and 0.35 ns more of setup at
+the ``tx_*`` ports if you capture them early.

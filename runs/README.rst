@@ -300,3 +300,9 @@ compares against.
      - release 1.5: ``make signoff`` from a fresh clone, four mends of the ECO's antenna repair at partition inputs, the top's rebuild, own checks and whole run
      - partition PASS (28 checks) on 0b62007's build; on 8657418 the top SIGNOFF OPEN on its 10 mm2 goal alone, 28 checks passed, setup +0.020 ns and hold +0.040 ns in sign-off, drop 0.77%, 11.55 mm2; earlier commits stopped in the ECO or failed an antenna
      - `release 1.5 <2026-12-26-release-1.5.rst>`__
+   * - 2026-12-26
+     - 8657418's build, f545210's read-back
+     - top
+     - views' read-back traced: the same path in the flow's timer and the open timer that sign-off runs, the views' arcs against the block's underated delays, then the read-back with the block's derate and sign-off's reference clock
+     - slow corner PASS at most 0.128 ns from sign-off (0.208 ns before), fast PASS at most 0.015 ns; the three bad cases fail as they must
+     - `views read-back <2026-12-26-views-read-back.rst>`__

@@ -39,13 +39,14 @@ floorplan check's two strip items.
   checks and bad cases, the netlist runs, its whole run with `--record`, the
   views and their read-back were made on that build
   (`runs/2026-12-26-release-1.5.rst`). The read-back (`make views-check`)
-  passes at the fast corner and fails at the slow one: the views give the
-  setup slack at `tx_tdata[0]` 0.208 ns below sign-off, against its tolerance
-  of 0.15 ns. The flow, whose timing the views follow, and sign-off took
-  different reference registers at the mean clock arrival, which accounts
-  for 0.04 ns; the rest lies between the flow's and sign-off's timing of
-  that path and was not traced further (`doc/integration.rst`, Hand-off
-  views). Its bad cases fail as they must.
+  then failed at the slow corner, 0.208 ns below sign-off at `tx_tdata[0]`.
+  The views hold nominal delays, and sign-off's timer takes the reference
+  register's late arrival in every setup check and its early one in every
+  hold check, with no reconvergence credit; the read-back's chip assumed
+  the first and modelled neither. With both modelled (f545210), the
+  read-back of this build's views passes at both corners, at most 0.128 ns
+  from sign-off, and its bad cases fail as they must
+  (`runs/2026-12-26-views-read-back.rst`).
 - Bench run `mixed_start` starts every port in one cycle with three 1,518- or
   64-byte frames, twelve of 64 bytes and forty of 65 bytes. It loses no frame
   but leaves 14 idle transmit cycles between 65-byte frames on four ports, and
@@ -78,9 +79,13 @@ where they gave them. The commits after it add documents and records.
 | Antennas | kit's rules | partition and top pass; the flow's check sees the partition pins' areas; the top's ECO bridges every partition input that breaks a rule without its diode (243 after the first repair, none after three rounds) and buffers the 81 inputs whose wire reaches the pin from below with more than 30 um2 of Metal4, a case that the flow's check does not see | sign-off, `make top-check-antennas` |
 
 Open: the top's outline against the 10 mm2 goal, and with it the floorplan
-check's two items for the strips at 60% (`signoff/pending`). The views'
-read-back fails at the slow corner, pessimistic by 0.208 ns at
-`tx_tdata[0]` against its 0.15 ns, as above. Bench run
+check's two items for the strips at 60% (`signoff/pending`). Sign-off's
+setup slack at an output counts the reference register's late arrival as
+the capture time, so a chip that clocks the MAC's capture register early by
+the block's 5% sees up to 0.32 ns less at a `tx_*` port at the slow corner,
+less the credit of a shared clock path; the worst stream output has
++1.220 ns in sign-off, and the flow, which times the capture early, closes
+at +0.073 ns (`runs/2026-12-26-views-read-back.rst`). Bench run
 `mixed_start` leaves 14 idle transmit cycles between 65-byte frames, the
 largest 5 on port 15: when more frames end together than beside the first
 frame of a port's busy period, the top's one commit a cycle, its link writes
