@@ -105,6 +105,24 @@ module swp_egress #(
         end
     end
 
+    // Every commit at the top is broadcast to all four partitions, so enq_valid_q marks each frame committed in the
+    // switch. A lane holds the first frame of a busy period back if another commit came within the 16 cycles before
+    // its own (the frame's own commit loads an idle lane in the cycle in which enq_valid_q shows it) or comes before
+    // the frame starts.
+    reg [4:0] since_commit;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            since_commit <= 5'd31;
+        end else if (enq_valid_q) begin
+            since_commit <= 5'd0;
+        end else if (since_commit != 5'd31) begin
+            since_commit <= since_commit + 5'd1;
+        end
+    end
+
+    wire commit_near = (since_commit < 5'd16);
+
     // lane signals
     wire [3:0]   lane_ready;
     wire [3:0]   load_valid;
@@ -140,6 +158,8 @@ module swp_egress #(
                 .load_valid    (load_valid[lane]),
                 .load_entry    (load_entry[31*lane +: 31]),
                 .load_ready    (lane_ready[lane]),
+                .commit_seen   (enq_valid_q),
+                .commit_near   (commit_near),
                 .word_want     (word_want[lane]),
                 .word_cell     (word_cell[9*lane +: 9]),
                 .word_index    (word_index[3*lane +: 3]),

@@ -10,6 +10,8 @@ module swp_egress_lane #(
     input  wire                       load_valid,
     input  wire [30:0]                load_entry,
     output wire                       load_ready,
+    input  wire                       commit_seen,
+    input  wire                       commit_near,
 
     output wire                       word_want,
     output wire [8:0]                 word_cell,
@@ -42,6 +44,7 @@ module swp_egress_lane #(
 
     localparam START_WORDS = (STAGE_DEPTH < 4) ? STAGE_DEPTH : 4;
     localparam IDLE_WORDS  = (STAGE_DEPTH < 5) ? STAGE_DEPTH : 5;
+    localparam [4:0] HOLD  = 5'd16;
     localparam SLOT_W      = (STAGE_DEPTH > 8) ? 4 : (STAGE_DEPTH > 4) ? 3 : (STAGE_DEPTH > 2) ? 2 : 1;
     localparam [3:0] DEPTH = STAGE_DEPTH[3:0];
     localparam [3:0] START = START_WORDS[3:0];
@@ -266,13 +269,53 @@ module swp_egress_lane #(
     wire       enough     = (follow_count != 4'd0) ?
                             (held_words >= START - 4'd1) && (used_count >= START) :
                             (held_words >= IDLE_START);
-    wire       start_ok  = !in_frame && !discard && (stored_count != 4'd0) &&
-                           (enough || (whole_count != 4'd0) || arriving_last);
+    wire       ready      = !in_frame && !discard && (stored_count != 4'd0) &&
+                            (enough || (whole_count != 4'd0) || arriving_last);
+
+    // The top commits one frame a cycle, so a frame that ends beside others
+    // can wait behind up to 15 of them, and later frames of its busy period
+    // may meet more of them than it did. The first frame of a busy period
+    // that another commit comes near (within the 16 cycles before its own, or
+    // between its own and its start) therefore starts HOLD cycles after it is
+    // ready: later frames of that busy period can then come up to HOLD + 2
+    // cycles later than the first without a gap. A frame that no other commit
+    // comes near starts as before, within the latency budget.
+    reg        contended;
+    reg        first_wait;
+    reg  [4:0] hold_count;
+    wire       held      = first_wait && contended && (hold_count != HOLD);
+    wire       start_ok  = ready && !held;
     wire       push      = (in_frame || start_ok) && !skid_valid;
     wire       word_end  = (byte_index == head_end);
     wire       next_here = (stored_count > 4'd1) || data_valid;
     wire       frame_end = word_end && head_last;
     wire       cut       = word_end && !head_last && !next_here;
+
+    // first_wait marks a lane that has been idle for more than 15 cycles
+    // until its next frame starts
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            contended  <= 1'b0;
+            first_wait <= 1'b1;
+            hold_count <= 5'd0;
+        end else begin
+            if (load_valid) begin
+                contended <= commit_near;
+            end else if (commit_seen) begin
+                contended <= 1'b1;
+            end
+            if (push) begin
+                first_wait <= 1'b0;
+            end else if (!in_frame && (follow_count == 4'd0)) begin
+                first_wait <= 1'b1;
+            end
+            if (push) begin
+                hold_count <= 5'd0;
+            end else if (ready && held) begin
+                hold_count <= hold_count + 5'd1;
+            end
+        end
+    end
 
     wire       pop_sent    = push && word_end;
     wire       pop_discard = discard && (stored_count != 4'd0);

@@ -687,6 +687,46 @@ module swp_egress_tb;
         end
         check_counters("latency");
 
+        // The first frame of a busy period starts 16 cycles after it holds its
+        // five words when another commit comes within the 16 cycles before its
+        // own or before it starts, and at once when none does. Two frames to
+        // lanes 0 and 3 are committed 3 cycles apart, then 40 cycles apart.
+        $display("hold beside another commit");
+        for (int apart = 0; apart < 2; apart++) begin
+            int frames [2];
+            int hold;
+            hold = apart ? 0 : 16;
+            for (int l = 0; l < 4; l++) begin
+                request_cycles[l].delete();
+                response_cycles[l].delete();
+                frame_starts[l].delete();
+            end
+            frames[0] = make_frame(65, 3);
+            frames[1] = make_frame(65, 4);
+            enqueue(frames[0], 4'b0001, 0);
+            repeat (apart ? 40 : 3) @(posedge clk);
+            enqueue(frames[1], 4'b1000, 0);
+            drain("hold beside another commit", 600);
+            foreach (frames[f]) begin
+                int l;
+                int start_words;
+                l = f ? 3 : 0;
+                start_words = (STAGE_DEPTH < 5) ? STAGE_DEPTH : 5;
+                if (response_cycles[l].size() < start_words || frame_starts[l].size() != 1) begin
+                    fail($sformatf("hold beside another commit: lane %0d words or frame missing", l));
+                end else begin
+                    $display("  commits %0d apart, lane %0d: word %0d back %0d, first byte %0d (r+%0d)",
+                             apart ? 40 : 3, l, start_words - 1, response_cycles[l][start_words - 1],
+                             frame_starts[l][0], frame_starts[l][0] - response_cycles[l][start_words - 1]);
+                    if (frame_starts[l][0] != response_cycles[l][start_words - 1] + 2 + hold) begin
+                        fail($sformatf("hold beside another commit: lane %0d starts %0d cycles after its starting word, not %0d",
+                                       l, frame_starts[l][0] - response_cycles[l][start_words - 1], 2 + hold));
+                    end
+                end
+            end
+        end
+        check_counters("hold beside another commit");
+
         // all-lane multicast from an idle switch: each lane takes four words a turn
         $display("multicast turns");
         request_order.delete();
