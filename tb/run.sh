@@ -26,9 +26,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SI
 
 # Runs that the README lists as misses must fail in exactly the listed way, which is reported without failing the
 # whole. Any other outcome of such a run fails.
-misses="mixed_start"
-miss_mixed_start="idle transmit cycles between 65-byte frames"
-tests=${*:-"basic drops policer workload line65 mcast stall mixed grant bist resets rstphase $misses"}
+misses=""
+tests=${*:-"basic drops policer workload line65 mcast stall mixed grant bist resets rstphase mixed_start $misses"}
 status=0
 for test in $tests; do
   start=$(date +%s.%N)

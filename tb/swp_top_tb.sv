@@ -3375,7 +3375,8 @@ module swp_top_tb;
   // Port 6 sends a frame and port 7 another one word behind it, so that the two meet at every bank, while an
   // all-port multicast from port 0 is read. Port 6's partition wrote every bank last, so at each bank the write
   // turn is port 7's. The two latencies are pinned to what the design gives under this traffic, so that a bank
-  // that takes its turns in another order shows.
+  // that takes its turns in another order shows. Each frame is committed beside the other and starts a busy
+  // period of its port, so each waits 16 cycles once it holds its starting words (Latency, specification).
   task automatic bank_turn_case();
     int vl[4];
     int seen[2];
@@ -3408,15 +3409,16 @@ module swp_top_tb;
     drain(4000);
     note($sformatf("frames from ports 6 and 7 beside a multicast: first bytes %0d and %0d cycles after the last",
                    latency[0], latency[1]));
-    if (latency[0] != 24 || latency[1] != 24)
-      fail($sformatf("frames from ports 6 and 7 started %0d and %0d cycles after their last bytes, not 24 and 24",
+    if (latency[0] != 40 || latency[1] != 40)
+      fail($sformatf("frames from ports 6 and 7 started %0d and %0d cycles after their last bytes, not 40 and 40",
                      latency[0], latency[1]));
   endtask
 
 
   // Unicast frames from idle, with their first bytes held back by the gaps given, in order on each port. The
   // latencies are pinned to what the design gives under this traffic from the state that the cases before leave,
-  // so that a bank that serves its accesses in another order shows.
+  // so that a bank that serves its accesses in another order shows. A frame that another commit comes near starts
+  // its port's busy period 16 cycles after it holds its starting words, so the pins mix both kinds.
   task automatic timed_case(input string what, input int src[$], input int dst[$], input int len[$], input int gap[$],
                             input int expected[$]);
     int vl[$];
@@ -3457,20 +3459,20 @@ module swp_top_tb;
   endtask
 
   // Ports 4 and 8 of partition 0 and ports 11 and 15 of partition 3 end frames within 60 cycles. At bank 5 a word
-  // of partition 0 that reads have refused twice goes ahead of a read of partition 0, and the frames of ports 4 and
-  // 8 start a cycle later than with the read first.
+  // of partition 0 that reads have refused twice goes ahead of a read of partition 0. The frames of ports 4 and 15
+  // are committed beside another and wait 16 cycles once ready.
   task automatic due_word_case();
     timed_case("frames from ports 4, 8, 11 and 15", '{4, 8, 11, 15}, '{0, 2, 1, 7}, '{96, 120, 64, 96},
-               '{23, 16, 104, 17}, '{24, 24, 23, 23});
+               '{23, 16, 104, 17}, '{40, 23, 23, 39});
   endtask
 
   // Twelve frames from eleven ports within 300 cycles. At bank 1 reads refuse two offers of partition 0, though no
-  // single word twice, so the bound of two reads lets its next word go first. The frame from port 13 to port 5
-  // then starts a cycle sooner than without the bound.
+  // single word twice, so the bound of two reads lets its next word go first. The frame from port 13 to port 5,
+  // which no other commit comes near, then starts a cycle sooner than without the bound.
   task automatic read_bound_case();
     timed_case("twelve frames beside bank 1's read bound", '{0, 1, 1, 4, 5, 7, 8, 9, 10, 13, 14, 15},
                '{4, 11, 5, 7, 13, 0, 4, 15, 15, 5, 6, 12}, '{120, 80, 104, 120, 120, 112, 112, 88, 88, 80, 128, 104},
-               '{118, 106, 6, 6, 156, 29, 13, 173, 40, 126, 6, 30}, '{22, 26, 21, 27, 23, 25, 23, 23, 28, 23, 24, 24});
+               '{118, 106, 6, 6, 156, 29, 13, 173, 40, 126, 6, 30}, '{38, 24, 22, 43, 39, 40, 39, 23, 44, 23, 40, 40});
   endtask
 
   // Every port sends 65-byte frames back to back to one other port, with its first frame held back by its own gap,
