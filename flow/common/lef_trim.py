@@ -5,8 +5,11 @@ The abstract writer merges the ends of the pins' own access wires into one obstr
 pins. The top's router counts its wire into a pin, or the pin's own jog, as a spacing fault against that strip, and
 a strip dropped whole hides real metal, which the top then shorts. Each strip that overlaps a pin or lies within
 NEAR_UM of one is therefore replaced by the block's metal inside it: a wire of a pin's own net joins that pin's
-port, and any other wire stays an obstruction. So is any obstruction near a pin that lies wholly within REACH_UM
-of the edge, where the list holds every shape on the pins' layers, supplies and macros included.
+port where it touches the port's shapes, directly or through other such wires, and any other wire stays an
+obstruction. A piece of the pin's net that the strip cuts off from the port would otherwise offer the top's router
+an access point that only the block's other wires surround, and the router shorts them to reach it. So is any
+obstruction near a pin that lies wholly within REACH_UM of the edge, where the list holds every shape on the pins'
+layers, supplies and macros included.
 """
 import sys
 
@@ -21,6 +24,10 @@ def overlaps(a, b):
 
 def near(a, b):
     return overlaps((a[0] - NEAR_UM, a[1] - NEAR_UM, a[2] + NEAR_UM, a[3] + NEAR_UM), b)
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
 def clip(a, b):
@@ -103,6 +110,24 @@ def main(source, wires_path, target):
                 else:
                     kept_obstructions.append((layer, part))
 
+    # Keep on each port the wires that touch its shapes, directly or through each other; the rest are obstructions
+    detached = 0
+    for (owner, layer), parts in added.items():
+        reached = [shape for name, shape in pins.get(layer, []) if name == owner]
+        joined = set()
+        grown = True
+        while grown:
+            grown = False
+            for part in parts - joined:
+                if any(touches(part, shape) for shape in reached):
+                    joined.add(part)
+                    reached.append(part)
+                    grown = True
+        for part in parts - joined:
+            kept_obstructions.append((layer, part))
+            detached += 1
+        added[(owner, layer)] = joined
+
     # Copy the abstract, without the strips, with the wires added to the ports and the obstructions
     kept = []
     in_obs = False
@@ -138,11 +163,13 @@ def main(source, wires_path, target):
                 continue
         kept.append(line)
 
+    added = {key: parts for key, parts in added.items() if parts}
     if added:
         sys.exit(f"lef_trim: no port on the layer of {len(added)} wires, for example {next(iter(added))}")
     open(target, "w").write("\n".join(kept) + "\n")
     print(f"lef_trim: {strips} obstructions on or near pins replaced by their metal, "
-          f"{len(kept_obstructions)} wires of other nets kept as obstructions, {target} written")
+          f"{len(kept_obstructions) - detached} wires of other nets and {detached} pieces cut off from their "
+          f"pins' ports kept as obstructions, {target} written")
 
 
 if __name__ == "__main__":
