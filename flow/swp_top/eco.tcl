@@ -44,6 +44,49 @@ proc buffer_partition_input {net_name quad iterm name} {
   insert_buffer -load_pins $loads -buffer_cell $::slew_buffer -location [list $x $y] -buffer_name $name -net_name $name
 }
 
+# Give each register that captures an SRAM's read data below the setup margin its clock a buffer later. The tree
+# can reach a macro's clock pin through more levels than the registers at its pins (bank 4's macro 0.48 ns after
+# its capture registers on release 1.6's first layout), and no repair shortens the macro's own clock-to-output.
+# A register is taken only where its own paths onward keep a slack of MIN_ONWARD; the read data reach it 6 ns
+# after the edge, so its hold is not at stake. Registers on one clock net share one buffer, placed among them.
+proc skew_sram_captures {margin buffer min_onward} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[get_property $start is_port] || ![string match RM_IHPSG13_* [get_property [get_cells -of_objects $start] ref_name]]} {
+      continue
+    }
+    set register [get_cells -of_objects $end]
+    set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {$clock_pin eq "" || [get_full_name $end] ne "[get_full_name $register]/D"} {
+      continue
+    }
+    set onward [lindex [find_timing_paths -from $clock_pin -path_delay max] 0]
+    if {$onward ne "" && [get_property $onward slack] < $min_onward} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  set inserted 0
+  dict for {net pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    }
+    set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    insert_buffer -load_pins $pins -buffer_cell $buffer -location $location -buffer_name sram_skew_$inserted \
+      -net_name sram_skew_$inserted
+    puts "eco: [llength $pins] registers behind [get_full_name [get_cells -of_objects [lindex $pins 0]]] on $net take their clock through sram_skew_$inserted"
+    incr inserted
+  }
+  puts "eco: $inserted clock buffers for registers that capture SRAM read data"
+}
+
 set clock_tree_built 1
 open_stage_corners 9_route $repair_corners
 set_propagated_clock [all_clocks]
@@ -55,6 +98,7 @@ read_corner_spef $build/9_route.spef $repair_corners
 # Repair limits, setup and hold on the extracted wires, and route what changed
 remove_fillers
 global_route -start_incremental
+skew_sram_captures $eco_setup_margin $sram_skew_buffer $sram_skew_onward
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

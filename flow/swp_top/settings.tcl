@@ -137,6 +137,10 @@ set shift_hold_margin 0.05
 # register bus paths to the far partition 0.09 ns slower than the flow's extraction.
 set eco_setup_margin 0.15
 set eco_hold_margin 0.03
+# A register that captures an SRAM's read data below the ECO's setup margin takes its clock through one such
+# buffer, where its own paths onward keep this slack in ns
+set sram_skew_buffer sg13g2_buf_2
+set sram_skew_onward 1.0
 
 # Slew limits keep a fifth in hand on the routed database, because sign-off's extraction read two SRAM data
 # inputs 8% slower than the flow's and over the macro's limit
