@@ -83,6 +83,19 @@ if {[info exists die_area_limit]} {
   set crossbar_strip [expr {floor(($die_area_limit / $die_width - $others) / $row_height + 1e-9) * $row_height}]
 }
 
+# Within an area bound, cut the crossbar strip to the whole rows that the other bands leave, where its wires would
+# take more
+if {[info exists die_area_bound]} {
+  set others [expr {[snap $corridor_height $row_height] + [snap $quad_height $row_height] + [snap $row_a_height $row_height] \
+    + $bank_strip + [snap $row_b_height $row_height] + $north_margin}]
+  set rows_left [expr {floor(($die_area_bound / $die_width - $others) / $row_height + 1e-9) * $row_height}]
+  if {$rows_left < $crossbar_strip} {
+    puts [format "Floorplan: the crossbar strip is cut from %.2f to %.2f um to keep the die within %.0f um2" \
+      $crossbar_strip $rows_left $die_area_bound]
+    set crossbar_strip $rows_left
+  }
+}
+
 # Stack the bands on whole rows
 set heights [list \
   [snap $corridor_height $row_height] \

@@ -40,6 +40,9 @@ set macro_halo 11.34
 # and the strip's Metal3 and Metal5 tracks carry them at this utilization; at 60% the strip would be 272 um high
 # and the global route over 100,000 tracks short. At 38.3% the strip routed clean with setup and hold met.
 set crossbar_utilization 0.383
+# The die stays within the 11.55 mm2 that signoff/pending gives for the outline's miss: where the partitions grow,
+# the crossbar strip gives up the rows that the bound takes
+set die_area_bound 11.55e6
 
 # Macro rows, west to east. Row A holds the cell-link and descriptor memories beside the buffer manager, so
 # only the banks of row B send their requests and read data across it.
