@@ -111,5 +111,5 @@ reason = "lockup latches at the chains' ends and where a chain passes from clk t
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-sources.VDD = [["TopMetal2", 352.84, 2670.84], ["TopMetal2", 1058.52, 2670.84], ["TopMetal2", 1764.20, 2670.84], ["TopMetal2", 2469.88, 2670.84], ["TopMetal2", 3175.56, 2670.84], ["TopMetal2", 3881.24, 2670.84]]
-sources.VSS = [["TopMetal2", 352.84, 2700.84], ["TopMetal2", 1058.52, 2700.84], ["TopMetal2", 1764.20, 2700.84], ["TopMetal2", 2469.88, 2700.84], ["TopMetal2", 3175.56, 2700.84], ["TopMetal2", 3881.24, 2700.84]]
+sources.VDD = [["TopMetal2", 353.48, 2663.28], ["TopMetal2", 1060.44, 2663.28], ["TopMetal2", 1767.40, 2663.28], ["TopMetal2", 2474.36, 2663.28], ["TopMetal2", 3181.32, 2663.28], ["TopMetal2", 3888.28, 2663.28]]
+sources.VSS = [["TopMetal2", 353.48, 2693.28], ["TopMetal2", 1060.44, 2693.28], ["TopMetal2", 1767.40, 2693.28], ["TopMetal2", 2474.36, 2693.28], ["TopMetal2", 3181.32, 2693.28], ["TopMetal2", 3888.28, 2693.28]]
