@@ -3479,8 +3479,11 @@ module swp_top_tb;
   // so that the ports' words meet the banks out of step. No frame may be lost. Frames of a port arrive 65 cycles
   // apart and leave back to back, so the idle cycles that its receiver sees between them add up to the rise of the
   // latency from one frame to the next. They are reported for the first and the second half of the frames, with the
-  // staging high-water marks, which are then cleared for the case that follows.
-  task automatic out_of_step_case(input string what, input int dst[PORTS], input int gap[PORTS], input int frames);
+  // staging high-water marks, which are then cleared for the case that follows. The idle cycles of each half are
+  // pinned to what the design gives under this traffic at the bench's frame counts, so that a bank that serves its
+  // accesses in another order shows.
+  task automatic out_of_step_case(input string what, input int dst[PORTS], input int gap[PORTS], input int frames,
+                                  input int pinned[2]);
     int vl[PORTS];
     swp_frame sent[PORTS][$];
     int lost;
@@ -3541,6 +3544,9 @@ module swp_top_tb;
                    what, lost, idle[0], idle[1], worst, text));
     if (lost > 0)
       fail($sformatf("%s: %0d frames of 65 bytes lost:%s", what, lost, text));
+    if (pinned[0] >= 0 && (idle[0] != pinned[0] || idle[1] != pinned[1]))
+      fail($sformatf("%s: %0d and %0d idle cycles in the first and second half, not %0d and %0d", what, idle[0],
+                     idle[1], pinned[0], pinned[1]));
   endtask
 
   // The first two permutations start each port after its own idle time. The third puts port p 8 * (p mod 8) cycles
@@ -3550,19 +3556,26 @@ module swp_top_tb;
     int gap[PORTS];
     int dst[PORTS];
     int frames[3];
+    int pins[3][2];
+    bit given;
     frames = '{100, 16, 100};
-    void'($value$plusargs("step_frames_a=%d", frames[0]));
-    void'($value$plusargs("step_frames_b=%d", frames[1]));
-    void'($value$plusargs("step_frames_c=%d", frames[2]));
+    given = 0;
+    given |= $value$plusargs("step_frames_a=%d", frames[0]);
+    given |= $value$plusargs("step_frames_b=%d", frames[1]);
+    given |= $value$plusargs("step_frames_c=%d", frames[2]);
+    // The idle cycles are pinned at the default frame counts only
+    pins = '{'{8, 1}, '{0, 0}, '{2, 43}};
+    if (given)
+      pins = '{'{-1, -1}, '{-1, -1}, '{-1, -1}};
     out_of_step_case("first permutation", '{6, 2, 0, 7, 5, 4, 13, 8, 14, 10, 15, 9, 11, 1, 12, 3},
-                     '{48, 30, 4, 25, 40, 19, 52, 7, 1, 19, 12, 57, 31, 57, 38, 55}, frames[0]);
+                     '{48, 30, 4, 25, 40, 19, 52, 7, 1, 19, 12, 57, 31, 57, 38, 55}, frames[0], pins[0]);
     out_of_step_case("second permutation", '{12, 10, 14, 11, 13, 8, 2, 1, 15, 4, 6, 7, 9, 0, 3, 5},
-                     '{57, 35, 23, 50, 49, 62, 43, 2, 11, 23, 39, 22, 50, 39, 56, 30}, frames[1]);
+                     '{57, 35, 23, 50, 49, 62, 43, 2, 11, 23, 39, 22, 50, 39, 56, 30}, frames[1], pins[1]);
     for (int p = 0; p < PORTS; p++) begin
       gap[p] = 8 * (p % 8) + p / 8;
       dst[p] = (p + 5) % PORTS;
     end
-    out_of_step_case("one bank a window", dst, gap, frames[2]);
+    out_of_step_case("one bank a window", dst, gap, frames[2], pins[2]);
   endtask
 
   initial begin
