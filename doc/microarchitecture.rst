@@ -474,7 +474,9 @@ A lane takes its high-priority queue first. When the queue is empty the
 enqueued entry passes to the lane directly, bypassing the queue memory. The
 lane reads its frame through the read channel into a FIFO of
 ``EGRESS_DEPTH`` words, and starts sending by the rule of the specification,
-section Latency. Each lane requests up to four consecutive words before the read
+section Latency. The top broadcasts every commit to all four partitions, so
+the egress counts the cycles since the last one, and a lane holds the first
+frame of a busy period back when another commit comes near it. Each lane requests up to four consecutive words before the read
 channel turns to the next lane. A lane that runs out of words mid-frame ends
 the frame with ``tx_tuser`` set on its last byte and counts ``underrun``.
 After the last word's request has been answered the lane releases the

@@ -215,6 +215,11 @@ written before the traffic (``runs/2026-12-25-mixed-replay.rst``).
      - 31 of 31
      - 0
      - 2
+   * - The same, with the hold of a contended busy period's first frame
+       (Latency)
+     - 31 of 31
+     - 0
+     - 2
 
 With the second design the eight runs left measured 99.83 to 99.96%. Their gaps of 1 to 4 cycles
 come from frames that started later, counted from their last byte, than any
@@ -307,39 +312,40 @@ step, their words meet the banks in bursts. With four write slots a channel
 (Credits) the staging FIFOs then reached 7 words, and at a depth of 6 frames
 were dropped as ``overflow``. With eight slots the three cases of ``line65``
 that start the ports out of step reach 1 to 3 words and lose no frame, and
-run ``mixed`` reaches 2. The partition synthesizes to 28,997 cells.
+run ``mixed`` reaches 2. The partition synthesizes to 29,232 cells.
 
 A frame's start no longer moves with the bank wait of its last word (Reads
-and writes of one word), but a port still leaves a gap whenever the time from
-a frame's last byte to its first byte rises. The first frame of a busy
-period leaves 23 cycles after its last byte, with the switch around it idle.
-Since all ports then send frames of one length, each port meets the others'
-traffic at a fixed offset, and where that traffic delays its frames the time
-rises once, by 1 to 4 cycles, and stays there. Over 48 and 16 frames a port
-the first two cases of ``line65`` leave 1 and 6 idle cycles in all, and the
-same over 100 and 1,000 frames. The third case, which puts all sixteen ports
-on one bank in each 8-cycle window, leaves up to 13 idle cycles a port while
-its busy period builds up. The bench reports them.
+and writes of one word), but a port leaves a gap whenever the time from a
+frame's last byte to its first byte rises past what the first frame of its
+busy period took. Three steps on the way serve one frame at a time in a fixed
+order: the top commits one frame a cycle, writes the waiting cell links
+lowest lane first, and a partition's four lanes share one read channel. A
+frame that ends beside others waits behind them, and a later frame of the
+same busy period can meet more of them. The first frame of a busy period
+that another commit comes near therefore starts 16 cycles after it could
+(Latency), and later frames may then come up to 18 cycles later than the
+first without a gap.
 
-The time rises whenever more frames end within a few cycles of a port's
-frame than ended beside the first frame of its busy period, because three
-steps on the way serve one frame at a time in a fixed order: the top commits
-one frame a cycle, writes the waiting cell links lowest lane first, and a
-partition's four lanes share one read channel. Bench run ``mixed_start``
-shows it. All ports start together, the odd ports with 15 frames of 64 bytes
-and then 40 of 65 bytes, the even ports with three of 1,518 bytes first, so
-that the even ports' second long frames end 4 cycles before the odd ports'
-32nd short ones. The frame from port 7 to port 15 is then enqueued 21 cycles
-after its last byte instead of 16, and its first read is requested 9 cycles
-after that instead of 3, behind four words each for the new frames of two
-other lanes of partition 3, so port 15 leaves 5 idle cycles. The run leaves 14 idle cycles
-between 65-byte frames on four ports, and loses no frame, and the bench
-lists it as a miss. These steps serve frames in a fixed order, not by how
-long each port's transmitter can wait, and the egress has two cycles of
-slack in its start rule (Latency), so a port whose frames meet more frame
-ends than at the start of its busy period leaves a gap. Read requests taken
-fewest held words first, or one word a lane in turn, left more idle cycles
-(``runs/2026-12-26-mixed-start.rst``).
+Bench run ``mixed_start`` shows the case. All ports start together, the odd
+ports with 15 frames of 64 bytes and then 40 of 65 bytes, the even ports with
+three of 1,518 bytes first, so that the even ports' second long frames end 4
+cycles before the odd ports' 32nd short ones, and more frames end beside
+those than beside the first frames of their ports' busy periods. The run loses no frame and leaves no
+idle cycle between any two frames of a port; without the hold it left 14
+between 65-byte frames on four ports, 5 of them on port 15, whose frame was
+enqueued 5 cycles later than its busy period's first and read 6 cycles later
+behind the new long frames of two other lanes of its partition.
+
+The three cases of ``line65`` that start the ports out of step lose no frame.
+The second leaves no idle cycle. The first leaves 8 and 1 idle cycles in the
+first and second half of its 100 frames a port, on ports 0 and 12: their
+busy periods began with no other commit near, so their first frames kept
+only the start rule's two cycles, and later frames met others. The third,
+which puts all sixteen ports on one bank in each 8-cycle window, leaves 2 and
+43 (121 and 19 without the hold). The bench reports them. A hold after every
+gap inside a busy period as well was tried: it lengthened each gap by the
+hold, left 148 idle cycles in the first case and lost three frames in the
+third (``runs/2026-12-26-busy-period-hold.rst``).
 
 ``EGRESS_DEPTH`` is 7. A 9-word frame keeps its last two words in the FIFO
 until 9 cycles before its end. With 6 words the next frame's fourth word
@@ -396,7 +402,14 @@ wait set a new largest latency, and a gap, every few frames. The fourth word
 still has 24 cycles from the start to arrive, against 8 for a read without
 contention. The first frame of a busy period starts two cycles later than it
 could, so later frames of that period can be committed at least two cycles
-later than the first without a gap. A following frame stays whole while its
+later than the first without a gap. If another frame is committed within the
+16 cycles before its own, or after its own and before it starts, it waits 16
+cycles more once it holds its starting words: the top commits one frame a
+cycle, so a frame can wait behind up to 15 others, and later frames of the
+busy period may meet more of them than the first did (Staging depth). Such a
+frame met contention, so the budget does not bind it; one frame into an idle
+switch, and each frame of the multicast figures below, which no other commit
+comes near, starts as the table gives. A following frame stays whole while its
 fourth word reaches the partition within 21 cycles of the first byte, so it
 tolerates a read of 21 cycles plus the age of that request at the start. With
 all four channels on one bank a read can take 33 cycles, and a frame whose
@@ -608,9 +621,9 @@ with each flop counted at its scan twin's size.
      - the 384 stream pins and their repeaters
    * - Partition row
      - 1447.74
-     - four ``swp_quad`` abreast, 1032.96 um wide, 20.16 um channels
+     - four ``swp_quad`` abreast, 1034.88 um wide, 20.16 um channels
    * - Crossbar strip
-     - 627.48
+     - 619.92
      - the crossbar's ports, returns and arbiters, banks 0 to 2's registers,
        the buffer manager, register bus and TAP
    * - Bank row A
@@ -628,9 +641,9 @@ with each flop counted at its scan twin's size.
      - 70
      - the two supply tap straps, 25 um wide each
 
-A partition is 1032.96 by 1447.74 um (1:1.40, 1.495 mm2). That puts its
-synthesized logic, 739,818 um2 with its 8,654 flops at their scan size, at
-61.9% of the area beside its two macros (300,753 um2). The macros sit at its south edge with their pins facing
+A partition is 1034.88 by 1447.74 um (1:1.40, 1.498 mm2). That puts its
+synthesized logic, 743,289 um2 with its 8,687 flops at their scan size, at
+62.1% of the area beside its two macros (300,753 um2). The macros sit at its south edge with their pins facing
 north. Its 96 stream pins are on its south edge and about 470 other pins on
 its north edge, 0.96 um apart on Metal4. Partitions route Metal1 to Metal5,
 with the grid on Metal5 and TopMetal1. The top routes through TopMetal1,
@@ -650,13 +663,15 @@ channel, buffer manager and register pins (about 510) and the register bus
 offers 3.69 horizontal tracks per um of height on Metal3 and Metal5 after
 the global router's reserve, and the macro rows only Metal5, reached over
 TopMetal1. The strip is therefore sized at 38.3% of its logic over the
-die's width (39.5% of its rows), which gives it about 2,300 tracks. At 60% it
+die's width, and cut to the whole rows that a die of 11.55 mm2 leaves it,
+the figure given for the outline's miss (``signoff/pending``). That puts its
+logic at 40.0% of its rows and gives it about 2,290 tracks. At 60% it
 would be 399 um high, and at that share the routes of earlier releases were
 short by well over 100,000 tracks. The bank strip's floor of 80 um, which
 keeps room for both rows' halos and row B's pin wires, leaves its logic at
-27.6%.
+27.5%.
 
-The top's die is therefore 4234.08 by 2727.34 um, 11.55 mm2, against
+The top's die is therefore 4241.76 by 2719.78 um, 11.54 mm2, against
 the goal of 10 mm2 in the limits. Its parts measure as follows:
 
 .. list-table::
@@ -665,21 +680,21 @@ the goal of 10 mm2 in the limits. Its parts measure as follows:
    * - Part
      - Area (mm2)
    * - Four partitions
-     - 5.98
+     - 5.99
    * - Ten top macros
      - 1.38
-   * - Top logic at 60% (1,097,289 um2 with flops at scan size)
+   * - Top logic at 60% (1,098,580 um2 with flops at scan size)
      - 1.83
    * - Corridor, channels, margins and north tap margin across the die
      - 0.80
    * - Sum
-     - 9.99
+     - 10.00
 
 The four partitions and the top's macros alone take 7.38 mm2, so the 7 mm2
 of the original estimate cannot hold at the measured cell areas: the
-partition synthesizes to 27,722 cells and the top to 47,824 (both without
+partition synthesizes to 27,990 cells and the top to 48,231 (both without
 buffers), against the 26,000 and 22,000 planned. The 10 mm2 goal leaves
-about 0.01 mm2 for everything that the macro rows and strips cannot pack.
+nothing for what the macro rows and strips cannot pack.
 Five outlines that meet or nearly meet it were placed and routed globally,
 with the strips at 60%, the logic fenced by bank and channel, the banks
 mirrored to face one strip, the banks standing in columns, and the buffer
@@ -706,8 +721,8 @@ logic. Over the SRAMs the straps are 2 um wide every 15 um.
 
 The top's TopMetal1 straps continue the partitions' stripes. The partitions
 are placed at their width plus a 20 um channel, rounded up to whole sites
-(1053.12 um at the 1032.96 um outline), and the stripes repeat at a 24th of
-that pitch (43.88 um), so the straps that run south over the crossbar strip
+(1055.04 um at the 1034.88 um outline), and the stripes repeat at a 24th of
+that pitch (43.96 um), so the straps that run south over the crossbar strip
 stand in line with the stripes of all four copies. Each such strap is drawn down onto its
 stripe's pin at the partition's edge. The straps take 10% of TopMetal1 per
 rail. Each channel holds the VSS strap of that pattern and a narrower VDD
@@ -778,10 +793,10 @@ Budgets
    * - Budget
      - Figure
    * - Partition cells
-     - 26,000 planned; 27,722 synthesized without buffers (the limits allow
+     - 26,000 planned; 27,990 synthesized without buffers (the limits allow
        78,000)
    * - Top cells
-     - 22,000 planned; 47,824 synthesized without buffers (66,000)
+     - 22,000 planned; 48,231 synthesized without buffers (66,000)
    * - Outline
      - 10 mm2 (goal in the limits); partition 1.5 mm2
    * - First byte after last byte, no contention
