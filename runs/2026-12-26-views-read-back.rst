@@ -127,6 +127,6 @@ arrival as the capture time. A chip that clocks the MAC's capture register
 early by the same 5% has up to 0.32 ns less setup slack at a ``tx_*`` port
 at the slow corner than sign-off reports, less the reconvergence credit
 that its clock tree shares with the block's. The worst stream output in
-release 1.5's sign-off is ``tx_tdata[24]`` at +1.220 ns, and the flow, which
+release 1.5's sign-off is ``tx_tdata[103]`` at +0.544 ns, and the flow, which
 times the capture early, closes the top at +0.073 ns. This is listed as a
 weakness; no sign-off item fails on it.
