@@ -306,3 +306,15 @@ compares against.
      - views' read-back traced: the same path in the flow's timer and the open timer that sign-off runs, the views' arcs against the block's underated delays, then the read-back with the block's derate and sign-off's reference clock
      - slow corner PASS at most 0.128 ns from sign-off (0.208 ns before), fast PASS at most 0.015 ns; the three bad cases fail as they must
      - `views read-back <2026-12-26-views-read-back.rst>`__
+   * - 2026-12-26
+     - 11b281c's RTL and ea51fdf's bench; 2562f19, e02f6d4, b05afe9
+     - top
+     - ``mixed_start`` traced with a monitor of commits, reads and first bytes; holds of 8 and 16 cycles after every gap, and of 16 cycles at a busy period's start alone; the taken hold with ``tb/run.sh``'s thirteen runs and ``mixed`` over 31 periods and rounds; mutant 99 by hand
+     - the hold at a busy period's start: ``mixed_start`` 0 idle cycles (14 before), out-of-step cases 9, 0 and 45 (1, 6 and 140 before), ``mixed`` 31 of 31 at 100%; holds after every gap lengthened gaps and lost three frames; out-of-step idle pins catch mutant 99
+     - `busy-period hold <2026-12-26-busy-period-hold.rst>`__
+   * - 2026-12-26
+     - e02f6d4 to b05afe9
+     - both
+     - release 1.6: fresh-clone build with three stops (abstract short, SRAM capture setup, die past 11.55 mm2), own checks, both whole runs, views and read-back, ``.ci/run``
+     - partition PASS (28 checks); top SIGNOFF OPEN on its 10 mm2 goal alone, 28 checks passed, setup +0.055 ns and hold +0.022 ns in sign-off, drop 0.84%, 11.54 mm2; read-back within 0.013 ns (slow) and 0.076 ns (fast); CI 20 passed in 1,635 s
+     - `release 1.6 <2026-12-26-release-1.6.rst>`__
