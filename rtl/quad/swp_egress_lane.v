@@ -9,6 +9,9 @@ module swp_egress_lane #(
 
     input  wire                       load_valid,
     input  wire [30:0]                load_entry,
+    input  wire                       load_timed,
+    input  wire [5:0]                 load_stamp,
+    input  wire [5:0]                 stamp_now,
     output wire                       load_ready,
     input  wire                       commit_seen,
     input  wire                       commit_near,
@@ -45,6 +48,7 @@ module swp_egress_lane #(
     localparam START_WORDS = (STAGE_DEPTH < 4) ? STAGE_DEPTH : 4;
     localparam IDLE_WORDS  = (STAGE_DEPTH < 5) ? STAGE_DEPTH : 5;
     localparam [4:0] HOLD  = 5'd16;
+    localparam [5:0] LATE  = 6'd23;
     localparam SLOT_W      = (STAGE_DEPTH > 8) ? 4 : (STAGE_DEPTH > 4) ? 3 : (STAGE_DEPTH > 2) ? 2 : 1;
     localparam [3:0] DEPTH = STAGE_DEPTH[3:0];
     localparam [3:0] START = START_WORDS[3:0];
@@ -275,15 +279,28 @@ module swp_egress_lane #(
     // The top commits one frame a cycle, so a frame that ends beside others
     // can wait behind up to 15 of them, and later frames of its busy period
     // may meet more of them than it did. The first frame of a busy period
-    // that another commit comes near (within the 16 cycles before its own, or
-    // between its own and its start) therefore starts HOLD cycles after it is
-    // ready: later frames of that busy period can then come up to HOLD + 2
-    // cycles later than the first without a gap. A frame that no other commit
-    // comes near starts as before, within the latency budget.
+    // therefore starts HOLD cycles after it is ready when it is already later
+    // than the latency budget and another commit came near its own (within
+    // the 16 cycles before it, or between it and the start). Later frames of
+    // that busy period can then come up to HOLD + 2 cycles later than the
+    // first without a gap. A frame within the budget starts as it is ready.
+    //
+    // A frame's stamp is the cycle count when its last byte was in the
+    // ingress boundary register. The age, the count less the stamp, is two
+    // less than the cycles from the last byte on rx_tdata to the first byte
+    // on tx_tdata if the frame starts in this cycle, so a frame that starts
+    // at an age of LATE or more leaves 25 or more cycles after its last byte.
+    // Ages wrap at 64: a frame older than that may be taken as within the
+    // budget, and is then not held. A copy read from the queue has no stamp
+    // and is not held.
     reg        contended;
     reg        first_wait;
     reg  [4:0] hold_count;
-    wire       held      = first_wait && contended && (hold_count != HOLD);
+    reg        timed;
+    reg  [5:0] stamp;
+    reg        late;
+    wire [5:0] age       = stamp_now - stamp;
+    wire       held      = first_wait && contended && (late || (hold_count != 5'd0)) && (hold_count != HOLD);
     wire       start_ok  = ready && !held;
     wire       push      = (in_frame || start_ok) && !skid_valid;
     wire       word_end  = (byte_index == head_end);
@@ -298,7 +315,17 @@ module swp_egress_lane #(
             contended  <= 1'b0;
             first_wait <= 1'b1;
             hold_count <= 5'd0;
+            timed      <= 1'b0;
+            stamp      <= 6'd0;
+            late       <= 1'b0;
         end else begin
+            // late holds in each cycle whether the age has reached LATE. It
+            // is a cycle behind a load, when the frame cannot be ready yet.
+            if (load_valid) begin
+                timed <= load_timed;
+                stamp <= load_stamp;
+            end
+            late <= timed && (age >= LATE - 6'd1);
             if (load_valid) begin
                 contended <= commit_near;
             end else if (commit_seen) begin

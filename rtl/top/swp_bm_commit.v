@@ -15,6 +15,7 @@ module swp_bm_commit (
     input  wire [11:0] fin_rot,
     input  wire [63:0] fin_mask,
     input  wire [3:0]  fin_prio,
+    input  wire [23:0] fin_stamp,
     output reg  [3:0]  fin_credit,
 
     input  wire [3:0]  enq_credit,
@@ -25,6 +26,7 @@ module swp_bm_commit (
     output reg  [11:0] enq_rot,
     output reg  [3:0]  enq_prio,
     output reg  [15:0] enq_lanes,
+    output reg  [23:0] enq_stamp,
 
     input  wire [3:0]  chain_busy,
     input  wire [15:0] fin_hold,
@@ -53,16 +55,16 @@ module swp_bm_commit (
     wire [3:0]  head_valid;
     wire [3:0]  head_drop;
     wire [3:0]  head_wait;
-    wire [62:0] head_entry [0:3];
+    wire [68:0] head_entry [0:3];
     wire [3:0]  take_partition;
 
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_queue
-            wire [62:0] in_entry = {fin_drop[q], fin_prio[q], fin_mask[16*q +: 16], fin_rot[3*q +: 3],
+            wire [68:0] in_entry = {fin_drop[q], fin_stamp[6*q +: 6], fin_prio[q], fin_mask[16*q +: 16], fin_rot[3*q +: 3],
                                     fin_len[11*q +: 11], fin_cells[5*q +: 5], fin_last[9*q +: 9],
                                     fin_first[9*q +: 9], fin_desc[8*q +: 8]};
 
-            swp_bm_fin_queue #(.WIDTH(63)) u_queue (
+            swp_bm_fin_queue #(.WIDTH(69)) u_queue (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .scan_en     (scan_en),
@@ -174,11 +176,11 @@ module swp_bm_commit (
         end
     end
 
-    reg [62:0] chosen;
+    reg [68:0] chosen;
     always @(*) begin
-        chosen = 63'd0;
+        chosen = 69'd0;
         for (k = 0; k < 4; k = k + 1) begin
-            chosen = chosen | ({63{take_partition[k]}} & head_entry[k]);
+            chosen = chosen | ({69{take_partition[k]}} & head_entry[k]);
         end
     end
 
@@ -193,6 +195,7 @@ module swp_bm_commit (
     wire [2:0]  chosen_rot   = chosen[44:42];
     wire [15:0] chosen_mask  = chosen[60:45];
     wire        chosen_prio  = chosen[61];
+    wire [5:0]  chosen_stamp = chosen[67:62];
     wire [1:0]  chosen_quad  = {take_partition[3] | take_partition[2], take_partition[3] | take_partition[1]};
 
     assign drop_reserve = take_drop;
@@ -207,6 +210,7 @@ module swp_bm_commit (
             enq_rot      <= 12'd0;
             enq_prio     <= 4'd0;
             enq_lanes    <= 16'd0;
+            enq_stamp    <= 24'd0;
             drop_push    <= 1'b0;
             drop_first   <= 9'd0;
             drop_last    <= 9'd0;
@@ -231,6 +235,7 @@ module swp_bm_commit (
                 enq_len[11*k +: 11]     <= chosen_len;
                 enq_rot[3*k +: 3]       <= chosen_rot;
                 enq_prio[k]             <= chosen_prio;
+                enq_stamp[6*k +: 6]     <= chosen_stamp;
                 enq_lanes[4*k +: 4]     <= {chosen_mask[12+k], chosen_mask[8+k], chosen_mask[4+k], chosen_mask[k]};
                 credit_used[k]          <= credit_used[k] + {2'd0, take_commit} - {2'd0, enq_credit[k]};
             end

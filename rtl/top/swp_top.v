@@ -152,6 +152,7 @@ module swp_top (
     wire [11:0] bm_fin_rot;
     wire [63:0] bm_fin_mask;
     wire [3:0]  bm_fin_prio;
+    wire [23:0] bm_fin_stamp;
     wire [3:0]  bm_fin_credit;
     wire [3:0]  bm_rel_valid;
     wire [31:0] bm_rel_desc;
@@ -168,6 +169,7 @@ module swp_top (
     wire [11:0] enq_rot;
     wire [3:0]  enq_prio;
     wire [15:0] enq_lanes;
+    wire [23:0] enq_stamp;
     wire [3:0]  enq_credit;
 
     // Register bus
@@ -251,6 +253,7 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot[2:0]),
         .bm_fin_mask      (bm_fin_mask[15:0]),
         .bm_fin_prio      (bm_fin_prio[0]),
+        .bm_fin_stamp     (bm_fin_stamp[5:0]),
         .bm_fin_credit    (bm_fin_credit[0]),
         .bm_rel_valid     (bm_rel_valid[0]),
         .bm_rel_desc      (bm_rel_desc[7:0]),
@@ -267,6 +270,7 @@ module swp_top (
         .enq_rot          (enq_rot[2:0]),
         .enq_prio         (enq_prio[0]),
         .enq_lanes        (enq_lanes[3:0]),
+        .enq_stamp        (enq_stamp[5:0]),
         .enq_credit       (enq_credit[0]),
         .rb_req           (rb_req[0]),
         .rb_we            (rb_we),
@@ -338,6 +342,7 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot[5:3]),
         .bm_fin_mask      (bm_fin_mask[31:16]),
         .bm_fin_prio      (bm_fin_prio[1]),
+        .bm_fin_stamp     (bm_fin_stamp[11:6]),
         .bm_fin_credit    (bm_fin_credit[1]),
         .bm_rel_valid     (bm_rel_valid[1]),
         .bm_rel_desc      (bm_rel_desc[15:8]),
@@ -354,6 +359,7 @@ module swp_top (
         .enq_rot          (enq_rot[5:3]),
         .enq_prio         (enq_prio[1]),
         .enq_lanes        (enq_lanes[7:4]),
+        .enq_stamp        (enq_stamp[11:6]),
         .enq_credit       (enq_credit[1]),
         .rb_req           (rb_req[1]),
         .rb_we            (rb_we),
@@ -425,6 +431,7 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot[8:6]),
         .bm_fin_mask      (bm_fin_mask[47:32]),
         .bm_fin_prio      (bm_fin_prio[2]),
+        .bm_fin_stamp     (bm_fin_stamp[17:12]),
         .bm_fin_credit    (bm_fin_credit[2]),
         .bm_rel_valid     (bm_rel_valid[2]),
         .bm_rel_desc      (bm_rel_desc[23:16]),
@@ -441,6 +448,7 @@ module swp_top (
         .enq_rot          (enq_rot[8:6]),
         .enq_prio         (enq_prio[2]),
         .enq_lanes        (enq_lanes[11:8]),
+        .enq_stamp        (enq_stamp[17:12]),
         .enq_credit       (enq_credit[2]),
         .rb_req           (rb_req[2]),
         .rb_we            (rb_we),
@@ -512,6 +520,7 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot[11:9]),
         .bm_fin_mask      (bm_fin_mask[63:48]),
         .bm_fin_prio      (bm_fin_prio[3]),
+        .bm_fin_stamp     (bm_fin_stamp[23:18]),
         .bm_fin_credit    (bm_fin_credit[3]),
         .bm_rel_valid     (bm_rel_valid[3]),
         .bm_rel_desc      (bm_rel_desc[31:24]),
@@ -528,6 +537,7 @@ module swp_top (
         .enq_rot          (enq_rot[11:9]),
         .enq_prio         (enq_prio[3]),
         .enq_lanes        (enq_lanes[15:12]),
+        .enq_stamp        (enq_stamp[23:18]),
         .enq_credit       (enq_credit[3]),
         .rb_req           (rb_req[3]),
         .rb_we            (rb_we),
@@ -570,6 +580,7 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot),
         .bm_fin_mask      (bm_fin_mask),
         .bm_fin_prio      (bm_fin_prio),
+        .bm_fin_stamp     (bm_fin_stamp),
         .bm_rel_valid     (bm_rel_valid),
         .bm_rel_desc      (bm_rel_desc),
         .lk_req_valid     (lk_req_valid),
@@ -593,6 +604,7 @@ module swp_top (
         .enq_rot          (enq_rot),
         .enq_prio         (enq_prio),
         .enq_lanes        (enq_lanes),
+        .enq_stamp        (enq_stamp),
         .free_cells       (free_cells),
         .free_descs       (free_descs),
         .init_done        (init_done),

@@ -32,6 +32,7 @@ module swp_egress_tb;
     logic [2:0]  enq_rot = '0;
     logic        enq_prio = 1'b0;
     logic [3:0]  enq_lanes = '0;
+    logic [5:0]  enq_stamp = '0;
     logic        enq_credit;
     logic        fbr_req_valid;
     logic [1:0]  fbr_req_lane;
@@ -79,6 +80,7 @@ module swp_egress_tb;
         .enq_rot       (enq_rot),
         .enq_prio      (enq_prio),
         .enq_lanes     (enq_lanes),
+        .enq_stamp     (enq_stamp),
         .enq_credit    (enq_credit),
         .fbr_req_valid (fbr_req_valid),
         .fbr_req_lane  (fbr_req_lane),
@@ -192,10 +194,22 @@ module swp_egress_tb;
     // Every model output is driven one time unit after the edge, as by a
     // flop of the top, so that no simulator sees it race the DUT's clock.
 
-    // enqueue broadcast with four credits
+    // The partition's cycle count, as the DUT keeps it, for the frames' stamps
+    logic [5:0] stamp_now;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) stamp_now <= 6'd0;
+        else        stamp_now <= stamp_now + 6'd1;
+    end
+
+    // enqueue broadcast with four credits. A frame's stamp is the count when
+    // its last byte was in the ingress boundary register. Without contention
+    // that is 8 cycles before its enqueue reaches the partition, and a frame
+    // that waited upstream is older by its wait.
     int enq_pending_desc [$];
     int enq_pending_lanes [$];
     int enq_pending_prio [$];
+    int enq_pending_wait [$];
     int enq_credits = 4;
     int enq_cycle = -1;
     int expected [4][2][$];
@@ -210,9 +224,12 @@ module swp_egress_tb;
             int desc;
             int lanes;
             int prio;
+            int upstream;
             desc  = enq_pending_desc.pop_front();
             lanes = enq_pending_lanes.pop_front();
             prio  = enq_pending_prio.pop_front();
+            upstream = enq_pending_wait.pop_front();
+            enq_stamp <= #1 6'(int'(stamp_now) + 1 - 8 - upstream);
             enq_valid <= #1 1'b1;
             enq_desc  <= #1 desc[7:0];
             enq_first <= #1 desc_cells[desc][0][8:0];
@@ -235,10 +252,11 @@ module swp_egress_tb;
         if (enq_valid) enq_cycle <= cycle;
     end
 
-    function automatic void enqueue(input int desc, input int lanes, input int prio);
+    function automatic void enqueue(input int desc, input int lanes, input int prio, input int upstream = 0);
         enq_pending_desc.push_back(desc);
         enq_pending_lanes.push_back(lanes);
         enq_pending_prio.push_back(prio);
+        enq_pending_wait.push_back(upstream);
     endfunction
 
     // read channel with four credits and a fixed latency
@@ -688,14 +706,28 @@ module swp_egress_tb;
         check_counters("latency");
 
         // The first frame of a busy period starts 16 cycles after it holds its
-        // five words when another commit comes within the 16 cycles before its
-        // own or before it starts, and at once when none does. Two frames to
-        // lanes 0 and 3 are committed 3 cycles apart, then 40 cycles apart.
+        // five words when it is then later than the latency budget and another
+        // commit comes within the 16 cycles before its own or before it
+        // starts, and at once otherwise. The trials, each with a frame to lane
+        // 0 and a second commit 3 cycles later:
+        // 0. the second commit is for another partition, and the frame's
+        //    upstream wait puts its start 24 cycles after its last byte;
+        // 1. the same with a wait that puts its start 25 cycles after it;
+        // 2. the second commit is a frame to lane 3, which waits for lane 0's
+        //    words on the read channel and so becomes later than the budget,
+        //    while lane 0's frame stays within it;
+        // 3. as 2, but 40 cycles apart, with upstream waits of 5 cycles.
         $display("hold beside another commit");
-        for (int apart = 0; apart < 2; apart++) begin
+        for (int trial = 0; trial < 4; trial++) begin
             int frames [2];
-            int hold;
-            hold = apart ? 0 : 16;
+            int waits [2];
+            int holds [2];
+            int apart;
+            int other;
+            apart = (trial == 3) ? 40 : 3;
+            other = (trial < 2) ? 0 : 4'b1000;
+            waits = (trial == 0) ? '{1, 0} : (trial == 1) ? '{2, 0} : (trial == 2) ? '{0, 0} : '{5, 5};
+            holds = (trial == 1) ? '{16, 0} : (trial == 2) ? '{0, 16} : '{0, 0};
             for (int l = 0; l < 4; l++) begin
                 request_cycles[l].delete();
                 response_cycles[l].delete();
@@ -703,24 +735,27 @@ module swp_egress_tb;
             end
             frames[0] = make_frame(65, 3);
             frames[1] = make_frame(65, 4);
-            enqueue(frames[0], 4'b0001, 0);
-            repeat (apart ? 40 : 3) @(posedge clk);
-            enqueue(frames[1], 4'b1000, 0);
+            enqueue(frames[0], 4'b0001, 0, waits[0]);
+            repeat (apart) @(posedge clk);
+            enqueue(frames[1], other, 0, waits[1]);
             drain("hold beside another commit", 600);
             foreach (frames[f]) begin
                 int l;
                 int start_words;
                 l = f ? 3 : 0;
                 start_words = (STAGE_DEPTH < 5) ? STAGE_DEPTH : 5;
+                if (f == 1 && other == 0) begin
+                    continue;
+                end
                 if (response_cycles[l].size() < start_words || frame_starts[l].size() != 1) begin
-                    fail($sformatf("hold beside another commit: lane %0d words or frame missing", l));
+                    fail($sformatf("hold beside another commit: trial %0d, lane %0d words or frame missing", trial, l));
                 end else begin
-                    $display("  commits %0d apart, lane %0d: word %0d back %0d, first byte %0d (r+%0d)",
-                             apart ? 40 : 3, l, start_words - 1, response_cycles[l][start_words - 1],
+                    $display("  trial %0d, lane %0d, upstream wait %0d: word %0d back %0d, first byte %0d (r+%0d)",
+                             trial, l, waits[f], start_words - 1, response_cycles[l][start_words - 1],
                              frame_starts[l][0], frame_starts[l][0] - response_cycles[l][start_words - 1]);
-                    if (frame_starts[l][0] != response_cycles[l][start_words - 1] + 2 + hold) begin
-                        fail($sformatf("hold beside another commit: lane %0d starts %0d cycles after its starting word, not %0d",
-                                       l, frame_starts[l][0] - response_cycles[l][start_words - 1], 2 + hold));
+                    if (frame_starts[l][0] != response_cycles[l][start_words - 1] + 2 + holds[f]) begin
+                        fail($sformatf("hold beside another commit: trial %0d, lane %0d starts %0d cycles after its starting word, not %0d",
+                                       trial, l, frame_starts[l][0] - response_cycles[l][start_words - 1], 2 + holds[f]));
                     end
                 end
             end
