@@ -1858,6 +1858,57 @@ module swp_top_tb;
       fail($sformatf("first byte left %0d cycles after the last byte arrived, more than 24", latency_last));
   endtask
 
+  // Two 64-byte frames into an otherwise idle switch, from ports 0 and 2 to ports 5 and 7, so that they share no
+  // policer, write channel, egress lane or read channel, with port 2's last byte d cycles after port 0's, for d from 1
+  // to 20. They are committed d cycles apart, so neither waits at the top's commit, and each must leave within the
+  // 24-cycle budget, whatever the other does (Latency, specification). No BAG sweep runs.
+  task automatic quiet_pair_case();
+    int vl[2];
+    int worst;
+    string text;
+    note("pairs of frames committed 1 to 20 cycles apart through four partitions");
+    reg_write(top_addr(TOP_TICK_DIV), 'hFFFFF);
+    model.tick_div = 'hFFFFF;
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), 100);
+      model.quota[q] = 100;
+    end
+    route(0, 1 << 5, 0, 20 * 64, vl[0]);
+    route(2, 1 << 7, 0, 20 * 64, vl[1]);
+    worst = 0;
+    text = "";
+    for (int d = 1; d <= 20; d++) begin
+      swp_frame f[2];
+      wait_cycles(150);
+      sync_clk();
+      f[0] = model.make_frame(0, vl[0], 64);
+      f[1] = model.make_frame(2, vl[1], 64);
+      f[1].gap_before = d;
+      send(f[0]);
+      send(f[1]);
+      drain(2000);
+      text = {text, $sformatf(" d %0d:", d)};
+      foreach (f[i]) begin
+        int latency;
+        latency = latency_of.exists(f[i].id) ? latency_of[f[i].id] : 1000;
+        text = {text, $sformatf(" %0d", latency)};
+        if (latency > worst)
+          worst = latency;
+      end
+      text = {text, ";"};
+    end
+    reg_write(top_addr(TOP_TICK_DIV), TICK_DIV_RESET);
+    model.tick_div = TICK_DIV_RESET;
+    for (int q = 0; q < PARTS; q++) begin
+      reg_write(part_addr(q, Q_QUOTA), QUOTA_RESET);
+      model.quota[q] = QUOTA_RESET;
+    end
+    note($sformatf("frame pairs, first bytes after the last of ports 0 and 2:%s", text));
+    if (worst > 24)
+      fail($sformatf("a frame that met no contention left %0d cycles after its last byte, more than 24:%s", worst,
+                     text));
+  endtask
+
   task automatic test_line65();
     int frames;
     if (!$value$plusargs("frames=%d", frames))
@@ -1867,6 +1918,7 @@ module swp_top_tb;
     latency_case(0, 15);
     latency_case(9, 6);
     latency_case(12, 12);
+    quiet_pair_case();
     for (int q = 0; q < PARTS; q++)
       follow_case(5 * q, (12 + 5 * q) % PORTS);
     bank_turn_case();
@@ -3376,7 +3428,7 @@ module swp_top_tb;
   // all-port multicast from port 0 is read. Port 6's partition wrote every bank last, so at each bank the write
   // turn is port 7's. The two latencies are pinned to what the design gives under this traffic, so that a bank
   // that takes its turns in another order shows. Each frame is committed beside the other and starts a busy
-  // period of its port, so each waits 16 cycles once it holds its starting words (Latency, specification).
+  // period of its port, but neither is later than the latency budget, so neither is held (Latency, specification).
   task automatic bank_turn_case();
     int vl[4];
     int seen[2];
@@ -3409,16 +3461,17 @@ module swp_top_tb;
     drain(4000);
     note($sformatf("frames from ports 6 and 7 beside a multicast: first bytes %0d and %0d cycles after the last",
                    latency[0], latency[1]));
-    if (latency[0] != 40 || latency[1] != 40)
-      fail($sformatf("frames from ports 6 and 7 started %0d and %0d cycles after their last bytes, not 40 and 40",
+    if (latency[0] != 24 || latency[1] != 24)
+      fail($sformatf("frames from ports 6 and 7 started %0d and %0d cycles after their last bytes, not 24 and 24",
                      latency[0], latency[1]));
   endtask
 
 
   // Unicast frames from idle, with their first bytes held back by the gaps given, in order on each port. The
   // latencies are pinned to what the design gives under this traffic from the state that the cases before leave,
-  // so that a bank that serves its accesses in another order shows. A frame that another commit comes near starts
-  // its port's busy period 16 cycles after it holds its starting words, so the pins mix both kinds.
+  // so that a bank that serves its accesses in another order shows. A frame that starts its port's busy period later
+  // than the latency budget, with another commit near its own, starts 16 cycles after it holds its starting words,
+  // so the pins mix both kinds.
   task automatic timed_case(input string what, input int src[$], input int dst[$], input int len[$], input int gap[$],
                             input int expected[$]);
     int vl[$];
@@ -3459,11 +3512,11 @@ module swp_top_tb;
   endtask
 
   // Ports 4 and 8 of partition 0 and ports 11 and 15 of partition 3 end frames within 60 cycles. At bank 5 a word
-  // of partition 0 that reads have refused twice goes ahead of a read of partition 0. The frames of ports 4 and 15
-  // are committed beside another and wait 16 cycles once ready.
+  // of partition 0 that reads have refused twice goes ahead of a read of partition 0. No frame is later than the
+  // latency budget, so none is held.
   task automatic due_word_case();
     timed_case("frames from ports 4, 8, 11 and 15", '{4, 8, 11, 15}, '{0, 2, 1, 7}, '{96, 120, 64, 96},
-               '{23, 16, 104, 17}, '{40, 23, 23, 39});
+               '{23, 16, 104, 17}, '{24, 24, 23, 23});
   endtask
 
   // Twelve frames from eleven ports within 300 cycles. At bank 1 reads refuse two offers of partition 0, though no
@@ -3472,7 +3525,7 @@ module swp_top_tb;
   task automatic read_bound_case();
     timed_case("twelve frames beside bank 1's read bound", '{0, 1, 1, 4, 5, 7, 8, 9, 10, 13, 14, 15},
                '{4, 11, 5, 7, 13, 0, 4, 15, 15, 5, 6, 12}, '{120, 80, 104, 120, 120, 112, 112, 88, 88, 80, 128, 104},
-               '{118, 106, 6, 6, 156, 29, 13, 173, 40, 126, 6, 30}, '{38, 24, 22, 43, 39, 40, 39, 23, 44, 23, 40, 40});
+               '{118, 106, 6, 6, 156, 29, 13, 173, 40, 126, 6, 30}, '{22, 26, 21, 43, 23, 41, 23, 23, 44, 23, 24, 24});
   endtask
 
   // Every port sends 65-byte frames back to back to one other port, with its first frame held back by its own gap,
@@ -3558,13 +3611,13 @@ module swp_top_tb;
     int frames[3];
     int pins[3][2];
     bit given;
-    frames = '{100, 16, 100};
+    frames = '{100, 240, 100};
     given = 0;
     given |= $value$plusargs("step_frames_a=%d", frames[0]);
     given |= $value$plusargs("step_frames_b=%d", frames[1]);
     given |= $value$plusargs("step_frames_c=%d", frames[2]);
     // The idle cycles are pinned at the default frame counts only
-    pins = '{'{8, 1}, '{0, 0}, '{2, 43}};
+    pins = '{'{3, 0}, '{15, 0}, '{81, 18}};
     if (given)
       pins = '{'{-1, -1}, '{-1, -1}, '{-1, -1}};
     out_of_step_case("first permutation", '{6, 2, 0, 7, 5, 4, 13, 8, 14, 10, 15, 9, 11, 1, 12, 3},
