@@ -9,7 +9,10 @@ port where it touches the port's shapes, directly or through other such wires, a
 obstruction. A piece of the pin's net that the strip cuts off from the port would otherwise offer the top's router
 an access point that only the block's other wires surround, and the router shorts them to reach it. So is any
 obstruction near a pin that lies wholly within REACH_UM of the edge, where the list holds every shape on the pins'
-layers, supplies and macros included.
+layers, supplies and macros included. An obstruction near a pin that reaches past that band from the top or the
+bottom edge keeps its part beyond the band, and its part within the band is replaced in the same way: the pins'
+own jogs come within the minimum spacing of such an obstruction, and the top's router counts its wire into the pin,
+with the jog, as a spacing fault against it.
 """
 import sys
 
@@ -62,6 +65,19 @@ def main(source, wires_path, target):
                    box[1] >= height - REACH_UM or box[3] <= REACH_UM)
         return (thin or in_band) and any(near(box, shape) for _, shape in pins.get(layer, []))
 
+    def split(box, layer):
+        """For an obstruction near a pin that crosses the band of the bottom or the top edge, and reaches neither
+        side's band: its part within the band, and its part beyond it. None for any other obstruction."""
+        if replaced(box, layer) or not any(near(box, shape) for _, shape in pins.get(layer, [])):
+            return None
+        if box[0] < REACH_UM or box[2] > width - REACH_UM:
+            return None
+        if box[1] < REACH_UM < box[3] <= height - REACH_UM:
+            return (box[0], box[1], box[2], REACH_UM), (box[0], REACH_UM, box[2], box[3])
+        if REACH_UM <= box[1] < height - REACH_UM < box[3]:
+            return (box[0], height - REACH_UM, box[2], box[3]), (box[0], box[1], box[2], height - REACH_UM)
+        return None
+
     # Collect the pins' rectangles by layer
     pins = {}
     pin = None
@@ -86,6 +102,7 @@ def main(source, wires_path, target):
     added = {}
     kept_obstructions = []
     strips = 0
+    cut = 0
     in_obs = False
     for line in lines:
         words = line.split()
@@ -97,7 +114,12 @@ def main(source, wires_path, target):
             layer = words[1]
         elif in_obs and words[:1] == ["RECT"]:
             box = tuple(float(value) for value in words[1:5])
-            if not replaced(box, layer):
+            parts = split(box, layer)
+            if parts:
+                box, beyond = parts
+                kept_obstructions.append((layer, beyond))
+                cut += 1
+            elif not replaced(box, layer):
                 continue
             strips += 1
             for net, net_pins, wire_layer, wire in wires:
@@ -159,7 +181,7 @@ def main(source, wires_path, target):
             layer = words[1]
         elif in_obs and words[:1] == ["RECT"]:
             box = tuple(float(value) for value in words[1:5])
-            if replaced(box, layer):
+            if replaced(box, layer) or split(box, layer):
                 continue
         kept.append(line)
 
@@ -167,8 +189,9 @@ def main(source, wires_path, target):
     if added:
         sys.exit(f"lef_trim: no port on the layer of {len(added)} wires, for example {next(iter(added))}")
     open(target, "w").write("\n".join(kept) + "\n")
-    print(f"lef_trim: {strips} obstructions on or near pins replaced by their metal, "
-          f"{len(kept_obstructions) - detached} wires of other nets and {detached} pieces cut off from their "
+    print(f"lef_trim: {strips} obstructions on or near pins replaced by their metal, {cut} of them within the "
+          f"edge's band only, "
+          f"{len(kept_obstructions) - detached - cut} wires of other nets and {detached} pieces cut off from their "
           f"pins' ports kept as obstructions, {target} written")
 
 
