@@ -135,6 +135,36 @@ foreach line [split $slews \n] {
   incr buffered
 }
 puts "eco: $buffered nets over a slew limit buffered at their drivers"
+
+# Buffer at its driver each net on a path below the setup margin whose driver's output slew is over
+# SLOW_DRIVER_SLEW. Setup repair leaves such a driver where its kind comes in no larger size and the net runs far:
+# on release 1.7's first layout a read channel's sg13g2_o21ai_1 drove 0.08 pF to loads 370 um away with a slew of
+# 1.28 ns, and its path missed by 0.056 ns.
+with_output_to_variable late {report_checks -path_delay max -slack_max $eco_setup_margin -group_path_count 200 \
+  -fields {slew} -digits 3}
+set slow_nets {}
+foreach line [split $late \n] {
+  if {![regexp {^\s+([0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\((sg13g2_\S+)\)} $line - slew pin_name]} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  if {$slew <= $slow_driver_slew || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {$net ni $slow_nets} {
+    lappend slow_nets $net
+  }
+}
+foreach net $slow_nets {
+  set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+  set location [lmap value [cell_middle $inst] {expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}}]
+  insert_buffer -net $net -buffer_cell $slew_buffer -location $location \
+    -buffer_name slow_driver_buffer_$buffered -net_name slow_driver_buffer_$buffered
+  incr buffered
+}
+puts "eco: [llength $slow_nets] nets of slow drivers on late paths buffered at their drivers"
 legalize
 global_route -end_incremental
 detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1

@@ -149,6 +149,8 @@ set sram_skew_onward 1.0
 # inputs 8% slower than the flow's and over the macro's limit
 set eco_slew_margin 20
 set slew_buffer sg13g2_buf_4
+# Output slew above which the ECO buffers a driver on a path below the setup margin (ns)
+set slow_driver_slew 0.8
 
 # Antenna diodes and fill
 set antenna_margin 10
