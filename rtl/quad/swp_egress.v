@@ -15,7 +15,7 @@ module swp_egress #(
     input  wire [2:0]  enq_rot,
     input  wire        enq_prio,
     input  wire [3:0]  enq_lanes,
-    input  wire [5:0]  enq_stamp,
+    input  wire [1:0]  enq_wait,
     output wire        enq_credit,
 
     output wire        fbr_req_valid,
@@ -64,7 +64,7 @@ module swp_egress #(
     reg [2:0]  enq_rot_q;
     reg        enq_prio_q;
     reg [3:0]  enq_lanes_q;
-    reg [5:0]  enq_stamp_q;
+    reg [1:0]  enq_wait_q;
     reg        fbr_credit_q;
     reg        fbr_rsp_valid_q;
     reg [1:0]  fbr_rsp_lane_q;
@@ -82,7 +82,7 @@ module swp_egress #(
             enq_rot_q       <= 3'd0;
             enq_prio_q      <= 1'b0;
             enq_lanes_q     <= 4'd0;
-            enq_stamp_q     <= 6'd0;
+            enq_wait_q      <= 2'd0;
             fbr_credit_q    <= 1'b0;
             fbr_rsp_valid_q <= 1'b0;
             fbr_rsp_lane_q  <= 2'd0;
@@ -98,7 +98,7 @@ module swp_egress #(
             enq_rot_q       <= enq_rot;
             enq_prio_q      <= enq_prio;
             enq_lanes_q     <= enq_lanes;
-            enq_stamp_q     <= enq_stamp;
+            enq_wait_q      <= enq_wait;
             fbr_credit_q    <= fbr_credit;
             fbr_rsp_valid_q <= fbr_rsp_valid;
             fbr_rsp_lane_q  <= fbr_rsp_lane;
@@ -127,24 +127,17 @@ module swp_egress #(
 
     wire commit_near = (since_commit < 5'd16);
 
-    // Cycle count that the frames' stamps are taken from. Every partition
-    // leaves reset in the same cycle, so the counts of all four agree.
-    reg [5:0] stamp_now;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stamp_now <= 6'd0;
-        end else begin
-            stamp_now <= stamp_now + 6'd1;
-        end
-    end
+    // A frame's age when a copy of it loads an idle lane in the cycle in which
+    // its enqueue arrives: 10 cycles after a cycle after its last byte was on
+    // rx_tdata, as the latency budget adds up without contention, plus the
+    // cycles that it waited at the top's commit, up to 3 (swp_egress_lane).
+    wire [4:0] load_age = {3'd2, enq_wait_q} + 5'd2;
 
     // lane signals
     wire [3:0]   lane_ready;
     wire [3:0]   load_valid;
     wire [123:0] load_entry;
     wire [3:0]   load_timed;
-    wire [5:0]   load_stamp;
     wire [3:0]   word_want;
     wire [35:0]  word_cell;
     wire [11:0]  word_index;
@@ -176,8 +169,7 @@ module swp_egress #(
                 .load_valid    (load_valid[lane]),
                 .load_entry    (load_entry[31*lane +: 31]),
                 .load_timed    (load_timed[lane]),
-                .load_stamp    (load_stamp),
-                .stamp_now     (stamp_now),
+                .load_age      (load_age),
                 .load_ready    (lane_ready[lane]),
                 .commit_seen   (enq_valid_q),
                 .commit_near   (commit_near),
@@ -257,14 +249,12 @@ module swp_egress #(
         .enq_rot       (enq_rot_q),
         .enq_prio      (enq_prio_q),
         .enq_lanes     (enq_lanes_q),
-        .enq_stamp     (enq_stamp_q),
         .enq_taken     (enq_taken),
         .quota         (quota),
         .lane_ready    (lane_ready),
         .load_valid    (load_valid),
         .load_entry    (load_entry),
         .load_timed    (load_timed),
-        .load_stamp    (load_stamp),
         .release_busy  (release_valid_q),
         .release_valid (release_valid_q),
         .release_lane  (release_lane_q),

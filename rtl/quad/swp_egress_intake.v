@@ -13,7 +13,6 @@ module swp_egress_intake (
     input  wire [2:0]   enq_rot,
     input  wire         enq_prio,
     input  wire [3:0]   enq_lanes,
-    input  wire [5:0]   enq_stamp,
     output wire         enq_taken,
 
     input  wire [9:0]   quota,
@@ -22,7 +21,6 @@ module swp_egress_intake (
     output wire [3:0]   load_valid,
     output wire [123:0] load_entry,
     output wire [3:0]   load_timed,
-    output wire [5:0]   load_stamp,
 
     input  wire         release_busy,
     input  wire         release_valid,
@@ -42,7 +40,7 @@ module swp_egress_intake (
     // arrives, for bypasses only. Whatever it leaves becomes the head entry,
     // which takes its queue writes and drops one at a time. Later enqueues wait
     // behind the head in three buffer records.
-    wire [41:0] enq_record = {enq_stamp, enq_lanes, enq_prio, enq_rot, enq_len, enq_first, enq_desc};
+    wire [35:0] enq_record = {enq_lanes, enq_prio, enq_rot, enq_len, enq_first, enq_desc};
 
     function automatic [5:0] cells_of(input [10:0] length);
         cells_of = {1'b0, length[10:6]} + {5'd0, (length[5:0] != 6'd0)};
@@ -52,13 +50,12 @@ module swp_egress_intake (
     reg        head_valid;
     reg [3:0]  head_done;
     reg [5:0]  head_cells;
-    wire [41:0] head_record;
+    wire [35:0] head_record;
 
     wire [7:0]  head_desc  = head_record[7:0];
     wire [30:0] head_entry = head_record[30:0];
     wire        head_prio  = head_record[31];
     wire [3:0]  head_lanes = head_record[35:32];
-    wire [5:0]  head_stamp = head_record[41:36];
     wire [3:0]  remaining  = {4{head_valid}} & head_lanes & ~head_done;
     wire        direct     = enq_valid && !head_valid;
 
@@ -66,9 +63,9 @@ module swp_egress_intake (
     reg  [1:0]   wait_read;
     reg  [1:0]   wait_write;
     reg  [1:0]   wait_count;
-    wire [125:0] wait_store;
-    wire [41:0]  wait_record = (wait_read == 2'd2) ? wait_store[125:84] :
-                               (wait_read == 2'd1) ? wait_store[83:42] : wait_store[41:0];
+    wire [107:0] wait_store;
+    wire [35:0]  wait_record = (wait_read == 2'd2) ? wait_store[107:72] :
+                               (wait_read == 2'd1) ? wait_store[71:36] : wait_store[35:0];
 
     // queue pointers, queue 2l + h, with a wrap bit above the address
     reg [6:0] queue_head [0:7];
@@ -125,7 +122,6 @@ module swp_egress_intake (
     wire [3:0] accepted     = bypass | picked_write;
     wire [5:0] taken_cells  = head_valid ? head_cells : cells_of(enq_len);
     wire [30:0] bypass_entry = head_valid ? head_entry : enq_record[30:0];
-    wire [5:0]  bypass_stamp = head_valid ? head_stamp : enq_stamp;
 
     wire [3:0] done_next       = head_done | head_bypass | pick;
     wire       head_complete   = head_valid && ((head_lanes & ~done_next) == 4'd0);
@@ -194,11 +190,11 @@ module swp_egress_intake (
         .gclk    (head_clk)
     );
 
-    reg [41:0] head_data;
+    reg [35:0] head_data;
 
     always @(posedge head_clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_data <= 42'd0;
+            head_data <= 36'd0;
         end else begin
             head_data <= waiting ? wait_record : enq_record;
         end
@@ -211,7 +207,7 @@ module swp_egress_intake (
         for (record = 0; record < 3; record = record + 1) begin : g_record
             localparam [1:0] INDEX = record;
             wire       record_clk;
-            reg [41:0] record_data;
+            reg [35:0] record_data;
 
             swp_clock_gate u_gate (
                 .clk     (clk),
@@ -222,13 +218,13 @@ module swp_egress_intake (
 
             always @(posedge record_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    record_data <= 42'd0;
+                    record_data <= 36'd0;
                 end else begin
                     record_data <= enq_record;
                 end
             end
 
-            assign wait_store[42*record +: 42] = record_data;
+            assign wait_store[36*record +: 36] = record_data;
         end
     endgenerate
 
@@ -407,11 +403,10 @@ module swp_egress_intake (
         .b_dout  (b_dout)
     );
 
-    // Lane loads from the queue read or straight from the enqueue. A copy
-    // that bypasses the queue comes with its frame's stamp; a copy read from
-    // the queue has none.
-    assign load_timed = bypass;
-    assign load_stamp = bypass_stamp;
+    // Lane loads from the queue read or straight from the enqueue. Only a
+    // copy loaded in the cycle in which its enqueue arrives comes with the
+    // enqueue's wait.
+    assign load_timed = direct_bypass;
 
     genvar lane;
     generate

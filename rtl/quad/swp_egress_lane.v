@@ -10,8 +10,7 @@ module swp_egress_lane #(
     input  wire                       load_valid,
     input  wire [30:0]                load_entry,
     input  wire                       load_timed,
-    input  wire [5:0]                 load_stamp,
-    input  wire [5:0]                 stamp_now,
+    input  wire [4:0]                 load_age,
     output wire                       load_ready,
     input  wire                       commit_seen,
     input  wire                       commit_near,
@@ -48,7 +47,7 @@ module swp_egress_lane #(
     localparam START_WORDS = (STAGE_DEPTH < 4) ? STAGE_DEPTH : 4;
     localparam IDLE_WORDS  = (STAGE_DEPTH < 5) ? STAGE_DEPTH : 5;
     localparam [4:0] HOLD  = 5'd16;
-    localparam [5:0] LATE  = 6'd23;
+    localparam [4:0] LATE  = 5'd23;
     localparam SLOT_W      = (STAGE_DEPTH > 8) ? 4 : (STAGE_DEPTH > 4) ? 3 : (STAGE_DEPTH > 2) ? 2 : 1;
     localparam [3:0] DEPTH = STAGE_DEPTH[3:0];
     localparam [3:0] START = START_WORDS[3:0];
@@ -279,28 +278,36 @@ module swp_egress_lane #(
     // The top commits one frame a cycle, so a frame that ends beside others
     // can wait behind up to 15 of them, and later frames of its busy period
     // may meet more of them than it did. The first frame of a busy period
-    // therefore starts HOLD cycles after it is ready when it is already later
-    // than the latency budget and another commit came near its own (within
-    // the 16 cycles before it, or between it and the start). Later frames of
-    // that busy period can then come up to HOLD + 2 cycles later than the
-    // first without a gap. A frame within the budget starts as it is ready.
+    // therefore starts HOLD cycles after it is ready when it is then already
+    // later than the latency budget and another commit came near its own
+    // (within the 16 cycles before it, or between it and the start). Later
+    // frames of that busy period can then come up to HOLD + 2 cycles later
+    // than the first without a gap. A frame within the budget starts when it
+    // is ready.
     //
-    // A frame's stamp is the cycle count when its last byte was in the
-    // ingress boundary register. The age, the count less the stamp, is two
-    // less than the cycles from the last byte on rx_tdata to the first byte
-    // on tx_tdata if the frame starts in this cycle, so a frame that starts
-    // at an age of LATE or more leaves 25 or more cycles after its last byte.
-    // Ages wrap at 64: a frame older than that may be taken as within the
-    // budget, and is then not held. A copy read from the queue has no stamp
-    // and is not held.
+    // age counts the frame's cycles from a cycle after its last byte was on
+    // rx_tdata, so a frame that starts at an age of LATE or more leaves 25 or
+    // more cycles after its last byte. A copy loaded in the cycle in which its
+    // enqueue arrives starts at the age that a frame has there without
+    // contention, 10, plus the cycles that it waited at the top's commit, 3 at
+    // most (load_age): it needs at least 11 more cycles to be ready, so a wait
+    // of 2 or more makes it late either way. Any other copy starts at 10. Its
+    // waits inside its source partition are not seen. The age is thus never
+    // more than the frame's, and no frame within the budget is held.
+    //
+    // A first frame is ready at an age of 21 or more, so ages below HOLD mark
+    // a hold: a held frame's age restarts at 1 and counts the cycles of the
+    // hold. The age stands still while a frame that is ready and not held
+    // waits for the output. It wraps at 32, so a first frame that becomes
+    // ready at an age of 32 or more is held for up to 16 cycles or not at
+    // all; it is later than the budget either way. At the default depth no
+    // load comes while a frame waits to start, since a frame of 64 bytes or
+    // more is still being fetched then.
+    wire       first_wait = (follow_count == 4'd0);
     reg        contended;
-    reg        first_wait;
-    reg  [4:0] hold_count;
-    reg        timed;
-    reg  [5:0] stamp;
-    reg        late;
-    wire [5:0] age       = stamp_now - stamp;
-    wire       held      = first_wait && contended && (late || (hold_count != 5'd0)) && (hold_count != HOLD);
+    reg  [4:0] age;
+    wire       late      = (age >= LATE);
+    wire       held      = first_wait && contended && (late || (age < HOLD));
     wire       start_ok  = ready && !held;
     wire       push      = (in_frame || start_ok) && !skid_valid;
     wire       word_end  = (byte_index == head_end);
@@ -308,38 +315,22 @@ module swp_egress_lane #(
     wire       frame_end = word_end && head_last;
     wire       cut       = word_end && !head_last && !next_here;
 
-    // first_wait marks a lane that has been idle for more than 15 cycles
-    // until its next frame starts
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            contended  <= 1'b0;
-            first_wait <= 1'b1;
-            hold_count <= 5'd0;
-            timed      <= 1'b0;
-            stamp      <= 6'd0;
-            late       <= 1'b0;
+            contended <= 1'b0;
+            age       <= 5'd0;
         end else begin
-            // late holds in each cycle whether the age has reached LATE. It
-            // is a cycle behind a load, when the frame cannot be ready yet.
-            if (load_valid) begin
-                timed <= load_timed;
-                stamp <= load_stamp;
-            end
-            late <= timed && (age >= LATE - 6'd1);
             if (load_valid) begin
                 contended <= commit_near;
             end else if (commit_seen) begin
                 contended <= 1'b1;
             end
-            if (push) begin
-                first_wait <= 1'b0;
-            end else if (!in_frame && (follow_count == 4'd0)) begin
-                first_wait <= 1'b1;
-            end
-            if (push) begin
-                hold_count <= 5'd0;
-            end else if (ready && held) begin
-                hold_count <= hold_count + 5'd1;
+            if (load_valid) begin
+                age <= load_timed ? load_age : 5'd10;
+            end else if (ready && held && late) begin
+                age <= 5'd1;
+            end else if (!ready || held) begin
+                age <= age + 5'd1;
             end
         end
     end

@@ -47,7 +47,6 @@ module swp_ingress #(
     output wire [2:0]  bm_fin_rot,
     output wire [15:0] bm_fin_mask,
     output wire        bm_fin_prio,
-    output wire [5:0]  bm_fin_stamp,
     input  wire        bm_fin_credit,
 
     input  wire        reg_req,
@@ -102,7 +101,6 @@ module swp_ingress #(
     wire [43:0]  fin_len;
     wire [63:0]  fin_mask;
     wire [3:0]   fin_prio;
-    wire [23:0]  fin_stamp;
     wire [11:0]  fin_class;
     wire [3:0]   fin_grant;
     wire [3:0]   frame_done;
@@ -114,18 +112,6 @@ module swp_ingress #(
     wire         table_accept;
     wire         table_done;
     wire [31:0]  table_rdata;
-
-    // Cycle count for the frames' stamps. Every partition leaves reset in the
-    // same cycle, so the counts of all four agree.
-    reg [5:0] stamp_now;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stamp_now <= 6'd0;
-        end else begin
-            stamp_now <= stamp_now + 6'd1;
-        end
-    end
 
     // lanes
     genvar lane;
@@ -139,7 +125,6 @@ module swp_ingress #(
                 .scan_en       (scan_en),
                 .init_done     (init_done),
                 .const_field   (const_field),
-                .stamp_now     (stamp_now),
                 .rx_tdata      (rx_tdata[8*lane +: 8]),
                 .rx_tvalid     (rx_tvalid[lane]),
                 .rx_tlast      (rx_tlast[lane]),
@@ -179,7 +164,6 @@ module swp_ingress #(
                 .fin_len       (fin_len[11*lane +: 11]),
                 .fin_mask      (fin_mask[16*lane +: 16]),
                 .fin_prio      (fin_prio[lane]),
-                .fin_stamp     (fin_stamp[6*lane +: 6]),
                 .fin_class     (fin_class[3*lane +: 3]),
                 .fin_grant     (fin_grant[lane]),
                 .frame_done    (frame_done[lane]),
@@ -254,7 +238,6 @@ module swp_ingress #(
         .fin_len       (fin_len),
         .fin_mask      (fin_mask),
         .fin_prio      (fin_prio),
-        .fin_stamp     (fin_stamp),
         .fin_grant     (fin_grant),
         .bm_fin_valid  (bm_fin_valid),
         .bm_fin_drop   (bm_fin_drop),
@@ -266,7 +249,6 @@ module swp_ingress #(
         .bm_fin_rot    (bm_fin_rot),
         .bm_fin_mask   (bm_fin_mask),
         .bm_fin_prio   (bm_fin_prio),
-        .bm_fin_stamp  (bm_fin_stamp),
         .bm_fin_credit (bm_fin_credit)
     );
 

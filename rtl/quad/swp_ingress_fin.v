@@ -15,7 +15,6 @@ module swp_ingress_fin (
     input  wire [43:0] fin_len,
     input  wire [63:0] fin_mask,
     input  wire [3:0]  fin_prio,
-    input  wire [23:0] fin_stamp,
     output wire [3:0]  fin_grant,
 
     output wire        bm_fin_valid,
@@ -28,7 +27,6 @@ module swp_ingress_fin (
     output wire [2:0]  bm_fin_rot,
     output wire [15:0] bm_fin_mask,
     output wire        bm_fin_prio,
-    output wire [5:0]  bm_fin_stamp,
     input  wire        bm_fin_credit
 );
 
@@ -150,7 +148,6 @@ module swp_ingress_fin (
     reg  [2:0]  rot_q;
     reg  [15:0] mask_q;
     reg         prio_q;
-    reg  [5:0]  stamp_q;
 
     swp_clock_gate u_out_gate (
         .clk     (clk),
@@ -178,7 +175,6 @@ module swp_ingress_fin (
             rot_q   <= 3'd0;
             mask_q  <= 16'd0;
             prio_q  <= 1'b0;
-            stamp_q <= 6'd0;
         end else begin
             drop_q  <= fin_drop[pick];
             desc_q  <= fin_desc[8*pick +: 8];
@@ -189,7 +185,6 @@ module swp_ingress_fin (
             rot_q   <= {pick[0], quad_id};
             mask_q  <= fin_mask[16*pick +: 16];
             prio_q  <= fin_prio[pick];
-            stamp_q <= fin_stamp[6*pick +: 6];
         end
     end
 
@@ -203,6 +198,5 @@ module swp_ingress_fin (
     assign bm_fin_rot   = rot_q;
     assign bm_fin_mask  = mask_q;
     assign bm_fin_prio  = prio_q;
-    assign bm_fin_stamp = stamp_q;
 
 endmodule

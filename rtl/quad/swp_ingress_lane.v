@@ -8,7 +8,6 @@ module swp_ingress_lane #(
     input  wire        scan_en,
     input  wire        init_done,
     input  wire [31:0] const_field,
-    input  wire [5:0]  stamp_now,
 
     input  wire [7:0]  rx_tdata,
     input  wire        rx_tvalid,
@@ -53,7 +52,6 @@ module swp_ingress_lane #(
     output wire [10:0] fin_len,
     output wire [15:0] fin_mask,
     output wire        fin_prio,
-    output wire [5:0]  fin_stamp,
     output wire [2:0]  fin_class,
     input  wire        fin_grant,
     output wire        frame_done,
@@ -475,7 +473,6 @@ module swp_ingress_lane #(
     wire [21:0] rec_len;
     wire [31:0] rec_mask;
     wire [1:0]  rec_prio;
-    wire [11:0] rec_stamp;
     wire [1:0]  rec_copying;
     wire [1:0]  rec_empty;
 
@@ -501,7 +498,6 @@ module swp_ingress_lane #(
             reg        sent_q;
             reg [2:0]  class_q;
             reg [10:0] len_q;
-            reg [5:0]  stamp_q;
             reg [8:0]  first_q;
             reg [8:0]  last_q;
             reg [4:0]  size_q;
@@ -567,15 +563,11 @@ module swp_ingress_lane #(
                 .gclk    (len_gclk)
             );
 
-            // The stamp is the partition's cycle count when the last byte
-            // is in the boundary register, a cycle after it is on rx_tdata
             always @(posedge len_gclk or negedge rst_n) begin
                 if (!rst_n) begin
-                    len_q   <= 11'd0;
-                    stamp_q <= 6'd0;
+                    len_q <= 11'd0;
                 end else begin
-                    len_q   <= index + 11'd1;
-                    stamp_q <= stamp_now;
+                    len_q <= index + 11'd1;
                 end
             end
 
@@ -628,7 +620,6 @@ module swp_ingress_lane #(
             assign rec_cells[5*record +: 5]  = size_q;
             assign rec_mask[16*record +: 16] = mask_q;
             assign rec_prio[record]          = prio_q;
-            assign rec_stamp[6*record +: 6]  = stamp_q;
             assign rec_copying[record]       = here_chain;
             assign rec_empty[record]         = empty_q;
         end
@@ -678,7 +669,6 @@ module swp_ingress_lane #(
     assign fin_last   = rec_last[9*head_q +: 9];
     assign fin_cells  = rec_cells[5*head_q +: 5];
     assign fin_len    = rec_len[11*head_q +: 11];
-    assign fin_stamp  = rec_stamp[6*head_q +: 6];
     assign fin_mask   = result_here ? result_mask : rec_mask[16*head_q +: 16];
     assign fin_prio   = result_here ? result_prio : rec_prio[head_q];
     assign fin_class  = result_here ? (result_commit ? CLASS_FRAMES : (result_length ? CLASS_LENGTH : CLASS_POLICER))

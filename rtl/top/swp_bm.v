@@ -23,7 +23,6 @@ module swp_bm (
     input  wire [11:0] bm_fin_rot,
     input  wire [63:0] bm_fin_mask,
     input  wire [3:0]  bm_fin_prio,
-    input  wire [23:0] bm_fin_stamp,
     input  wire [3:0]  bm_rel_valid,
     input  wire [31:0] bm_rel_desc,
     input  wire [3:0]  lk_req_valid,
@@ -48,7 +47,7 @@ module swp_bm (
     output wire [11:0] enq_rot,
     output wire [3:0]  enq_prio,
     output wire [15:0] enq_lanes,
-    output wire [23:0] enq_stamp,
+    output wire [7:0]  enq_wait,
 
     output wire [9:0]  free_cells,
     output wire [8:0]  free_descs,
@@ -81,7 +80,6 @@ module swp_bm (
     reg [11:0] fin_rot;
     reg [63:0] fin_mask;
     reg [3:0]  fin_prio;
-    reg [23:0] fin_stamp;
     reg [3:0]  rel_valid;
     reg [31:0] rel_desc;
     reg [3:0]  link_valid;
@@ -108,7 +106,6 @@ module swp_bm (
             fin_rot    <= 12'd0;
             fin_mask   <= 64'd0;
             fin_prio   <= 4'd0;
-            fin_stamp  <= 24'd0;
             rel_valid  <= 4'd0;
             rel_desc   <= 32'd0;
             link_valid <= 4'd0;
@@ -133,7 +130,6 @@ module swp_bm (
             fin_rot    <= bm_fin_rot;
             fin_mask   <= bm_fin_mask;
             fin_prio   <= bm_fin_prio;
-            fin_stamp  <= bm_fin_stamp;
             rel_valid  <= bm_rel_valid;
             rel_desc   <= bm_rel_desc;
             link_valid <= lk_req_valid;
@@ -245,7 +241,6 @@ module swp_bm (
         .fin_rot      (fin_rot),
         .fin_mask     (fin_mask),
         .fin_prio     (fin_prio),
-        .fin_stamp    (fin_stamp),
         .fin_credit   (bm_fin_credit),
         .enq_credit   (credit),
         .enq_valid    (enq_valid),
@@ -255,7 +250,7 @@ module swp_bm (
         .enq_rot      (enq_rot),
         .enq_prio     (enq_prio),
         .enq_lanes    (enq_lanes),
-        .enq_stamp    (enq_stamp),
+        .enq_wait     (enq_wait),
         .chain_busy   (chain_busy),
         .fin_hold     (fin_hold),
         .chain_keep   (chain_keep),

@@ -15,7 +15,6 @@ module swp_bm_commit (
     input  wire [11:0] fin_rot,
     input  wire [63:0] fin_mask,
     input  wire [3:0]  fin_prio,
-    input  wire [23:0] fin_stamp,
     output reg  [3:0]  fin_credit,
 
     input  wire [3:0]  enq_credit,
@@ -26,7 +25,7 @@ module swp_bm_commit (
     output reg  [11:0] enq_rot,
     output reg  [3:0]  enq_prio,
     output reg  [15:0] enq_lanes,
-    output reg  [23:0] enq_stamp,
+    output reg  [7:0]  enq_wait,
 
     input  wire [3:0]  chain_busy,
     input  wire [15:0] fin_hold,
@@ -51,7 +50,19 @@ module swp_bm_commit (
     integer k;
     integer r;
 
-    // Queue each partition's frame ends behind its four credits
+    // Cycle count for the frame ends' arrival stamps
+    reg [5:0] stamp_now;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stamp_now <= 6'd0;
+        end else begin
+            stamp_now <= stamp_now + 6'd1;
+        end
+    end
+
+    // Queue each partition's frame ends behind its four credits, each with
+    // the cycle count of its arrival
     wire [3:0]  head_valid;
     wire [3:0]  head_drop;
     wire [3:0]  head_wait;
@@ -60,7 +71,7 @@ module swp_bm_commit (
 
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_queue
-            wire [68:0] in_entry = {fin_drop[q], fin_stamp[6*q +: 6], fin_prio[q], fin_mask[16*q +: 16], fin_rot[3*q +: 3],
+            wire [68:0] in_entry = {fin_drop[q], stamp_now, fin_prio[q], fin_mask[16*q +: 16], fin_rot[3*q +: 3],
                                     fin_len[11*q +: 11], fin_cells[5*q +: 5], fin_last[9*q +: 9],
                                     fin_first[9*q +: 9], fin_desc[8*q +: 8]};
 
@@ -195,7 +206,12 @@ module swp_bm_commit (
     wire [2:0]  chosen_rot   = chosen[44:42];
     wire [15:0] chosen_mask  = chosen[60:45];
     wire        chosen_prio  = chosen[61];
-    wire [5:0]  chosen_stamp = chosen[67:62];
+
+    // The cycles that the chosen frame end waited here, at most 3, which is
+    // as far as the egress needs them. An entry taken in the cycle in which
+    // it arrives waited none.
+    wire [5:0]  waited       = stamp_now - chosen[67:62];
+    wire [1:0]  chosen_wait  = (waited[5:2] != 4'd0) ? 2'd3 : waited[1:0];
     wire [1:0]  chosen_quad  = {take_partition[3] | take_partition[2], take_partition[3] | take_partition[1]};
 
     assign drop_reserve = take_drop;
@@ -210,7 +226,7 @@ module swp_bm_commit (
             enq_rot      <= 12'd0;
             enq_prio     <= 4'd0;
             enq_lanes    <= 16'd0;
-            enq_stamp    <= 24'd0;
+            enq_wait     <= 8'd0;
             drop_push    <= 1'b0;
             drop_first   <= 9'd0;
             drop_last    <= 9'd0;
@@ -235,7 +251,7 @@ module swp_bm_commit (
                 enq_len[11*k +: 11]     <= chosen_len;
                 enq_rot[3*k +: 3]       <= chosen_rot;
                 enq_prio[k]             <= chosen_prio;
-                enq_stamp[6*k +: 6]     <= chosen_stamp;
+                enq_wait[2*k +: 2]      <= chosen_wait;
                 enq_lanes[4*k +: 4]     <= {chosen_mask[12+k], chosen_mask[8+k], chosen_mask[4+k], chosen_mask[k]};
                 credit_used[k]          <= credit_used[k] + {2'd0, take_commit} - {2'd0, enq_credit[k]};
             end

@@ -152,7 +152,6 @@ module swp_top (
     wire [11:0] bm_fin_rot;
     wire [63:0] bm_fin_mask;
     wire [3:0]  bm_fin_prio;
-    wire [23:0] bm_fin_stamp;
     wire [3:0]  bm_fin_credit;
     wire [3:0]  bm_rel_valid;
     wire [31:0] bm_rel_desc;
@@ -169,7 +168,7 @@ module swp_top (
     wire [11:0] enq_rot;
     wire [3:0]  enq_prio;
     wire [15:0] enq_lanes;
-    wire [23:0] enq_stamp;
+    wire [7:0]  enq_wait;
     wire [3:0]  enq_credit;
 
     // Register bus
@@ -253,7 +252,6 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot[2:0]),
         .bm_fin_mask      (bm_fin_mask[15:0]),
         .bm_fin_prio      (bm_fin_prio[0]),
-        .bm_fin_stamp     (bm_fin_stamp[5:0]),
         .bm_fin_credit    (bm_fin_credit[0]),
         .bm_rel_valid     (bm_rel_valid[0]),
         .bm_rel_desc      (bm_rel_desc[7:0]),
@@ -270,7 +268,7 @@ module swp_top (
         .enq_rot          (enq_rot[2:0]),
         .enq_prio         (enq_prio[0]),
         .enq_lanes        (enq_lanes[3:0]),
-        .enq_stamp        (enq_stamp[5:0]),
+        .enq_wait         (enq_wait[1:0]),
         .enq_credit       (enq_credit[0]),
         .rb_req           (rb_req[0]),
         .rb_we            (rb_we),
@@ -342,7 +340,6 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot[5:3]),
         .bm_fin_mask      (bm_fin_mask[31:16]),
         .bm_fin_prio      (bm_fin_prio[1]),
-        .bm_fin_stamp     (bm_fin_stamp[11:6]),
         .bm_fin_credit    (bm_fin_credit[1]),
         .bm_rel_valid     (bm_rel_valid[1]),
         .bm_rel_desc      (bm_rel_desc[15:8]),
@@ -359,7 +356,7 @@ module swp_top (
         .enq_rot          (enq_rot[5:3]),
         .enq_prio         (enq_prio[1]),
         .enq_lanes        (enq_lanes[7:4]),
-        .enq_stamp        (enq_stamp[11:6]),
+        .enq_wait         (enq_wait[3:2]),
         .enq_credit       (enq_credit[1]),
         .rb_req           (rb_req[1]),
         .rb_we            (rb_we),
@@ -431,7 +428,6 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot[8:6]),
         .bm_fin_mask      (bm_fin_mask[47:32]),
         .bm_fin_prio      (bm_fin_prio[2]),
-        .bm_fin_stamp     (bm_fin_stamp[17:12]),
         .bm_fin_credit    (bm_fin_credit[2]),
         .bm_rel_valid     (bm_rel_valid[2]),
         .bm_rel_desc      (bm_rel_desc[23:16]),
@@ -448,7 +444,7 @@ module swp_top (
         .enq_rot          (enq_rot[8:6]),
         .enq_prio         (enq_prio[2]),
         .enq_lanes        (enq_lanes[11:8]),
-        .enq_stamp        (enq_stamp[17:12]),
+        .enq_wait         (enq_wait[5:4]),
         .enq_credit       (enq_credit[2]),
         .rb_req           (rb_req[2]),
         .rb_we            (rb_we),
@@ -520,7 +516,6 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot[11:9]),
         .bm_fin_mask      (bm_fin_mask[63:48]),
         .bm_fin_prio      (bm_fin_prio[3]),
-        .bm_fin_stamp     (bm_fin_stamp[23:18]),
         .bm_fin_credit    (bm_fin_credit[3]),
         .bm_rel_valid     (bm_rel_valid[3]),
         .bm_rel_desc      (bm_rel_desc[31:24]),
@@ -537,7 +532,7 @@ module swp_top (
         .enq_rot          (enq_rot[11:9]),
         .enq_prio         (enq_prio[3]),
         .enq_lanes        (enq_lanes[15:12]),
-        .enq_stamp        (enq_stamp[23:18]),
+        .enq_wait         (enq_wait[7:6]),
         .enq_credit       (enq_credit[3]),
         .rb_req           (rb_req[3]),
         .rb_we            (rb_we),
@@ -580,7 +575,6 @@ module swp_top (
         .bm_fin_rot       (bm_fin_rot),
         .bm_fin_mask      (bm_fin_mask),
         .bm_fin_prio      (bm_fin_prio),
-        .bm_fin_stamp     (bm_fin_stamp),
         .bm_rel_valid     (bm_rel_valid),
         .bm_rel_desc      (bm_rel_desc),
         .lk_req_valid     (lk_req_valid),
@@ -604,7 +598,7 @@ module swp_top (
         .enq_rot          (enq_rot),
         .enq_prio         (enq_prio),
         .enq_lanes        (enq_lanes),
-        .enq_stamp        (enq_stamp),
+        .enq_wait         (enq_wait),
         .free_cells       (free_cells),
         .free_descs       (free_descs),
         .init_done        (init_done),

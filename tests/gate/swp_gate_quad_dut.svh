@@ -44,7 +44,6 @@ wire  [10:0] bm_fin_len;
 wire  [2:0]  bm_fin_rot;
 wire  [15:0] bm_fin_mask;
 wire         bm_fin_prio;
-wire  [5:0]  bm_fin_stamp;
 logic        bm_fin_credit = 1'b0;
 wire         bm_rel_valid;
 wire  [7:0]  bm_rel_desc;
@@ -61,7 +60,7 @@ logic [10:0] enq_len = '0;
 logic [2:0]  enq_rot = '0;
 logic        enq_prio = 1'b0;
 logic [3:0]  enq_lanes = '0;
-logic [5:0]  enq_stamp = '0;
+logic [1:0]  enq_wait = '0;
 wire         enq_credit;
 wire         fbw_valid;
 wire  [1:0]  fbw_slot;
@@ -131,7 +130,6 @@ swp_quad dut (
     .bm_fin_rot       (bm_fin_rot),
     .bm_fin_mask      (bm_fin_mask),
     .bm_fin_prio      (bm_fin_prio),
-    .bm_fin_stamp     (bm_fin_stamp),
     .bm_fin_credit    (bm_fin_credit),
     .bm_rel_valid     (bm_rel_valid),
     .bm_rel_desc      (bm_rel_desc),
@@ -148,7 +146,7 @@ swp_quad dut (
     .enq_rot          (enq_rot),
     .enq_prio         (enq_prio),
     .enq_lanes        (enq_lanes),
-    .enq_stamp        (enq_stamp),
+    .enq_wait         (enq_wait),
     .enq_credit       (enq_credit),
     .fbw_valid        (fbw_valid),
     .fbw_slot         (fbw_slot),

@@ -29,7 +29,6 @@ module swp_bm_tb;
     logic [11:0] bm_fin_rot = '0;
     logic [63:0] bm_fin_mask = '0;
     logic [3:0]  bm_fin_prio = '0;
-    logic [23:0] bm_fin_stamp = '0;
     logic [3:0]  bm_rel_valid = '0;
     logic [31:0] bm_rel_desc = '0;
     logic [3:0]  lk_req_valid = '0;
@@ -54,7 +53,7 @@ module swp_bm_tb;
     wire  [11:0] enq_rot;
     wire  [3:0]  enq_prio;
     wire  [15:0] enq_lanes;
-    wire  [23:0] enq_stamp;
+    wire  [7:0]  enq_wait;
     wire  [9:0]  free_cells;
     wire  [8:0]  free_descs;
     wire         init_done;
@@ -87,7 +86,6 @@ module swp_bm_tb;
         .bm_fin_rot       (bm_fin_rot),
         .bm_fin_mask      (bm_fin_mask),
         .bm_fin_prio      (bm_fin_prio),
-        .bm_fin_stamp     (bm_fin_stamp),
         .bm_rel_valid     (bm_rel_valid),
         .bm_rel_desc      (bm_rel_desc),
         .lk_req_valid     (lk_req_valid),
@@ -111,7 +109,7 @@ module swp_bm_tb;
         .enq_rot          (enq_rot),
         .enq_prio         (enq_prio),
         .enq_lanes        (enq_lanes),
-        .enq_stamp        (enq_stamp),
+        .enq_wait         (enq_wait),
         .free_cells       (free_cells),
         .free_descs       (free_descs),
         .init_done        (init_done),
@@ -185,7 +183,6 @@ module swp_bm_tb;
     int  desc_rot         [256];
     int  desc_mask        [256];
     int  desc_prio        [256];
-    int  desc_stamp       [256];
     int  desc_fin_cycle   [256];
     bit  desc_enqueued    [256];
 
@@ -424,6 +421,7 @@ module swp_bm_tb;
     task automatic check_enqueue();
         int desc;
         int lanes;
+        int wait_expected;
         if (enq_valid == 4'd0) begin
             return;
         end
@@ -437,13 +435,16 @@ module swp_bm_tb;
             return;
         end
         desc_enqueued[desc] = 1'b1;
+        // The wait is the cycles beyond the two of a frame end that the top takes at once, at most 3
+        wait_expected = int'(cycle - desc_fin_cycle[desc]) - 2;
+        if (wait_expected > 3) wait_expected = 3;
         for (int partition = 0; partition < 4; partition++) begin
             if (int'(enq_desc[8*partition +: 8]) != desc
                 || int'(enq_first[9*partition +: 9]) != desc_chain[desc][0]
                 || int'(enq_len[11*partition +: 11]) != desc_len[desc]
                 || int'(enq_rot[3*partition +: 3]) != desc_rot[desc]
                 || int'(enq_prio[partition]) != desc_prio[desc]
-                || int'(enq_stamp[6*partition +: 6]) != desc_stamp[desc]) begin
+                || int'(enq_wait[2*partition +: 2]) != wait_expected) begin
                 fail($sformatf("enqueue fields of descriptor %0d wrong in partition %0d", desc, partition));
             end
             lanes = 0;
@@ -557,7 +558,6 @@ module swp_bm_tb;
         logic [11:0] next_fin_rot = '0;
         logic [63:0] next_fin_mask = '0;
         logic [3:0]  next_fin_prio = '0;
-        logic [23:0] next_fin_stamp = '0;
         logic [3:0]  next_rel_valid = '0;
         logic [31:0] next_rel_desc = '0;
         logic [3:0]  next_lk_valid = '0;
@@ -629,7 +629,6 @@ module swp_bm_tb;
                         next_fin_rot[3*partition +: 3]    = 3'($urandom);
                         next_fin_mask[16*partition +: 16] = 16'($urandom);
                         next_fin_prio[partition]          = 1'($urandom);
-                        next_fin_stamp[6*partition +: 6]  = 6'($urandom);
                         drops++;
                         return_chain(chain);
                     end else begin
@@ -645,7 +644,6 @@ module swp_bm_tb;
                         desc_rot[desc]         = $urandom_range(0, 7);
                         desc_mask[desc]        = mask;
                         desc_prio[desc]        = $urandom_range(0, 1);
-                        desc_stamp[desc]       = $urandom_range(0, 63);
                         desc_fin_cycle[desc]   = int'(cycle) + 1;
                         desc_enqueued[desc]    = 1'b0;
                         next_fin_desc[8*partition +: 8]   = 8'(desc);
@@ -653,7 +651,6 @@ module swp_bm_tb;
                         next_fin_rot[3*partition +: 3]    = 3'(desc_rot[desc]);
                         next_fin_mask[16*partition +: 16] = 16'(mask);
                         next_fin_prio[partition]          = 1'(desc_prio[desc]);
-                        next_fin_stamp[6*partition +: 6]  = 6'(desc_stamp[desc]);
                         commits++;
                     end
                     break;
@@ -737,7 +734,6 @@ module swp_bm_tb;
         bm_fin_rot   <= next_fin_rot;
         bm_fin_mask  <= next_fin_mask;
         bm_fin_prio  <= next_fin_prio;
-        bm_fin_stamp <= next_fin_stamp;
         bm_rel_valid <= next_rel_valid;
         bm_rel_desc  <= next_rel_desc;
         lk_req_valid <= next_lk_valid;

@@ -32,7 +32,7 @@ module swp_egress_tb;
     logic [2:0]  enq_rot = '0;
     logic        enq_prio = 1'b0;
     logic [3:0]  enq_lanes = '0;
-    logic [5:0]  enq_stamp = '0;
+    logic [1:0]  enq_wait = '0;
     logic        enq_credit;
     logic        fbr_req_valid;
     logic [1:0]  fbr_req_lane;
@@ -80,7 +80,7 @@ module swp_egress_tb;
         .enq_rot       (enq_rot),
         .enq_prio      (enq_prio),
         .enq_lanes     (enq_lanes),
-        .enq_stamp     (enq_stamp),
+        .enq_wait      (enq_wait),
         .enq_credit    (enq_credit),
         .fbr_req_valid (fbr_req_valid),
         .fbr_req_lane  (fbr_req_lane),
@@ -194,18 +194,8 @@ module swp_egress_tb;
     // Every model output is driven one time unit after the edge, as by a
     // flop of the top, so that no simulator sees it race the DUT's clock.
 
-    // The partition's cycle count, as the DUT keeps it, for the frames' stamps
-    logic [5:0] stamp_now;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) stamp_now <= 6'd0;
-        else        stamp_now <= stamp_now + 6'd1;
-    end
-
-    // enqueue broadcast with four credits. A frame's stamp is the count when
-    // its last byte was in the ingress boundary register. Without contention
-    // that is 8 cycles before its enqueue reaches the partition, and a frame
-    // that waited upstream is older by its wait.
+    // enqueue broadcast with four credits, each with the cycles that its
+    // frame waited at the top's commit
     int enq_pending_desc [$];
     int enq_pending_lanes [$];
     int enq_pending_prio [$];
@@ -229,7 +219,7 @@ module swp_egress_tb;
             lanes = enq_pending_lanes.pop_front();
             prio  = enq_pending_prio.pop_front();
             upstream = enq_pending_wait.pop_front();
-            enq_stamp <= #1 6'(int'(stamp_now) + 1 - 8 - upstream);
+            enq_wait  <= #1 2'((upstream > 3) ? 3 : upstream);
             enq_valid <= #1 1'b1;
             enq_desc  <= #1 desc[7:0];
             enq_first <= #1 desc_cells[desc][0][8:0];
@@ -710,13 +700,13 @@ module swp_egress_tb;
         // commit comes within the 16 cycles before its own or before it
         // starts, and at once otherwise. The trials, each with a frame to lane
         // 0 and a second commit 3 cycles later:
-        // 0. the second commit is for another partition, and the frame's
-        //    upstream wait puts its start 24 cycles after its last byte;
+        // 0. the second commit is for another partition, and the frame's wait
+        //    at the top's commit puts its start 24 cycles after its last byte;
         // 1. the same with a wait that puts its start 25 cycles after it;
         // 2. the second commit is a frame to lane 3, which waits for lane 0's
         //    words on the read channel and so becomes later than the budget,
         //    while lane 0's frame stays within it;
-        // 3. as 2, but 40 cycles apart, with upstream waits of 5 cycles.
+        // 3. as 2, but 40 cycles apart, with waits of 5 cycles at the commit.
         $display("hold beside another commit");
         for (int trial = 0; trial < 4; trial++) begin
             int frames [2];
@@ -750,7 +740,7 @@ module swp_egress_tb;
                 if (response_cycles[l].size() < start_words || frame_starts[l].size() != 1) begin
                     fail($sformatf("hold beside another commit: trial %0d, lane %0d words or frame missing", trial, l));
                 end else begin
-                    $display("  trial %0d, lane %0d, upstream wait %0d: word %0d back %0d, first byte %0d (r+%0d)",
+                    $display("  trial %0d, lane %0d, commit wait %0d: word %0d back %0d, first byte %0d (r+%0d)",
                              trial, l, waits[f], start_words - 1, response_cycles[l][start_words - 1],
                              frame_starts[l][0], frame_starts[l][0] - response_cycles[l][start_words - 1]);
                     if (frame_starts[l][0] != response_cycles[l][start_words - 1] + 2 + holds[f]) begin

@@ -54,7 +54,6 @@ module swp_ingress_tb #(
     wire  [2:0]  bm_fin_rot;
     wire  [15:0] bm_fin_mask;
     wire         bm_fin_prio;
-    wire  [5:0]  bm_fin_stamp;
     logic        bm_fin_credit = 1'b0;
 
     logic        reg_req   = 1'b0;
@@ -85,7 +84,7 @@ module swp_ingress_tb #(
         .bm_fin_valid (bm_fin_valid), .bm_fin_drop (bm_fin_drop), .bm_fin_desc (bm_fin_desc),
         .bm_fin_first (bm_fin_first), .bm_fin_last (bm_fin_last), .bm_fin_cells (bm_fin_cells),
         .bm_fin_len (bm_fin_len), .bm_fin_rot (bm_fin_rot), .bm_fin_mask (bm_fin_mask),
-        .bm_fin_prio (bm_fin_prio), .bm_fin_stamp (bm_fin_stamp), .bm_fin_credit (bm_fin_credit),
+        .bm_fin_prio (bm_fin_prio), .bm_fin_credit (bm_fin_credit),
         .reg_req (reg_req), .reg_we (reg_we), .reg_addr (reg_addr), .reg_wdata (reg_wdata),
         .reg_ack (reg_ack), .reg_rdata (reg_rdata), .init_done (init_done),
         .bist_run (bist_run), .bist_done (bist_done), .bist_fail (bist_fail)
@@ -445,10 +444,6 @@ module swp_ingress_tb #(
                 if (!bm_fin_drop) begin
                     if (bm_fin_len != f_len[id]) fail($sformatf("frame %0d length %0d", id, bm_fin_len));
                     if (bm_fin_mask != f_mask[id] || bm_fin_prio != f_prio[id]) fail($sformatf("frame %0d mask or priority", id));
-                    // The stamp is the partition's cycle count a cycle after the last byte was on rx_tdata
-                    if (bm_fin_stamp != 6'(int'(dut.stamp_now) - (cycle - f_end[id] - 1)))
-                        fail($sformatf("frame %0d stamp %0d, %0d cycles after its last byte at count %0d", id, bm_fin_stamp,
-                                       cycle - f_end[id], dut.stamp_now));
                     if (bm_fin_cells != (f_len[id] + 63) / 64) fail($sformatf("frame %0d cells %0d", id, bm_fin_cells));
                     for (int i = 0; i < f_len[id]; i++) begin
                         if (word_seen(chain[i / 64], (i % 64) / 8)[8 * (i % 8) +: 8] != f_bytes[id][i]) begin
