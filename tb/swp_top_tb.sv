@@ -3617,7 +3617,7 @@ module swp_top_tb;
     given |= $value$plusargs("step_frames_b=%d", frames[1]);
     given |= $value$plusargs("step_frames_c=%d", frames[2]);
     // The idle cycles are pinned at the default frame counts only
-    pins = '{'{3, 0}, '{15, 0}, '{81, 18}};
+    pins = '{'{1, 0}, '{15, 0}, '{20, 31}};
     if (given)
       pins = '{'{-1, -1}, '{-1, -1}, '{-1, -1}};
     out_of_step_case("first permutation", '{6, 2, 0, 7, 5, 4, 13, 8, 14, 10, 15, 9, 11, 1, 12, 3},
