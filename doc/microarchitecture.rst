@@ -215,6 +215,8 @@ its own lane mask. Four credits after reset.
 ``enq_rot[2:0]``        in
 ``enq_prio``            in
 ``enq_lanes[3:0]``      in     bit ``l`` is mask bit ``4 * l + q``
+``enq_wait[1:0]``       in     cycles that the frame end waited at the
+                                     top, at most 3
 ``enq_credit``          out    pulse: the enqueue has been taken
 ======================  =====  ==============================================
 
@@ -474,10 +476,15 @@ A lane takes its high-priority queue first. When the queue is empty the
 enqueued entry passes to the lane directly, bypassing the queue memory. The
 lane reads its frame through the read channel into a FIFO of
 ``EGRESS_DEPTH`` words, and starts sending by the rule of the specification,
-section Latency. The top broadcasts every commit to all four partitions, so
-the egress counts the cycles since the last one, and a lane holds the first
-frame of a busy period back when another commit comes near it. Each lane requests up to four consecutive words before the read
-channel turns to the next lane. A lane that runs out of words mid-frame ends
+section Latency. The top stamps each frame end with its cycle count when it
+arrives and sends with the enqueue how many cycles it waited there, up to 3.
+A lane counts the age of a copy loaded straight from its enqueue from that
+wait, and counts on while the copy waits for its words. The top broadcasts
+every commit to all four partitions, so the egress also counts the cycles
+since the last one. A lane holds the first frame of a busy period back only
+when the frame's age shows that it would leave later than the latency
+budget and another commit comes near it. Each lane requests up to four
+consecutive words before the read channel turns to the next lane. A lane that runs out of words mid-frame ends
 the frame with ``tx_tuser`` set on its last byte and counts ``underrun``.
 After the last word's request has been answered the lane releases the
 descriptor. The drops at enqueue and the cells that count against ``QUOTA``

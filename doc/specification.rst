@@ -312,7 +312,7 @@ step, their words meet the banks in bursts. With four write slots a channel
 (Credits) the staging FIFOs then reached 7 words, and at a depth of 6 frames
 were dropped as ``overflow``. With eight slots the three cases of ``line65``
 that start the ports out of step reach 1 to 3 words and lose no frame, and
-run ``mixed`` reaches 2. The partition synthesizes to 29,232 cells.
+run ``mixed`` reaches 2. The partition synthesizes to 29,323 cells.
 
 A frame's start no longer moves with the bank wait of its last word (Reads
 and writes of one word), but a port leaves a gap whenever the time from a
@@ -322,30 +322,56 @@ order: the top commits one frame a cycle, writes the waiting cell links
 lowest lane first, and a partition's four lanes share one read channel. A
 frame that ends beside others waits behind them, and a later frame of the
 same busy period can meet more of them. The first frame of a busy period
-that another commit comes near therefore starts 16 cycles after it could
-(Latency), and later frames may then come up to 18 cycles later than the
-first without a gap.
+that is already later than the latency budget, with another commit near its
+own, therefore starts 16 cycles after it could (Latency), and later frames
+may then come up to 18 cycles later than the first without a gap. A first
+frame within the budget is never held, since the requirement's budget for a
+frame that meets no contention ranks above this project's 65-byte target: a
+port whose busy period starts within the budget leaves idle cycles when its
+later frames meet others.
 
 Bench run ``mixed_start`` shows the case. All ports start together, the odd
 ports with 15 frames of 64 bytes and then 40 of 65 bytes, the even ports with
 three of 1,518 bytes first, so that the even ports' second long frames end 4
 cycles before the odd ports' 32nd short ones, and more frames end beside
 those than beside the first frames of their ports' busy periods. The run loses no frame and leaves no
-idle cycle between any two frames of a port; without the hold it left 14
-between 65-byte frames on four ports, 5 of them on port 15, whose frame was
-enqueued 5 cycles later than its busy period's first and read 6 cycles later
-behind the new long frames of two other lanes of its partition.
+idle cycle between any two frames of a port.
 
-The three cases of ``line65`` that start the ports out of step lose no frame.
-The second leaves no idle cycle. The first leaves 8 and 1 idle cycles in the
-first and second half of its 100 frames a port, on ports 0 and 12: their
-busy periods began with no other commit near, so their first frames kept
-only the start rule's two cycles, and later frames met others. The third,
-which puts all sixteen ports on one bank in each 8-cycle window, leaves 2 and
-43 (121 and 19 without the hold). The bench reports them. A hold after every
-gap inside a busy period as well was tried: it lengthened each gap by the
-hold, left 148 idle cycles in the first case and lost three frames in the
-third (``runs/2026-12-26-busy-period-hold.rst``).
+With 65-byte frames whose ports start out of step, the three cases of
+``line65`` lose no frame, but leave idle cycles where a busy period began
+within the budget, or its later frames came later than its first frame's
+hold allows. In the first two cases a port's idle cycles come while the other
+ports start, and once all run its latency stays put; in the third it still
+rises in the second half. In the first half and the second of each case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames a port
+     - Idle cycles
+     - Ports with idle cycles
+     - Lowest port rate
+   * - first permutation
+     - 100
+     - 1 and 0
+     - 5, whose first frame started within the budget
+     - 99.98%
+   * - second permutation
+     - 240
+     - 15 and 0
+     - 8, 9, 11 and 13, whose first frames started within the budget
+     - 99.96%
+   * - one bank a window: all sixteen ports on one bank in each 8-cycle
+       window
+     - 100
+     - 20 and 31
+     - 12 of 16, whose first frames were held and whose later frames came up
+       to 7 cycles later still, behind the bank waits
+     - 99.89%
+
+A port's rate here is its bytes over its bytes and idle cycles, from its first
+frame's first byte to its last frame's last.
 
 ``EGRESS_DEPTH`` is 7. A 9-word frame keeps its last two words in the FIFO
 until 9 cycles before its end. With 6 words the next frame's fourth word
@@ -402,14 +428,22 @@ wait set a new largest latency, and a gap, every few frames. The fourth word
 still has 24 cycles from the start to arrive, against 8 for a read without
 contention. The first frame of a busy period starts two cycles later than it
 could, so later frames of that period can be committed at least two cycles
-later than the first without a gap. If another frame is committed within the
-16 cycles before its own, or after its own and before it starts, it waits 16
+later than the first without a gap. If that frame would already leave 25 or
+more cycles after its last byte, and another frame is committed within the 16
+cycles before its own, or after its own and before it starts, it waits 16
 cycles more once it holds its starting words: the top commits one frame a
 cycle, so a frame can wait behind up to 15 others, and later frames of the
-busy period may meet more of them than the first did (Staging depth). Such a
-frame met contention, so the budget does not bind it; one frame into an idle
-switch, and each frame of the multicast figures below, which no other commit
-comes near, starts as the table gives. A following frame stays whole while its
+busy period may meet more of them than the first did (Staging depth). The
+lane counts the frame's age from the table's cycles, the cycles that its
+frame end waited at the top's commit (sent with the enqueue, up to 3, which
+is as many as the decision needs) and the cycles that it then waits for its
+words. Waits inside the source partition, at the policer, the write channel
+or another lane's frame end, are not counted, so such a frame may be taken
+as within the budget and is then not held; a copy that waited in the egress
+intake or the queue counts from the table's cycles alone. The count is never
+more than the frame's age, so a frame within the budget is never held, and
+every frame that meets no contention starts as the table gives, whatever
+frames elsewhere in the switch do in other cycles. A following frame stays whole while its
 fourth word reaches the partition within 21 cycles of the first byte, so it
 tolerates a read of 21 cycles plus the age of that request at the start. With
 all four channels on one bank a read can take 33 cycles, and a frame whose
@@ -621,7 +655,7 @@ with each flop counted at its scan twin's size.
      - the 384 stream pins and their repeaters
    * - Partition row
      - 1447.74
-     - four ``swp_quad`` abreast, 1034.88 um wide, 20.16 um channels
+     - four ``swp_quad`` abreast, 1035.36 um wide, 20.16 um channels
    * - Crossbar strip
      - 619.92
      - the crossbar's ports, returns and arbiters, banks 0 to 2's registers,
@@ -641,8 +675,8 @@ with each flop counted at its scan twin's size.
      - 70
      - the two supply tap straps, 25 um wide each
 
-A partition is 1034.88 by 1447.74 um (1:1.40, 1.498 mm2). That puts its
-synthesized logic, 743,289 um2 with its 8,687 flops at their scan size, at
+A partition is 1035.36 by 1447.74 um (1:1.40, 1.499 mm2). That puts its
+synthesized logic, 743,995 um2 with its 8,685 flops at their scan size, at
 62.1% of the area beside its two macros (300,753 um2). The macros sit at its south edge with their pins facing
 north. Its 96 stream pins are on its south edge and about 470 other pins on
 its north edge, 0.96 um apart on Metal4. Partitions route Metal1 to Metal5,
@@ -671,7 +705,7 @@ short by well over 100,000 tracks. The bank strip's floor of 80 um, which
 keeps room for both rows' halos and row B's pin wires, leaves its logic at
 27.5%.
 
-The top's die is therefore 4241.76 by 2719.78 um, 11.54 mm2, against
+The top's die is therefore 4243.68 by 2719.78 um, 11.54 mm2, against
 the goal of 10 mm2 in the limits. Its parts measure as follows:
 
 .. list-table::
@@ -680,19 +714,19 @@ the goal of 10 mm2 in the limits. Its parts measure as follows:
    * - Part
      - Area (mm2)
    * - Four partitions
-     - 5.99
+     - 6.00
    * - Ten top macros
      - 1.38
-   * - Top logic at 60% (1,098,580 um2 with flops at scan size)
-     - 1.83
+   * - Top logic at 60% (1,106,566 um2 with flops at scan size)
+     - 1.84
    * - Corridor, channels, margins and north tap margin across the die
      - 0.80
    * - Sum
-     - 10.00
+     - 10.02
 
 The four partitions and the top's macros alone take 7.38 mm2, so the 7 mm2
 of the original estimate cannot hold at the measured cell areas: the
-partition synthesizes to 27,990 cells and the top to 48,231 (both without
+partition synthesizes to 28,051 cells and the top to 48,714 (both without
 buffers), against the 26,000 and 22,000 planned. The 10 mm2 goal leaves
 nothing for what the macro rows and strips cannot pack.
 Five outlines that meet or nearly meet it were placed and routed globally,
@@ -721,8 +755,8 @@ logic. Over the SRAMs the straps are 2 um wide every 15 um.
 
 The top's TopMetal1 straps continue the partitions' stripes. The partitions
 are placed at their width plus a 20 um channel, rounded up to whole sites
-(1055.04 um at the 1034.88 um outline), and the stripes repeat at a 24th of
-that pitch (43.96 um), so the straps that run south over the crossbar strip
+(1055.52 um at the 1035.36 um outline), and the stripes repeat at a 24th of
+that pitch (43.98 um), so the straps that run south over the crossbar strip
 stand in line with the stripes of all four copies. Each such strap is drawn down onto its
 stripe's pin at the partition's edge. The straps take 10% of TopMetal1 per
 rail. Each channel holds the VSS strap of that pattern and a narrower VDD
