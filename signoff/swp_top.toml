@@ -111,5 +111,5 @@ reason = "lockup latches at the chains' ends and where a chain passes from clk t
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-sources.VDD = [["TopMetal2", 353.48, 2663.28], ["TopMetal2", 1060.44, 2663.28], ["TopMetal2", 1767.40, 2663.28], ["TopMetal2", 2474.36, 2663.28], ["TopMetal2", 3181.32, 2663.28], ["TopMetal2", 3888.28, 2663.28]]
-sources.VSS = [["TopMetal2", 353.48, 2693.28], ["TopMetal2", 1060.44, 2693.28], ["TopMetal2", 1767.40, 2693.28], ["TopMetal2", 2474.36, 2693.28], ["TopMetal2", 3181.32, 2693.28], ["TopMetal2", 3888.28, 2693.28]]
+sources.VDD = [["TopMetal2", 353.64, 2663.28], ["TopMetal2", 1060.92, 2663.28], ["TopMetal2", 1768.20, 2663.28], ["TopMetal2", 2475.48, 2663.28], ["TopMetal2", 3182.76, 2663.28], ["TopMetal2", 3890.04, 2663.28]]
+sources.VSS = [["TopMetal2", 353.64, 2693.28], ["TopMetal2", 1060.92, 2693.28], ["TopMetal2", 1768.20, 2693.28], ["TopMetal2", 2475.48, 2693.28], ["TopMetal2", 3182.76, 2693.28], ["TopMetal2", 3890.04, 2693.28]]
