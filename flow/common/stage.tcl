@@ -6,6 +6,9 @@ set build $::env(BUILD_DIR)
 file mkdir $build
 set_thread_count $::env(THREADS)
 
+# Options that a hook may add to the repairs behind the clock tree
+set repair_timing_options {}
+
 # Run a hook of the place-and-route tool, if it has one for this point
 proc run_hook {name} {
     set path $::env(PNR_HOOKS)/$name.tcl

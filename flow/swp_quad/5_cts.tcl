@@ -17,11 +17,13 @@ set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+run_hook repair_behind_tree
+
 # Repair limits, then setup and hold at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 
 # Legalize what the repairs added
 detailed_placement

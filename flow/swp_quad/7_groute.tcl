@@ -14,12 +14,14 @@ foreach {layer adjustment} $route_adjustments {
 # Route, accepting overflow only so that it can be reported and seen
 global_route -allow_congestion -congestion_report_file $build/5_1_congestion.rpt
 
+run_hook repair_behind_tree
+
 # Repair limits, setup and hold on the routed wires
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 detailed_placement
 global_route -end_incremental
 

@@ -23,14 +23,16 @@ write_spef $build/6_1_route.spef
 read_corner_spef $build/6_1_route.spef $repair_corners
 report_stage 6_1_route $repair_corners
 
+run_hook repair_behind_tree
+
 # Repair the slew, setup and hold misses that the extracted wires show, and route the changes. Global routing
 # estimates some long nets short, and a weak driver left on one then breaks the slew limit.
 set_dont_use $dont_use_cells
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_timing_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
 detailed_placement
 filler_placement $fill_cells
 global_connect
