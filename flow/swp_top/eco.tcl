@@ -136,11 +136,13 @@ foreach line [split $slews \n] {
 }
 puts "eco: $buffered nets over a slew limit buffered at their drivers"
 
-# Buffer at its driver each net on a path below the setup margin whose driver's output slew is over
+# Buffer at its driver each net on a path below SLOW_DRIVER_WINDOW of slack whose driver's output slew is over
 # SLOW_DRIVER_SLEW. Setup repair leaves such a driver where its kind comes in no larger size and the net runs far:
 # on release 1.7's first layout a read channel's sg13g2_o21ai_1 drove 0.08 pF to loads 370 um away with a slew of
-# 1.28 ns, and its path missed by 0.056 ns.
-with_output_to_variable late {report_checks -path_delay max -slack_max $eco_setup_margin -group_path_count 200 \
+# 1.28 ns, and its path missed by 0.056 ns. The window is wider than the setup margin, since the routes that
+# follow can take such a path down further: with the margin as window an sg13g2_a221oi_1 in the register port
+# drove 0.1 pF at a 1.93 ns slew on the final route and left its path at +0.008 ns.
+with_output_to_variable late {report_checks -path_delay max -slack_max $slow_driver_window -group_path_count 400 \
   -fields {slew} -digits 3}
 set slow_nets {}
 foreach line [split $late \n] {

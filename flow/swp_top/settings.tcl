@@ -149,8 +149,9 @@ set sram_skew_onward 1.0
 # inputs 8% slower than the flow's and over the macro's limit
 set eco_slew_margin 20
 set slew_buffer sg13g2_buf_4
-# Output slew above which the ECO buffers a driver on a path below the setup margin (ns)
+# Output slew above which the ECO buffers a driver on a path below the window's slack (ns)
 set slow_driver_slew 0.8
+set slow_driver_window 0.5
 
 # Antenna diodes and fill
 set antenna_margin 10
