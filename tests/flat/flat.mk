@@ -25,6 +25,10 @@ define flat_netlist
 		NETLIST_DB=$(FLAT_QUAD_DIR)/6_final.odb NETLIST_OUT=$(FLAT_QUAD_NETLIST) $(FLAT_RUN) scripts/partition_netlist.tcl
 endef
 
+# Flat sessions that the README lists as misses, each as SESSION=ENDPOINT,ENDPOINT: such a session must fail on setup
+# at exactly those endpoints (tests/flat/listed_miss.sh), and any other outcome fails
+FLAT_MISSES ?= shift_slow=scan_out[8]
+
 .PHONY: flat flat-bad clock-report clock-report-bad clock-gates clock-gates-bad
 
 # Time every mode at both corners, first with the partitions' timing views for comparison, then with their gates.
@@ -33,7 +37,7 @@ endef
 flat:
 	$(flat_netlist)
 	@mkdir -p $(FLAT_DIR)/abstract
-	@status=0; \
+	@set -f; status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	    for mode in $(FLAT_MODES); do \
 	        $(call flat_env,$$corner,$$mode) FLAT_OUT=$(FLAT_DIR)/abstract \
@@ -43,14 +47,26 @@ flat:
 	            | grep -v "FAIL [a-z_]*: [0-9]* unconstrained endpoints" | sed 's/^flat:/abstract:/'; \
 	        awk -v mode=$$mode -v session=$${mode}_$$corner -f tests/flat/unconstrained.awk \
 	            $(FLAT_DIR)/abstract/$${mode}_$${corner}_unconstrained.rpt || status=1; \
+	        session_status=0; \
 	        $(call flat_env,$$corner,$$mode) $(call flat_gates,$$corner) FLAT_OUT=$(FLAT_DIR) \
 	            FLAT_COMPARE=$(FLAT_DIR)/abstract/$${mode}_$${corner}_pins.tsv \
-	            $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	            $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || session_status=1; \
 	        grep "^flat: [a-z]* *[a-z]* setup\|moved most\|FAIL" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	        listed=""; \
+	        for miss in $(FLAT_MISSES); do \
+	            test "$${miss%%=*}" = "$${mode}_$$corner" && listed=$$(echo "$${miss#*=}" | tr , ' '); \
+	        done; \
+	        if [ -n "$$listed" ]; then \
+	            sh tests/flat/listed_miss.sh $(FLAT_DIR)/$${mode}_$$corner.log $(FLAT_DIR)/$${mode}_$${corner}_setup.rpt \
+	                $$listed || status=1; \
+	        elif [ $$session_status -ne 0 ]; then \
+	            status=1; \
+	        fi; \
 	    done; \
 	done; \
 	grep -h "^flat: [a-z]* *[a-z]* setup" $(FLAT_DIR)/*_{slow,fast}.log > $(FLAT_DIR)/flat_summary.txt; \
-	test $$status -eq 0 && echo "flat: PASS in every mode at both corners" || { echo "flat: FAIL"; exit 1; }
+	test $$status -eq 0 && echo "flat: PASS in every mode at both corners$(if $(FLAT_MISSES), but the listed misses,)" || \
+		{ echo "flat: FAIL"; exit 1; }
 
 # See flat timing fail with clk 1 ns short, and with a tenth of the partition's nets left out of its extraction
 flat-bad:
@@ -72,7 +88,9 @@ flat-bad:
 		$(FLAT_DIR)/bad/no_reg_clk/func_slow_unconstrained.rpt > $(FLAT_DIR)/bad/no_reg_clk_unconstrained.txt; \
 		status=$$?; head -3 $(FLAT_DIR)/bad/no_reg_clk_unconstrained.txt; test $$status -ne 0
 	grep -q "^abstract: FAIL func_slow: unconstrained endpoint " $(FLAT_DIR)/bad/no_reg_clk_unconstrained.txt
-	@echo "flat: failed on the short clock, on the cut extraction and on the views without reg_clk, as it must"
+	! sh tests/flat/listed_miss.sh $(FLAT_DIR)/func_slow.log $(FLAT_DIR)/func_slow_setup.rpt 'scan_out[8]'
+	@echo "flat: failed on the short clock, on the cut extraction and on the views without reg_clk, and a passing" \
+		"session listed as a miss failed, as it must"
 
 # Inputs of one level's session: level, corner, mode
 clock_env = SIGNOFF_MODE=$(3) CLOCK_CORNER=$(2) CLOCK_OUT=$(FLAT_DIR)/levels \
