@@ -44,8 +44,8 @@ Pins
      - six ``VDD`` and six ``VSS`` taps
      - see Supply
 
-On the current build the stream pins are 10.56 um apart, from x = 98.88 um
-(``rx_tdata[7]``) to x = 4143.36 um (``tx_tready[15]``). The control group's
+On the current build the stream pins are 10.56 um apart, from x = 99.84 um
+(``rx_tdata[7]``) to x = 4144.32 um (``tx_tready[15]``). The control group's
 pins stand from y = 1950.48 to 2141.58 um and the scan group's from
 y = 1736.28 to 1937.88 um. The pin placer orders the pins within each west group. Take
 their positions from the abstract LEF.
@@ -96,12 +96,12 @@ lies north of the VDD strap.
    * - TopMetal1
      - north-south straps in line with the partitions' supply stripes, which
        they meet at the partitions' north edge
-     - 4.38 um per rail at the partitions' stripe pitch, which the
+     - 4.39 um per rail at the partitions' stripe pitch, which the
        specification gives in section Power grid, 10% of the layer per rail
        (current build)
    * - TopMetal1
      - one extra VDD strap in each channel between partitions
-     - 2.17 to 2.18 um (current build)
+     - 2.19 um (current build)
    * - Metal5
      - straps over each SRAM's Metal4 supply pins
      - 3 um every 60 um
@@ -109,8 +109,8 @@ lies north of the VDD strap.
      - standard cell rails
      - 0.44 um
 
-On the current build the taps stand at x = 353.48, 1060.44, 1767.40,
-2474.36, 3181.32 and 3888.28 um, with VDD at y = 2663.28 um and VSS at
+On the current build the taps stand at x = 353.64, 1060.92, 1768.20,
+2475.48, 3182.76 and 3890.04 um, with VDD at y = 2663.28 um and VSS at
 y = 2693.28 um.
 
 Static IR drop
@@ -134,7 +134,7 @@ because the top feeds each partition at its north edge.
      - 0.84% (10.1 mV)
    * - ``swp_quad``
      - 0.7%
-     - 0.29% (3.45 mV)
+     - 0.29% (3.52 mV)
    * - Both
      - 1.6%
      - 1.13%, the sum of the two rows above
@@ -143,8 +143,8 @@ What remains of the 2% once the measured drops are taken at 1.25 times
 can be spent between your supply and the taps, if your chip holds the
 core's cells to the same 2%. Adding the two levels' worst drops is
 pessimistic, since they do not fall on the same cell. The block's power in
-the BIST window at the typical corner is 289.27 mW in release 1.6,
-each partition counted with the 38.58 mW of its own run. Divided by 1.2 V it
+the BIST window at the typical corner is 289.28 mW in release 1.7,
+each partition counted with the 38.37 mW of its own run. Divided by 1.2 V it
 gives 241 mA per rail, which the rail's six taps share.
 
 Clocks
@@ -165,15 +165,15 @@ variation.
    * - ``clk``
      - 8 ns, 40 ns in shift
      - the clock of the MAC block's stream registers
-     - 2.37 to 3.22 ns, 0.97 to 1.27 ns
+     - 2.60 to 3.73 ns, 1.03 to 1.49 ns
    * - ``reg_clk``
      - 20 ns, 40 ns in shift
      - the register master's clock, asynchronous to ``clk``
-     - 0.64 to 0.73 ns, 0.25 to 0.29 ns
+     - 0.57 to 0.66 ns, 0.23 to 0.27 ns
    * - ``tck``
      - 50 ns
      - the TCK pin, asynchronous to both
-     - 0.46 to 0.52 ns, 0.19 to 0.21 ns
+     - 0.53 to 0.59 ns, 0.20 to 0.23 ns
 
 The insertion delays are those of the flat timing run, from the clock pin
 to the registers and lockup latches of the top and the partitions. The port budgets count
@@ -358,14 +358,15 @@ the fill over the block with the rest of the chip and check density on the
 chip, since the block's DRC did not check density.
 
 The top puts an antenna diode beside every signal input of each partition
-(1,048 in release 1.6). The partition's own metal behind a pin counts
+(1,056 in release 1.7). The partition's own metal behind a pin counts
 into the antenna ratio of the top's wire to it, and the diode covers it
 whatever length the top's wire has. A wire that breaks a rule without its
 diode is also bridged to a higher layer, so that no pin relies on the diode
-on its own layer; in release 1.6 the bridges left no such wire. A wire that
+on its own layer; in release 1.7 the bridges left one such wire, which
+keeps its diode. A wire that
 reaches a pin through a via from below and carries more than 30 um2 of
 Metal4 gets a buffer just outside the partition instead, which drives the
-pin and its diode alone (87 in release 1.6), since the pin's layer is then
+pin and its diode alone (82 in release 1.7), since the pin's layer is then
 judged without the diode.
 The block's own input pins have no such diode. In ``swp_top.lef`` each
 signal pin carries the gate area of the cells that its net reaches inside
@@ -404,13 +405,16 @@ corners, so no figure rests on a typical-only SRAM model. Because the
 partitions' views are an abstract, a slack at a partition pin in the top's
 views is an estimate. The flat timing run, which reads the partitions'
 gates and parasitics, found the views kinder than the gates by at most
-0.22 ns of setup and 0.22 ns of hold at a partition pin. The exception is
-``rst_n`` in the test modes, by up to 4.67 ns, because the views end it
+0.163 ns of setup and 0.186 ns of hold at a partition pin. The exception is
+``rst_n`` in the test modes, by up to 4.78 ns, because the views end it
 at the partition's pin with the setup check of its reset synchronizer,
 while in those modes it passes straight through to every flop's clear. The
 flat run closes in every mode at both corners, with a worst setup slack of
-+0.155 ns at the slow corner and a worst hold slack of +0.032 ns at the
-fast corner (current build).
++0.037 ns at the slow corner and a worst hold slack of +0.062 ns at the
+fast corner, but for ``scan_out[8]`` in shift mode at the slow corner, which
+misses by 0.030 ns: the flat run counts its budget from a partition
+register's clock, 0.3 ns earlier than the block's own timing does (current
+build). Give that output 0.05 ns more in your tester's strobe.
 
 Hand-off views
 --------------
@@ -462,16 +466,16 @@ whose clock arrives at the mean. It takes that register's late arrival in
 every setup check and its early arrival in every hold check, and gives no
 reconvergence credit at the ports. Read back in a chip around the block
 that derates by 5% and clocks the MAC's registers the same way, the views
-give slacks at ``rx_tdata[0]`` and ``tx_tdata[0]`` within 0.013 ns of the
-block's sign-off at the slow corner and within 0.076 ns at the fast one
-(``make views-check`` on release 1.6's build; the read-back is traced in
+give slacks at ``rx_tdata[0]`` and ``tx_tdata[0]`` within 0.053 ns of the
+block's sign-off at the slow corner and within 0.098 ns at the fast one
+(``make views-check`` on release 1.7's build; the read-back is traced in
 ``runs/2026-12-26-views-read-back.rst``). They are optimistic by at most
-0.076 ns in setup (at ``tx_tdata[0]``) and 0.075 ns in hold (at
+0.097 ns in setup (at ``tx_tdata[0]``) and 0.098 ns in hold (at
 ``rx_tdata[0]``), both at the fast corner. If your chip clocks the MAC's
 capture register early by 5%, as on-chip variation would have it, an
 output's setup slack is up to 0.32 ns below what the block's sign-off
 reports at the slow corner, less the credit of the clock path that the MAC
-shares with the block; the worst stream output, ``tx_tdata[99]``, has
-+0.965 ns in sign-off (current build). Keep 0.15 ns of setup and hold margin at the stream
+shares with the block; the worst stream output, ``tx_tdata[25]``, has
++0.816 ns in sign-off (current build). Keep 0.15 ns of setup and hold margin at the stream
 ports when you time the chip from the views, and 0.35 ns more of setup at
 the ``tx_*`` ports if you capture them early.

@@ -699,11 +699,11 @@ the global router's reserve, and the macro rows only Metal5, reached over
 TopMetal1. The strip is therefore sized at 38.3% of its logic over the
 die's width, and cut to the whole rows that a die of 11.55 mm2 leaves it,
 the figure given for the outline's miss (``signoff/pending``). That puts its
-logic at 40.0% of its rows and gives it about 2,290 tracks. At 60% it
-would be 399 um high, and at that share the routes of earlier releases were
+logic at 40.3% of its rows and gives it about 2,290 tracks. At 60% it
+would be 402 um high, and at that share the routes of earlier releases were
 short by well over 100,000 tracks. The bank strip's floor of 80 um, which
 keeps room for both rows' halos and row B's pin wires, leaves its logic at
-27.5%.
+27.4%.
 
 The top's die is therefore 4243.68 by 2719.78 um, 11.54 mm2, against
 the goal of 10 mm2 in the limits. Its parts measure as follows:
@@ -717,7 +717,7 @@ the goal of 10 mm2 in the limits. Its parts measure as follows:
      - 6.00
    * - Ten top macros
      - 1.38
-   * - Top logic at 60% (1,106,566 um2 with flops at scan size)
+   * - Top logic at 60% (1,106,608 um2 with flops at scan size)
      - 1.84
    * - Corridor, channels, margins and north tap margin across the die
      - 0.80
@@ -726,7 +726,7 @@ the goal of 10 mm2 in the limits. Its parts measure as follows:
 
 The four partitions and the top's macros alone take 7.38 mm2, so the 7 mm2
 of the original estimate cannot hold at the measured cell areas: the
-partition synthesizes to 28,051 cells and the top to 48,714 (both without
+partition synthesizes to 28,051 cells and the top to 48,288 (both without
 buffers), against the 26,000 and 22,000 planned. The 10 mm2 goal leaves
 nothing for what the macro rows and strips cannot pack.
 Five outlines that meet or nearly meet it were placed and routed globally,
