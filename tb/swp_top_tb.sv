@@ -1909,6 +1909,40 @@ module swp_top_tb;
                      text));
   endtask
 
+  localparam int LONE_PINS[2] = '{27, 30};
+
+  // One 64-byte frame from port 0 to ports 2 and 6, the first two lanes of partition 2, 200 cycles after any other
+  // frame. The copies share the partition's read channel and come later than the budget, but no other commit comes
+  // near, so neither is held (Latency, specification). The two latencies are pinned to what the design gives after
+  // the cases before it; a lane that took an old commit as near would hold both 16 cycles.
+  task automatic lone_multicast_case();
+    int vl;
+    int seen[2];
+    int latency[2];
+    swp_frame f;
+    route(0, (1 << 2) | (1 << 6), 0, 64, vl);
+    wait_cycles(200);
+    seen[0] = tx_frames_seen[2];
+    seen[1] = tx_frames_seen[6];
+    f = model.make_frame(0, vl, 64);
+    send(f);
+    for (int i = 0; i < 2; i++) begin
+      int waited;
+      waited = 0;
+      while (tx_frames_seen[2 + 4 * i] <= seen[i] && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      latency[i] = tx_first[2 + 4 * i] - f.t_last;
+    end
+    drain(2000);
+    note($sformatf("a lone frame to ports 2 and 6: first bytes %0d and %0d cycles after the last", latency[0],
+                   latency[1]));
+    if (latency[0] != LONE_PINS[0] || latency[1] != LONE_PINS[1])
+      fail($sformatf("a lone frame to ports 2 and 6 started %0d and %0d cycles after its last byte, not %0d and %0d",
+                     latency[0], latency[1], LONE_PINS[0], LONE_PINS[1]));
+  endtask
+
   task automatic test_line65();
     int frames;
     if (!$value$plusargs("frames=%d", frames))
@@ -1925,6 +1959,7 @@ module swp_top_tb;
     due_word_case();
     read_bound_case();
     out_of_step_cases();
+    lone_multicast_case();
     line_rate_run(65, frames, 0);
     check_counters(0);
     check_free();
