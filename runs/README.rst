@@ -318,3 +318,15 @@ compares against.
      - release 1.6: fresh-clone build with three stops (abstract short, SRAM capture setup, die past 11.55 mm2), own checks, both whole runs, views and read-back, ``.ci/run``
      - partition PASS (28 checks); top SIGNOFF OPEN on its 10 mm2 goal alone, 28 checks passed, setup +0.055 ns and hold +0.022 ns in sign-off, drop 0.84%, 11.54 mm2; read-back within 0.013 ns (slow) and 0.076 ns (fast); CI 20 passed in 1,635 s
      - `release 1.6 <2026-12-26-release-1.6.rst>`__
+   * - 2026-12-27
+     - b05afe9, 2d5840c, d14cabf, 7019e0a
+     - both
+     - frame pairs committed 1 to 20 cycles apart on release 1.6; the hold by frame stamps and by the commit wait in scratch builds, each with ``line65`` and the thirteen runs; the partition's area at each step of the second
+     - release 1.6 held frames that met no contention to 39 and 40 cycles; both designs give 23 (24 once); stamps grew the partition to 1.528 mm2; the commit wait keeps it at 1.499 mm2, with out-of-step idle cycles 1 and 0, 15 and 0, 20 and 31
+     - `late first frame <2026-12-27-late-first-frame-hold.rst>`__
+   * - 2026-12-27
+     - d14cabf to 83b6a9e
+     - both
+     - release 1.7: build with stops (area, a route fault at a pin, slow drivers in the ECO, a partition register off its clock leaf, the taps), own checks, both whole runs, views and read-back, ``.ci/run``
+     - partition PASS (29 checks); top SIGNOFF OPEN on its 10 mm2 goal alone, 29 checks passed, setup +0.085 ns and hold +0.060 ns in sign-off, drop 0.84%, 11.54 mm2; flat shift miss of 0.030 ns at ``scan_out[8]`` listed; read-back within 0.053 ns (slow) and 0.098 ns (fast); CI 20 passed in 1,192 s
+     - `release 1.7 <2026-12-27-release-1.7.rst>`__

@@ -19,113 +19,141 @@ are in `tools/README.rst`. The project needs the installed sign-off command
 
 ## Status
 
-Release 1.6 (tag `v1.6`, commit b05afe9) mends the idle transmit cycles that
-65-byte frames met when more frames ended beside them than beside the first
-frame of their port's busy period. The top commits one frame a cycle and
-broadcasts each commit to every partition, so a lane now holds the first
-frame of a busy period 16 cycles once it is ready when another commit comes
-within the 16 cycles before its own or before it starts; later frames of that
-busy period can then come up to 18 cycles later than the first without a
-gap, and a frame that no other commit comes near keeps the 24-cycle budget
-(`doc/specification.rst`, Latency). Bench run `mixed_start` now leaves no
-idle cycle and runs with the others. Both levels were laid out again. The
-partition's whole run gave SIGNOFF PASS (28 checks) and the top's SIGNOFF
-OPEN (28 checks passed, DRC with the kit's extra rules among them),
-open on the 10 mm2 goal of its limits alone, which stays in `signoff/pending`
-with the floorplan check's two strip items. The top is 11.54 mm2 (4241.76 by
-2719.78 um), within the 11.55 mm2 listed for that miss: the partition came
-out 1.92 um wider, and the floorplan now gives up two rows of the crossbar
-strip to that bound.
+Release 1.7 (tag `v1.7`, commit e3d954a) holds the first frame of a busy
+period only when it is already later than the 24-cycle latency budget.
+Release 1.6 held such a frame 16 cycles whenever another frame was committed
+near its own, so two frames through four partitions, committed a few cycles
+apart, left 39 or 40 cycles after their last bytes although neither met
+contention. The top now sends with each enqueue the cycles that the frame
+waited at its commit, and a lane counts the frame's age from the latency
+table's cycles, that wait and its own wait for the words. The first frame
+of a busy period is held 16 cycles only if it would leave 25 or more cycles
+after its last byte and another commit came near it
+(`doc/specification.rst`, Latency). Bench case `quiet_pair_case` in `line65`
+fails on release 1.6 and passes: every such frame leaves in 23 cycles, 24 in
+one pair. Where a busy period starts within the budget and its later frames
+meet others, 65-byte frames keep idle cycles; the specification's Staging
+depth section and the target table give them. `mixed_start` loses no frame
+and leaves no idle cycle. Both levels were laid out again. The partition's
+whole run gave SIGNOFF PASS (29 checks) and the top's SIGNOFF OPEN (29
+checks passed, DRC with the kit's extra rules among them), open on the
+10 mm2 goal of its limits alone, which stays in `signoff/pending` with the
+floorplan check's two strip items. The top is 11.54 mm2 (4243.68 by
+2719.78 um), within the 11.55 mm2 listed for that miss.
 
-- A fresh clone of e02f6d4 was built with `make views-quad synth-top top-gds
-  THREADS=8` and brought forward after each of three stops
-  (`runs/2026-12-26-release-1.6.rst`): the top's route shorted two partition
-  pins that the partition's abstract had boxed in (b6c97f5 keeps a pin's
-  cut-off wires as obstructions), registers that capture banks 4 and 5's
-  read data missed setup by 0.013 ns behind a late macro clock (5728883
-  clocks them a buffer later in the ECO), and the die came out at 11.57 mm2
-  (cae3541 and 36b5b1d). On 36b5b1d's build the own checks and their bad
-  cases passed, and both whole runs, the views and their read-back ran; the
-  bench's last change (b05afe9) came before both whole runs.
+- The first design carried a 6-bit stamp with each frame from its ingress
+  record; it grew the partition by 1,364 cells to 1.528 mm2, past the 1.5
+  mm2 goal, and is not used (`runs/2026-12-27-late-first-frame-hold.rst`).
+  The design taken adds two input pins a partition and leaves it at 1035.36
+  by 1447.74 um (1.499 mm2).
+- The build ran in the working tree's `build/` and met four stops, each
+  mended in the flow and run again (`runs/2026-12-27-release-1.7.rst`): a
+  spacing fault of the top's route at a partition pin beside the abstract's
+  obstruction (8c3978e), setup misses behind slow drivers in the top's ECO
+  (24ebf05, 98ed5ea), the partition's first whole run, which failed on a
+  register moved 250 um from its clock leaf (387f9b2, 209ff1d), and
+  sign-off's tap positions, which had to follow the wider die (0080c50).
+- Every step of the top's ECO is a repair that looks for its own kind of
+  miss on each layout and acts where it finds one; on this layout all acted
+  but the buffering of nets over a slew limit, which found none. No ECO
+  script or metal patch of an earlier layout is left unused, so none is
+  kept outside the flow.
+- The flat timing run misses by 0.030 ns at `scan_out[8]` in shift mode at
+  the slow corner, which the top's own timing and sign-off do not see; the
+  miss is listed and stays open (below).
 - The views' read-back (`make views-check`) passes at both corners on this
-  build, at most 0.013 ns from sign-off at the slow corner and 0.076 ns at
-  the fast one, and its bad cases fail as they must. The views hold nominal
-  delays, and the read-back's chip now derates them and clocks the MAC as
-  sign-off times its reference register (`runs/2026-12-26-views-read-back.rst`
-  traces the 0.208 ns by which release 1.5's read-back missed).
-- `.ci/run` ran in a fresh clone of c3f1246: 20 steps passed in 1,635 s. CI
-  passed in 1,264 s on 0f98928, and its time on this release is measured
-  when it lands.
+  build, at most 0.053 ns from sign-off at the slow corner and 0.098 ns at
+  the fast one, and its bad cases fail as they must.
+- `.ci/run` ran in a fresh clone of 83b6a9e while the top's whole run was
+  under way: 20 steps passed in 1,192 s, and its flows gave the same layouts
+  as this build (the same final slacks, and the same flat miss). CI's time
+  on this release is measured when it lands.
 
 The figures below come from that build and sign-off's runs on it, where they
-gave them. The commits after b05afe9 add documents and records.
+gave them. The bench's last change (e3d954a, `lone_multicast_case`) came
+after both whole runs; the commits after it add documents and records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 125 MHz | partition setup +0.321 ns, hold +0.029 ns; top setup +0.055 ns, hold +0.022 ns (sign-off's slack check, 90 items; the flow's final report +0.155 ns and +0.032 ns); flat timing across both levels passes in all four modes at both corners, setup +0.155 ns, hold +0.032 ns | sign-off, `make flat` |
-| Partition outline | 1:1.4 at 62%, 1.5 mm2 goal | 1:1.40, 1.498 mm2, 62.1% | sign-off goals, `make check-quad` |
-| Top outline | 10 mm2 goal, top logic at 60% | 11.54 mm2 (4241.76 x 2719.78 um), crossbar strip's logic at 40.0% of its rows, bank strip's at 27.5%: the goal is open, within the 11.55 mm2 listed for it | sign-off goals, `make top-check-floorplan` |
-| Partition cells | 26,000 planned | 29,232 synthesized, 27,990 without buffers | synthesis, sign-off size |
-| Top cells | 22,000 planned | 51,618 synthesized, 48,231 without buffers | synthesis, sign-off size |
+| Clock, slow corner | 125 MHz | partition setup +0.370 ns, hold +0.024 ns; top setup +0.085 ns, hold +0.060 ns (sign-off's slack check, 90 items; the flow's final report +0.038 ns and +0.061 ns); flat timing across both levels passes in all four modes at both corners, setup +0.037 ns, hold +0.062 ns, but for the listed miss of 0.030 ns at `scan_out[8]` in shift mode | sign-off, `make flat` |
+| Partition outline | 1:1.4 at 62%, 1.5 mm2 goal | 1:1.40, 1.499 mm2, 62.1% | sign-off goals, `make check-quad` |
+| Top outline | 10 mm2 goal, top logic at 60% | 11.54 mm2 (4243.68 x 2719.78 um), crossbar strip's logic at 40.3% of its rows, bank strip's at 27.4%: the goal is open, within the 11.55 mm2 listed for it | sign-off goals, `make top-check-floorplan` |
+| Partition cells | 26,000 planned | 29,323 synthesized, 28,051 without buffers | synthesis, sign-off size |
+| Top cells | 22,000 planned | 51,678 synthesized, 48,288 without buffers | synthesis, sign-off size |
 | Line rate, 64-byte frames | 100% | 100.00% | bench run `workload` |
-| Line rate, 65-byte frames | 100%, no frame lost | 100.00% at 8.00 ns with all ports starting together, the replay of 8.02 ns included; `mixed` at 100% in all 31 periods and rounds of its sweep; `mixed_start` loses no frame and leaves no idle cycle; ports starting out of step lose no frame, with 9 and 0 idle cycles in all in the two permutations and 45 while every port on one bank a window builds up its busy period | `line65`, `mixed`, `mixed_start`, `runs/2026-12-26-busy-period-hold.rst` |
-| First byte after last byte | 24 cycles without contention | 23 cycles, 24 when the last byte meets a policer sweep; the first frame of a busy period that another commit comes near starts 16 cycles later | bench runs `line65`, `policer` |
+| Line rate, 65-byte frames | 100%, no frame lost | 100.00% at 8.00 ns with all ports starting together; `mixed_start` loses no frame and leaves no idle cycle; ports starting out of step lose no frame, and leave 1 and 0, 15 and 0, and 20 and 31 idle cycles (first and second half) in the three cases, 99.98%, 99.96% and 99.89% at the worst port: a busy period that starts within the 24-cycle budget is not held, and one whose later frames meet more others leaves gaps (`doc/specification.rst`, Staging depth) | `line65`, `mixed_start` |
+| First byte after last byte | 24 cycles without contention | 23 cycles, 24 when the last byte meets a policer sweep or a bank turn; two frames committed 1 to 20 cycles apart through four partitions 23 cycles (24 once); a busy period's first frame that would leave 25 or more cycles after its last byte, with another commit near, starts 16 cycles later | bench runs `line65`, `policer` |
 | BIST, 18 macros | 50,000 cycles | 36,157 cycles from BIST_START to done on the final netlist, all pass; a planted fault flags its macro alone | `make gate-final` |
-| Scan chains | at most 1,100 flops, within 2% | 12 per partition (723 or 724), 48 at the top (957 or 958) | `make chains-summary` |
-| Power, heavier workload (BIST) | measured | partition 38.58 mW; top 289.27 mW for the whole core | sign-off |
-| Static IR drop | 0.7% partition, 0.9% top, six taps a rail | partition 0.29%; top 0.76% VDD and 0.84% VSS from six taps a rail | sign-off |
-| Coverage, mutants | bars of the limits | partition lines 99.32%, branches 98.60%, mutants 93.3% and 95% (28 of 30 and 19 of 20 caught); top lines 99.27%, branches 96.61%, mutants 93.3% and 90% (28 of 30 and 18 of 20 caught) | sign-off |
+| Scan chains | at most 1,100 flops, within 2% | 12 per partition (723 or 724), 48 at the top (959 or 960) | `make chains-summary` |
+| Power, heavier workload (BIST) | measured | partition 38.37 mW; top 289.28 mW for the whole core | sign-off |
+| Static IR drop | 0.7% partition, 0.9% top, six taps a rail | partition 0.29%; top 0.75% VDD and 0.84% VSS from six taps a rail | sign-off |
+| Coverage, mutants | bars of the limits | partition lines 99.32%, branches 98.60%, mutants 93.3% and 95% (28 of 30 and 19 of 20 caught); top lines 99.18%, branches 96.52%, mutants 93.3% and 85% (28 of 30 and 17 of 20 caught) | sign-off |
 | Netlist runs from random starts | every run | 24 of 24 items at each level | sign-off gatesim |
 | DRC, router and kit deck | 0 | partition 0; top 0, the partitions as their signed-off block; LVS clean at both levels | sign-off |
-| Antennas | kit's rules | partition and top pass; the flow's check sees the partition pins' areas; the top's ECO bridges every partition input that breaks a rule without its diode (155 after the first repair, none after the second round) and buffers the 87 inputs whose wire reaches the pin from below with more than 30 um2 of Metal4, a case that the flow's check does not see | sign-off, `make top-check-antennas` |
+| Antennas | kit's rules | partition and top pass; the flow's check sees the partition pins' areas; the top's ECO bridges every partition input that breaks a rule without its diode but one, which keeps it (168 after the first repair), and buffers the 82 inputs whose wire reaches the pin from below with more than 30 um2 of Metal4, a case that the flow's check does not see | sign-off, `make top-check-antennas` |
 
 Open: the top's outline against the 10 mm2 goal, and with it the floorplan
-check's two items for the strips at 60% (`signoff/pending`). The hold of a
-busy period's first frame acts only where another commit comes near it: a
-port whose busy period starts alone keeps the start rule's two cycles, and
-if its later frames meet others it leaves gaps, as ports 0 and 12 do in the
-first out-of-step case of `line65` (9 idle cycles in all); the hold does not
-cover read-channel or link-write delays beyond its 18 cycles, and frames
-that met contention leave 16 cycles later than they could
-(`runs/2026-12-26-busy-period-hold.rst`). The three cases of `line65` that
-start the ports out of step pin their idle cycles, and three more pin
-latencies, at the values that the design gives under that traffic, so a
-change that moves them must be looked at again even where it does no harm.
-Sign-off's setup slack at an output counts the reference register's late
-arrival as the capture time, so a chip that clocks the MAC's capture
-register early by the block's 5% sees up to 0.32 ns less at a `tx_*` port at
-the slow corner, less the credit of a shared clock path; the worst stream
-output has +0.965 ns in sign-off, and the flow, which times the capture
-early, closes at +0.155 ns (`runs/2026-12-26-views-read-back.rst`). The top
-bench never met a read of a word still held in a write slot, and with the
-free queue's hold removed its twelve runs still pass, so the unit benches
-carry those cases and no case of the top bench fails on a weakened hold. The
-design review's start rule finding stands open: a following frame whose
-fourth word was requested less than 12 cycles before its start is cut, and
-counted, if that read takes more than 21 cycles plus the request's age, and
-the crossbar bench reaches 33 with all four channels on one bank; no run at
-the top has met it (`doc/design_review.rst`). A decided frame that waits 128
-cycles for a cell is dropped; the longest wait seen on release 1.3 with cells
-to grant was 64 cycles, in `mixed` while the buffer refilled from 4 free
-cells. Three of the partition's mutants (12, 18 and 94, release 1.3's 12, 17
-and 95) survive, with written arguments that no port sees them, not proved
-(`runs/2026-12-26-release-1.3.rst`). Four of the top's survive in this
-release's run, within the bars: 1 and 9, argued for release 1.3
-(`runs/2026-12-26-top-survivors.rst`), and 102 and 108, which are neither
-caught nor argued yet: 102 changes a BIST background bit and 108 the buffer
-manager's list initialization. With `SCAN_MODE` selected through the TAP
-inside a BIST session, the ports open during the session and the cell-link
-macro sees functional enables while its BIST enable is high; the interface
-does not define test mode during a session, and no check judges it. The
-bench runs took 49 s (partition) and 43 s (top) of
-simulation in sign-off's bench checks of this release's whole runs, against
-the 40 s aim. The flow's antenna check puts the partition's gate areas on
-the pin's layer and so charges the partition's own Metal4 behind a pin to
-it, which is stricter than sign-off. DRC does not check density, which the
+check's two items for the strips at 60% (`signoff/pending`). The flat timing
+run misses by 0.030 ns in shift mode at the slow corner, at `scan_out[8]`:
+its lockup latch's path carries 0.825 ns of hold delay that func mode's hold
+at the scan outputs asked for, and the flat run counts the budget from a
+partition register's clock, 0.3 ns earlier than the top's own reference, so
+the top's flow and sign-off see +0.275 ns there. The miss is listed in
+`tests/flat/flat.mk` (`FLAT_MISSES`), and the flat step fails on any other
+outcome. The hold of a busy period's first frame acts only on a frame
+already later than the budget with another commit near: a port whose busy
+period starts within the budget keeps the start rule's two cycles, and if
+its later frames meet others it leaves gaps (the target table's 65-byte row);
+the hold does not cover read-channel or bank delays beyond its 18 cycles,
+as the third out-of-step case shows; a lane sees a frame's waits at the
+top's commit and on the read side, not those inside its source partition,
+so such a frame may go unheld; and frames that are held leave 16 cycles
+later than they could (`runs/2026-12-27-late-first-frame-hold.rst`). The
+three cases of `line65` that start the ports out of step pin their idle
+cycles, and four more pin latencies, at the values that the design gives
+under that traffic, so a change that moves them must be looked at again
+even where it does no harm. Sign-off's setup slack at an output counts the
+reference register's late arrival as the capture time, so a chip that
+clocks the MAC's capture register early by the block's 5% sees up to
+0.32 ns less at a `tx_*` port at the slow corner, less the credit of a
+shared clock path; the worst stream output has +0.816 ns (`tx_tdata[25]`) in sign-off
+(`runs/2026-12-26-views-read-back.rst`). The top bench never met a read of a
+word still held in a write slot, and with the free queue's hold removed its
+twelve runs still pass, so the unit benches carry those cases and no case
+of the top bench fails on a weakened hold. The design review's start rule
+finding stands open: a following frame whose fourth word was requested less
+than 12 cycles before its start is cut, and counted, if that read takes more
+than 21 cycles plus the request's age, and the crossbar bench reaches 33
+with all four channels on one bank; no run at the top has met it
+(`doc/design_review.rst`). A decided frame that waits 128 cycles for a cell
+is dropped; the longest wait seen on release 1.3 with cells to grant was 64
+cycles, in `mixed` while the buffer refilled from 4 free cells. Three of the
+partition's mutants (12, 18 and 94, release 1.3's 12, 17 and 95) survive,
+with written arguments that no port sees them, not proved
+(`runs/2026-12-26-release-1.3.rst`). Five of the top's mutants survive the
+top's whole run, within the bars: 1 and 9, argued for release 1.3
+(`runs/2026-12-26-top-survivors.rst`); 102 and 109 (release 1.6's 108),
+which change a BIST background bit and the buffer manager's list
+initialization and are neither caught nor argued yet; and 100, a partition's
+commit counter that stops after the first commit, which the bench case
+`lone_multicast_case`, added after both whole runs, catches in a scratch
+build. With `SCAN_MODE` selected
+through the TAP inside a BIST session, the ports open during the session and
+the cell-link macro sees functional enables while its BIST enable is high;
+the interface does not define test mode during a session, and no check
+judges it. The flow's antenna check puts the partition's gate areas on the
+pin's layer and so charges the partition's own Metal4 behind a pin to it,
+which is stricter than sign-off. DRC does not check density, which the
 block leaves to the chip, and the top's equivalence job keeps the
-equivalence checker's control rule off (`tools/README.rst`).
+equivalence checker's control rule off (`tools/README.rst`). Not run on this
+release: `make clock-gates`, `make signoff` as one command (its parts ran by
+hand on this build), the sweep of `mixed` over 31 periods and rounds, and
+the multicast latency figures' scratch run.
 
-Closed in this release: the idle transmit cycles between 65-byte frames in
+Closed in this release: frames that met no contention held past the 24-cycle
+budget, and the bench time in sign-off, the bench runs now take 32 s (partition) and 30 s (top) of simulation in
+sign-off's bench checks, within the 40 s aim.
+Closed in release 1.6: the idle transmit cycles between 65-byte frames in
 `mixed_start`, and the views' read-back at the slow corner. Closed in
 release 1.5: the eight taps a rail, which are six again, the top's outline
 past the 11.55 mm2 listed for its miss, and the top's sign-off verdict and
@@ -181,3 +209,4 @@ commit.
 | 1.4 | `v1.4` | 11b281c | a frame ends once its last word has left, reads and frees held for words still in a write slot, eight write slots a channel, a free queue of eight |
 | 1.5 | `v1.5` | 8657418 | release 1.4's RTL laid out in 11.55 mm2 with six taps a rail, the crossbar strip at 38.3% and the BIST controller in the bank strip, partition inputs buffered where no bridge mends them, bench run `mixed_start` listed as a miss |
 | 1.6 | `v1.6` | b05afe9 | the first frame of a busy period held 16 cycles when another commit comes near it, `mixed_start` a regular run, idle cycles of the out-of-step cases pinned, a pin's cut-off wires kept as obstructions in block abstracts, SRAM capture registers clocked a buffer later in the ECO, the die held within 11.55 mm2, the views read back as sign-off times them |
+| 1.7 | `v1.7` | e3d954a | the first frame of a busy period held only when already later than the budget, judged from its wait at the top's commit and on the read side; frame pairs and a lone multicast frame in the bench; an abstract's obstruction cut at the pin band; slow drivers buffered in the top's ECO; no cell moves behind the partition's clock tree; the flat shift miss at `scan_out[8]` listed |
