@@ -167,8 +167,9 @@ In a scratch build of the design, with the case's pins not yet set, every
 other case of ``line65`` passed and the copies left 27 and 30 cycles after
 the last byte; with the mutant applied to the egress module they left 43
 and 46, and the pinned cases ``bank_turn_case`` and ``read_bound_case`` failed
-as well. The case came after both whole runs; CI's bench and mutant steps
-run it.
+as well. A scratch build of 7de4f0e's sources then passed all thirteen runs
+of ``tb/run.sh`` with the pins set (27 and 30). The case came after both
+whole runs; CI's bench and mutant steps run it.
 
 CI
 --
